@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and reported only faults they could
+show with a failing case. Rows R1 to R11 are their findings. A second review
+found the cases in rows S1 to S4, which changed the design again. Each fix is
+part of the specification, and each row names the testbench run or the flow
+run that covers it.
+
+The checks that held were the DDR capture window, the lane capture skew
+budget, the 400 ps and 1.8 ns port budgets, SRAM read and write at 1.125 GHz,
+the wires of the beam adder, the multiplier stages at SS, the 4,096-cycle
+tracking schedule and the IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two steering banks swapped at every strobe and the fit writing the
+       shadow bank near cycle 3,800, a strobe every 2,048 cycles leaves one
+       bank unwritten. A strobe at cycle 3,750 applies update n to lanes 0 and
+       1 and update n-1 to lanes 2 and 3.
+     - high
+     - The tables keep a 256-entry history. The fit writes all four words in
+       one cycle at one address and only then advances a common index, and
+       each strobe loads the entry at that index into all four lanes.
+     - ``strobe_phase`` (strobes at every phase of the update and in bursts
+       across the table write, four lanes checked on one update)
+   * - R2
+     - The four delay errors are measured against the beam and sum to zero. A
+       bias of one mu step, or a half-LSB truncation in the integrators,
+       moves all four delays together by about one sample a second until they
+       reach 0 or 7 and the beam latency leaves its calibrated value.
+     - high
+     - The fit removes the mean error of the active lanes and holds the mean
+       delay at ``REF_DELAY``. The loop targets do not depend on the loop
+       states, and the delay state is clamped so that {int, mu} stays between
+       0 and 7 + 511/512.
+     - ``track`` (mean delay at ``REF_DELAY`` after every update, one lane
+       driven to each end of its range)
+   * - R3
+     - The latency was counted to tap 0 and used all 21 cycles. A 4-tap
+       filter interpolates at tap 1, so an impulse with D = 0 and mu = 0
+       reached the pin at cycle 22, and at cycle 23 with 6 taps.
+     - high
+     - The budget is counted to the interpolation point. The FIFO word is read
+       straight into the tap register, the subfilters take two stages and
+       rounding is merged into the last add, for 19 cycles at 3 or 4 taps and
+       20 at 5 or 6.
+     - ``latency`` (figure ``latency_cycles``, at 3 taps). No run covers 5 or
+       6 taps on the complete design.
+   * - R4
+     - ``core_rst_n`` alone for 100 cycles left the write side 50 words ahead
+       of a read pointer reset to zero, so the FIFO released 6 words deep
+       (33 cycles of latency) or overwrote. ``rx_rst_n1`` alone made the read
+       side see 11 words and read stale storage.
+     - high
+     - Each FIFO side sees the reset of the other through a synchronizer, both
+       pointers are held at zero until both sides are out of reset, and the
+       overflow and underflow flags are masked until release.
+     - ``reset_core``, ``reset_rx``, ``fifo_flags``, each checking the lane
+       latency after the release against the latency before
+   * - R5
+     - With four lane columns of 45 um in a 224 um core, 44 um were left in
+       the east for one 256x32 and six 64x64 macros, which need 58.5 um side
+       by side before channels. The tracking logic below them would run at
+       about 90% while the lane columns sat under 40%.
+     - high
+     - The tracking section is sized from its macros and pin channels and the
+       lane columns from the synthesized lanes. In the outline of run r01 the
+       section is 96.3 um wide and each lane slot about 33.2 um.
+     - floorplan run with the floorplan check and the global-route
+       congestion report
+   * - R6
+     - ``rx_clkN`` is locked to ``core_clk`` at 1:2. At a phase where the Gray
+       pointer changes inside the window of the first synchronizer stage, the
+       release is seen at core edge k or k+1, so each reset picks latency L or
+       L+1 and the modem calibration is a sample off.
+     - medium
+     - The write side flips a word toggle with each word, the read side
+       samples it on both ``core_clk`` edges, and the release follows one
+       toggle sighting instead of the pointer.
+     - ``phase_sweep`` (phases within 3 ps of a core edge, each lane reset
+       twice, one latency per phase)
+   * - R7
+     - A swap from (3, 511/512) to (4, 1/512) applied the new mu to samples
+       already past the tap select with the old integer delay, giving about
+       3.0 samples instead of 4.0. A sample between the Horner stages saw
+       c0 + mu_new (c1 + mu_old c2).
+     - medium
+     - The steering word travels down the lane with its sample.
+     - ``swap`` (swaps across an integer boundary, beam compared sample by
+       sample)
+   * - R8
+     - With ``rx_rst_n2`` held, the snapshot and correlation of lane 2 are
+       zero. The CORDIC returns about 99.9 degrees for (0, 0) and the loop
+       drives lane 2 to the end of its range within one or two updates.
+     - medium
+     - The fit holds the loop and table word of a lane that is down, and for
+       one full update after it is up again, and ignores a correlation below
+       ``MAG_THRESHOLD``.
+     - ``reset_rx`` (the lane's table word unchanged for two commits, two
+       lanes down together)
+   * - R9
+     - About 300 ps of ``core_clk`` insertion is expected at this size with an
+       LVT tree. RVT buffers are about 1.26 times slower at SS and the clock
+       gate level adds 40 to 45 ps, which gives about 430 ps against the
+       350 ps limit.
+     - medium
+     - LVT clock buffers and gates, SLVT on the trunk only if needed, and the
+       gate level counted in the budget.
+     - clock report at SS after every tree (``scripts/clock_report.tcl``)
+   * - R10
+     - With delays on the scan ports alone, 74 inputs and 34 outputs had none
+       in shift mode. With ``scan_en`` held at 1 in the flow, registers behind
+       clock gates were unclocked and no shift path got hold repair.
+     - medium
+     - Each port keeps a delay on its clock in both modes. The flow
+       leaves ``scan_en`` and ``test_mode`` free and only the sign-off modes
+       hold them.
+     - sign-off in shift mode and the scan shift simulation on the routed
+       netlist
+   * - R11
+     - A ring write to a shadow word at cycle 1,000 was kept by a strobe at
+       2,000 but lost to the fit write at 3,700 before a strobe at 3,900,
+       which the modem cannot see. A lane reading every cycle at first
+       priority would have starved the fit.
+     - medium
+     - The lane reads once per strobe and the fit writes once per update. The
+       ring writes steering only through the loop-state CSRs, and the order on
+       each RAM used by several units is stated in the interface document.
+     - ``ring_csr`` (every table entry and steering register read during fit
+       writes and strobes, loop-state writes reaching the table)
+   * - S1
+     - At a phase where the word toggle changes close to the sampling point,
+       two releases of one lane can still see it one cycle apart, so a reset
+       can move the latency by one cycle after the modem has calibrated it.
+     - medium
+     - ``RX_PHASE`` shows the measured edge of each lane and can force the
+       edge and slot of its next release. Software stores the calibrated pair
+       and restores it, after a core reset by writing it and pulsing the
+       lane's rx reset. A forced sampler that itself sits at the toggle can
+       still move by one cycle, which remains.
+     - ``phase_sweep`` (measured pair forced, each lane reset twice)
+   * - S2
+     - Strobes whose period is a multiple of the update period can land in
+       each snapshot capture, so all updates are void and tracking stops.
+     - high
+     - A strobe during a capture voids that update and restarts the schedule,
+       so a new capture starts 32 cycles after the strobe. A strobe in the
+       lead-in (``sched`` 4065 to 4095) restarts it too, without voiding,
+       because its word would reach the beam during the capture.
+     - ``strobe_phase`` (strobes every 4,096 cycles, the first in a capture,
+       void exactly one update). The lead-in restart is exercised by
+       ``reset_core`` but not checked on its own.
+   * - S3
+     - A unit that is gated off when its domain reset comes sees no clock
+       edge, so its synchronous reset is never applied and it keeps its old
+       state.
+     - high
+     - The enable of each functional clock gate includes the domain reset, so
+       the gate is open while the reset is asserted, and ``reset_sync`` holds
+       the reset for four edges.
+     - ``reset_core`` reads the gated state back after each reset. No run has
+       been seen to fail with the reset term removed, because a core reset
+       also opens the fit gate through the lanes going down.
+   * - S4
+     - After a core reset the steering tables hold no valid entry, and a
+       strobe before the first commit would load an unwritten word into the
+       lanes.
+     - high
+     - All lanes apply the reset word (``REF_DELAY`` int and mu, weight
+       1.0 + j0), and each strobe loads it until the first complete table
+       commit after the reset.
+     - ``ring_csr`` (strobe before the first commit with a changed
+       ``REF_DELAY``) and ``reset_core`` (strobes during and right after the
+       reset)

@@ -1,0 +1,1152 @@
+Saury-TTD specification
+=======================
+
+Saury-TTD forms one receive beam from four subarrays. It is one of four
+quadrant slices in the receive ASIC of a Ka-band flat-panel terminal. Each
+subarray arrives from its converter lane as 16 DDR data bits with a forwarded
+clock, which carries two 8-bit I/Q samples per clock. The samples cross into
+the core clock through an elastic FIFO and are steered by an integer delay, a
+Farrow fractional delay and a complex weight. The beam adder sums the four
+lanes and sends one 12-bit I/Q sample per core cycle to the modem.
+
+A tracking path keeps the steering aligned with the signal. Every 4,096 cycles
+it takes a snapshot of each subarray and of the beam, channelizes them into
+64 bins, correlates each bin of each subarray against the beam and fits a new
+delay and phase for each lane. The new steering words go into a history
+table, and the modem's frame strobe swaps the latest complete update into the
+lanes.
+
+We build the block flat, as one level named ``saury_ttd``, in ASAP7 with 15
+of the kit's fakeram macros. The core clock runs at 1.125 GHz at the slow
+corner (SS, 0.63 V, 100 C). The plan counted on about 50,000 cells, and the
+first synthesis gave 63,664 at the chosen size (see Sizing). At this size a
+hierarchy would buy no run time and would add views, budgets and a flat
+timing step, so the floorplan separates the four lanes with region guides
+instead. The Farrow subfilters follow the weighted least-squares design of
+*Efficient FPGA implementation of high speed digital delay for wideband
+beamforming using parallel architectures*, section 2.
+
+The ports, the ring protocol and the registers are specified in *Saury-TTD
+interface*.
+
+Data flow
+---------
+
+- Each lane captures its 16 data bits on both edges of ``rx_clkN`` and
+  forms a 32-bit word of two samples at the next rising edge.
+- The word enters an eight-word FIFO, which releases it into ``core_clk`` at a
+  fixed latency. The core side reads one sample per core cycle.
+- The sample goes straight into the tap register of the steering lane. The
+  integer delay selects the Farrow window from that register, the three
+  subfilters run in parallel, a Horner stage applies the fractional delay and
+  a complex multiplier applies the weight.
+- The beam adder sums the four lanes, rounds and saturates to 12 bits and
+  drives ``beam_data``.
+- The snapshot RAMs take 512 samples of each lane as received and 512 of the
+  beam, rounded to 8-bit I/Q. The channelizer and correlator turn them into
+  per-bin correlations, and the fit turns these into four steering words.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - terminal PLL, north pin
+     - 0.888889 ns (1.125 GHz)
+     - 30 / 8 ps
+     - everything behind the FIFOs
+   * - ``rx_clk0`` to ``rx_clk3``
+     - forwarded by converter lane N, south pin
+     - 1.777778 ns (562.5 MHz)
+     - 40 / 8 ps
+     - capture and FIFO write side of lane N
+   * - ``ring_clk``
+     - register ring, north pin
+     - 4.0 ns (250 MHz)
+     - 100 / 8 ps
+     - ring node
+
+The six clocks are treated as mutually asynchronous. Each ``rx_clkN`` comes
+from the same PLL as ``core_clk`` and is locked to it at 1:2, but at a phase
+that is unknown and differs between lanes. Each crossing is bounded by a
+maximum delay of one ``core_clk`` period that ignores clock latency, and its
+hold check is removed. No clock group is used, because a clock group would
+leave the crossings unbounded.
+
+The block has two modes, functional (``func``) and scan shift (``shift``). In
+shift mode all clock pins run at 10 ns, ``scan_en`` and ``test_mode`` are 1,
+and each data port has 2.0 ns of input or output delay on its clock. The
+flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift
+paths get hold repair and registers behind clock gates stay clocked. Only the
+sign-off modes hold them by case analysis.
+
+Resets
+------
+
+Each domain has an active-low reset pin: ``core_rst_n``,
+``rx_rst_n0`` to ``rx_rst_n3`` and ``ring_rst_n``. A reset is asserted
+asynchronously and released through a ``reset_sync`` in its domain, which
+keeps it asserted for four rising edges of the domain clock after the pin
+rises. Only the synchronizers have asynchronous resets. Control registers are
+reset synchronously and datapath registers have no reset, because the
+ASAP7 scan flops have no reset pin. While ``test_mode`` is 1 each pin drives
+its domain reset directly, so the tester controls it.
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+can be asserted alone, at any time, and the table gives what it clears and
+what the rest of the block sees. The pin timing that this needs is given in
+*Saury-TTD interface*, section Reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset alone
+     - Clears
+     - Seen by the rest of the block
+   * - ``core_rst_n``
+     - steering lanes, beam adder, tracking path, CSRs (``RX_PHASE``
+       included), table arbiters, FIFO read sides, ``commit_index`` and
+       ``table_valid``
+     - ``beam_valid`` is low and ``frame_strobe`` is ignored. Each steering
+       register holds the reset word. Each FIFO write side sees the core reset
+       through a synchronizer, stops and clears its count, so both sides
+       restart together and every lane releases again without force. The
+       ring node sees the core reset through its own synchronizer and answers
+       requests with an error response.
+   * - ``rx_rst_nN``
+     - FIFO write side of lane N
+     - The read side sees the writer stop, stops reading and marks the lane
+       down, and its own synchronizer of the lane reset sets the sticky fault
+       bit. Lane N feeds zeros into its steering lane. The fit holds the loop
+       and table word of lane N in every fit that starts while the lane is
+       down or within one update after it was down. The beam continues from
+       the other three lanes.
+   * - ``ring_rst_n``
+     - ring node
+     - Frames in flight are dropped and ``ring_out_frame`` stays low. Core
+       registers keep their values. A core access that the core has already
+       seen completes, and its response is dropped.
+
+Both resets of a crossing act through the write side, which stops only on
+edges of ``rx_clkN``, so the converter clock must run while they are asserted
+(*Saury-TTD interface*, section Reset pins, gives what happens otherwise).
+
+Each functional clock gate is forced open while the reset of its domain is
+asserted. A gate sees the reset within one cycle, and ``reset_sync`` holds the
+reset for four edges, so at least three edges reach each gated register while
+its synchronous reset is asserted. Without this, a unit that was idle when the
+reset came would keep its old state.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+     - Edge
+   * - converter lanes
+     - ``rx_clkN``, ``rx_dataN[15:0]`` for N = 0 to 3 (68 pins)
+     - ``rx_clkN``, both edges
+     - south, west to east
+   * - modem
+     - ``beam_data[23:0]``, ``beam_valid``, ``frame_strobe`` (26 pins)
+     - ``core_clk``
+     - south, east end
+   * - register ring
+     - ``ring_clk``, ``ring_in_data[7:0]``, ``ring_in_frame``,
+       ``ring_out_data[7:0]``, ``ring_out_frame``
+     - ``ring_clk``
+     - north, west half
+   * - core clock
+     - ``core_clk``
+     -
+     - north, centre
+   * - resets
+     - ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``, ``ring_rst_n``
+     - asynchronous
+     - north
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chain clock in shift mode
+     - north, east half
+
+Pipeline and units
+------------------
+
+``FARROW_TAPS`` in ``saury_pkg`` is the sizing parameter. It is accepted from
+3 to 6 and set to 3 (see Sizing). The coefficient package
+``farrow_coef_pkg`` holds one table for each tap count from 3 to 6, and the
+RTL picks the table for ``FARROW_TAPS``.
+
+The top ``saury_ttd`` holds the four lanes (``u_lane0`` to ``u_lane3``, module
+``steer_lane``), ``u_beam_adder``, the tracking path ``u_tracker``, the four
+steering tables ``u_steer_table0`` to ``u_steer_table3``, ``u_ring_node``,
+``u_csr`` and the reset synchronizers. A lane contains the capture, FIFO,
+integer delay, Farrow filter and weight units of the table below, and the
+tracking path contains the schedule, snapshots, channelizer, correlator and
+fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Main resources
+   * - ``rx_capture`` (x4)
+     - 16 rising-edge and 16 falling-edge capture flops, word of two samples
+       at the next rising edge
+     - ``rx_clkN``
+   * - ``rx_fifo`` (x4)
+     - eight 32-bit words in flops, a Gray write count and a word toggle
+       sampled on both ``core_clk`` edges, each side sees the reset of the
+       other, release at a fixed latency, one sample per core cycle out,
+       overflow and underflow pulses
+     - the crossing
+   * - ``int_delay`` (x4)
+     - history of ``FARROW_TAPS`` + 6 samples that gives both the integer
+       delay of 0 to 7 samples and the Farrow window
+     -
+   * - ``farrow`` (x4)
+     - three subfilters of ``FARROW_TAPS`` constant taps as adder trees on I
+       and Q, Horner evaluation in the 9-bit fractional delay mu, six stages
+     - four multipliers
+   * - ``weight_mul`` (x4)
+     - complex multiply by the 10-bit steering weight, two stages
+     - four multipliers
+   * - ``beam_adder``
+     - pair sums between the lane columns, a transport stage to the east, the
+       final sum with rounding and saturation into the output register
+     - distributed tree
+   * - ``snapshot`` (x5)
+     - 512 samples of each lane and of the beam, two samples a word, and the
+       arbiter of its RAM
+     - one ``sram_256x32`` each
+   * - ``channelizer``
+     - polyphase front end (4 taps a branch, 256-entry coefficient ROM) and a
+       64-point radix-2\ :sup:`2` streaming FFT
+     - two ``tpram_64x64`` (partial sums, beam bins)
+   * - ``correlator``
+     - bin k of each subarray frame times the conjugate of bin k of the beam,
+       read-modify-write accumulation
+     - four ``tpram_64x64``
+   * - ``fit``
+     - three passes over the band, delay and phase measurement, steering
+       words, table write and commit
+     - ``conj_mul``, ``cordic``, ``fit_loop``
+   * - ``conj_mul``
+     - c[k+1] conj(c[k]) of adjacent bins in three stages
+     - four multipliers
+   * - ``cordic``
+     - 16 steps of one stage each, vectoring or rotation, one operand a cycle
+     -
+   * - ``fit_loop``
+     - sums and means over the active lanes, loop updates, loop state
+       registers and their loads from the ring
+     -
+   * - ``track_ctrl``
+     - update schedule, capture control, void and restart, ring reads of the
+       snapshots
+     -
+   * - ``steer_table`` (x4)
+     - history of the last 256 steering words and the steering register of
+       the lane
+     - one ``sram_256x32`` each
+   * - ``ring_node``, ``csr``
+     - ring node in ``ring_clk``, register access handshake into
+       ``core_clk``
+     -
+   * - wrappers
+     - ``sram_256x32``, ``tpram_64x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync`` over fakeram7_256x32, fakeregfile_64x64, the ICG cell
+       and flops
+     -
+
+The steering word is 32 bits wide, and a table entry holds exactly one word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - ``int_delay``
+     - integer delay D, 0 to 7 samples
+   * - 28:20
+     - ``mu``
+     - fractional delay, unsigned, value mu/512 of a sample
+   * - 19:10
+     - ``weight_i``
+     - real part of the weight, signed, 1.0 = 256
+   * - 9:0
+     - ``weight_q``
+     - imaginary part of the weight, signed, 1.0 = 256
+
+The word travels down the lane with its sample. Each output sample is
+therefore computed with one word, even when a swap lands while earlier samples
+are still in the pipeline.
+
+Sizing
+------
+
+We set ``FARROW_TAPS`` from the first synthesis of the complete RTL (run
+r01), made at the slow corner with RVT and LVT cells before scan and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FARROW_TAPS``
+     - Cells
+     - Registers
+   * - 4
+     - 65,215
+     - 13,548
+   * - 3
+     - 63,664
+     - 13,284
+
+Both are above the planned 50,000, and 3 taps comes nearest, so we build 3
+taps. The 3-tap table keeps the delay error within 0.097 sample and the
+amplitude within -0.72 to +0.14 dB over abs(w) <= 0.5 pi. The interpolation
+point and the latency are the same at 3 and 4 taps.
+
+The size is above the plan mainly because of two units of the tracking path.
+
+- The fit has about 19,000 cells (19,349 with 3,432 registers). Its phase
+  pass derotates every bin of the band, one a cycle, within the schedule, so
+  the CORDIC is pipelined over 16 stages (5,951 cells) instead of iterating.
+  The adjacent-bin multiplier takes 4,226 cells and the loop arithmetic
+  3,805.
+- The channelizer has about 10,600 cells (10,603 with 3,163 registers). About
+  1,700 of its registers are the delay lines of the FFT.
+
+These unit figures come from synthesis of each unit on its own at the slow
+corner and the core clock. In the same kind of run the four lanes and the beam adder
+came to about 25,600 cells at 4 taps. The placed and routed design of run
+b12, still at 4 taps and with scan flops and repair buffers, has 72,918
+cells.
+
+Sample-path arithmetic
+----------------------
+
+The model, the RTL and the testbench follow these rules bit for bit. A
+converter sample has I on ``rx_dataN[15:8]`` and Q on ``rx_dataN[7:0]``, both
+8-bit two's complement. Inside the core a lane sample is ``{I[7:0], Q[7:0]}``
+and I and Q are processed alike. The notation is:
+
+- ``>>>`` is an arithmetic shift right (floor),
+- ``rnd(x, k) = (x + 2^(k-1)) >>> k`` rounds half up,
+- ``sat(x, w)`` clamps x to the signed w-bit range.
+
+For output sample n of a lane, with N = ``FARROW_TAPS``, interpolation point
+c = floor((N - 1) / 2) and the steering word {D, mu, wi, wq} that travels with
+the sample::
+
+    x[t]  = input sample number (n - D - t),  t = 0 .. N-1   (t = 0 is the newest)
+    s_m   = sum over t of h_m[t] * x[t]                       m = 0, 1, 2   (exact)
+    v_m   = sat(rnd(s_m, 6), 14)                              1/16 input LSB
+    p2    = (mu * v2) >>> 9
+    t1    = sat(v1 + p2, 15)
+    p1    = (mu * t1) >>> 9
+    y     = sat(v0 + p1, 15)
+    zr    = sat(rnd(yr * wi - yi * wq, 8), 16)                1/16 input LSB
+    zi    = sat(rnd(yr * wq + yi * wi, 8), 16)
+    S     = z0 + z1 + z2 + z3                                 18 bits, exact
+    beam  = sat(rnd(S, 2), 12)                                1/4 input LSB
+
+The coefficients ``h_m[t]`` are signed 12-bit integers at a scale of 1.0 =
+1024, and the polynomial is of order 2. They make the interpolated delay
+(c + mu) samples relative to tap c. The delay of a lane output relative to
+its input is D + c + mu samples, plus the pipeline latency. A lane that is
+down feeds zero samples into its steering lane.
+
+The RTL sizes each register from the range that the coefficient table can
+reach, and builds a clamp only where that range leaves the format. With the
+present tables no clamp of v_m, t1 or y can act at any tap count, and the
+magnitude of y stays below about 2,800 at 4 taps, so none of these clamps is
+built and neither is the 16-bit clamp of the weight stage. The 12-bit clamp
+of the beam is built. The widths and clamps are worked out from the table
+when the RTL is elaborated, so a regenerated table that can reach a clamp
+gets it built.
+
+``scripts/farrow_coef.py`` designs the coefficients by weighted least squares
+over the band abs(w) <= 0.5 pi, with weight 1 in the band and 0 outside. It
+fixes h0 to a unit impulse at tap c and h0 + h1 + h2 to a unit impulse at tap
+c + 1. The delay at mu = 0 is then exact, which makes the latency measurement
+exact, and the delay runs on without a step from (D, 511/512) to (D + 1, 0).
+We narrowed the band from 0.8 pi because a second-order filter of four taps
+designed to 0.8 pi droops by 3.8 dB at mu = 1/2 at the band edge. The
+generator reports the worst error over the band and over all values of mu,
+which gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - c
+     - Delay error (samples)
+     - Amplitude (dB)
+   * - 3
+     - 1
+     - 0.097
+     - -0.722 to +0.137
+   * - 4
+     - 1
+     - 0.013
+     - -0.365 to +0.129
+   * - 5
+     - 2
+     - 0.022
+     - -0.189 to +0.026
+   * - 6
+     - 2
+     - 0.017
+     - -0.131 to +0.017
+
+``beam_data`` carries I of the beam in bits 23:12 and Q in bits 11:0.
+
+Crossing and release
+--------------------
+
+``rx_clkN`` is locked to ``core_clk`` at 1:2 with a fixed but unknown phase. A
+pointer synchronizer alone would resolve the release a cycle early or late at
+some phases, and the latency of the lane would then move at each reset. The
+release therefore follows a word toggle that is seen at a known edge.
+
+The write side runs on ``rx_clkN``.
+
+- ``write_run`` is 0 during the rx reset and while the core reset is seen
+  through a synchronizer. The write count and its Gray copy clear on the edge
+  that stops the writer.
+- While ``write_run`` is 1, one word {odd, even} is written on every rising
+  edge. Bit 0 of the write count is the word toggle.
+
+The read side runs on ``core_clk``.
+
+- Two samplers follow the toggle. The rising sampler is the parity of the
+  Gray count after its two-flop synchronizer. The falling sampler is a
+  two-flop synchronizer of the toggle on the falling edges of ``core_clk``.
+- A sampler sights a word at the first rising edge whose control logic sees
+  the change. When the toggle changes in the first half of a core cycle the
+  falling sampler sights the word one cycle before the rising sampler, and
+  when it changes in the second half both sight it in the same cycle.
+- The read side arms when it sees ``write_run`` low. After a core reset this
+  happens only once the writer has seen that reset, so an old count is never
+  taken for a new word.
+- Without force, the even sample of the first word enters the tap register
+  two cycles after the first sighting by the rising sampler after arming.
+  Two words are held by then, and from then on the lane reads one sample per
+  cycle, even first.
+- With force, the release waits for the sampler given by the forced edge (0
+  rising, 1 falling), and the first sample enters the tap register 2 + slot
+  cycles after that sampler's sighting.
+- The measured edge is 1 when both samplers sight a word in the same cycle
+  and 0 when the falling sampler is a cycle ahead. It is measured again on
+  every word while the writer runs. The release without force always takes
+  slot 0, so the measured slot is always 0.
+
+For a given phase each release without force gives the same latency, except
+where the toggle changes within a few picoseconds of a rising core edge.
+There the rising sampler can resolve either way, and two releases can differ
+by one cycle. Forcing a pair changes the latency as follows:
+
+- the measured pair gives the latency of the release it was measured on,
+- slot 1 adds one cycle,
+- edge 1 with slot 0 gives one cycle less where the measured edge is 0.
+
+The forced pair holds the latency only where its sampler is away from the
+toggle. Near a rising edge that is the case when the measured edge is 1,
+because the falling sampler is then half a period away. Near a falling edge
+the release without force is already fixed, and the measured pair holds it
+when its edge is 0. In the other case the forced sampler itself sits at the
+toggle and can still move by one cycle. *Saury-TTD integration notes* give the
+calibration procedure.
+
+The read side checks the level on every read after release.
+
+- The level is the synchronized write count less the read count, modulo 16.
+  It is normally 1 or 2. Underflow is flagged at 0 or 8 to 15 (the reader
+  ahead), and overflow at 7.
+- Each flag is a one-cycle pulse, registered twice and dropped if
+  ``write_run`` is seen low by then, so a writer that stops never raises a
+  flag. ``STATUS`` holds the flags sticky.
+- ``lane_fault`` pulses when the read side sees the rx reset fall. A lane that
+  is already in reset when the core leaves reset raises no fault.
+- ``lane_valid`` is 1 for each sample in the tap register that came from the
+  FIFO, and ``lane_down`` is its inverse.
+
+The constraints and the scan chains find the crossings of lane N under
+``u_laneN/u_rx_fifo`` by these first stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stage
+     - Clock
+     - From
+   * - ``u_sync_core_rst``
+     - ``rx_clkN``, rising
+     - core reset synchronizer output
+   * - ``u_sync_gray`` (4 bits)
+     - ``core_clk``, rising
+     - Gray write count
+   * - ``u_sync_toggle``
+     - ``core_clk``, falling
+     - word toggle
+   * - ``u_sync_run``
+     - ``core_clk``, rising
+     - ``write_run``
+   * - ``u_sync_rx_rst``
+     - ``core_clk``, rising
+     - rx reset synchronizer output
+
+The stored words are read through a select straight into the history and
+window registers of ``u_int_delay``. A word is written at least 3.5 core
+cycles before its first read and is not written again for 16 cycles, so a
+bound of one rx period on these paths is safe. The Gray bits need a bound of
+one core period, so that a sample sees at most one bit change.
+``u_sync_toggle`` clocks on the inverted ``core_clk``, which synthesis maps to
+falling-edge flops without an inverter, and its output reaches rising-edge
+logic in half a period. The scan chains on ``core_clk`` must put these two
+flops first.
+
+Latency budget
+--------------
+
+Latency is counted from the rising edge of ``rx_clkN`` that captures a
+sample's word to the beam output register that carries that sample, at the
+interpolation point with mu = 0 and D = 0. The interpolation point is tap c,
+so the filter adds one sample at 3 or 4 taps and two at 5 or 6. The
+programmed integer delay comes on top and is left out of the limit, because
+the modem calibrates the total once. The limit is 21 core cycles at each
+accepted tap count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage as built
+     - Core cycles
+   * - capture on the rising rx edge to the FIFO write (one rx cycle)
+     - 2
+   * - write to the sighting by the rising sampler (two synchronizer stages
+       and the control register)
+     - 2 to 3
+   * - sighting to the tap register (one count cycle, then the read)
+     - 2
+   * - capture to tap register, rounded up at every phase
+     - 7
+   * - filter to its interpolation point (3 or 4 taps / 5 or 6 taps)
+     - 1 / 2
+   * - Farrow filter (tap-group sums, rounded subfilters, mu v2, t1, mu t1, y)
+     - 6
+   * - weight (four products, rounded sums)
+     - 2
+   * - beam adder (pair sums, transport to the east, final sum with rounding
+       and saturation)
+     - 3
+   * - total (3 or 4 taps / 5 or 6 taps)
+     - 19 / 20
+
+This leaves two cycles of the limit at the chosen size and one at 5 or 6
+taps. The window register for output n is loaded on the edge on which sample
+n enters the tap register, and the steering word is taken on that edge with
+it. A lane output appears 8 cycles after its sample entered, and the beam 3
+cycles after that. The odd sample of a word is captured one core cycle after
+the even one and leaves one cycle after it, so both samples see the same
+latency. The testbench measures the figure at the pins, rounded up to whole
+core cycles.
+
+DDR capture window
+------------------
+
+The converter data is center-aligned. With ``rx_clkN`` at 562.5 MHz, the half
+period is 888.9 ps, and each bit is valid at the pin from 300 ps before to
+300 ps after each clock edge. This is an input delay of 0.300 ns minimum and
+0.589 ns maximum (888.9 - 300 ps) against each edge at the pin.
+
+Let s be the data pin-to-D delay less the clock pin-to-CK delay of one capture
+flop. Its setup and hold slacks are then::
+
+    setup slack = 300 ps - s - t_setup - 40 ps
+    hold slack  = 300 ps + s - t_hold  -  8 ps
+
+The largest setup and hold entries of the LVT scan flops (rising and falling
+edge) in the SS library are about 60 ps each. With both at 60 ps, each
+capture flop meets timing when s lies between -232 ps and +200 ps, a range of
+432 ps. The lane capture skew, which is the spread of s over the 32 capture
+flops of a lane (16 bits on both edges), is limited to 60 ps at SS and FF.
+The remaining 372 ps absorb the position of the lane mean and its shift
+between corners. The data path has one buffer level fewer than the clock
+path, so the mean of s is about minus one buffer delay, well inside the range.
+
+Tracking schedule
+-----------------
+
+A free-running counter ``sched`` counts the 4,096 cycles of an update. It is
+4065 in the first cycle after core reset, so the first capture starts 31
+cycles later, after ``beam_valid`` has risen at every tap count. At each step
+from 4095 to 0 ``CTRL.track_en`` decides whether the coming update runs. An
+update that has begun runs to its end. With ``track_en`` at 0 the count goes
+on, but nothing is captured or started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``sched``
+     - Step
+   * - 0 to 511
+     - capture, where sample n of every stream is the one at the tracker's
+       inputs when ``sched`` is n
+   * - 2 to 512
+     - snapshot word w written at 2w + 2, in all five RAMs at once
+   * - 512
+     - channelizer start
+   * - 513 to 3072
+     - snapshot reads, 20 blocks of 128 cycles (frame 0 beam, lanes 0 to 3,
+       then frames 1 to 3 in the same order)
+   * - 659 to 3154
+     - bins leave the FFT, from 146 cycles after the first read of their
+       block
+   * - 3159
+     - last accumulator write
+   * - 3160
+     - fit start
+   * - 3160 + 12B + 88
+     - fit done, after the table write and the commit, for a band of B bins
+   * - 4065 to 4095
+     - lead-in of the next capture
+
+With the reset band (B = 32) the fit is done at 3632, and with a full band of
+64 bins at 4016, so every band commits before the lead-in. Each strobe that
+holds the table port during the write adds one cycle. The channelizer writes
+the bins of each beam frame, in FFT output order, into the bin buffer and
+correlates the next four subarray frames against it at the same addresses.
+The correlator writes its accumulators on the first frame of each update and
+adds on the others. Read and write of one address of a two-port RAM never fall
+in the same cycle.
+
+The tracker sees the registered ``frame_strobe``.
+
+- A strobe while ``sched`` is 0 to 511 of a running update splits the
+  snapshot between two steerings. That update is void. ``VOID_COUNT`` counts
+  it and stops at 65,535, and the schedule restarts. The interrupted update
+  starts no channelizer and no fit and commits nothing.
+- A strobe in the lead-in (``sched`` 4065 to 4095) also restarts the
+  schedule, because its word would reach the beam during the capture. It
+  voids nothing, and it restarts the schedule whether or not the coming update
+  runs.
+- A restart sets ``sched`` to 4065 in the next cycle, so the new capture takes
+  its sample 0 exactly 32 cycles after the edge that samples the strobe at
+  the pin. The new word reaches the beam output register 14 cycles after that
+  edge (the table read, the steering register and twelve stages from the
+  window register to the pin), so the new capture sees only the new word.
+- A strobe 4,096 cycles after a restarting one lands at ``sched`` 4064,
+  outside the capture and the lead-in, so strobes every 4,096 cycles restart
+  the schedule at most once and void at most one update. An update that
+  starts after a restart completes whenever the next strobe comes at least
+  544 cycles (32 + 512) after the last, so with any strobe period of 544
+  cycles or more at most every second update is void.
+
+An update is also void, without a restart, when ``CTRL.freeze`` is 1 or
+``beam_valid`` is 0 in any cycle of its capture. Its fit goes straight to its
+done pulse and writes nothing, and ``VOID_COUNT`` does not count it. The mark
+is cleared at ``sched`` 4095. While ``freeze`` is 1 no capture word is
+written, and the channelizer and correlator still run on the frozen
+snapshots. The fit takes ``CTRL.hold`` or ``CTRL.freeze`` as its hold, sampled
+at its start.
+
+Tracking arithmetic
+-------------------
+
+The tracking path follows the rules below bit for bit, as the reference model
+does. Notation is that of the sample path, and ``wrap16`` keeps the low 16
+bits as a signed value.
+
+The channelizer takes frame f (0 to 3) as the 256 samples from 64f on. The
+window ROM holds 256 entries of 12 bits with a peak of 2047, a
+Kaiser-windowed sinc (beta 6) with its cutoff at half a bin.
+
+- Partial sums are ``u[n] = sum over r = 0..3 of h[64r + n] * x[64f + 64r + n]``
+  for n = 0 to 63, exact in 20 signed bits.
+- The FFT input is ``sat(rnd(u, 8), 12)``, which never saturates because
+  abs(u) / 256 is at most 1165.
+
+The FFT is a 64-point radix-2\ :sup:`2` decimation in frequency with three
+stage pairs. Within a block of N points (64, 16, 4) the input index is
+n = (N/2) n1 + (N/4) n2 + n3 and the output index is k = k1 + 2 k2 + 4 k3.
+Each pair works on I and Q alike.
+
+1. BF2I over n1, at full precision.
+2. Multiply by -j where k1 = 1 and n2 = 1, so (re, im) becomes (im, -re).
+3. BF2II over n2, then ``rnd(., 1)``, the only scaling in the FFT.
+4. Twiddle W\ :sub:`N`\ :sup:`n3 (k1 + 2 k2)`, which is entry
+   e = (64 / N) n3 (k1 + 2 k2) mod 64 of the 12-bit twiddle ROM (1.0 = 1024).
+   The products are summed and rounded with ``rnd(., 10)``. The last pair has
+   no twiddle.
+5. Saturate to the width of the pair, 14, 15 and 16 bits.
+
+Bins leave in bit-reversed order (bin k at position bitrev6(k)) as 16-bit I
+and Q, equal to the DFT divided by 8. After pair p the magnitude is at most
+2\ :sup:`p+1` x 2896, so the saturation never engages for 12-bit inputs. The
+RTL is a single-path delay feedback pipeline with natural order in. It keeps
+13, 13, 15, 15, 16 and 16 bits after its six butterflies and 14 and 15 after
+its two twiddles, folds the -j rotation into the adders of the second
+butterfly and builds no saturation.
+
+The correlator forms ``re = rnd(xr*br + xi*bi, 2)`` and
+``im = rnd(xi*br - xr*bi, 2)`` for each lane, bin and frame, with x the lane
+bin and b the beam bin of the same frame. Frame 0 writes and frames 1 to 3
+add, into 32-bit I and Q accumulators at the FFT output address. Bins stay
+within 23,170 in magnitude, so four rounded products stay under 2\ :sup:`30`.
+
+The memories of the tracking path hold these layouts.
+
+- A lane snapshot holds the lane samples as received, ``{I[7:0], Q[7:0]}``,
+  and the beam snapshot holds ``sat(rnd(x, 4), 8)`` of beam I and Q. Word w
+  holds sample 2w in bits 15:0 and sample 2w + 1 in bits 31:16.
+- Step j of a channelizer block reads tap {j[6], j[0]} of the branch pair
+  j[5:1]. Taps 0 and 1 of each branch are summed in the first 64 steps and
+  stored in the partial-sum buffer, one branch an entry, as
+  ``{re[39:20], im[19:0]}`` with bits 63:40 at 0. Taps 2 and 3 are added in
+  the second 64 steps, and one branch sum leaves every cycle, in natural
+  order.
+- The bin buffer holds the beam bin of the current frame at its FFT output
+  position, ``{re[31:16], im[15:0]}`` in bits 31:0.
+- Each correlator RAM holds one lane's accumulators, ``{re[63:32],
+  im[31:0]}``, at the FFT output position. The fit asks for natural bin
+  numbers, and the correlator reverses the bits.
+
+The fit works on the band bins ``k_j = (lo + j) mod 64`` for j = 0 to J, with
+``J = (hi - lo) mod 64``, so the band wraps when lo is above hi and holds
+B = J + 1 bins. The signed frequency ``f_j`` is ``k_j``, or ``k_j - 64`` for
+bins of 32 and above.
+
+- Exponent. m is the OR, over the four lanes, the band bins and both parts, of
+  v for v >= 0 and ``~v`` otherwise. With L the bit length of m,
+  s = max(0, L - 15) and ``c = C >>> s``, so c fits in 16 bits.
+- Delay. ``A = sum over j = 0..J-1 of c[k_(j+1)] * conj(c[k_j])`` in 40-bit
+  accumulators, normalized to 20 bits (sA = max(0, L_A - 19)) and vectored.
+  The angle a (2\ :sup:`-16` turn) gives the measured delay d = -a in units of
+  2\ :sup:`-10` sample, because one bin turns by 1/64 of a cycle per sample of
+  delay.
+- Phase. ``P = sum over j = 0..J of rotate(c[k_j], wrap16(-a * f_j))`` in
+  26-bit accumulators, normalized to 20 bits (sP) and vectored, gives the
+  phase p (2\ :sup:`-16` turn) and the magnitude r.
+- Threshold. A lane is weak when r * 2\ :sup:`s + sP` is below
+  ``MAG_THRESHOLD``. In those units r is K\ :sup:`2` times the magnitude of the
+  derotated sum of the raw accumulators. The RTL makes the same test by
+  marking a lane weak when r is at most ``(MAG_THRESHOLD - 1) >>> (s + sP)``,
+  so a threshold of 0 marks no lane weak.
+- Active lanes. A lane takes part when it is not weak, it was up during this
+  update and the previous one, and the hold is 0. With fewer than two active
+  lanes no loop moves, but the words are still computed from the loop states
+  and committed.
+- Mean. ``mean_d = rnd(sum of d_i * R, 16)`` over the active lanes, with
+  R = 32768, 21845 and 16384 for two, three and four lanes.
+- Delay loop. The state has 20 bits, {int 3, mu 9, frac 8}, in units of
+  2\ :sup:`-17` sample. The target is
+  ``(REF_DELAY << 8) - (d_i - mean_d) * 128`` and the update is
+  ``state += (target - state) >>> DELAY_SHIFT``, clamped to 0 and
+  2\ :sup:`20` - 1. The word takes {int, mu} from state bits 19:8.
+- Phase loop. The state has 16 bits, 2\ :sup:`16` to the turn. With p_ref the
+  phase of the lowest-numbered active lane, ``o_i = wrap16(p_i - p_ref)``,
+  ``mean_o = rnd(sum of o_i * R, 16)`` and the target is
+  ``wrap16(mean_o - o_i)``. The update is
+  ``state = wrap16(state + (wrap16(target - state) >>> PHASE_SHIFT))``.
+- Weight. ``x0 = rnd(LANE_GAIN * 39797, 10)`` is rotated from (x0, 0) by the
+  phase state to (x, y), and ``weight_i = sat(rnd(x, 6), 10)``,
+  ``weight_q = sat(rnd(y, 6), 10)``. The constant 39797 is 2\ :sup:`16` / K,
+  so a gain of 256 at phase 0 gives (256, 0).
+
+The sign conventions follow from these rules. A lane whose snapshot arrives
+late measures a larger d and gets a smaller delay, which closes the loop in
+the right direction. Bin k is rotated by ``wrap16(-a f)``, which takes out
+the delay slope and leaves the phase at bin 0, and the weight turns against
+the measured phase.
+
+One CORDIC serves both modes, with 16 iterations (i = 0 to 15) and a gain
+K = 1.646760. Each step updates x and y from their old values, and every
+shift is arithmetic. The angle register carries four guard bits
+(2\ :sup:`-20` turn), with the arctangent table
+round(atan(2\ :sup:`-i`) / 2 pi * 2\ :sup:`20`)::
+
+    131072 77376 40884 20753 10417 5213 2607 1304 652 326 163 81 41 20 10 5
+
+- Vectoring. For x < 0 the vector is first turned by a quarter, to (y, -x)
+  with z = +2\ :sup:`18` when y >= 0 and otherwise to (-y, x) with
+  z = -2\ :sup:`18`. In each step with y >= 0, x += y >>> i, y -= x >>> i and
+  z += atan_i, and the signs reverse otherwise. The angle is
+  ``wrap16(rnd(z, 4))`` and the magnitude is x, which includes K. Inputs are
+  20 bits, x and y 22 bits and z 21 bits.
+- Rotation. z = angle << 4. For z > 2\ :sup:`18`, (x, y) becomes (-y, x) and
+  z -= 2\ :sup:`18`, and for z < -2\ :sup:`18`, (x, y) becomes (y, -x) and
+  z += 2\ :sup:`18`. In each step with z >= 0, x -= y >>> i, y += x >>> i and
+  z -= atan_i, and the signs reverse otherwise. Inputs are 16 bits, x and y
+  19 bits.
+
+Fit as built
+~~~~~~~~~~~~
+
+The fit reads the band of every lane three times through the single
+accumulator port, 4B reads a pass.
+
+1. Scan. The OR of the one's-complement values gives the common exponent s.
+   One idle cycle follows, because s settles two cycles after the last read.
+2. Pairs. Each lane's adjacent-bin sum is normalized to 20 bits and vectored
+   as soon as it is complete, which gives the lane's angle a.
+3. Rotate. Each bin is rotated by ``-a f`` in the CORDIC and summed. A lane's
+   bins start once its angle is back, and the four derotated sums are
+   vectored after the last bin.
+4. Loops. Sums, means and four update stages, one lane a cycle.
+5. Words. Four rotations of the scaled gain by the new phase states, back to
+   back.
+6. Table write and commit. ``table_we`` stays high until the four tables have
+   taken the write, ``commit_index``, ``table_valid`` and ``UPDATE_COUNT``
+   change at the next edge, and the done pulse follows.
+
+From start to done this takes 12B + 88 cycles, plus one cycle for each strobe
+that holds the table port. A void update goes from start straight to done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+   * - accumulator sample, as read
+     - 32 + 32 bits
+   * - common exponent s
+     - 5 bits, 0 to 16
+   * - scaled bin c
+     - 16 + 16 bits
+   * - adjacent-bin product
+     - 33 + 33 bits
+   * - band sums (one accumulator for both passes)
+     - 40 + 40 bits
+   * - normalized sum, shift max(0, L - 19) up to 21
+     - 20 + 20 bits
+   * - CORDIC x and y, z
+     - 22 bits, 21 bits
+   * - weak-lane limit
+     - 25 bits a lane
+   * - delay loop error
+     - 26 bits
+   * - mean products
+     - 34 bits (the phase product wraps at 32)
+   * - weight start vector x0
+     - 16 bits
+
+The fit takes its inputs at these times.
+
+- ``PASSBAND``, the hold and the record of lanes that went down are taken at
+  the start.
+- ``MAG_THRESHOLD`` is taken when each derotated sum is normalized.
+- ``REF_DELAY`` and the loop shifts are taken in the loop stage, and
+  ``LANE_GAIN`` and the loop states in the word stage.
+- A lane counts as down in an update if it was down at any time since the
+  previous start of a fit that was not void.
+- A load of a loop state from the ring takes effect at once. A load between
+  the start and the loop write of that lane cancels the fit's write of that
+  state, so the loaded value stays. The words use the states as they stand at
+  the word stage, so a load made during the measurement is in the words of the
+  same commit.
+
+The fit and the loop arithmetic are bit exact to the model. Over 200,000
+random vectors of the model's arithmetic (model figures) the vectoring angle of
+a normalized 20-bit input was within 1.03 (rms 0.35) of 2\ :sup:`-16` turn,
+about 0.001 sample of delay, and every steering weight was within one step of
+the rounded ideal. Sums of only 12 bits give angles within 26 of
+2\ :sup:`-16` turn, which matters only for weak lanes that the threshold keeps
+out of the loops.
+
+Steering updates and the frame strobe
+-------------------------------------
+
+The errors are measured against the beam, which contains all four lanes, so
+they sum to zero over the lanes and their common part is invisible to the
+loops. The fit therefore removes the mean error of the active lanes and
+steers the mean delay of the loops to ``REF_DELAY`` and their mean phase to
+0. The lane snapshots are taken before steering, so the difference between
+the measured delays of two lanes is their arrival difference, whatever words
+are applied. The targets do not depend on the loop states, and the targets of
+the active lanes average to ``REF_DELAY`` within rounding, so the loops cannot
+drift together and the beam latency stays where the modem calibrated it.
+
+- Each loop moves its state a fraction 2\ :sup:`-DELAY_SHIFT` or
+  2\ :sup:`-PHASE_SHIFT` of the way to its target at each update. It works on
+  the loop state, not the applied word, so a long frame does not wind it up.
+- The delay state is clamped at 0 and at its full scale, so {int, mu} stays
+  between 0 and 7 + 511/512.
+- A lane that is inactive holds its loop, and its word is written again
+  unchanged. A lane that goes down therefore holds until one full update
+  after its release has passed. The CORDIC result for a zero vector (about
+  99.9 degrees) never reaches a loop.
+- Ring writes to ``LANE_DELAY_STATE`` and ``LANE_PHASE_STATE`` load the loop
+  state as described under Fit as built, and ``LANE_GAIN`` is used from the
+  next word stage on. The ring never writes the table.
+
+The pipeline lag of the beam against the lane snapshots is common to all
+lanes and drops out with the mean. It must stay under 32 samples, where the
+adjacent-bin angle wraps, and is about 12 + D + c samples here.
+
+The four new words are written in one cycle, at address ``commit_index + 1``
+of all four tables. Only then does ``commit_index`` advance and
+``table_valid`` become 1. On a frame strobe each lane reads the entry at
+``commit_index`` of its table into its steering register. A strobe
+therefore always swaps in one complete update for all four lanes, and a
+strobe in the cycle of the write takes the previous entry. The new word takes
+effect on the sample that enters the tap register in the cycle after the word
+is loaded.
+
+After a core reset the tables hold no valid entry. All lanes then apply
+the reset word {``REF_DELAY.int``, ``REF_DELAY.mu``, 1.0, 0}, and each strobe
+loads the reset word until the first complete commit after that reset.
+
+Each steering table RAM serves three requesters in a fixed priority:
+the lane read at a strobe, the write of the fit, then a ring read. A fit
+write that loses to a strobe waits one cycle, and the four tables move
+together. The lane reads once per strobe and the fit writes once per update,
+so neither starves the other unless strobes come in consecutive cycles.
+
+Passband
+--------
+
+The samples are complex, so bins 32 to 63 are negative frequencies. The band
+wraps past bin 63 when ``lo`` is above ``hi``, and the reset band, lo 48 and
+hi 15, is centred on zero and covers abs(w) < 0.5 pi, the band of the Farrow
+design. A band on one side of zero, such as lo 4 and hi 28, still converges,
+but a delay error then leaks into the phase (about one radian per sample of
+delay), because the derotation pivots near the band's centre instead of at
+zero.
+
+We measured the reference model with a source flat over abs(w) < 0.5 pi at
+24 LSB rms on each lane, independent noise of 3 LSB rms on each lane, lane
+offsets of 0.3, -0.7, 1.2 and -0.8 samples, and the beam snapshot 12 samples
+behind the lanes. The single-update figures come from 40 sources with the
+steering already aligned, and the loop figures from 20 sources after 16
+updates from reset with both shifts at 2. They are model figures, not
+measurements of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - One update, delay rms (max)
+     - One update, phase rms (max)
+     - Loop, delay rms (max)
+     - Loop, phase rms (max)
+   * - lo 4, hi 28
+     - 0.077 (0.19) sample
+     - 0.074 (0.18) rad
+     - 0.042 (0.11) sample
+     - 0.042 (0.11) rad
+   * - lo 48, hi 15
+     - 0.047 (0.13) sample
+     - 0.007 (0.03) rad
+     - 0.022 (0.07) sample
+     - 0.011 (0.02) rad
+
+Floorplan
+---------
+
+The outline is about twice as wide as deep, at 54% starting utilization with
+macros counted. Routing uses M1 to M7. We sized it first from an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - scan flops
+     - 13,000 x 0.36 um\ :sup:`2` = 4,680 um\ :sup:`2`
+   * - other cells
+     - 37,000 x 0.11 um\ :sup:`2` = 4,070 um\ :sup:`2`
+   * - 256x32 macros
+     - 9 x 8.36 x 42 um = 3,160 um\ :sup:`2`
+   * - 64x64 macros
+     - 6 x 8.36 x 28 um = 1,404 um\ :sup:`2`
+   * - core at 54%
+     - 13,314 / 0.54 = 24,660 um\ :sup:`2`, about 224 x 112 um
+
+The first synthesis of the complete RTL (run r01, at 4 taps) gave
+9,570 um\ :sup:`2` of cells and 4,565 um\ :sup:`2` of macros, which needs
+26,175 um\ :sup:`2` at 54%. The core is 228.96 x 114.48 um (106 by 53 steps
+of 2.16 um), 53.9% full, inside a die of 233.28 x 118.80 um with a margin of
+2.16 um (8 rows) for the pins. A step of 2.16 um is eight rows and 45 M4
+tracks, so the north core edge, and with it the top of every 256x32 RAM, lies
+on the M4 pin grid of the macros. We keep this outline at 3 taps.
+
+The pins follow from the data flow. They stand on M5 at a pitch of 0.96 um
+(20 tracks), in groups.
+
+- The south edge holds the 94 converter and modem pins: lanes 0 to 3 from west
+  to east with 17 pins each, then the 26 modem pins at the east end. Within a
+  lane the order is data bits 0 to 7, ``rx_clkN``, then data bits 8 to 15, as
+  the converter macro fixes it. Each lane group (16.3 um) is centred under
+  the capture region of the lane, and the modem group ends 2 um inside the
+  east core edge. Spread evenly, the 94 pins would be 2.48 um apart on the
+  233.28 um edge of the die, about 52 tracks of M5, so the order binds and
+  the pitch does not.
+- The north edge holds the other 60 pins. The ring group (the ring data and
+  frame pins with ``ring_clk``) is centred at a quarter of the width,
+  ``core_clk`` at the centre, and the control group (the resets, ``scan_en``,
+  ``test_mode`` and the 32 scan pins) at three quarters.
+- ``flow/pin_order.txt`` gives the side, group and order of each pin. It is
+  written by ``scripts/pin_order.tcl``.
+
+The die is divided into bands and columns.
+
+- North band, 42 um deep. Macros sit flush with the north core edge, upright,
+  because their pins lie on one vertical M4 edge, with a 2 um halo. Pairs of
+  macros face each other with their pin edges across one channel, one of
+  them mirrored.
+- Tracking section at the east, 96.3 um wide, from one 256x32 RAM, six 64x64
+  register files, three 10.26 um channels and one 7.02 um channel. The beam
+  snapshot faces the partial-sum buffer of the channelizer, the bin buffer
+  faces correlator RAM 0 and RAM 1 faces RAM 2, each pair across a 10.26 um
+  channel, and RAM 3 faces a 7.02 um channel at the east core edge. The
+  channelizer, correlator and fit sit below them, with the beam adder and
+  output registers at the south end under the modem pins.
+- Lane slots, four of about 33.2 um west of the tracking section, lane 0 at
+  the west. The snapshot RAM and steering table of each lane stand over the
+  middle of its slot across a 7.02 um channel, 23.7 um in all. The lane
+  datapath has a region guide between the south and north bands, sized from
+  its synthesized area at 65% density and no wider than the slot.
+- South band, 12 um deep. The capture flops of each lane have a region of
+  20 x 12 um directly above the pins of the lane.
+- The beam adder is a distributed tree. Lanes 0 and 1 are summed between
+  their columns, lanes 2 and 3 likewise, and the final sum is made in the
+  east, so no lane output crosses the die in one cycle with an add behind it.
+- The ring node sits under the ring pins in the north-west.
+
+The channels must hold the hold buffers that the macro inputs need at each
+corner, about five per input at about 0.07 um\ :sup:`2` each. Placed at 50%
+density along the pin edge, they take 3.6 um for a 64x64 register file (142
+inputs on a 28 um edge) and 0.7 um for a 256x32 RAM (42 inputs on a 42 um
+edge), which fits the 10.26 um and 7.02 um channels with room to route the
+pins out. A script places the macros by querying them by name, on the
+manufacturing grid.
+
+Clock trees
+-----------
+
+- ``core_clk`` enters at the north centre. Insertion is at most 350 ps and
+  skew at most 80 ps at SS, with the clock gate level counted. We expected an
+  LVT tree of this size at about 300 ps of insertion, with 40 to 45 ps more
+  for the gate level. If that margin were lost, the trunk would move to
+  SLVT. RVT clock cells would give about 430 ps and are not used. On the
+  routed 4-tap design of run b12 the register tree had 248 ps of insertion
+  and 27 ps of skew at SS.
+- The SRAM clock pins are hung on the register tree after it is built, each
+  on a buffer of its own, so that the macros are not clocked ahead of their
+  flops. Clock wires are estimated on M5 and the trunk gets double spacing.
+  Insertion and skew at SS are reported after every tree.
+- Each ``rx_clkN`` drives its 32 capture flops from one dedicated buffer
+  level, placed symmetrically about the clock pin, and the FIFO write side
+  from a separate branch. The data pins get the same input buffer cell as the
+  clock. These cells are fixed and left alone by repair, so that the lane
+  capture skew stays within 60 ps at SS and FF.
+- ``ring_clk`` gets a small tree under the ring pins.
+
+Clock gates sit in front of the snapshot, channelizer, correlator and fit,
+which are idle for most of each update. Each is an ICG with its scan enable on
+``scan_en``. Every gate is also open while the core reset is asserted, so the
+synchronous resets behind it act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Open while
+   * - ``u_cg_snapshot``
+     - ``sched`` 0 to 512 of a running update, a channelizer read, or a ring
+       read waiting for its grant
+   * - ``u_cg_channelizer``
+     - the start pulse and the channelizer's busy flag, which covers its
+       reads and the bins of its last block
+   * - ``u_cg_correlator``
+     - a bin from the channelizer, the correlator's own pipeline, and an
+       accumulator read with the cycle after it
+   * - ``u_cg_fit``
+     - the start pulse, the fit's busy and done, a ring write of a lane's
+       delay or phase state, and any lane down
+
+The fit keeps its loop states and its record of lanes that went down behind
+its gate, which is why a ring write and a lane that is down open it.
+
+Scan uses 16 chains: 0 to 3 on ``rx_clk0`` to ``rx_clk3``, 4 on ``ring_clk``
+and 5 to 15 on ``core_clk``. No chain crosses a domain, falling-edge flops
+come first in their chain, and no chain ends on the first stage of a
+synchronizer. The scan ports stand in the RTL with the outputs tied low, so
+the RTL, the netlist and the LEF agree.
+
+Power and cells
+---------------
+
+- The grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
+  0.288 um wide every 10.8 um, and M7 straps 0.544 um wide every 21.6 um that
+  are the supply pins of the block. Nothing is routed above M7.
+- The macros have their supply rails on M4, so M5 straps cross each macro
+  every 2.16 um and join the M6 straps above.
+- Static IR drop is at most 2% on each rail, taking 2.0 mW for each 256x32 and
+  1.5 mW for each 64x64 macro, 27 mW for the 15 macros. Sign-off computes it
+  at the typical corner, where 2% of 0.70 V is 14 mV.
+- In the chip the block is one level of a hierarchy, and its drop adds to the
+  drop in the grid and bumps above it. The 2% limit is then divided between
+  the levels. We sign off the block fed at its M7 pins and aim at no more
+  than 1% there, leaving at least half of the limit to the top.
+- Flops are RVT or LVT and clock cells LVT. SLVT is used only where a path
+  needs it, within 25% of the cells.
+
+Targets and how they are measured
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - setup and hold in both modes at SS and FF, with extracted parasitics
+       and 5% OCV, port budgets, slew, capacitance and fanout
+     - ``signoff``
+   * - placement, routing, power grid, static IR drop at most 2% per rail,
+       DRC and LVS
+     - ``signoff``
+   * - throughput of one beam sample every cycle and a steering update every
+       4,096 cycles
+     - testbench figures ``beam_rate_pct`` and ``update_interval_cycles``
+       from the workload run
+   * - latency of at most 21 cycles plus the integer delay
+     - testbench figure ``latency_cycles``
+   * - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS
+     - the project's clock report script, after each clock tree
+   * - lane capture skew at most 60 ps for each lane at SS and FF
+     - the project's lane capture skew report
+   * - SLVT at most 25% of cells
+     - the project's cell count script
+   * - 54% starting utilization, pin sides, keep-outs, macro orientation,
+       scan chains, routing layers
+     - the project's floorplan check on the placed design
+   * - size of about 50,000 cells
+     - placed standard cells without fill, tap or decap, from ``signoff``
+
+A target that is not met yet stands in ``signoff/pending`` with its figure.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.

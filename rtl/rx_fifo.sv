@@ -136,7 +136,7 @@ module rx_fifo (
       measured_edge <= 1'b0;
     end else begin
       sample_valid <= reading;
-      if (!run_seen) begin
+      if (!run_seen || !rx_up_seen) begin
         armed <= 1'b1;
         counting <= 1'b0;
         reading <= 1'b0;
@@ -192,7 +192,8 @@ module rx_fifo (
 
   assign level = count_seen - read_count;
 
-  // Flags wait one cycle for run_seen, because a stopping writer clears its pointer in one step
+  // Flags wait one cycle for run_seen, because a stopping writer clears its pointer in one step.
+  // A lane reset also stops the reader and masks the flags, even when its converter clock has stopped.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       under_seen <= 1'b0;
@@ -202,8 +203,8 @@ module rx_fifo (
     end else begin
       under_seen <= reading && (level == 4'd0 || level[3]);
       over_seen <= reading && level == 4'd7;
-      fifo_underflow <= under_seen && run_seen;
-      fifo_overflow <= over_seen && run_seen;
+      fifo_underflow <= under_seen && run_seen && rx_up_seen;
+      fifo_overflow <= over_seen && run_seen && rx_up_seen;
     end
   end
 

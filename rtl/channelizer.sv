@@ -199,6 +199,7 @@ module channelizer (
 
   tpram_64x64 u_psum_ram (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (psum_re),
     .raddr (psum_raddr),
     .rdata (psum_rdata),
@@ -449,6 +450,7 @@ module channelizer (
 
   tpram_64x64 u_bin_ram (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (bin_re),
     .raddr (read_step[5:0]),
     .rdata (bin_rdata),

@@ -144,6 +144,7 @@ module correlator (
 
   tpram_64x64 u_acc_ram0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (acc_ren[0]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[0]),
@@ -154,6 +155,7 @@ module correlator (
 
   tpram_64x64 u_acc_ram1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (acc_ren[1]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[1]),
@@ -164,6 +166,7 @@ module correlator (
 
   tpram_64x64 u_acc_ram2 (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (acc_ren[2]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[2]),
@@ -174,6 +177,7 @@ module correlator (
 
   tpram_64x64 u_acc_ram3 (
     .clk   (clk),
+    .rst_n (rst_n),
     .re    (acc_ren[3]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[3]),

@@ -2,7 +2,7 @@
 package saury_pkg;
 
   // SIZING
-  parameter int FARROW_TAPS = 4;  // accepted 3 to 6
+  parameter int FARROW_TAPS = 3;  // accepted 3 to 6; 3 comes nearest the planned size
   localparam int INTERP_TAP = (FARROW_TAPS - 1) / 2;
   localparam int LANES = 4;
 

@@ -1,0 +1,2 @@
+tb/saury_ref_pkg.sv
+tb/saury_ttd_tb.sv

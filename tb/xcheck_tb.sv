@@ -1,0 +1,201 @@
+module xcheck_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real CORE_PERIOD = 0.888889;
+  localparam real RX_PERIOD = 1.777778;
+  localparam real RING_PERIOD = 4.0;
+  localparam real RX_PHASE [4] = '{0.178, 0.622, 1.067, 1.511};
+  localparam real RESET_NS = 40.0;        // 45 core, 22 rx and 10 ring cycles
+  localparam int RUN_CYCLES = 4600;       // core cycles after release, past the first steering commit
+  localparam int STROBE_CYCLES [2] = '{200, 4300};
+
+  // DUT PINS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n;
+  logic [3:0]  rx_clk = '0;
+  logic [3:0]  rx_rst_n;
+  logic [15:0] rx_data [4] = '{default: '0};
+  logic [23:0] beam_data;
+  logic        beam_valid;
+  logic        frame_strobe = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [15:0] scan_out;
+
+  saury_ttd dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (rx_clk[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_clk3        (rx_clk[3]),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .rx_data0       (rx_data[0]),
+    .rx_data1       (rx_data[1]),
+    .rx_data2       (rx_data[2]),
+    .rx_data3       (rx_data[3]),
+    .beam_data      (beam_data),
+    .beam_valid     (beam_valid),
+    .frame_strobe   (frame_strobe),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx
+    initial begin
+      #(RX_PHASE[lane]);
+      forever #(RX_PERIOD / 2) rx_clk[lane] = ~rx_clk[lane];
+    end
+
+    // Converter data changes a quarter period after each edge, so it is centred on the edges.
+    initial begin
+      logic [15:0] state;
+      state = 16'h1d0f + 16'(lane * 16'h3a5);
+      #(RX_PHASE[lane] + RX_PERIOD / 4);
+      forever begin
+        state = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+        rx_data[lane] = state;
+        #(RX_PERIOD / 2);
+      end
+    end
+  end
+
+  // CHECK COUNTS
+  int core_cycle = 0;
+  int valid_cycles = 0;
+  int unknown [string];
+  int checked [string];
+
+  // RESETS
+  // Every domain starts from X. The resets fall from X ahead of the first clock edge, so that the
+  // synchronizers see an asserting edge, and all are released together.
+  bit released = 1'b0;
+
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    rx_rst_n = '1;
+    ring_rst_n = 1'b1;
+    released = 1'b1;
+  end
+
+  // RING TRAFFIC
+  // A read of ID and STATUS, a write of CTRL and a frame for the next node, so the node answers
+  // and forwards while its outputs are watched.
+  task automatic send_frame(input logic [7:0] header, input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] bytes [7];
+    bytes = '{header, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
+    for (int index = 0; index < 7; index++) begin
+      @(negedge ring_clk);
+      ring_in_frame = index == 0;
+      ring_in_data = bytes[index];
+    end
+    @(negedge ring_clk);
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  initial begin
+    wait (released);
+    repeat (20) @(negedge ring_clk);
+    send_frame(8'h00, 16'h0000, 32'h0);
+    repeat (40) @(negedge ring_clk);
+    send_frame(8'h40, 16'h0001, 32'h1);
+    repeat (40) @(negedge ring_clk);
+    send_frame(8'h00, 16'h0002, 32'h0);
+    repeat (40) @(negedge ring_clk);
+    send_frame(8'h01, 16'h0001, 32'h0);
+  end
+
+  // FRAME STROBES
+  // The second strobe comes after the first steering commit and swaps in the fitted words.
+  initial begin
+    wait (released);
+    for (int index = 0; index < 2; index++) begin
+      while (core_cycle < STROBE_CYCLES[index]) @(negedge core_clk);
+      frame_strobe = 1'b1;
+      @(negedge core_clk);
+      frame_strobe = 1'b0;
+    end
+  end
+
+  // CHECKS
+  function automatic void judge(string name, logic good, string fault = "unknown");
+    checked[name]++;
+    if (!good) begin
+      if (!unknown.exists(name)) begin
+        $display("%t: %s %s, first after reset", $time, name, fault);
+        unknown[name] = 0;
+      end
+      unknown[name]++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (released) begin
+      core_cycle++;
+      judge("beam_valid", !$isunknown(beam_valid));
+      judge("scan_out", scan_out === 16'h0000, "not 0");
+      if (beam_valid === 1'b1) begin
+        valid_cycles++;
+        judge("beam_data", !$isunknown(beam_data));
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (released) begin
+      judge("ring_out_frame", !$isunknown(ring_out_frame));
+      judge("ring_out_data", !$isunknown(ring_out_data));
+    end
+  end
+
+  // VERDICT
+  initial begin
+    automatic string names [5] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out"};
+    automatic int failed = 0;
+    wait (released);
+    wait (core_cycle == RUN_CYCLES);
+    foreach (names[index]) begin
+      automatic int count = unknown.exists(names[index]) ? unknown[names[index]] : 0;
+      automatic int total = checked.exists(names[index]) ? checked[names[index]] : 0;
+      $display("%s: %0d of %0d samples failed", names[index], count, total);
+      if (count != 0 || total == 0) begin
+        failed++;
+      end
+    end
+    $display("beam_valid was 1 in %0d of %0d cycles", valid_cycles, RUN_CYCLES);
+    if (failed != 0) begin
+      $error("XCHECK FAIL: %0d outputs unknown or never sampled after reset", failed);
+    end else begin
+      $display("XCHECK PASS");
+    end
+    $finish;
+  end
+
+endmodule

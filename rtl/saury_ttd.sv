@@ -261,7 +261,7 @@ module saury_ttd (
     .table_we          (table_we),
     .table_waddr       (table_waddr),
     .table_wdata       (table_wdata),
-    .table_write_done  (&table_write_done),
+    .table_write_done  (table_write_done[0]),
     .commit_index      (commit_index),
     .table_valid       (table_valid),
     .snap_req          (snap_req),

@@ -149,8 +149,9 @@ The block has 16 scan chains, each in one clock domain, with ``scan_in[k]``
 and ``scan_out[k]`` on the north edge. Chains 0 to 3 shift on ``rx_clk0`` to
 ``rx_clk3``, chain 4 on ``ring_clk`` and chains 5 to 15 on ``core_clk``.
 Shift mode has ``scan_en`` and ``test_mode`` at 1 and all clocks at
-100 MHz. While ``test_mode`` is 1 the reset pins drive the domain resets
-directly, so the tester must hold them high during shift. The scan flops of
+100 MHz. While ``test_mode`` is 1 every domain is held out of reset, so
+the scan chains alone set the state, and the reset pins only clear the
+synchronizers. The scan flops of
 the kit have an inverting output, and the stitching report gives the length
 and inversion of each chain.
 

@@ -704,8 +704,8 @@ Ring reset, first cycle after
    new access waits until the core has finished it.
 
 Scan mode
-   With ``test_mode`` at 1 each reset pin drives its domain reset directly,
-   without the synchronizer. With ``scan_en`` at 1 all clock gates are open
+   With ``test_mode`` at 1 every domain is held out of reset, so the scan
+   chains alone set the state. With ``scan_en`` at 1 all clock gates are open
    and each chain shifts on its domain clock. No chain crosses a domain. The
    ports then carry scan data, so the modem and the ring must ignore
    ``beam_data``, ``beam_valid`` and ``ring_out_frame`` while ``test_mode`` is

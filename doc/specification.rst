@@ -96,8 +96,9 @@ asynchronously and released through a ``reset_sync`` in its domain, which
 keeps it asserted for four rising edges of the domain clock after the pin
 rises. Only the synchronizers have asynchronous resets. Control registers are
 reset synchronously and datapath registers have no reset, because the
-ASAP7 scan flops have no reset pin. While ``test_mode`` is 1 each pin drives
-its domain reset directly, so the tester controls it.
+ASAP7 scan flops have no reset pin. While ``test_mode`` is 1 every domain is
+held out of reset and the scan chains alone set the state. An OR gate does
+this, so the raw reset pin reaches nothing but its synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset
 can be asserted alone, at any time, and the table gives what it clears and

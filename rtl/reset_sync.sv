@@ -18,7 +18,8 @@ module reset_sync #(
     end
   end
 
-  // In test mode the pin drives the domain's reset directly, so scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : chain[STAGES-1];
+  // Test mode holds the domain out of reset, so scan alone sets the state. An OR keeps the raw
+  // pin away from the domain's reset net, which a bypass multiplexer would not.
+  assign rst_n_out = chain[STAGES-1] | test_mode;
 
 endmodule

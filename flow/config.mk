@@ -1,0 +1,46 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+export DESIGN_NAME = saury_ttd
+export DESIGN_NICKNAME = saury_ttd
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, so the flow only reads it.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/saury_ttd.v
+export SDC_FILE = $(PROJECT_DIR)/sdc/saury_ttd_flow.sdc
+export ASAP7_USE_VT = RVT LVT
+
+# LIBRARIES AND CORNERS
+export MACRO_NAMES = fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# FLOORPLAN
+# Core from the first synthesis at 54% utilization of cells and macros, twice as wide as deep, with a
+# 2.16 um margin (8 rows, 40 sites) for the pins.
+export DIE_AREA = 0 0 233.28 118.8
+export CORE_AREA = 2.16 2.16 231.12 116.64
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PRE_PDN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
+
+# CELLS
+# Scan flops may be sized like any cell, so only cells without a scan twin and the platform's congested
+# and clock-gate cells stay barred. The platform sets this list after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# CLOCK TREE, ROUTING AND LATER STEPS
+-include $(PROJECT_DIR)/flow/backend.mk

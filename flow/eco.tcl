@@ -1,0 +1,133 @@
+# DESIGN
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set out $::env(ECO_RESULTS)
+file mkdir $out
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+
+# TIMING BY CLOCK
+proc timing_summary {title} {
+    set lines [list $title [format "%-10s %-6s %10s %10s %10s" clock corner setup_ps tns_ps hold_ps]]
+    foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
+        foreach corner {slow fast} {
+            set setup [lindex [find_timing_paths -path_group $clock -corner $corner -path_delay max] 0]
+            set hold [lindex [find_timing_paths -path_group $clock -corner $corner -path_delay min] 0]
+            set tns 0.0
+            foreach path [find_timing_paths -path_group $clock -corner $corner -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            lappend lines [format "%-10s %-6s %10.1f %10.1f %10.1f" $clock $corner \
+                [expr {$setup eq "" ? "inf" : [get_property $setup slack]}] $tns \
+                [expr {$hold eq "" ? "inf" : [get_property $hold slack]}]]
+        }
+    }
+    return $lines
+}
+
+# Each corner reads the extraction through read_spef of its own, so the fast corner's hold is judged as
+# sign-off judges it.
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# BEFORE
+extract $out/eco_before.spef
+set report [timing_summary "Routed database before the ECO"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# REPAIR
+# Every cell's master and place are noted first, so only what the repair adds or changes is placed and
+# routed again.
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Unchanged cells are locked around detailed placement, so only the new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# NETS TO ROUTE AGAIN
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+        lappend changed $inst
+    }
+}
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 991 "ECO: [llength $changed] cells added or changed, [dict size $nets] nets to route again"
+
+# ROUTE
+global_route -end_incremental
+detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# AFTER
+extract $out/eco_after.spef
+set report [concat $report [list ""] [timing_summary "After the ECO"]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach line $report {
+    puts $line
+}
+set channel [open $out/eco_timing.rpt w]
+puts $channel [join $report \n]
+close $channel
+
+# The finish stage of the flow takes these as its filled database.
+write_db $out/6_1_fill.odb
+write_sdc $out/6_1_fill.sdc

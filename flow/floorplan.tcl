@@ -1,0 +1,158 @@
+# BANDS AND CHANNELS
+# The flow sources this file inside a procedure, so the procedures below take what they need as arguments.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+set north_band 42.0
+set south_band 12.0
+# The tap step cuts the rows 2 um from every macro, the same halo as below, and puts a tap cell at both
+# ends of each short row in a channel.
+set halo 2.0
+# A channel holds two halos and the wires of the pins that face it on M3 and M5, about 48 tracks a micron:
+# 150 pins between two 256x32 RAMs and 290 beside a 64x64 register file, whose write mask is tied. That
+# leaves room for about five hold buffers an input.
+set channel_256x32 7.02
+set channel_64x64 10.26
+set lane_density 0.65
+
+# Macros are found by the end of their path, since the units sit at different depths of the hierarchy.
+proc find_macro {block path} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$path" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 901 "floorplan: [llength $found] macros end in $path"
+    }
+    return [lindex $found 0]
+}
+
+proc master_width {block path} {
+    set master [[find_macro $block $path] getMaster]
+    return [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
+}
+
+proc master_height {block path} {
+    set master [[find_macro $block $path] getMaster]
+    return [expr {[$master getHeight] / double([$block getDbUnitsPerMicron])}]
+}
+
+proc on_sites {value} {
+    return [expr {round($value / 0.054) * 0.054}]
+}
+
+# Macros stand upright and flush with the north core edge. place_macro moves each one to put its pins on
+# M4 tracks, which can lift it past the edge: it then goes one track lower.
+proc place_north {block path left orient top halo} {
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [find_macro $block $path]
+    set name [$inst getName]
+    set bottom [expr {$top - [master_height $block $path]}]
+    place_macro -macro_name $name -location [list $left $bottom] -orientation $orient
+    if {[[$inst getBBox] yMax] > round($top * $dbu)} {
+        set bottom [expr {[[$inst getBBox] yMin] / double($dbu) - 0.048}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $left $bottom] -orientation $orient
+    }
+    $inst setPlacementStatus FIRM
+    set margin [expr {round($halo * $dbu)}]
+    odb::dbBox_create $inst $margin $margin $margin $margin
+    return [expr {[[$inst getBBox] xMax] / double([$block getDbUnitsPerMicron])}]
+}
+
+proc unit_area {block patterns} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[matches [$inst getName] $patterns]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
+}
+
+# A pattern list holds glob patterns, and patterns after a "-" leave cells out.
+proc matches {name patterns} {
+    set match 0
+    set keep 1
+    foreach pattern $patterns {
+        if {$pattern eq "-"} {
+            set keep 0
+        } elseif {[string match $pattern $name]} {
+            set match $keep
+        }
+    }
+    return $match
+}
+
+proc make_region {block name left bottom right top patterns} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[matches [$inst getName] $patterns]} {
+            $region addInst $inst
+            incr count
+        }
+    }
+    utl::info FLW 902 [format "region %s: %d cells in %.2f x %.2f um at (%.2f, %.2f)" $name $count \
+        [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
+}
+
+# TRACKING SECTION
+# The beam snapshot and the channelizer's two buffers, then the four correlator RAMs, pair up across shared
+# channels along the north edge of the east section. The last correlator RAM faces a channel of its own at
+# the east core edge.
+set ram_width [master_width $block u_snapshot4.u_ram.u_macro]
+set regfile_width [master_width $block u_acc_ram0.u_macro]
+set tracking_width [expr {$ram_width + 6 * $regfile_width + 3 * $channel_64x64 + $channel_256x32}]
+set tracking_left [on_sites [expr {$core_right - $tracking_width}]]
+
+set left $tracking_left
+set left [place_north $block u_snapshot4.u_ram.u_macro $left MY $core_top $halo]
+set left [place_north $block u_psum_ram.u_macro [expr {$left + $channel_64x64}] R0 $core_top $halo]
+set left [place_north $block u_bin_ram.u_macro $left MY $core_top $halo]
+set left [place_north $block u_acc_ram0.u_macro [expr {$left + $channel_64x64}] R0 $core_top $halo]
+set left [place_north $block u_acc_ram1.u_macro $left MY $core_top $halo]
+set left [place_north $block u_acc_ram2.u_macro [expr {$left + $channel_64x64}] R0 $core_top $halo]
+place_north $block u_acc_ram3.u_macro $left MY $core_top $halo
+
+# LANE COLUMNS
+# The four lanes share the west section in equal slots, lane 0 at the west. Each lane's snapshot RAM and
+# steering table stand over the middle of its slot with their pins facing across one channel.
+set slot [expr {($tracking_left - $core_left) / 4.0}]
+set band_bottom [expr {$core_bottom + $south_band}]
+set band_top [expr {$core_top - $north_band}]
+foreach lane {0 1 2 3} {
+    set middle [expr {$core_left + ($lane + 0.5) * $slot}]
+    set left [on_sites [expr {$middle - $ram_width - $channel_256x32 / 2.0}]]
+    set left [place_north $block u_snapshot$lane.u_ram.u_macro $left MY $core_top $halo]
+    place_north $block u_steer_table$lane.u_ram.u_macro [expr {$left + $channel_256x32}] R0 $core_top $halo
+
+    # Each column holds its lane's FIFO, delay line, Farrow filter and weight multiplier at the lane
+    # density, but no wider than its slot.
+    set lane_patterns [list u_lane$lane.* - u_lane$lane.u_rx_capture.*]
+    set area [unit_area $block $lane_patterns]
+    set width [expr {min($slot, $area / ($band_top - $band_bottom) / $lane_density)}]
+    set column_left [on_sites [expr {$middle - $width / 2.0}]]
+    set column_right [on_sites [expr {$middle + $width / 2.0}]]
+    make_region $block lane$lane $column_left $band_bottom $column_right $band_top $lane_patterns
+
+    # The capture flops sit in the south band right above the lane's pins.
+    make_region $block capture$lane [on_sites [expr {$middle - 10.0}]] $core_bottom \
+        [on_sites [expr {$middle + 10.0}]] $band_bottom [list u_lane$lane.u_rx_capture.*]
+}
+
+# PINS
+source [file join [file dirname [info script]] pins.tcl]

@@ -1,0 +1,21 @@
+run,date,commit,stage,wns_core_ps,tns_ps,wns_rx_ps,wns_ring_ps,hold_ps,overflow,drc,cells,area_um2,notes
+r01,2026-12-20,4e6de43,synth,-80,,,,,,,65215,9570.0,first synthesis of the complete RTL; 13548 flops and 51648 logic cells; estimate misses core_clk in the fit CORDIC; sets the outline
+r02,2026-12-20,4e6de43,place,-118.1,-9116.2,187.1,1570.7,-8.1,,,68465,10816.6,placement without timing repair; multiplier and Farrow adders built as ripple chains
+r03,2026-12-20,4e6de43,place,-86.0,-8640.7,187.8,1594.0,-8.2,,,69194,10895.9,synthesis keeps 25 ps more setup uncertainty and a 1.10 late derate for the scan flops and wires
+r04,2026-12-20,4e6de43,place,-112.7,-7898.6,188.1,1594.7,-8.5,0.0958,,68971,10891.3,scan flops may be sized; weak full adders drive long wires
+r05,2026-12-20,4e6de43,place,29.2,0.0,193.0,1523.5,1.6,0.0958,,69690,10706.9,setup repair after detailed placement; all clocks met with ideal clocks
+r06,2026-12-20,4e6de43,equivalence,,,,,,,,69690,,placed netlist proved equal to the RTL in 57 s with the synthesis stages as hints; 17 min and no answer without them
+b01,2026-12-20,4e6de43,cts,-133.9,-992.4,,,3.7,,,,,every clock net in one tree call and SRAMs on leaf nets; gated branches stack on the core tree (456 ps insertion); see b02_cts_two_pass.rst
+b02,2026-12-20,4e6de43,cts,16.0,0.0,178.5,1424.7,10.0,,,71867,15945,FIFO branches by net list then core_clk and ring_clk from their ports; SRAMs on their own leaf-level buffers; 256 ps insertion and 14 ps skew
+b03,2026-12-20,4e6de43,global route,9.8,0.0,,,10.8,138,,,16004,layer adjustments M2 0.50 M3 0.35 others 0.25; overflow in tracks; see b08_global_route_layers.rst
+b04,2026-12-20,4e6de43,global route,9.7,0.0,,,10.9,31,,,16004,0.25 on every layer
+b05,2026-12-20,4e6de43,global route,9.6,0.0,,,10.9,20,,,16006,horizontal layers eased: M2 0.15 M4 0.20 M6 0.20
+b06,2026-12-20,4e6de43,global route,9.3,0.0,,,10.9,8,,,16004,M2 0.10 M4 0.15 M6 0.15
+b07,2026-12-20,4e6de43,global route,9.8,0.0,,,10.9,2,,,15999,vertical layers eased: M3 0.15 M5 0.20 M7 0.20
+b08,2026-12-20,4e6de43,global route,9.6,0.0,,,10.9,0,,,16001,M3 0.10; no overflow
+b09,2026-12-20,4e6de43,global route,14.1,0.0,,,10.2,1,,,16025,b02 tree with b08 settings; one M6 track left; detailed route stopped by the entry check; M6 to 0.10
+b10,2026-12-20,4e6de43,global route,11.0,0.0,,,10.6,1,,,15759,new placement; one M2 track left at the top of the south band in lane 1
+b11,2026-12-20,4e6de43,global route,22.3,0.0,,,10.3,2,,,15761,new placement with M2 0.05; two tracks left; M2 back to 0.10 and M4 to 0.10 cleared it
+b12,2026-12-20,4e6de43,eco,24.8,0.0,222.5,1495.1,9.8,0,0,72918,15762,full back end on the new placement: route clean; ECO padded 20 narrow hold ends; views and project checks pass; see b12_first_route.rst
+r07,2026-12-20,4e6de43,place,5.8,0.0,194.4,1536.4,1.7,0.0963,,69429,10742.7,scan chains no longer end on a synchronizer's first stage; sign-off's crossing check had found two that did
+r08,2026-12-20,3e5b640,place,19.4,0.0,192.4,1533.3,1.7,0.0951,,66303,10297.5,FARROW_TAPS at 3: synthesis 63387 cells and 13284 flops; -93.4 ps before the setup repair; 52.9% at the floorplan in the outline of r01

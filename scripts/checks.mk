@@ -1,0 +1,143 @@
+.PHONY: scan-sim xcheck checks-test test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset \
+    test-lane-skew test-slvt-share test-clock-report
+
+# NETLIST CHECKS
+# The routed netlist and database are the ECO variant's, which is the one handed off.
+CHECKS_DIR := build/checks
+ROUTED_DIR ?= $(PNR_WORK)/results/asap7/$(TOP)/eco
+ROUTED_NETLIST := $(ROUTED_DIR)/6_final.v
+ROUTED_DB := $(ROUTED_DIR)/6_final.odb
+CHECKS_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(CHECKS_DIR)/flow
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell
+PIN_LEFS := $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram7_256x32.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+MACRO_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv
+
+# The simulator's own command comes from tools/, and a check without it must stop.
+need_simulator = $(if $(value simulate),,$(error the make function simulate is missing from tools/tools.mk))
+
+# $(call gate_sim,folder,netlist,bench): cell models and file list for a bench on a netlist
+define gate_sim
+$(need_simulator)
+python3 scripts/gate_models.py $(CELL_MODELS) $(1)/cells.v $(2)
+printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(2) $(3) > $(1)/files.f
+endef
+
+# SCAN SHIFT
+# Chains are traced in the netlist, and a walking one and a pseudo-random run are then shifted through
+# every chain with scan_en and test_mode held at 1 and every clock at 10 ns.
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+$(SCAN_DIR)/routed/chains.txt: $(ROUTED_NETLIST) scripts/scan_shift.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/scan_shift.py $< $(@D) --lef $(PIN_LEFS)
+
+scan-sim: $(SCAN_DIR)/routed/chains.txt
+	$(call gate_sim,$(SCAN_DIR)/routed,$(ROUTED_NETLIST),$(SCAN_DIR)/routed/scan_shift_tb.sv)
+	$(call simulate,$(SCAN_DIR)/routed/files.f,scan_shift_tb,$(SCAN_DIR)/routed/sim.log,$(THREADS)) \
+	    || { tail -25 $(SCAN_DIR)/routed/sim.log; exit 1; }
+	sed -n '/^chain  clock/,$$p' $(SCAN_DIR)/routed/sim.log | grep -v warning
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/routed/sim.log
+
+# FOUR-STATE
+# The RTL and the synthesized netlist start from X, take every reset for a few cycles of each clock and
+# run past the first steering commit. The routed netlist is left out, because its scan_out carries the
+# last flop of each chain.
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+RTL_MODELS := $(wildcard tb/models/*.sv)
+
+# $(call four_state,folder): runs the bench on folder/files.f
+define four_state
+$(call simulate,$(1)/files.f,xcheck_tb,$(1)/sim.log,$(THREADS)) || { tail -12 $(1)/sim.log; exit 1; }
+grep -E "samples failed|beam_valid was" $(1)/sim.log
+grep -q "^XCHECK PASS" $(1)/sim.log
+endef
+
+xcheck: $(NETLIST)
+	$(need_simulator)
+	rm -rf $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
+	printf '%s\n' $(RTL) $(RTL_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/rtl/files.f
+	$(call four_state,$(XCHECK_DIR)/rtl)
+	$(call gate_sim,$(XCHECK_DIR)/netlist,$(NETLIST),tb/xcheck_tb.sv)
+	$(call four_state,$(XCHECK_DIR)/netlist)
+
+# BAD INPUTS
+# Each test passes only when its check fails on a copy that is broken on purpose, and fails in the
+# way that the copy was broken.
+TEST_DIR := $(CHECKS_DIR)/tests
+
+checks-test: test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset test-lane-skew \
+    test-slvt-share test-clock-report check-floorplan-test
+
+$(TEST_DIR)/scan_%.v: $(ROUTED_NETLIST) $(SCAN_DIR)/routed/chains.txt tests/cases/scan_fault.py
+	mkdir -p $(@D)
+	python3 tests/cases/scan_fault.py $< $(SCAN_DIR)/routed/chains.txt $@ --fault $*
+
+test-scan-cut: $(TEST_DIR)/scan_cut.v
+	rm -rf $(TEST_DIR)/scan_cut && mkdir -p $(TEST_DIR)/scan_cut
+	if python3 scripts/scan_shift.py $< $(TEST_DIR)/scan_cut --lef $(PIN_LEFS) > $(TEST_DIR)/scan_cut.log; then \
+	    echo "the scan trace passed a chain tied low in the middle"; exit 1; fi
+	grep "^chain 9: link 1'b0 is constant" $(TEST_DIR)/scan_cut.log
+
+test-scan-swap: $(TEST_DIR)/scan_swap.v
+	rm -rf $(TEST_DIR)/scan_swap && mkdir -p $(TEST_DIR)/scan_swap
+	if python3 scripts/scan_shift.py $< $(TEST_DIR)/scan_swap --lef $(PIN_LEFS) > $(TEST_DIR)/scan_swap.log; then \
+	    echo "the scan trace passed two crossed chains"; exit 1; fi
+	grep -E "^chain (6|9): reaches scan_in\[(9|6)\]" $(TEST_DIR)/scan_swap.log
+
+# The chain still traces, so only the shift itself can find the flop that captures.
+test-scan-enable: $(TEST_DIR)/scan_enable.v
+	rm -rf $(TEST_DIR)/scan_enable && mkdir -p $(TEST_DIR)/scan_enable
+	python3 scripts/scan_shift.py $< $(TEST_DIR)/scan_enable --lef $(PIN_LEFS) > $(TEST_DIR)/scan_enable.log
+	$(call gate_sim,$(TEST_DIR)/scan_enable,$<,$(TEST_DIR)/scan_enable/scan_shift_tb.sv)
+	if $(call simulate,$(TEST_DIR)/scan_enable/files.f,scan_shift_tb,$(TEST_DIR)/scan_enable/sim.log,$(THREADS)); \
+	    then echo "the scan shift passed a flop with its scan enable tied low"; exit 1; fi
+	grep -E "^ +9  core_clk .*FAIL$$" $(TEST_DIR)/scan_enable/sim.log
+	! grep -E "^ +([0-8]|1[0-5])  .*FAIL$$" $(TEST_DIR)/scan_enable/sim.log
+
+test-xcheck-reset: tests/cases/fill_count_no_reset.patch
+	$(need_simulator)
+	rm -rf $(TEST_DIR)/no_reset && mkdir -p $(TEST_DIR)/no_reset
+	cp -r rtl $(TEST_DIR)/no_reset/
+	patch -s -d $(TEST_DIR)/no_reset -p1 < $<
+	printf '%s\n' $(addprefix $(TEST_DIR)/no_reset/,$(RTL)) $(RTL_MODELS) tb/xcheck_tb.sv \
+	    > $(TEST_DIR)/no_reset/files.f
+	if $(call simulate,$(TEST_DIR)/no_reset/files.f,xcheck_tb,$(TEST_DIR)/no_reset/sim.log,$(THREADS)); then \
+	    echo "the four-state check passed a lane fill counter without reset"; exit 1; fi
+	grep "beam_valid unknown, first after reset" $(TEST_DIR)/no_reset/sim.log
+
+# Layout copies are made from the routed database, and the checks then read the copy without
+# parasitics, so its wires are estimated from the new placement.
+$(TEST_DIR)/%.odb: $(ROUTED_DB) tests/cases/%.tcl
+	mkdir -p $(@D)
+	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/$*.tcl RUN_LOG_NAME_STEM=$* \
+	    CASE_INPUT=$(abspath $<) CASE_OUTPUT=$(abspath $@) > $(TEST_DIR)/$*.log 2>&1 \
+	    || { tail -5 $(TEST_DIR)/$*.log; exit 1; }
+	grep FLW $(TEST_DIR)/$*.log
+
+# The data input buffer of rx_data1[5] stands 110 um from its pin.
+test-lane-skew: $(TEST_DIR)/data_buffer_moved.odb
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/lane_skew.tcl RUN_LOG_NAME_STEM=lane_skew_bad \
+	    CHECK_DESIGN=$(abspath $<) CHECK_SDC=$(CURDIR)/sdc/saury_ttd_func.sdc \
+	    CHECK_REPORT=$(abspath $(TEST_DIR)/lane_skew.rpt) > $(TEST_DIR)/lane_skew.log 2>&1; then \
+	    echo "the lane skew check passed a data buffer far from its pin"; exit 1; fi
+	grep -E "^lane 1 at (SS|FF): .*FAIL$$" $(TEST_DIR)/lane_skew.rpt
+	! grep -E "^lane [023] at .*FAIL" $(TEST_DIR)/lane_skew.rpt
+
+# A third of the cells are SLVT.
+test-slvt-share: $(TEST_DIR)/every_third_slvt.odb
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share_bad \
+	    CHECK_DESIGN=$(abspath $<) CHECK_REPORT=$(abspath $(TEST_DIR)/slvt_share.rpt) \
+	    > $(TEST_DIR)/slvt_share.log 2>&1; then \
+	    echo "the SLVT share check passed a third of the cells at SLVT"; exit 1; fi
+	grep -E "^SLVT share 3[0-9]\.[0-9]+% .*: FAIL$$" $(TEST_DIR)/slvt_share.rpt
+
+# The fullest core_clk leaf buffer stands 120 um from its flops.
+test-clock-report: $(TEST_DIR)/clock_leaf_moved.odb
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_bad \
+	    CHECK_DESIGN=$(abspath $<) CHECK_SDC=$(CURDIR)/sdc/saury_ttd_func.sdc \
+	    CHECK_REPORT=$(abspath $(TEST_DIR)/clock_report.rpt) > $(TEST_DIR)/clock_report.log 2>&1; then \
+	    echo "the clock tree report passed a leaf buffer far from its flops"; exit 1; fi
+	grep -E "^core_clk +registers .*FAIL$$" $(TEST_DIR)/clock_report.rpt

@@ -1,0 +1,112 @@
+include = "signoff/saury_ttd.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/synth/saury_ttd.v"
+def = "build/pnr/results/asap7/saury_ttd/base/$layout.def"
+gds = "build/pnr/results/asap7/saury_ttd/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/saury_ttd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/saury_ttd_shift.sdc"]
+
+# MACROS
+# The kit's models of both macros are wrong for this design (writes OR into the old word, and the register
+# file's ports differ), so the project's own models stand in.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan; the RTL declares the ports and ties scan_out low"
+
+# CROSSINGS: RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin asserts asynchronously and is released through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes each reset pin around its synchronizer, so scan holds the resets from the pins"
+
+# CROSSINGS: CONVERTER LANES INTO CORE_CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_rx_fifo.write_gray*", "u_lane*.u_rx_fifo.write_count*", "u_lane*.u_rx_fifo.write_run"]
+reason = "the write pointer in Gray code, the word toggle on both core_clk edges and the run level, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_rst_sync*.chain*"]
+reason = "each lane's released reset is seen by the read side through sync_2ff, which then holds the lane down"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_rx_fifo.store*"]
+reason = "FIFO words are read only at slots that the synchronized Gray pointer has passed"
+
+# CROSSINGS: CORE RESET INTO THE OTHER DOMAINS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_sync.chain*"]
+reason = "each FIFO write side and the ring node see the core reset through sync_2ff"
+
+# CROSSINGS: REGISTER RING AND CSR
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ring_drop"]
+reason = "the four-phase request and the sticky drop flag go into core_clk through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.word*"]
+to = ["u_csr.*"]
+reason = "the access is held stable from before the request rises until the answer is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack"]
+reason = "the four-phase answer goes back to ring_clk through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata*", "u_csr.ack_error"]
+to = ["u_ring_node.*"]
+reason = "the response is held stable from before the answer rises until the request falls"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains' ports keep a delay in functional mode too, 20% of their chain's period as in shift mode, so the
+# first and last flop of each chain stay timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 20]

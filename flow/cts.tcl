@@ -119,9 +119,10 @@ proc pin_x {block port} {
     return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 }
 
+# A net may not share its instance's name, since both land in one namespace of the netlist.
 proc new_buffer {block master name input} {
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
     return $inst

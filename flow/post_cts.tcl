@@ -59,7 +59,7 @@ dict for {key pins} $macro_pins {
         set size [lsearch $clock_buffers [[$nearest getMaster] getName]]
         set master [lindex $clock_buffers [expr {min($size + 1, [llength $clock_buffers] - 1)}]]
         set buffer [odb::dbInst_create $block [$db findMaster $master] sram_clock_$index]
-        set target [odb::dbNet_create $block sram_clock_$index]
+        set target [odb::dbNet_create $block sram_clock_${index}_out]
         [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
         [$buffer findITerm Y] connect $target
         $buffer setLocation {*}[$nearest getLocation]

@@ -126,6 +126,10 @@ proc stitch {block chain flops domain} {
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
+        # A tie net that lives on for other loads must not keep the port's name.
+        if {[$old getName] eq [$scan_out getName]} {
+            $old rename "scan_out_tie_$chain"
+        }
         drop_unread $old
     }
     $scan_out connect $net

@@ -1,13 +1,15 @@
 include = "signoff/saury_ttd.limits.toml"
 design = "design.json"
 
+# The scripted ECO's variant of the routed design is the one signed off and handed over.
 [vars]
+variant = "eco"
 layout = "6_final"
 
 [files]
 synth = "build/synth/saury_ttd.v"
-def = "build/pnr/results/asap7/saury_ttd/base/$layout.def"
-gds = "build/pnr/results/asap7/saury_ttd/base/6_final.gds"
+def = "build/pnr/results/asap7/saury_ttd/$variant/$layout.def"
+gds = "build/pnr/results/asap7/saury_ttd/$variant/6_final.gds"
 
 # MODES
 [[mode]]

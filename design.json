@@ -102,7 +102,11 @@
       "tb/saury_ttd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/track_exact_input.hex",
+      "tests/cases/track_exact_snapshot.hex",
+      "tests/cases/track_exact_expect.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -115,7 +119,8 @@
       "+test=track",
       "+test=ring_csr",
       "+test=phase_sweep",
-      "+test=fifo_flags"
+      "+test=fifo_flags",
+      "+test=track_exact"
     ],
     "timescale": "1ns/1ps"
   },

@@ -350,6 +350,7 @@ def fit(acc_i, acc_q, state, settings, lane_down=(False,) * LANES, void=False):
     # derotation and phase
     measured_phase = np.zeros(LANES, dtype=np.int64)
     magnitude = np.zeros(LANES, dtype=np.int64)
+    strength = [0] * LANES
     strong = np.zeros(LANES, dtype=bool)
     for lane in range(LANES):
         angle = wrap(-slope[lane] * frequency, 16)
@@ -360,12 +361,13 @@ def fit(acc_i, acc_q, state, settings, lane_down=(False,) * LANES, void=False):
         phase, length = cordic_vector(sum_i >> norm, sum_q >> norm)
         measured_phase[lane] = phase
         magnitude[lane] = length
-        strong[lane] = (int(length) << (shift + norm)) >= settings.mag_threshold
+        strength[lane] = int(length) << (shift + norm)
+        strong[lane] = strength[lane] >= settings.mag_threshold
 
     lane_down = [bool(v) for v in lane_down]
     active = [strong[lane] and not lane_down[lane] and not state.down_before[lane] for lane in range(LANES)]
     report = {"delay": measured_delay, "phase": measured_phase, "magnitude": magnitude,
-              "shift": shift, "active": active}
+              "strength": strength, "shift": shift, "active": active}
     if void:
         held = [before or down for before, down in zip(state.down_before, lane_down)]
         return LoopState(list(state.delay), list(state.phase), held), None, report
@@ -556,6 +558,179 @@ def write_vectors(out_dir, taps=4, seed=1, count=1024):
     return sorted(files)
 
 
+# EXACT TRACKING RUN
+
+# Data for the bench's bit-exact run of the tracking path. The lanes repeat every 4,096 samples, so
+# every capture holds positions 0 to 511 of the period, and the beam snapshot lags them by the 11
+# cycles from the tap register to the beam output register. The run has three updates.
+# - Held: the ring loads loop states and gains, and the words committed from them are strobed in.
+#   Their gains leave lane 3 alone in the beam.
+# - Second: lane 3 falls below MAG_THRESHOLD, so three lanes move, and the ring loads the phase
+#   state of one of them during the fit.
+# - Third: every lane moves from odd delay states with a delay shift of 0.
+
+EXACT_PERIOD = 4096
+EXACT_BEAM_LAG = 11
+EXACT_DELAYS = [0.3, -0.7, 1.2, -2.0]
+EXACT_PHASES = [0.4, -1.1, 2.0, 0.0]
+EXACT_RMS = [24.0, 24.0, 24.0, 8.0]
+EXACT_HOLD_GAINS = [0, 0, 0, 500]
+EXACT_GAINS = [256, 320, 200, 384]
+EXACT_SHIFTS = ((1, 2), (0, 1))    # (delay, phase) of the second and third update
+EXACT_BAND = (48, 15)
+EXACT_LINES = 65
+
+
+def exact_snapshots(lanes, words, taps, table):
+    history = 64
+    index = np.arange(-history, 512) % EXACT_PERIOD
+    beam_i, beam_q = beam([lane[0][index] for lane in lanes], [lane[1][index] for lane in lanes],
+                          words, taps, table)
+    first = history - EXACT_BEAM_LAG
+    snap_beam = beam_snapshot(beam_i[first:first + 512], beam_q[first:first + 512])
+    snap_lanes = [(lane[0][:512], lane[1][:512]) for lane in lanes]
+    return snap_lanes, snap_beam
+
+
+def exact_accumulators(lane_bins, snap_beam, constants):
+    beam_bins = channelize(snap_beam[0], snap_beam[1], constants)
+    pairs = [correlate(bins, beam_bins) for bins in lane_bins]
+    return np.array([pair[0] for pair in pairs]), np.array([pair[1] for pair in pairs])
+
+
+def three_lane_mean_differs(total):
+    # The three-lane mean multiplies by 5, 17 and 257 in turn. With bit 0 of the two later steps
+    # forced to 1 the sum grows by 257 for an even total, which moves the rounding only near a step.
+    scaled = ((total * 5 * 17) | 1) * 257 | 1
+    return (scaled + 32768) >> 16 != (total * 21845 + 32768) >> 16
+
+
+def exact_settings(threshold, shifts, gain):
+    return Settings(ref_delay=3 << 9, band_lo=EXACT_BAND[0], band_hi=EXACT_BAND[1], mag_threshold=threshold,
+                    delay_shift=shifts[0], phase_shift=shifts[1], gain=list(gain))
+
+
+def exact_scenario(seed, taps):
+    rng = np.random.default_rng(seed)
+    table = farrow_table(taps)
+    constants = channelizer_constants()
+    spectrum, frequency = wideband_source(EXACT_PERIOD, rng=rng)
+    lanes = []
+    for lane in range(LANES):
+        lanes += array_inputs(spectrum, frequency, EXACT_DELAYS[lane:lane + 1], EXACT_PHASES[lane:lane + 1],
+                              rms=EXACT_RMS[lane], noise_rms=2.0, rng=rng)
+
+    # held update, steered by the reset word
+    reset_words = [int(pack_word(3, 0, 256, 0))] * LANES
+    snap_lanes, snap_beam = exact_snapshots(lanes, reset_words, taps, table)
+    lane_bins = [channelize(lane[0], lane[1], constants) for lane in snap_lanes]
+
+    # The delay of lane 3 in the held words sets the beam's lag behind lanes 0 to 2, and so the sum
+    # of their measured delays. It is stepped until that sum lands where a fault in the low bit of
+    # the three-lane mean would move the mean.
+    hold_phase = [int(rng.integers(0, 65536)) for _ in range(LANES)]
+    for step in range(4 * 512):
+        hold = LoopState([(3 << 17) + 0x155] * 3 + [(step << 8) | 0x2b], list(hold_phase))
+        hold_words = hold.words(exact_settings(0, (2, 2), EXACT_HOLD_GAINS))
+        _, beam_snap = exact_snapshots(lanes, hold_words, taps, table)
+        accumulators = exact_accumulators(lane_bins, beam_snap, constants)
+        _, _, probe = fit(*accumulators, hold, exact_settings(0, (2, 2), EXACT_GAINS))
+        order = [int(lane) for lane in np.argsort(probe["strength"])]
+        low = probe["strength"][order[0]]
+        high = probe["strength"][order[1]]
+        if high - low < 4:
+            continue
+        second = exact_settings((low + high) // 2 + 1, EXACT_SHIFTS[0], EXACT_GAINS)
+        after_second, _, report = fit(*accumulators, hold, second)
+        lanes_on = [lane for lane in range(LANES) if report["active"][lane]]
+        total = sum(int(report["delay"][lane]) for lane in lanes_on)
+        if len(lanes_on) == 3 and three_lane_mean_differs(total):
+            break
+    else:
+        raise RuntimeError(f"no held delay for lane 3 moves the three-lane mean, seed {seed}")
+
+    # A ring load of the middle active lane's phase during the fit stays, where the loop would have
+    # moved it.
+    loaded_lane = lanes_on[1]
+    for _ in range(100):
+        loaded_phase = int(rng.integers(0, 65536))
+        moved = LoopState(list(hold.delay), list(hold.phase))
+        moved.phase[loaded_lane] = loaded_phase
+        moved_state, _, _ = fit(*accumulators, moved, second)
+        if moved_state.phase[loaded_lane] != loaded_phase:
+            break
+    else:
+        raise RuntimeError("the loop leaves every phase load in place")
+    after_second.phase[loaded_lane] = loaded_phase
+
+    # third update, all lanes from odd delay states
+    third = exact_settings(min(probe["strength"]) // 2, EXACT_SHIFTS[1], EXACT_GAINS)
+    start = LoopState([(3 << 17) + int(rng.integers(-65536, 65536)) | 1 for _ in range(LANES)],
+                      [int(rng.integers(0, 65536)) for _ in range(LANES)])
+    after_third, words_third, report_third = fit(*accumulators, start, third)
+    if not all(report_third["active"]):
+        raise RuntimeError("a lane is inactive in the third update")
+    return {
+        "lanes": lanes, "snap_lanes": snap_lanes, "snap_beam": snap_beam, "hold": hold,
+        "hold_words": hold_words, "second": second, "after_second": after_second,
+        "words_second": after_second.words(second), "loaded_lane": loaded_lane, "loaded_phase": loaded_phase,
+        "active_second": lanes_on, "three_lane_total": total, "start": start, "third": third,
+        "after_third": after_third, "words_third": words_third,
+    }
+
+
+def write_exact(out_dir, taps=3, seed=1):
+    out_dir = pathlib.Path(out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    command = f"model/saury_model.py exact --taps {taps} --seed {seed}"
+    scene = exact_scenario(seed, taps)
+
+    def sample(i, q):
+        return ((np.asarray(i) & 0xFF) << 8) | (np.asarray(q) & 0xFF)
+
+    packed = [sample(lane[0], lane[1]) for lane in scene["lanes"]]
+    snapshot_words = []
+    for stream_i, stream_q in scene["snap_lanes"] + [scene["snap_beam"]]:
+        words = sample(stream_i, stream_q)
+        snapshot_words += [int(words[2 * w]) | (int(words[2 * w + 1]) << 16) for w in range(256)]
+
+    def settings_words(settings):
+        return [settings.delay_shift | (settings.phase_shift << 8), settings.mag_threshold] + list(settings.gain)
+
+    def state_words(state):
+        return list(state.delay) + [value & 0xFFFF for value in state.phase]
+
+    second = scene["second"]
+    expect = [0x5A77_0000 + EXACT_LINES, second.band_lo | (second.band_hi << 8), second.ref_delay]
+    expect += state_words(scene["hold"]) + EXACT_HOLD_GAINS + scene["hold_words"]
+    expect += settings_words(second) + [scene["loaded_lane"], scene["loaded_phase"]]
+    expect += state_words(scene["after_second"]) + scene["words_second"]
+    expect += state_words(scene["start"]) + settings_words(scene["third"])
+    expect += state_words(scene["after_third"]) + scene["words_third"]
+    assert len(expect) == EXACT_LINES
+
+    files = {
+        "track_exact_input.hex": (
+            "one line per position of the 4,096-sample period, lanes 3 to 0, 16 bits each as {I[7:0], Q[7:0]}",
+            [sum(int(packed[lane][p]) << (16 * lane) for lane in range(LANES)) for p in range(EXACT_PERIOD)], 16),
+        "track_exact_snapshot.hex": (
+            "snapshot words of a capture of positions 0 to 511 under the reset word, lanes 0 to 3 then the beam",
+            snapshot_words, 8),
+        "track_exact_expect.hex": (
+            "marker, PASSBAND, REF_DELAY; held update: 4 delay and 4 phase states, 4 gains, 4 words; "
+            "second update: LOOP_SHIFT, MAG_THRESHOLD, 4 gains, lane and value of the phase load, "
+            "4 delay and 4 phase states, 4 words; third update: 4 delay and 4 phase states loaded, LOOP_SHIFT, "
+            "MAG_THRESHOLD, 4 gains, 4 delay and 4 phase states, 4 words",
+            expect, 8),
+    }
+    for name, (meaning, values, digits) in files.items():
+        text = [f"// generated by {command}", f"// {meaning}"] + hex_lines(values, digits)
+        (out_dir / name).write_text("\n".join(text) + "\n")
+    note = (f"second update: lanes {scene['active_second']} active, delay sum {scene['three_lane_total']}, "
+            f"phase of lane {scene['loaded_lane']} loaded during the fit")
+    return sorted(files), note
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -563,10 +738,19 @@ def main():
     vectors.add_argument("--out", default=str(ROOT / "tests/cases"))
     vectors.add_argument("--taps", type=int, default=4, choices=(3, 4, 5, 6))
     vectors.add_argument("--seed", type=int, default=1)
+    exact = commands.add_parser("exact", help="write the data of the bench's bit-exact tracking run")
+    exact.add_argument("--out", default=str(ROOT / "tests/cases"))
+    exact.add_argument("--taps", type=int, default=3, choices=(3, 4, 5, 6))
+    exact.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     if args.command == "vectors":
         for name in write_vectors(args.out, args.taps, args.seed):
             print(pathlib.Path(args.out) / name)
+    elif args.command == "exact":
+        names, note = write_exact(args.out, args.taps, args.seed)
+        for name in names:
+            print(pathlib.Path(args.out) / name)
+        print(note)
     return 0
 
 

@@ -21,6 +21,7 @@ module saury_ttd_tb;
   localparam int MODE_ZERO = 0;
   localparam int MODE_NOISE = 1;
   localparam int MODE_SOURCE = 2;
+  localparam int MODE_FILE = 3;
 
   // CSR MAP
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -259,6 +260,16 @@ module saury_ttd_tb;
     return {sum_i, sum_q};
   endfunction
 
+  // Data of the bit-exact tracking run, from the reference model
+  localparam int EXACT_PERIOD = 4096;
+  localparam int EXACT_LINES = 65;
+  localparam logic [31:0] EXACT_MARKER = 32'h5A77_0000 + EXACT_LINES;
+
+  logic [63:0] exact_input [EXACT_PERIOD];
+  logic [31:0] exact_snapshot [1280];
+  logic [31:0] exact_expect [EXACT_LINES];
+  longint exact_shift [4] = '{0, 0, 0, 0};  // period position less bus index, for each lane
+
   function automatic logic [15:0] next_sample(int lane, longint index);
     if (index >= burst_first[lane] && index < burst_first[lane] + burst_length[lane]) begin
       return burst_fixed[lane] ? burst_value[lane] : random_sample(100);
@@ -266,6 +277,7 @@ module saury_ttd_tb;
     case (lane_mode[lane])
       MODE_NOISE: return random_sample(100);
       MODE_SOURCE: return add_samples(source_table[lane][index & 4095], random_sample(5));
+      MODE_FILE: return exact_input[(index + exact_shift[lane]) & (EXACT_PERIOD - 1)][16 * lane +: 16];
       default: return 16'h0000;
     endcase
   endfunction
@@ -947,6 +959,22 @@ module saury_ttd_tb;
   // BRING-UP
   longint filled_cycle = 0;
 
+  // beam_valid rises on the (FARROW_TAPS + 17)th edge that sees the core reset released, and the domain
+  // reset runs four edges past the pin.
+  function automatic void check_valid_rise(string what);
+    longint rise;
+    rise = NEVER;
+    for (longint at = core_release_cycle + 1; at < cycle && rise == NEVER; at++) begin
+      if (beam_valid_record[at & MASK] === 1'b1) begin
+        rise = at;
+      end
+    end
+    if (rise - core_release_cycle != RESET_EDGES + TAPS + 17) begin
+      fail($sformatf("%s: beam_valid rose %0d cycles after the core reset pin was released, expected %0d", what,
+                     rise - core_release_cycle, RESET_EDGES + TAPS + 17));
+    end
+  endfunction
+
   task automatic bring_up();
     longint index;
     #0.5;
@@ -971,6 +999,7 @@ module saury_ttd_tb;
     filled_cycle = cycle;
     note($sformatf("beam valid %0d cycles after core reset release", filled_cycle - core_release_cycle));
     csr_expect(ADDR_ID, '1, ID_VALUE, "ID after reset");
+    check_valid_rise("bring-up");
   endtask
 
   // Loop states for the next commit
@@ -1395,6 +1424,7 @@ module saury_ttd_tb;
       if (beam_valid !== 1'b1) begin
         fail("beam_valid did not rise after core reset");
       end
+      check_valid_rise($sformatf("core reset round %0d", round));
       window_start = cycle + 60;
 
       // A strobe that leaked through the reset would move the schedule, so the first commit after release is
@@ -1794,10 +1824,13 @@ module saury_ttd_tb;
         end
       end
 
-      // Each lane reset alone
+      // Each lane reset alone. The measured pair holds while the write side is stopped.
       for (int round = 0; round < 2; round++) begin
         for (int lane = 0; lane < 4; lane++) begin
           assert_rx_reset(lane, index);
+          if (round == 0) begin
+            csr_expect(ADDR_RX_PHASE + 16'(lane), 32'h3, measured[lane], $sformatf("phase set %0d lane %0d in rx reset, RX_PHASE", set, lane));
+          end
           wait_cycles(30 + 7 * lane + 13 * round);
           release_rx_reset(lane, index);
         end
@@ -2482,6 +2515,210 @@ module saury_ttd_tb;
   endtask
 
 
+  // BIT-EXACT TRACKING
+  // The lanes repeat the model's period of 4,096 samples, aligned so that every capture takes positions
+  // 0 to 511. sched 0 of the first update falls 35 edges after the core reset pin is released (four
+  // edges in reset_sync, then 31 from 4065), and a lane sample is at the tracker's input 11 cycles
+  // before the beam output that carries it with D at 0.
+  localparam int EXACT_LEAD = 35;
+  localparam int EXACT_BEAM_LAG = 11;
+
+  // Expected values, in the order the model writes them
+  localparam int EXACT_HOLD = 3;     // delay and phase states, gains, words
+  localparam int EXACT_SECOND = 19;  // LOOP_SHIFT, MAG_THRESHOLD, gains, phase load lane and value, states, words
+  localparam int EXACT_THIRD = 39;   // states loaded, LOOP_SHIFT, MAG_THRESHOLD, gains, states, words
+
+  function automatic logic [7:0] beam_snapshot_part(logic [11:0] value);
+    return 8'(saturate(round_shift(longint'($signed(value)), 4), 8));
+  endfunction
+
+  function automatic logic [15:0] beam_snapshot_sample(logic [23:0] beam);
+    return {beam_snapshot_part(beam[23:12]), beam_snapshot_part(beam[11:0])};
+  endfunction
+
+  // The last lines stay all ones if a file is short.
+  task automatic load_exact_data();
+    exact_input[EXACT_PERIOD - 1] = '1;
+    exact_snapshot[1279] = '1;
+    exact_expect[0] = 32'd0;
+    exact_expect[EXACT_LINES - 1] = '1;
+    $readmemh("tests/cases/track_exact_input.hex", exact_input);
+    $readmemh("tests/cases/track_exact_snapshot.hex", exact_snapshot);
+    $readmemh("tests/cases/track_exact_expect.hex", exact_expect);
+    if (exact_expect[0] !== EXACT_MARKER || exact_expect[EXACT_LINES - 1] === '1 || exact_input[EXACT_PERIOD - 1] === '1
+        || exact_snapshot[1279] === '1) begin
+      fail("data of the bit-exact tracking run is missing, short or of another layout");
+    end
+  endtask
+
+  function automatic logic [31:0] own_snapshot_word(int stream, int word, longint capture);
+    logic [31:0] value;
+    longint index;
+    for (int half = 0; half < 2; half++) begin
+      if (stream < 4) begin
+        index = capture + 2 * word + half + EXACT_BEAM_LAG - lane_offset[stream];
+        value[16 * half +: 16] = lane_sample[stream][index & MASK];
+      end else begin
+        value[16 * half +: 16] = beam_snapshot_sample(beam_record[(capture + 2 * word + half) & MASK]);
+      end
+    end
+    return value;
+  endfunction
+
+  // Snapshot words against the model and against the bench's own record of the lanes and the beam. A
+  // word that differs is looked for at nearby cycles, to tell a capture that moved from wrong data.
+  task automatic check_exact_snapshots(longint capture);
+    int picks [4];
+    int word;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] own;
+    int shift;
+    picks = '{0, 1, 128, 255};
+    for (int stream = 0; stream < 5; stream++) begin
+      for (int pick = 0; pick < 4; pick++) begin
+        word = picks[pick];
+        csr_read(snapshot_address(stream, word), data);
+        expected = exact_snapshot[256 * stream + word];
+        own = own_snapshot_word(stream, word, capture);
+        if (data !== expected || data !== own) begin
+          shift = 1000;
+          for (int offset = -40; offset <= 40 && shift == 1000 && data !== own; offset++) begin
+            if (own_snapshot_word(stream, word, capture + offset) === data) begin
+              shift = offset;
+            end
+          end
+          fail($sformatf("snapshot %0d word %0d reads %h, model %h, bench record %h%s", stream, word, data, expected, own,
+                         shift == 1000 ? "" : $sformatf(", which the record holds %0d cycles later", shift)));
+        end
+      end
+    end
+  endtask
+
+  task automatic write_exact_states(int base);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_write(delay_state_address(lane), exact_expect[base + lane]);
+      csr_write(phase_state_address(lane), exact_expect[base + 4 + lane]);
+    end
+  endtask
+
+  task automatic write_exact_gains(int base);
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_write(gain_address(lane), exact_expect[base + lane]);
+    end
+  endtask
+
+  // Loop states and the committed words, bit for bit
+  task automatic check_exact_update(string what, int index, int base);
+    logic [31:0] data;
+    csr_expect(ADDR_COMMIT_INDEX, '1, 32'(index), $sformatf("%s, COMMIT_INDEX", what));
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_read(delay_state_address(lane), data);
+      if (data !== exact_expect[base + lane]) begin
+        fail($sformatf("%s: lane %0d delay state %h, model %h", what, lane, data, exact_expect[base + lane]));
+      end
+      csr_read(phase_state_address(lane), data);
+      if (data !== exact_expect[base + 4 + lane]) begin
+        fail($sformatf("%s: lane %0d phase state %h, model %h", what, lane, data, exact_expect[base + 4 + lane]));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      csr_read(table_address(lane, index), data);
+      if (data !== exact_expect[base + 8 + lane]) begin
+        fail($sformatf("%s: lane %0d table word %s, model %s", what, lane, word_text(data), word_text(exact_expect[base + 8 + lane])));
+      end
+    end
+  endtask
+
+  function automatic void exact_deadline(string what, longint limit);
+    if (cycle > limit) begin
+      fail($sformatf("%s ran to cycle %0d, past cycle %0d, which the update schedule allows", what, cycle, limit));
+    end
+  endfunction
+
+  task automatic test_track_exact();
+    word_set_t words;
+    word_set_t hold_words;
+    word_set_t table_words;
+    bit ok;
+    longint capture;
+    longint window_start;
+    longint strobe_at;
+
+    load_exact_data();
+    bring_up();
+    read_applied(words);
+    calibrate(words, "track_exact", ok);
+
+    // Lanes on the model's period
+    capture = core_release_cycle + EXACT_LEAD + UPDATE_CYCLES;
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_shift[lane] = lane_offset[lane] - (core_release_cycle + EXACT_LEAD + EXACT_BEAM_LAG);
+    end
+    set_modes(MODE_FILE);
+    window_start = cycle + 40;
+
+    // The loops hold in the first two updates after a core reset, which commit words from the loaded
+    // states. Their gains leave lane 3 alone in the beam.
+    csr_write(ADDR_PASSBAND, exact_expect[1]);
+    csr_write(ADDR_REF_DELAY, exact_expect[2]);
+    write_exact_states(EXACT_HOLD);
+    write_exact_gains(EXACT_HOLD + 8);
+    exact_deadline("loading the held states", capture - 40);
+
+    // Snapshots of the second update, read while frozen
+    wait_until_cycle(capture + CAPTURE_CYCLES / 2 + 10);
+    csr_write(ADDR_CTRL, CTRL_TRACK | CTRL_FREEZE);
+    check_exact_snapshots(capture);
+    csr_write(ADDR_CTRL, CTRL_TRACK);
+    exact_deadline("the snapshot reads", capture + 3700);
+    check_beam("beam from the data file", window_start, capture + 600, words, 4'b1111);
+
+    // Held words swapped in
+    wait_until_cycle(capture + 3800);
+    strobe();
+    strobe_at = last_strobe_cycle;
+    for (int lane = 0; lane < 4; lane++) begin
+      hold_words[lane] = exact_expect[EXACT_HOLD + 12 + lane];
+    end
+    csr_expect(ADDR_COMMIT_INDEX, '1, 32'd2, "COMMIT_INDEX after the held updates");
+    read_table(2, table_words);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (table_words[lane] !== hold_words[lane]) begin
+        fail($sformatf("held update: lane %0d table word %s, model %s", lane, word_text(table_words[lane]), word_text(hold_words[lane])));
+      end
+    end
+    check_applied("strobe after the held update", hold_words);
+
+    // Lane 3 below the threshold, so three lanes move, and a phase load during the fit
+    capture += UPDATE_CYCLES;
+    csr_write(ADDR_LOOP_SHIFT, exact_expect[EXACT_SECOND]);
+    csr_write(ADDR_MAG_THRESHOLD, exact_expect[EXACT_SECOND + 1]);
+    write_exact_gains(EXACT_SECOND + 2);
+    wait_until_cycle(capture + 3200);
+    csr_write(phase_state_address(int'(exact_expect[EXACT_SECOND + 6])), exact_expect[EXACT_SECOND + 7]);
+    exact_deadline("the phase load during the fit", capture + 3400);
+    wait_until_cycle(capture + 3700);
+    check_exact_update("second update", 3, EXACT_SECOND + 8);
+    check_beam("beam under the held words", strobe_at + 40, cycle - 2, hold_words, 4'b1111);
+
+    // Every lane from odd delay states, loaded during a held update
+    csr_write(ADDR_CTRL, CTRL_TRACK | CTRL_HOLD);
+    capture += UPDATE_CYCLES;
+    exact_deadline("the hold", capture + 3100);
+    write_exact_states(EXACT_THIRD);
+    csr_write(ADDR_LOOP_SHIFT, exact_expect[EXACT_THIRD + 8]);
+    csr_write(ADDR_MAG_THRESHOLD, exact_expect[EXACT_THIRD + 9]);
+    write_exact_gains(EXACT_THIRD + 10);
+    wait_until_cycle(capture + 3200);
+    csr_write(ADDR_CTRL, CTRL_TRACK);
+    capture += UPDATE_CYCLES;
+    exact_deadline("loading the third update", capture + 3100);
+    wait_until_cycle(capture + 3700);
+    check_exact_update("third update", 5, EXACT_THIRD + 14);
+  endtask
+
+
   // MAIN
   initial begin : main
     int phase_ps;
@@ -2529,6 +2766,7 @@ module saury_ttd_tb;
       "ring_csr": test_ring_csr();
       "phase_sweep": test_phase_sweep();
       "fifo_flags": test_fifo_flags();
+      "track_exact": test_track_exact();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

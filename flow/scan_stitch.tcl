@@ -132,7 +132,15 @@ proc stitch {block chain flops domain} {
         }
         drop_unread $old
     }
-    $scan_out connect $net
+    # Every port gets a buffer of its own, so the chain's last flop never drives the pin directly.
+    set last_flop [lindex $flops end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    $scan_out connect $port_net
     utl::info FLW 933 "scan chain $chain: [llength $flops] flops"
 }
 
@@ -169,3 +177,7 @@ for {set strip 0} {$strip < 11} {incr strip} {
     }
     stitch $block [expr {5 + $strip}] [concat [by_place $lead] [by_place $rest]] $domain
 }
+
+# SUPPLIES
+# The new port buffers join the supply nets like every other cell.
+global_connect

@@ -5,9 +5,9 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route final views layout-checks signoff early check-floorplan \
+.PHONY: all synth floorplan place route final views layout-checks handoff picture signoff early check-floorplan \
     check-floorplan-test equivalence ci ci-signoff ci-flow versions clean-flow
-all: layout-checks scan-sim xcheck
+all: handoff scan-sim xcheck
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
@@ -104,9 +104,35 @@ views: $(ECO_RESULTS)/6_final.def
 layout-checks: views
 	$(FLOW) clock_report lane_skew slvt_share
 
+# HAND-OFF
+# GDS, abstract, timing models and parasitics for each corner, netlist, the constraints of both modes
+# written flat, the pin order and the lane capture skew report, in one folder for the top-level owner.
+HANDOFF := build/handoff/$(TOP)
+VIEWS := build/backend/views
+handoff: layout-checks
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(HANDOFF)/
+	cp $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(HANDOFF)/
+	for mode in func shift; do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
+	        SDC_DESIGN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
+	        SDC_OUT=$(CURDIR)/$(HANDOFF)/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
+	done
+	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
+	cp build/backend/checks/lane_skew.rpt $(HANDOFF)/$(TOP)_lane_capture_skew.rpt
+	ls $(HANDOFF)
+
+# LAYOUT PICTURE
+# doc/layout.png is committed; this draws it again from the final DEF.
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+picture: $(ECO_RESULTS)/6_final.def
+	python3 scripts/layout_image.py $< doc/layout.png 720 \
+	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
+
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command and the project's own checks.
-signoff: layout-checks scan-sim xcheck
+signoff: handoff scan-sim xcheck
 	signoff run signoff/$(TOP).toml
 
 # CHECKS
@@ -142,7 +168,7 @@ equivalence: $(RESULTS)/3_place.odb
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6
 
 ci-flow: versions place equivalence early check-floorplan check-floorplan-test
 

@@ -45,7 +45,9 @@ tracking schedule and the IR drop.
        states, and the delay state is clamped so that {int, mu} stays between
        0 and 7 + 511/512.
      - ``track`` (mean delay at ``REF_DELAY`` after every update, one lane
-       driven to each end of its range)
+       driven to each end of its range) and ``track_exact`` (committed words
+       and loop states bit for bit against the reference model, with one lane
+       below threshold and a ring load during a fit)
    * - R3
      - The latency was counted to tap 0 and used all 21 cycles. A 4-tap
        filter interpolates at tap 1, so an impulse with D = 0 and mu = 0
@@ -138,7 +140,8 @@ tracking schedule and the IR drop.
        ring writes steering only through the loop-state CSRs, and the order on
        each RAM used by several units is stated in the interface document.
      - ``ring_csr`` (every table entry and steering register read during fit
-       writes and strobes, loop-state writes reaching the table)
+       writes and strobes, loop-state writes reaching the table) and
+       ``track_exact`` (a loop state loaded over the ring during a fit)
    * - S1
      - At a phase where the word toggle changes close to the sampling point,
        two releases of one lane can still see it one cycle apart, so a reset

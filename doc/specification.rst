@@ -1150,4 +1150,8 @@ A target that is not met yet stands in ``signoff/pending`` with its figure.
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
+The RTL is frozen at commit 39850e7, the last change that the sign-off
+runs called for (the reset synchronizer's test-mode OR). From there on the
+testbench reaches 100% of the RTL's lines and 99.8% of its branches, and CI
+holds it to 90% of both. A later RTL change needs a reason from a report, a
+review or a failing test, and gets the review that the plan got.

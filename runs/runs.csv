@@ -19,3 +19,6 @@ b11,2026-12-20,4e6de43,global route,22.3,0.0,,,10.3,2,,,15761,new placement with
 b12,2026-12-20,4e6de43,eco,24.8,0.0,222.5,1495.1,9.8,0,0,72918,15762,full back end on the new placement: route clean; ECO padded 20 narrow hold ends; views and project checks pass; see b12_first_route.rst
 r07,2026-12-20,4e6de43,place,5.8,0.0,194.4,1536.4,1.7,0.0963,,69429,10742.7,scan chains no longer end on a synchronizer's first stage; sign-off's crossing check had found two that did
 r08,2026-12-20,3e5b640,place,19.4,0.0,192.4,1533.3,1.7,0.0951,,66303,10297.5,FARROW_TAPS at 3: synthesis 63387 cells and 13284 flops; -93.4 ps before the setup repair; 52.9% at the floorplan in the outline of r01
+r09,2026-12-20,39850e7,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,reset bypass replaced by an OR and duplicate net names fixed; crossings 12 of 12; see r09_reset_crossing_and_names.rst
+r10,2026-12-20,9b3ebea,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,first full sign-off: 26 checks pass; IR 3.99% and two unbuffered scan ports fail; see r10_first_signoff.rst
+r11,2026-12-20,82b551e,signoff,28.7,0.0,,,10.5,0,0,71219,10732.7,grid pitches halved and scan ports buffered: SIGNOFF PASS with IR 1.01%; see r11_signoff_pass.rst

@@ -6,7 +6,7 @@ export FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place route final views layout-checks handoff picture signoff early check-floorplan \
-    check-floorplan-test equivalence ci ci-signoff ci-flow versions clean-flow
+    check-floorplan-test region-report equivalence ci ci-signoff ci-flow versions clean-flow
 all: handoff scan-sim xcheck
 
 # SOURCES
@@ -101,7 +101,7 @@ $(ECO_RESULTS)/6_final.def: $(STAMPS)/eco.hash
 views: $(ECO_RESULTS)/6_final.def
 	$(FLOW) views
 
-layout-checks: views
+layout-checks: views region-report
 	$(FLOW) clock_report lane_skew slvt_share
 
 # HAND-OFF
@@ -146,6 +146,18 @@ check-floorplan: $(RESULTS)/3_place.odb
 	    CHECK_DB=$(RESULTS)/2_1_floorplan.odb CHECK_STAGE=floorplan
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_DB=$(RESULTS)/3_place.odb
+
+# Density of each region and of the tracking section on the routed database, and the global route's
+# congestion table; a second call with a tightened limit must fail.
+region-report: $(RESULTS)/6_final.odb
+	mkdir -p build/flow/tests
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=region_density \
+	    CHECK_DB=$(RESULTS)/6_final.odb GRT_LOG=$(LOGS)/5_1_grt.log
+	if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=region_density_bad \
+	    CHECK_DB=$(RESULTS)/6_final.odb GRT_LOG=$(LOGS)/5_1_grt.log DENSITY_LIMIT=0.30 \
+	    > build/flow/tests/region_density_bad.log 2>&1; then \
+	    echo "region-report passed every zone at a 30% limit"; exit 1; fi
+	grep "REGION DENSITY FAIL" build/flow/tests/region_density_bad.log
 
 # A placed DEF with one south pin moved north must fail the check.
 check-floorplan-test: $(RESULTS)/3_place.def

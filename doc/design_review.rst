@@ -79,8 +79,10 @@ tracking schedule and the IR drop.
      - The tracking section is sized from its macros and pin channels and the
        lane columns from the synthesized lanes. In the outline of run r01 the
        section is 96.3 um wide and each lane slot about 33.2 um.
-     - floorplan run with the floorplan check and the global-route
-       congestion report
+     - floorplan run with the floorplan check, and ``make region-report``
+       on the routed design (run r11: lane columns 37%, capture strips 45
+       to 65%, tracking section 64%, global route 20% of the tracks, no
+       overflow)
    * - R6
      - ``rx_clkN`` is locked to ``core_clk`` at 1:2. At a phase where the Gray
        pointer changes inside the window of the first synchronizer stage, the

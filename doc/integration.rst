@@ -155,15 +155,15 @@ synchronizers. The scan flops of
 the kit have an inverting output, and the stitching report gives the length
 and inversion of each chain.
 
-Not signed off yet
-------------------
+Sign-off status
+---------------
 
-Sign-off has not run yet. Run b12 took the design through routing, the ECO
-stage, the views and the project's checks once, at four Farrow taps before
-the change to three. It routed without violations and met the clock tree,
-lane capture skew and SLVT targets, with 24.8 ps of setup at SS and 9.8 ps of
-hold at FF on the extracted wires. The flow's own static drop estimate, with
-its default sources and activity, was about 9.8% on VDD and 9.3% on VSS, far
-over the 2% limit. Timing in sign-off,
-the port budgets, IR drop, DRC and LVS are all open, and every figure in these
-notes will be given again from a named run at three taps.
+Sign-off run r11, on the routed ECO variant at three Farrow taps, gave
+SIGNOFF PASS: setup +28.7 ps at SS and hold +10.5 ps at FF in both modes,
+1.01% of static drop on the worse rail with the macros at 2.0 and 1.5 mW,
+clean routing, DRC and LVS. The project's own checks passed on the same
+layout: ``core_clk`` insertion 249 ps and skew 25 ps at SS, lane capture skew
+at most 3.6 ps at SS and 2.4 ps at FF, no SLVT cells, and a scan shift
+through all 16 chains. The macros' views are typical only, so their paths,
+power and drop are estimates. The top-level owner has not yet accepted the
+views.

@@ -72,8 +72,11 @@ placed netlist against the RTL, `signoff run --early` on the placed DEF, and the
 check with its bad-input test.
 
 `make` builds every result from the committed files: synthesis, floorplan, placement, clock trees,
-routing, the scripted ECO, the hand-off views and the project's own checks. `make signoff` adds the full
-sign-off run. `make bench` runs the testbench in Verilator. Results go to `build/`, which the
+routing, the scripted ECO, the hand-off folder (`make handoff`, in build/handoff/saury_ttd: GDS, LEF,
+Liberty and SPEF for each corner, netlist, SDC for func and shift, pin order and the lane capture skew
+report) and the project's own checks (`make layout-checks`, `region-report`, `scan-sim`, `xcheck`, and
+`checks-test`, which feeds each check a bad input that must fail). `make signoff` adds the full sign-off
+run. `make bench` runs the testbench in Verilator. Results go to `build/`, which the
 repository does not hold.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the

@@ -335,9 +335,9 @@ The size is above the plan mainly because of two units of the tracking path.
 
 These unit figures come from synthesis of each unit on its own at the slow
 corner and the core clock. In the same kind of run the four lanes and the beam adder
-came to about 25,600 cells at 4 taps. The placed and routed design of run
-b12, still at 4 taps and with scan flops and repair buffers, has 72,918
-cells.
+came to about 25,600 cells at 4 taps. The routed design of sign-off run
+r11, at 3 taps and with scan flops, clock trees and repair buffers, has
+71,219 placed cells (65,569 in the synthesized netlist).
 
 Sample-path arithmetic
 ----------------------
@@ -1048,8 +1048,8 @@ Clock trees
   LVT tree of this size at about 300 ps of insertion, with 40 to 45 ps more
   for the gate level. If that margin were lost, the trunk would move to
   SLVT. RVT clock cells would give about 430 ps and are not used. On the
-  routed 4-tap design of run b12 the register tree had 248 ps of insertion
-  and 27 ps of skew at SS.
+  routed design of run r11 the register tree had 249 ps of insertion and
+  25 ps of skew at SS.
 - The SRAM clock pins are hung on the register tree after it is built, each
   on a buffer of its own, so that the macros are not clocked ahead of their
   flops. Clock wires are estimated on M5 and the trunk gets double spacing.

@@ -33,4 +33,10 @@ layout::
     SCAN SHIFT PASS: 16 chains
     check_floorplan: all rules hold
 
-Not run on this layout: a ``make signoff`` from a clean checkout, which rebuilds the same stages.
+
+
+r12 repeated it from scratch: a fresh clone of commit 7b64bbe ran ``.ci/run`` (green in 1,058 s) and then
+``make signoff``, which rebuilt the clock trees, routing, ECO, views and every project check and ran the
+whole sign-off::
+
+    SIGNOFF PASS saury_ttd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

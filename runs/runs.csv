@@ -22,3 +22,4 @@ r08,2026-12-20,3e5b640,place,19.4,0.0,192.4,1533.3,1.7,0.0951,,66303,10297.5,FAR
 r09,2026-12-20,39850e7,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,reset bypass replaced by an OR and duplicate net names fixed; crossings 12 of 12; see r09_reset_crossing_and_names.rst
 r10,2026-12-20,9b3ebea,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,first full sign-off: 26 checks pass; IR 3.99% and two unbuffered scan ports fail; see r10_first_signoff.rst
 r11,2026-12-20,82b551e,signoff,28.7,0.0,,,10.5,0,0,71219,10732.7,grid pitches halved and scan ports buffered: SIGNOFF PASS with IR 1.01%; see r11_signoff_pass.rst
+r12,2026-12-20,7b64bbe,signoff,28.7,0.0,,,10.5,0,0,71219,10732.7,make ci then make signoff in a fresh clone with an empty HOME: SIGNOFF PASS with record; CI part 1058 s

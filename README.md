@@ -43,7 +43,9 @@ The block is signed off: sign-off run r11 on commit 82b551e gave SIGNOFF PASS (2
 frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own scripts
 passed on the same layout: clock insertion and skew, lane capture skew at SS and FF, the SLVT share, the
 floorplan and scan check, the scan shift through all 16 chains on the routed netlist, and the four-state
-run on the RTL and the synthesized netlist. signoff/pending is empty. The RTL is frozen at commit
+run on the RTL and the synthesized netlist. `make ci` and then `make signoff` in a fresh clone of commit
+7b64bbe rebuilt everything from the committed files to GDS and gave SIGNOFF PASS again (run r12, 29
+checks including record, the same figures). signoff/pending is empty. The RTL is frozen at commit
 39850e7 (see the specification, section RTL freeze).
 
 Still open, and written down in the documents:
@@ -51,8 +53,6 @@ Still open, and written down in the documents:
 - The size is above the planned 50,000 cells (65,569 synthesized, 71,219 placed) at the smallest
   accepted tap count. The fit's pipelined CORDIC and adjacent-bin multiplier (about 19,000 cells) and the
   channelizer (about 10,600) carry most of it; see the specification, section Sizing.
-- The layout of r11 was built stage by stage in a kept build folder; a `make signoff` from a clean
-  checkout had not finished when these figures were written.
 - The macros' timing views are typical-only, so their paths, power and drop are estimates.
 - A forced crossing phase (RX_PHASE) restores the calibrated latency after an rx reset, but a forced
   sampler that itself sits at the word toggle can still move by one cycle; zero-delay simulation cannot

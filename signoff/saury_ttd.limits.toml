@@ -143,3 +143,10 @@ max = 4096
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# OUTLINE, FROM RTL FREEZE
+# The frozen netlist's cells and macros at 54% starting utilization, about twice as wide as deep, with
+# room for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 27300

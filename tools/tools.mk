@@ -65,9 +65,11 @@ empty :=
 space := $(empty) $(empty)
 
 # SIMULATION
-# Four-state from X, with cell timing paths and timing checks off, for the scan shift and four-state checks.
-# $(call simulate,file list,top,log,threads)
-simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps --threads $(4) > $(3) 2>&1
+# Four-state from X, with cell timing paths and timing checks off, for the scan shift and four-state checks
+# and the bench runs. Each call compiles and runs at once, and exits 1 on $error or a failed assertion.
+# $(call simulate,file list,top,log,threads,plusargs)
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
+    --threads $(4) --build-threads $(4) $(5) > $(3) 2>&1
 
 # VERSIONS
 tool_versions = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version

@@ -42,14 +42,8 @@ reason = "scan flops and chains are put in after the floorplan; the RTL declares
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
-modes = ["func"]
-reason = "each domain's reset pin asserts asynchronously and is released through its own reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode routes each reset pin around its synchronizer, so scan holds the resets from the pins"
+modes = ["func", "shift"]
+reason = "each domain's reset pin reaches only its own reset_sync, which asserts at once and releases in the domain; in test mode the synchronizer's output is forced high by an OR with test_mode, so scan holds every domain out of reset"
 
 # CROSSINGS: CONVERTER LANES INTO CORE_CLK
 [[crossing]]

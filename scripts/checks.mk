@@ -1,4 +1,4 @@
-.PHONY: scan-sim xcheck checks-test test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset \
+.PHONY: scan-sim xcheck xcheck-rtl checks-test test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset \
     test-lane-skew test-slvt-share test-clock-report
 
 # NETLIST CHECKS
@@ -50,16 +50,21 @@ RTL_MODELS := $(wildcard tb/models/*.sv)
 
 # $(call four_state,folder): runs the bench on folder/files.f
 define four_state
-$(call simulate,$(1)/files.f,xcheck_tb,$(1)/sim.log,$(THREADS)) || { tail -12 $(1)/sim.log; exit 1; }
-grep -E "samples failed|beam_valid was" $(1)/sim.log
+$(call simulate,$(1)/files.f,xcheck_tb,$(1)/sim.log,$(THREADS)) || { tail -20 $(1)/sim.log; exit 1; }
+grep -E "samples failed|beam_valid was|gates watched" $(1)/sim.log
 grep -q "^XCHECK PASS" $(1)/sim.log
 endef
 
-xcheck: $(NETLIST)
+# The RTL half needs no synthesis, so it also runs alone.
+xcheck-rtl:
 	$(need_simulator)
-	rm -rf $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/rtl $(XCHECK_DIR)/netlist
+	rm -rf $(XCHECK_DIR)/rtl && mkdir -p $(XCHECK_DIR)/rtl
 	printf '%s\n' $(RTL) $(RTL_MODELS) tb/xcheck_tb.sv > $(XCHECK_DIR)/rtl/files.f
 	$(call four_state,$(XCHECK_DIR)/rtl)
+
+xcheck: xcheck-rtl $(NETLIST)
+	$(need_simulator)
+	rm -rf $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/netlist
 	$(call gate_sim,$(XCHECK_DIR)/netlist,$(NETLIST),tb/xcheck_tb.sv)
 	$(call four_state,$(XCHECK_DIR)/netlist)
 
@@ -106,7 +111,7 @@ test-xcheck-reset: tests/cases/fill_count_no_reset.patch
 	    > $(TEST_DIR)/no_reset/files.f
 	if $(call simulate,$(TEST_DIR)/no_reset/files.f,xcheck_tb,$(TEST_DIR)/no_reset/sim.log,$(THREADS)); then \
 	    echo "the four-state check passed a lane fill counter without reset"; exit 1; fi
-	grep "beam_valid unknown, first after reset" $(TEST_DIR)/no_reset/sim.log
+	grep "beam_valid unknown, first failure" $(TEST_DIR)/no_reset/sim.log
 
 # Layout copies are made from the routed database, and the checks then read the copy without
 # parasitics, so its wires are estimated from the new placement.

@@ -106,3 +106,18 @@ input_pct = [0, 20]
 name = "scan_out*"
 modes = ["func"]
 output_pct = [0, 20]
+
+# FAULTS
+# The lanes go down in a core reset and open the fit's gate from the second edge on, so only the
+# watch on the gated clocks in the four-state check sees the first edge unknown.
+[[fault]]
+patch = "tests/faults/fit_gate_no_reset.patch"
+command = "make xcheck-rtl THREADS=4"
+says = "gated clock unknown at xcheck_tb.dut.u_tracker.u_cg_fit"
+
+# An idle channelizer gets no edge in reset. The simulator takes its unknown gated clock as an edge and
+# resets it anyway, so the bench and the output checks pass and only the watch on the gated clocks fails.
+[[fault]]
+patch = "tests/faults/channelizer_gate_no_reset.patch"
+command = "make xcheck-rtl THREADS=4"
+says = "gated clock unknown at xcheck_tb.dut.u_tracker.u_cg_channelizer"

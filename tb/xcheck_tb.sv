@@ -10,6 +10,7 @@ module xcheck_tb;
   localparam real RESET_NS = 40.0;        // 45 core, 22 rx and 10 ring cycles
   localparam int RUN_CYCLES = 4600;       // core cycles after release, past the first steering commit
   localparam int STROBE_CYCLES [2] = '{200, 4300};
+  localparam int CLOCK_GATES = 4;         // snapshot, channelizer, correlator and fit
 
   // DUT PINS
   logic        core_clk = 1'b0;
@@ -149,7 +150,7 @@ module xcheck_tb;
     checked[name]++;
     if (!good) begin
       if (!unknown.exists(name)) begin
-        $display("%t: %s %s, first after reset", $time, name, fault);
+        $display("%t: %s %s, first failure", $realtime, name, fault);
         unknown[name] = 0;
       end
       unknown[name]++;
@@ -175,9 +176,21 @@ module xcheck_tb;
     end
   end
 
+  // CLOCK GATES
+  // The simulator takes an unknown gated clock as an edge, so a unit whose gate stays shut in reset
+  // would still look reset. Every gated clock must therefore be known at every core edge, from the
+  // first one in reset on. The watch is bound into the gate cell, which the RTL and the netlist share.
+  int gates_watched = 0;
+
+  bind ICGx1_ASAP7_75t_R gate_watch u_watch (
+    .CLK  (CLK),
+    .GCLK (GCLK)
+  );
+
   // VERDICT
   initial begin
-    automatic string names [5] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out"};
+    automatic string names [6] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out",
+                                   "gated clock"};
     automatic int failed = 0;
     wait (released);
     wait (core_cycle == RUN_CYCLES);
@@ -190,12 +203,35 @@ module xcheck_tb;
       end
     end
     $display("beam_valid was 1 in %0d of %0d cycles", valid_cycles, RUN_CYCLES);
+    $display("clock gates watched: %0d of %0d", gates_watched, CLOCK_GATES);
+    if (gates_watched != CLOCK_GATES) begin
+      failed++;
+    end
     if (failed != 0) begin
-      $error("XCHECK FAIL: %0d outputs unknown or never sampled after reset", failed);
+      $error("XCHECK FAIL: %0d signals unknown or never sampled", failed);
     end else begin
       $display("XCHECK PASS");
     end
     $finish;
+  end
+
+endmodule
+
+module gate_watch (
+  input logic CLK,
+  input logic GCLK
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  initial begin
+    xcheck_tb.gates_watched++;
+  end
+
+  always @(posedge CLK) begin
+    #(xcheck_tb.CORE_PERIOD / 4);   // clock high, so the latched enable shows
+    xcheck_tb.judge("gated clock", !$isunknown(GCLK), $sformatf("unknown at %m"));
   end
 
 endmodule

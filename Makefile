@@ -52,7 +52,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/rc.tcl flow/floor
     flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 $(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)))
-$(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk flow/rc.tcl,$(PNR_VERSION) $(THREADS)))
+$(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/config.mk flow/rc.tcl,$(PNR_VERSION) $(THREADS)))
 
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
@@ -159,7 +159,8 @@ region-report: $(RESULTS)/6_final.odb
 	    echo "region-report passed every zone at a 30% limit"; exit 1; fi
 	grep "REGION DENSITY FAIL" build/flow/tests/region_density_bad.log
 
-# A placed DEF with one south pin moved north must fail the check.
+# A placed DEF with one south pin moved north, and a placed database with one lane 0 flop in the column of
+# lane 1, must fail the check.
 check-floorplan-test: $(RESULTS)/3_place.def
 	mkdir -p build/flow/tests
 	tclsh tests/cases/pin_moved_north.tcl $< build/flow/tests/pin_moved_north.def
@@ -167,6 +168,12 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	    CHECK_DEF=$(CURDIR)/build/flow/tests/pin_moved_north.def > build/flow/tests/pin_moved_north.log 2>&1; then \
 	    echo "check-floorplan passed a DEF with a south pin on the north edge"; exit 1; fi
 	grep "FAIL: south edge holds 93 pins" build/flow/tests/pin_moved_north.log
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/lane_flop_moved.tcl RUN_LOG_NAME_STEM=lane_flop_moved \
+	    CHECK_SOURCE=$(RESULTS)/3_place.odb CHECK_TARGET=$(CURDIR)/build/flow/tests/lane_flop_moved.odb > /dev/null
+	if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_flop \
+	    CHECK_DB=$(CURDIR)/build/flow/tests/lane_flop_moved.odb > build/flow/tests/lane_flop_moved.log 2>&1; then \
+	    echo "check-floorplan passed a lane 0 flop in the column of lane 1"; exit 1; fi
+	grep "FAIL: 1 cells of lane0 stand outside its region" build/flow/tests/lane_flop_moved.log
 
 # The placed netlist, scan included, against the RTL.
 EQUIV_DIR := build/equivalence

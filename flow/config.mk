@@ -22,10 +22,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # FLOORPLAN
-# Core from the first synthesis at 54% utilization of cells and macros, twice as wide as deep, with a
-# 2.16 um margin (8 rows, 40 sites) for the pins.
-export DIE_AREA = 0 0 233.28 118.8
-export CORE_AREA = 2.16 2.16 231.12 116.64
+# Core from the frozen netlist at 54% utilization of cells and macros, about twice as wide as deep, in
+# steps of 2.16 um, with a 2.16 um margin (8 rows, 40 sites) for the pins.
+export DIE_AREA = 0 0 228.96 118.8
+export CORE_AREA = 2.16 2.16 226.8 116.64
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PRE_PDN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -40,7 +40,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 
 # CLOCK TREE, ROUTING AND LATER STEPS
 -include $(PROJECT_DIR)/flow/backend.mk

@@ -19,6 +19,7 @@ set halo 2.0
 set channel_256x32 7.02
 set channel_64x64 10.26
 set lane_density 0.65
+set tracking_density 0.65
 
 # Macros are found by the end of their path, since the units sit at different depths of the hierarchy.
 proc find_macro {block path} {
@@ -70,7 +71,7 @@ proc place_north {block path left orient top halo} {
 proc unit_area {block patterns} {
     set area 0.0
     foreach inst [$block getInsts] {
-        if {[matches [$inst getName] $patterns]} {
+        if {[matches [$inst getName] $patterns] && ![[$inst getMaster] isBlock]} {
             set master [$inst getMaster]
             set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
         }
@@ -79,7 +80,7 @@ proc unit_area {block patterns} {
     return [expr {$area / $dbu / $dbu}]
 }
 
-# A pattern list holds glob patterns, and patterns after a "-" leave cells out.
+# A pattern list holds glob patterns, and patterns after a "-" leave cells out. Macros are never counted.
 proc matches {name patterns} {
     set match 0
     set keep 1
@@ -93,29 +94,37 @@ proc matches {name patterns} {
     return $match
 }
 
-proc make_region {block name left bottom right top patterns} {
+# A region takes a list of boxes {left bottom right top}.
+proc make_region {block name boxes patterns} {
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set area 0.0
+    lassign [lindex $boxes 0] left bottom right top
+    set first [format "%.2f x %.2f um at (%.2f, %.2f)" [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+    }
     set count 0
     foreach inst [$block getInsts] {
-        if {[matches [$inst getName] $patterns]} {
+        if {[matches [$inst getName] $patterns] && ![[$inst getMaster] isBlock]} {
             $region addInst $inst
             incr count
         }
     }
-    utl::info FLW 902 [format "region %s: %d cells in %.2f x %.2f um at (%.2f, %.2f)" $name $count \
-        [expr {$right - $left}] [expr {$top - $bottom}] $left $bottom]
+    utl::info FLW 902 [format "region %s: %d cells in %.1f um2, first box %s" $name $count $area $first]
 }
 
 # TRACKING SECTION
 # The beam snapshot and the channelizer's two buffers, then the four correlator RAMs, pair up across shared
-# channels along the north edge of the east section. The last correlator RAM faces a channel of its own at
-# the east core edge.
+# channels along the north edge, flush with the east core edge. The last correlator RAM faces a channel of
+# its own at the east core edge.
 set ram_width [master_width $block u_snapshot4.u_ram.u_macro]
 set regfile_width [master_width $block u_acc_ram0.u_macro]
+set regfile_height [master_height $block u_acc_ram0.u_macro]
 set tracking_width [expr {$ram_width + 6 * $regfile_width + 3 * $channel_64x64 + $channel_256x32}]
 set tracking_left [on_sites [expr {$core_right - $tracking_width}]]
 
@@ -129,9 +138,10 @@ set left [place_north $block u_acc_ram2.u_macro [expr {$left + $channel_64x64}] 
 place_north $block u_acc_ram3.u_macro $left MY $core_top $halo
 
 # LANE COLUMNS
-# The four lanes share the west section in equal slots, lane 0 at the west. Each lane's snapshot RAM and
-# steering table stand over the middle of its slot with their pins facing across one channel.
-set slot [expr {($tracking_left - $core_left) / 4.0}]
+# Each lane's slot is as wide as its snapshot RAM and steering table with their shared channel and halos,
+# lane 0 at the west, and the tracking section takes the rest of the core. The two macros stand over the
+# middle of the slot with their pins facing across the channel.
+set slot [expr {2 * $ram_width + $channel_256x32 + 2 * $halo}]
 set band_bottom [expr {$core_bottom + $south_band}]
 set band_top [expr {$core_top - $north_band}]
 foreach lane {0 1 2 3} {
@@ -147,12 +157,37 @@ foreach lane {0 1 2 3} {
     set width [expr {min($slot, $area / ($band_top - $band_bottom) / $lane_density)}]
     set column_left [on_sites [expr {$middle - $width / 2.0}]]
     set column_right [on_sites [expr {$middle + $width / 2.0}]]
-    make_region $block lane$lane $column_left $band_bottom $column_right $band_top $lane_patterns
+    make_region $block lane$lane [list [list $column_left $band_bottom $column_right $band_top]] $lane_patterns
 
     # The capture flops sit in the south band right above the lane's pins.
-    make_region $block capture$lane [on_sites [expr {$middle - 10.0}]] $core_bottom \
-        [on_sites [expr {$middle + 10.0}]] $band_bottom [list u_lane$lane.u_rx_capture.*]
+    set capture [list [on_sites [expr {$middle - 10.0}]] $core_bottom [on_sites [expr {$middle + 10.0}]] $band_bottom]
+    make_region $block capture$lane [list $capture] [list u_lane$lane.u_rx_capture.*]
 }
+
+# TRACKING GUIDES
+# Without guides the placer put the FFT in the south-east corner, 100 um from the rest of the channelizer,
+# because the fit held the middle of the section and the FFT's own nets outnumber those to its neighbours
+# fourteen to one. The fit now fills the south of the section over its full width, under the beam adder's
+# last stage at the east end. Above it the channelizer takes the west, beside its buffers and the beam
+# snapshot, with the free part of the north band west of the beam snapshot. The correlator takes the east
+# under its four RAMs. flow/global_place.tcl drops these three regions once global placement is done.
+set section_left [expr {$core_left + 4 * $slot}]
+set section_width [expr {$core_right - $section_left}]
+set fit_area [unit_area $block {u_tracker.u_fit.*}]
+set fit_top [on_sites [expr {$core_bottom + $fit_area / $tracking_density / $section_width}]]
+make_region $block fit [list [list $section_left $core_bottom $core_right $fit_top]] {u_tracker.u_fit.*}
+
+set gap [list $section_left $band_top [expr {$tracking_left - $halo}] $core_top]
+set gap_area [expr {([lindex $gap 2] - [lindex $gap 0]) * $north_band}]
+set channelizer_area [unit_area $block {u_tracker.u_channelizer.*}]
+set channelizer_width [expr {($channelizer_area / $tracking_density - $gap_area) / ($band_top - $fit_top)}]
+set channelizer_right [on_sites [expr {$section_left + $channelizer_width}]]
+make_region $block channelizer [list [list $section_left $fit_top $channelizer_right $band_top] $gap] \
+    {u_tracker.u_channelizer.*}
+
+set correlator_top [expr {$core_top - $regfile_height - $halo}]
+make_region $block correlator [list [list $channelizer_right $fit_top $core_right $correlator_top]] \
+    {u_tracker.u_correlator.*}
 
 # PINS
 source [file join [file dirname [info script]] pins.tcl]

@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan findITerm SE] connect $scan_enable
+
+    # The twin is a new instance, so it joins the flop's region itself. Without this every flop of a lane
+    # left its column and the capture flops their strip (run r11).
+    set region [$inst getRegion]
+    if {$region ne "NULL"} {
+        $region addInst $scan
+    }
     odb::dbInst_destroy $inst
     $scan rename $name
     incr swapped

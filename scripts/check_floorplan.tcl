@@ -41,10 +41,11 @@ if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
         set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-    puts [format "utilization at floorplan: %.1f%% of a %.2f x %.2f um core" $utilization \
+    puts [format "utilization at floorplan: %.2f%% of a %.2f x %.2f um core" $utilization \
         [microns [$core dx]] [microns [$core dy]]]
-    if {abs($utilization - 54.0) > 2.0} {
-        fail [format "utilization %.1f%% is not within 2 points of 54%%" $utilization]
+    # One step of 2.16 um in the width moves the utilization by about one point.
+    if {abs($utilization - 54.0) > 0.5} {
+        fail [format "utilization %.2f%% is not within half a point of 54%%" $utilization]
     }
     if {abs(double([$core dx]) / [$core dy] - 2.0) > 0.2} {
         fail "the core is not about twice as wide as deep"
@@ -93,6 +94,52 @@ foreach inst [$block getInsts] {
 }
 if {$macros != 15} {
     fail "$macros macros placed, not 15"
+}
+
+# LANE GUIDES
+# Every cell of a lane, scan flops included, belongs to its lane's column or capture strip and stands
+# inside it. The tracking units' guides serve global placement only and are gone by now.
+set guides {}
+foreach lane {0 1 2 3} {
+    dict set guides lane$lane [list u_lane$lane.* u_lane$lane.u_rx_capture.*]
+    dict set guides capture$lane [list u_lane$lane.u_rx_capture.* {}]
+}
+
+set strays {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    dict for {guide patterns} $guides {
+        lassign $patterns include exclude
+        if {![string match $include $name] || ($exclude ne "" && [string match $exclude $name])} {
+            continue
+        }
+        set region [$inst getRegion]
+        set inside 0
+        if {$region ne "NULL" && [$region getName] eq $guide} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary [$region getBoundaries] {
+                if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] \
+                    && $y <= [$boundary yMax]} {
+                    set inside 1
+                }
+            }
+        }
+        if {!$inside} {
+            dict incr strays $guide
+        }
+    }
+}
+dict for {guide patterns} $guides {
+    if {[$block findRegion $guide] eq "NULL"} {
+        fail "no region $guide"
+    } elseif {[dict exists $strays $guide]} {
+        fail "[dict get $strays $guide] cells of $guide stand outside its region or are no member of it"
+    }
 }
 
 # PINS

@@ -105,22 +105,98 @@ layout-checks: views region-report
 	$(FLOW) clock_report lane_skew slvt_share
 
 # HAND-OFF
-# GDS, abstract, timing models and parasitics for each corner, netlist, the constraints of both modes
-# written flat, the pin order and the lane capture skew report, in one folder for the top-level owner.
-HANDOFF := build/handoff/$(TOP)
+# GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the
+# constraints of both modes written flat, the pin order and the lane capture skew report, in one folder
+# for the top-level owner.
+HANDOFF ?= build/handoff/$(TOP)
 VIEWS := build/backend/views
+MODELS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 handoff: layout-checks
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(HANDOFF)/
-	cp $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(HANDOFF)/
+	cp $(MODELS) $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(HANDOFF)/
 	for mode in func shift; do \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
 	        SDC_DESIGN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
-	        SDC_OUT=$(CURDIR)/$(HANDOFF)/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
+	        SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
 	done
+	if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(HANDOFF)/$(TOP)_*.sdc; then \
+	    echo "the hand-off SDC still calls the sign-off helpers"; exit 1; fi
 	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
 	cp build/backend/checks/lane_skew.rpt $(HANDOFF)/$(TOP)_lane_capture_skew.rpt
 	ls $(HANDOFF)
+
+# ACCEPTANCE
+# The top-level owner's trial of a hand-off folder, from that folder and the installed kit alone: the
+# abstract placed in a top of its own against the pin order, its outline against the GDS, and every port
+# group timed through each model and flat at both corners in both modes. It reads HANDOFF as it stands
+# and builds nothing. Every threshold voltage of the kit is read, so the trial does not depend on the
+# flow's choice of them.
+.PHONY: acceptance acceptance-test
+ACCEPT_DIR ?= build/acceptance
+KIT := $(FLOW_HOME)/platforms/asap7
+ACCEPT_VT ?= RVT LVT SLVT
+kit_groups = AO_$(2)_$(1)_nldm_211120.lib.gz INVBUF_$(2)_$(1)_nldm_220122.lib.gz OA_$(2)_$(1)_nldm_211120.lib.gz \
+    SEQ_$(2)_$(1)_nldm_220123.lib SIMPLE_$(2)_$(1)_nldm_211120.lib.gz
+kit_libs = $(foreach vt,$(ACCEPT_VT),$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,$(call kit_groups,$(1),$(vt)))) \
+    $(KIT)/lib/NLDM/fakeram7_256x32.lib $(KIT)/lib/NLDM/fakeregfile_64x64.lib
+ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+PYTHON_EXE ?= python3
+
+# $(call acceptance,hand-off folder,work folder): every part runs, and the trial fails if one of them does.
+define acceptance
+test -d $(1) || { echo "no hand-off folder $(1)"; exit 1; }
+rm -rf $(2) && mkdir -p $(2)/timing
+@status=0; \
+ACCEPT_TECH_LEF=$(KIT)/lef/asap7_tech_1x_201209.lef \
+ACCEPT_CELL_LEFS="$(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+ACCEPT_LEF=$(1)/$(TOP).lef ACCEPT_PIN_ORDER=$(1)/$(TOP)_pin_order.txt ACCEPT_TOP=$(TOP) ACCEPT_WORK=$(2)/lef \
+    $(ROUTER) scripts/acceptance_lef.tcl > $(2)/lef.log 2>&1 || status=1; \
+grep -E "FAIL|pins in|straps|drawn|PASS|Error" $(2)/lef.log; \
+$(PYTHON_EXE) scripts/acceptance_gds.py $(1)/$(TOP).gds $(1)/$(TOP).lef $(TOP) $(KIT)/KLayout/asap7.lyt \
+    > $(2)/gds.log 2>&1 || status=1; \
+cat $(2)/gds.log; \
+for corner in slow fast; do \
+    if [ $$corner = slow ]; then libs="$(call kit_libs,SS)"; else libs="$(call kit_libs,FF)"; fi; \
+    for mode in func shift; do \
+        for view in flat model; do \
+            log=$(2)/timing_$${view}_$${mode}_$$corner.log; \
+            ACCEPT_LIBS="$$libs" ACCEPT_HANDOFF=$(1) ACCEPT_TOP=$(TOP) ACCEPT_CORNER=$$corner \
+            ACCEPT_MODE=$$mode ACCEPT_VIEW=$$view ACCEPT_WORK=$(2)/timing $(ROUTER) scripts/acceptance_timing.tcl \
+                > $$log 2>&1 || { tail -3 $$log; status=1; }; \
+        done; \
+    done; \
+done; \
+tclsh scripts/acceptance_report.tcl $(2)/timing $(2)/timing.rpt || status=1; \
+if [ $$status = 0 ]; then echo "ACCEPTANCE PASS"; else echo "ACCEPTANCE FAIL"; fi; \
+exit $$status
+endef
+
+acceptance:
+	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial)
+
+# Two bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
+# moved 3 um east past its neighbours, and a functional SS model with the clock-to-output tables of
+# beam_valid scaled by 1.2. The trial must fail on each, and for that reason alone.
+BAD_DIR = $(ACCEPT_DIR)/bad
+acceptance-test:
+	test -d $(HANDOFF) || { echo "no hand-off folder $(HANDOFF)"; exit 1; }
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/pin_moved $(BAD_DIR)/arc_scaled
+	for case in pin_moved arc_scaled; do ln -s $(abspath $(HANDOFF))/* $(BAD_DIR)/$$case/; done
+	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/$(TOP)_func_slow.lib
+	tclsh tests/cases/lef_pin_moved.tcl $(HANDOFF)/$(TOP).lef $(BAD_DIR)/pin_moved/$(TOP).lef "beam_data[5]" 3.0
+	tclsh tests/cases/model_arc_scaled.tcl $(HANDOFF)/$(TOP)_func_slow.lib $(BAD_DIR)/arc_scaled/$(TOP)_func_slow.lib \
+	    beam_valid 1.2
+	if $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/pin_moved ACCEPT_DIR=$(BAD_DIR)/pin_moved_trial \
+	    > $(BAD_DIR)/pin_moved.log 2>&1; then echo "the trial passed a LEF with a pin moved"; exit 1; fi
+	grep "LEF FAIL: beam_data\[6\] (modem) lies at .* not past beam_data\[5\]" $(BAD_DIR)/pin_moved.log
+	grep -q "ACCEPTANCE TIMING PASS" $(BAD_DIR)/pin_moved.log
+	if $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/arc_scaled ACCEPT_DIR=$(BAD_DIR)/arc_scaled_trial \
+	    > $(BAD_DIR)/arc_scaled.log 2>&1; then echo "the trial passed a model with a scaled arc"; exit 1; fi
+	grep -E "^func +slow +beam .* FAIL$$" $(BAD_DIR)/arc_scaled.log
+	test "$$(grep -cE '^(func|shift) +(slow|fast) .* FAIL$$' $(BAD_DIR)/arc_scaled.log)" = 1
+	grep -q "ACCEPTANCE LEF PASS" $(BAD_DIR)/arc_scaled.log
+	echo "acceptance-test: the trial failed on both bad copies, each for its own fault"
 
 # LAYOUT PICTURE
 # doc/layout.png is committed; this draws it again from the final DEF.

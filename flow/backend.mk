@@ -50,14 +50,18 @@ eco:
 VIEWS_DIR ?= $(PROJECT_DIR)/build/backend/views
 VIEWS_SOURCE ?= $(eco_results)
 
+# One session for each corner and mode. The functional session of a corner goes first, since the shift
+# session reads its parasitics.
 .PHONY: views
 views:
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-	    VIEWS_CORNER=$$corner VIEWS_DESIGN=$(VIEWS_SOURCE)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEWS_SDC=$(PROJECT_DIR)/sdc/saury_ttd_func.sdc \
-	    $(OPENROAD_CMD) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    for mode in func shift; do \
+	        VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DESIGN=$(VIEWS_SOURCE)/6_final.odb \
+	        VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(PROJECT_DIR)/sdc/saury_ttd_$$mode.sdc \
+	        $(OPENROAD_CMD) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 

@@ -9,7 +9,9 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 set north_band 42.0
-set south_band 12.0
+# The capture strips hold only the capture flops and the input buffers, because a region keeps every other
+# cell out: 12 um left them 6% full in run r14. Eight rows leave the lane columns the rest.
+set capture_band 2.16
 # The tap step cuts the rows 2 um from every macro, the same halo as below, and puts a tap cell at both
 # ends of each short row in a channel.
 set halo 2.0
@@ -18,7 +20,7 @@ set halo 2.0
 # leaves room for about five hold buffers an input.
 set channel_256x32 7.02
 set channel_64x64 10.26
-set lane_density 0.65
+set lane_density 0.60
 set tracking_density 0.65
 
 # Macros are found by the end of their path, since the units sit at different depths of the hierarchy.
@@ -142,7 +144,7 @@ place_north $block u_acc_ram3.u_macro $left MY $core_top $halo
 # lane 0 at the west, and the tracking section takes the rest of the core. The two macros stand over the
 # middle of the slot with their pins facing across the channel.
 set slot [expr {2 * $ram_width + $channel_256x32 + 2 * $halo}]
-set band_bottom [expr {$core_bottom + $south_band}]
+set band_bottom [expr {$core_bottom + $capture_band}]
 set band_top [expr {$core_top - $north_band}]
 foreach lane {0 1 2 3} {
     set middle [expr {$core_left + ($lane + 0.5) * $slot}]
@@ -167,15 +169,26 @@ foreach lane {0 1 2 3} {
 # TRACKING GUIDES
 # Without guides the placer put the FFT in the south-east corner, 100 um from the rest of the channelizer,
 # because the fit held the middle of the section and the FFT's own nets outnumber those to its neighbours
-# fourteen to one. The fit now fills the south of the section over its full width, under the beam adder's
-# last stage at the east end. Above it the channelizer takes the west, beside its buffers and the beam
+# fourteen to one. The fit now fills the south of the section, but for the corner of the beam adder's last
+# stage at the east end. Above it the channelizer takes the west, beside its buffers and the beam
 # snapshot, with the free part of the north band west of the beam snapshot. The correlator takes the east
 # under its four RAMs. flow/global_place.tcl drops these three regions once global placement is done.
 set section_left [expr {$core_left + 4 * $slot}]
 set section_width [expr {$core_right - $section_left}]
+
+# BEAM OUTPUT
+# The beam adder's last stage and output registers stand under the 26 modem pins, which end 2 um inside
+# the east core edge. Without a guide they sat 90 um north of them, beside the beam snapshot (run r15),
+# because the fit's region had kept them out of the corner.
+set beam_left [on_sites [expr {$core_right - 2.0 - 26 * 0.96 - 2.0}]]
+set beam_top [expr {$core_bottom + 4.32}]
+make_region $block beam_output [list [list $beam_left $core_bottom $core_right $beam_top]] \
+    {u_beam_adder.east_* u_beam_adder.beam_data* u_beam_adder.beam_valid* u_beam_adder.valid_stage*}
+
 set fit_area [unit_area $block {u_tracker.u_fit.*}]
 set fit_top [on_sites [expr {$core_bottom + $fit_area / $tracking_density / $section_width}]]
-make_region $block fit [list [list $section_left $core_bottom $core_right $fit_top]] {u_tracker.u_fit.*}
+make_region $block fit [list [list $section_left $beam_top $core_right $fit_top] \
+    [list $section_left $core_bottom $beam_left $beam_top]] {u_tracker.u_fit.*}
 
 set gap [list $section_left $band_top [expr {$tracking_left - $halo}] $core_top]
 set gap_area [expr {([lindex $gap 2] - [lindex $gap 0]) * $north_band}]

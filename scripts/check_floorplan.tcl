@@ -96,14 +96,17 @@ if {$macros != 15} {
     fail "$macros macros placed, not 15"
 }
 
-# LANE GUIDES
+# GUIDES
 # Every cell of a lane, scan flops included, belongs to its lane's column or capture strip and stands
-# inside it. The tracking units' guides serve global placement only and are gone by now.
+# inside it, and so does each register of the beam adder's last stage in its strip under the modem pins.
+# The tracking units' guides serve global placement only and are gone by now.
 set guides {}
 foreach lane {0 1 2 3} {
     dict set guides lane$lane [list u_lane$lane.* u_lane$lane.u_rx_capture.*]
     dict set guides capture$lane [list u_lane$lane.u_rx_capture.* {}]
 }
+dict set guides beam_output [list {u_beam_adder.east_* u_beam_adder.beam_data* u_beam_adder.beam_valid*
+    u_beam_adder.valid_stage*} {}]
 
 set strays {}
 foreach inst [$block getInsts] {
@@ -112,8 +115,14 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     dict for {guide patterns} $guides {
-        lassign $patterns include exclude
-        if {![string match $include $name] || ($exclude ne "" && [string match $exclude $name])} {
+        lassign $patterns includes exclude
+        set included 0
+        foreach include $includes {
+            if {[string match $include $name]} {
+                set included 1
+            }
+        }
+        if {!$included || ($exclude ne "" && [string match $exclude $name])} {
             continue
         }
         set region [$inst getRegion]

@@ -5,9 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who had only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and reported only faults they could
 show with a failing case. Rows R1 to R11 are their findings. A second review
-found the cases in rows S1 to S4, which changed the design again. Each fix is
-part of the specification, and each row names the testbench run or the flow
-run that covers it.
+found the cases in rows S1 to S4, which changed the design again. Rows L1 to
+L5 are faults of the floorplan plan that layout runs showed when the outline
+was set again at RTL freeze. Each fix is part of the specification, and each
+row names the testbench run or the flow run that covers it.
 
 The checks that held were the DDR capture window, the lane capture skew
 budget, the 400 ps and 1.8 ns port budgets, SRAM read and write at 1.125 GHz,
@@ -77,12 +78,10 @@ tracking schedule and the IR drop.
        about 90% while the lane columns sat under 40%.
      - high
      - The tracking section is sized from its macros and pin channels and the
-       lane columns from the synthesized lanes. In the outline of run r01 the
-       section is 96.3 um wide and each lane slot about 33.2 um.
+       lane columns from the synthesized lanes. In the frozen outline the
+       section is 113.7 um wide and each lane slot 27.74 um.
      - floorplan run with the floorplan check, and ``make region-report``
-       on the routed design (run r11: lane columns 37%, capture strips 45
-       to 65%, tracking section 64%, global route 20% of the tracks, no
-       overflow)
+       on the routed design (see L1 and L4 for the lane columns)
    * - R6
      - ``rx_clkN`` is locked to ``core_clk`` at 1:2. At a phase where the Gray
        pointer changes inside the window of the first synchronizer stage, the
@@ -174,9 +173,14 @@ tracking schedule and the IR drop.
      - The enable of each functional clock gate includes the domain reset, so
        the gate is open while the reset is asserted, and ``reset_sync`` holds
        the reset for four edges.
-     - ``reset_core`` reads the gated state back after each reset. No run has
-       been seen to fail with the reset term removed, because a core reset
-       also opens the fit gate through the lanes going down.
+     - ``reset_core`` reads the gated state back after each reset. The
+       simulator takes an unknown gated clock as an edge, so a unit gated off
+       in reset still looked reset, and neither the bench nor the output
+       checks failed with the reset term removed. The four-state check now
+       requires each gated clock to be known at every core edge from the
+       first one in reset, and sign-off's faults plant the fit's and the
+       channelizer's gate without the reset term (``make xcheck-rtl`` fails
+       on both).
    * - S4
      - After a core reset the steering tables hold no valid entry, and a
        strobe before the first commit would load an unwritten word into the
@@ -188,3 +192,50 @@ tracking schedule and the IR drop.
      - ``ring_csr`` (strobe before the first commit with a changed
        ``REF_DELAY``) and ``reset_core`` (strobes during and right after the
        reset)
+   * - L1
+     - The scan swap re-created every flop as a new cell without its region,
+       so the flops of each lane, 54% of its area, were placed outside its
+       column and the capture flops outside their strips. The lane columns
+       of run r11 were 37% full while the lanes spread over their slots.
+     - medium
+     - The scan twin joins the region of the flop it replaces.
+     - floorplan check on the placed design (every lane cell in its region),
+       seen to fail on r11's placement and on a copy with one lane 0 flop
+       moved into lane 1 (``make check-floorplan-test``)
+   * - L2
+     - In this router a region also keeps every cell that is not a member
+       out, clock and repair buffers included. With the fit in a region
+       113 um wide a leaf buffer of its gated clock stood 70 um from its 56
+       flops, and ``core_clk`` had 437 ps of insertion and 215 ps of skew
+       (run r13).
+     - high
+     - The tracking units' regions steer global placement only and are
+       dropped after it. Lane columns stay narrow, about 20 um.
+     - clock report at SS after every tree (run r14: 251 ps, 24 ps)
+   * - L3
+     - With no guide for the tracking units the placer put the FFT in the
+       south-east corner, 100 um from the rest of the channelizer and its
+       buffers, because the fit held the middle of the section and the FFT's
+       own nets outnumber those to its neighbours fourteen to one (run r11).
+     - low
+     - Regions for the fit, the channelizer and the correlator during global
+       placement, by the data flow.
+     - the layout picture of each run. No check holds the units' places.
+   * - L4
+     - The capture strips, 12 um deep, kept every other cell out and held
+       only the 32 capture flops of their lane (6% full in run r14), while
+       the lane columns above them ran at 72%.
+     - low
+     - Strips of 2.16 um, and lane columns from there to the north band at
+       60% of their synthesized area.
+     - ``make region-report`` on the routed design
+   * - L5
+     - The beam adder's last stage and output registers sat 90 um north of
+       the modem pins, beside the beam snapshot, because the fit's region
+       kept them out of the south-east corner during global placement (run
+       r15).
+     - medium
+     - A guide under the modem pins for the last stage's registers, and the
+       fit's region leaves that corner out.
+     - floorplan check on the placed design (every register of the last
+       stage in its guide)

@@ -5,91 +5,116 @@ Saury-TTD is one quadrant slice of the receive ASIC, built flat as the block
 ``saury_ttd`` in ASAP7. It sits between the four converter lanes of its
 quadrant and the modem, and joins the register ring of the chip. These notes
 are for the owner of the chip top level. The ports are specified in
-*Saury-TTD interface* and the design in *Saury-TTD specification*.
+*Saury-TTD interface* and the design in *Saury-TTD specification*. Every
+figure below comes from sign-off run r17 on commit eecbd2a and the project's
+own checks on the same layout, unless another run is named.
 
-Hand-off views
---------------
+Hand-off folder
+---------------
 
-The flow's views step writes the views from the routed database after the
-ECO stage into ``build/backend/views/``, and the project's checks write their
-reports into ``build/backend/checks/``. None of them is committed.
+``make handoff`` writes the folder ``build/handoff/saury_ttd/`` from the
+routed database of the ECO stage, the database that is signed off. Nothing in
+it is committed. The SDC files are written flat by the router from the
+block's constraints, so they source nothing and name only ports, clocks and
+leaf pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 22 48
 
-   * - View
-     - File
+   * - File
+     - View
      - Notes
-   * - layout
-     - ``saury_ttd.gds``
-     - merged with the standard cells. The kit has no layout for its
-       fakeram macros, so the 15 macros are empty cells with their names.
-   * - abstract
-     - ``saury_ttd.lef``
-     - pins, M7 supply straps and obstructions
-   * - timing model
-     - ``saury_ttd_slow.lib``, ``saury_ttd_fast.lib``
-     - one session per corner, written from the functional constraints
-       without a driving cell on the ports
-   * - netlist
-     - ``saury_ttd.v``
-     - final netlist with the scan chains stitched, without fill and tap
-       cells
-   * - parasitics
-     - ``saury_ttd_slow.spef``, ``saury_ttd_fast.spef``
-     - extracted from the final layout
-   * - constraints
-     - ``sdc/saury_ttd_func.sdc``, ``sdc/saury_ttd_shift.sdc``
-     - functional and scan shift modes, from the repository
-   * - pin order
-     - ``flow/pin_order.txt``
-     - side, group and order of each pin, from the repository
-   * - lane capture skew
-     - ``build/backend/checks/lane_skew.rpt``
+   * - ``saury_ttd.gds``
+     - layout
+     - merged with the standard cells. The kit has no layout for its fakeram
+       macros, so the 15 macros are empty cells with their names, which the
+       top must fill or keep as black boxes.
+   * - ``saury_ttd.lef``
+     - abstract
+     - 228.96 x 118.80 um, signal pins on M5, ``VDD`` and ``VSS`` as M7 straps,
+       obstructions on M1 to M7
+   * - ``saury_ttd_func_slow.lib``, ``saury_ttd_func_fast.lib``
+     - timing model, functional mode
+     - ``scan_en`` and ``test_mode`` held at 0
+   * - ``saury_ttd_shift_slow.lib``, ``saury_ttd_shift_fast.lib``
+     - timing model, scan shift mode
+     - ``scan_en`` and ``test_mode`` held at 1, every clock at 10 ns
+   * - ``saury_ttd.v``
+     - netlist
+     - with the scan chains stitched, without fill and tap cells
+   * - ``saury_ttd_slow.spef``, ``saury_ttd_fast.spef``
+     - parasitics
+     - extracted from the final layout, for flat timing
+   * - ``saury_ttd_func.sdc``, ``saury_ttd_shift.sdc``
+     - constraints
+     - functional and scan shift modes
+   * - ``saury_ttd_pin_order.txt``
+     - pin order
+     - side, group and order of each pin
+   * - ``saury_ttd_lane_capture_skew.rpt``
+     - lane capture skew
      - each lane at SS and FF against 60 ps
 
-The timing model of each corner is written in a session that has only that
-corner loaded. A session with several corners gives all views the slow
-clock-to-output, which hides hold at the top. The model also leaves out the
-driving cell of the ports, because it would be counted into each arc and
-make hold at the top look about 25 ps better than flat timing. There is no
-typical-corner model yet.
+Each timing model is written in a session of its own, with one corner and one
+mode loaded, from the mode's constraints less the driving cell on the ports.
+With several corners loaded the fast model would take the slow clock-to-output
+and hide hold at the top, and a driving cell would be counted into each arc.
+The reset pins are modelled without the clock latency of the synchronizers
+they reach, as their bound in the SDC is. There is no typical-corner model.
+
+``make acceptance`` is the trial that we ran as the top-level owner would, from
+the folder and the kit alone. It places the abstract in a top of its own and
+checks the pins against the pin order file, the M7 supply straps, the layers
+and the outline against the GDS, and it times every port group through each
+model and flat with the netlist and SPEF, at SS and FF in both modes. On this
+run all 60 groups agree within their tolerance (see run record a01). The
+models read up to 19 ps more setup and hold slack than flat timing on
+``frame_strobe`` and ``scan_in`` at SS, so the top should keep that margin at
+those ports or time the block flat.
+
+Port budgets and clock latency
+------------------------------
+
+The SDC counts the 400 ps budgets of ``beam_data``, ``beam_valid`` and
+``frame_strobe``, the 1.8 ns ring budgets and the scan budgets from the clock
+at the port registers (``-reference_pin``), so they hold at the registers
+whatever the tree's insertion. At the top these ports see the block's own
+clock latency on top of the budget. The models contain it. For a top that
+budgets by hand it is 206 ps of ``core_clk`` at SS and 117 ps at FF, and
+111 ps and 65 ps of ``ring_clk``. The register tree of ``core_clk`` has
+238 ps of insertion and 25 ps of skew at SS.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power switch or
 second domain. Both are brought out as vertical straps on M7 across the full
-height of the core, 0.544 um wide and 0.128 um apart, one pair every 21.6 um
-from 2.16 um inside the west core edge. The top connects to them from its M8
-straps. Nothing inside the block is routed above M7.
+height of the core, 0.544 um wide and 0.128 um apart, one pair every 5.4 um
+from 2.16 um inside the west core edge, 42 straps of each. The top connects to
+them from its M8 straps. Nothing inside the block is routed above M7.
 
 Pins
 ----
 
 All 94 converter and modem pins are on the south edge, in the order that the
 converter macro fixes. Lanes 0 to 3 run from west to east with 17 pins each,
-data bits 0 to 7, then ``rx_clkN``, then data bits 8 to 15. The 26 modem pins
-(``beam_data[0]`` to ``beam_data[23]``, ``beam_valid``, ``frame_strobe``)
-follow at the east end. The other 60 pins are on the north edge: the ring
-group in the west, ``core_clk`` at the centre, and the resets, ``scan_en``,
-``test_mode`` and the scan ports in the east. Pins are on M5 at 0.96 um pitch
-within each group. The pin order file gives each position, and the LEF
-matches it.
+data bits 0 to 7, then ``rx_clkN``, then data bits 8 to 15, each group centred
+under its lane's capture flops. The 26 modem pins (``beam_data[0]`` to
+``beam_data[23]``, ``beam_valid``, ``frame_strobe``) follow at the east end,
+ending 2 um inside the east core edge. The other 60 pins are on the north
+edge: the ring group in the west, ``core_clk`` at the centre, and the resets,
+``scan_en``, ``test_mode`` and the scan ports in the east. Pins are on M5 at
+0.96 um pitch within each group. The pin order file gives each position, and
+the LEF matches it.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 1.125 GHz from the terminal PLL. The block tree has at most
-  350 ps of insertion and 80 ps of skew at SS.
+- ``core_clk`` is 1.125 GHz from the terminal PLL.
 - ``rx_clk0`` to ``rx_clk3`` are 562.5 MHz, forwarded by each converter lane
   with its data and locked to ``core_clk`` at an unknown phase. The block
-  treats them as asynchronous to ``core_clk`` and to each other. Each must
-  reach its pin with its 16 data bits valid 300 ps before and after each
-  edge. Matching the lane between the converter and the block pins is a top
-  level task. Inside the block the lane capture skew is at most 60 ps at SS
-  and FF.
+  treats them as asynchronous to ``core_clk`` and to each other.
 - ``ring_clk`` is 250 MHz and asynchronous.
 - In shift mode all clock pins run at 100 MHz.
 
@@ -100,8 +125,20 @@ The reset pins are asynchronous and active low. The chip must hold
 ``core_rst_n`` low for at least 12 ns, and it must keep each converter clock
 running while ``core_rst_n`` or that lane's ``rx_rst_nN`` is low. A lane whose
 clock stops through a core reset stays down until its rx reset is pulsed with
-the clock running. *Saury-TTD interface*, section Reset pins, gives the full
-rules.
+the clock running. The four rx resets must therefore be under software
+control, for this and for the latency calibration below. *Saury-TTD
+interface*, section Reset pins, gives the full rules.
+
+Converter lanes
+---------------
+
+Each bit of a lane must reach its pin valid 300 ps before and after every
+``rx_clkN`` edge. Inside the block the spread of data pin to D less clock pin
+to CK over a lane's 32 capture flops is at most 2.4 ps at SS and 2.1 ps at FF
+against the budget of 60 ps, so nearly all of the window is left to the
+top. Matching each lane's 16 data bits and its clock from the converter to
+the block pins is a top-level task, and so is the lane's share of the window
+for the converter's own skew.
 
 IR drop
 -------
@@ -110,8 +147,9 @@ The limit is 2% of the supply on each rail, and in the chip it is divided
 between the levels, because the drop in the block adds to the drop in the
 grid and bumps above it. The block is signed off fed at its M7 pins, taking
 2.0 mW for each of its nine 256x32 macros and 1.5 mW for each of its six
-64x64 macros. We aim at no more than 1% inside the block, which leaves at
-least 1% to the top. The sign-off figure will be given here once it exists.
+64x64 macros. Its static drop is 0.83% on ``VDD`` and 0.73% on ``VSS``, which leaves the
+top at least 1.17% of the 2%. The macros' power is an estimate, because their views are typical
+only.
 
 Latency calibration and RX_PHASE
 --------------------------------
@@ -135,8 +173,7 @@ that lane by one core cycle. Software keeps the calibrated choice as follows.
 3. A core reset clears ``RX_PHASE``, and every lane then releases without
    force. Software writes the stored pairs with ``force`` at 1 and then
    pulses ``rx_rst_nN`` of each lane, so that each lane releases again with
-   its calibrated pair before the modem relies on the beam. The chip must
-   therefore give software control of the four rx resets.
+   its calibrated pair before the modem relies on the beam.
 
 The forced pair holds the latency only where its own sampler is away from the
 word toggle. Where the forced sampler itself sits at the toggle, a release can
@@ -149,21 +186,20 @@ The block has 16 scan chains, each in one clock domain, with ``scan_in[k]``
 and ``scan_out[k]`` on the north edge. Chains 0 to 3 shift on ``rx_clk0`` to
 ``rx_clk3``, chain 4 on ``ring_clk`` and chains 5 to 15 on ``core_clk``.
 Shift mode has ``scan_en`` and ``test_mode`` at 1 and all clocks at
-100 MHz. While ``test_mode`` is 1 every domain is held out of reset, so
-the scan chains alone set the state, and the reset pins only clear the
-synchronizers. The scan flops of
-the kit have an inverting output, and the stitching report gives the length
-and inversion of each chain.
+100 MHz. While ``test_mode`` is 1 every domain is held out of reset, so the
+scan chains alone set the state, and the reset pins only clear the
+synchronizers. The scan flops of the kit have an inverting output, so chains
+0 to 4 and 15 invert and the others do not. A shift through all 16 chains
+passes on the routed netlist.
 
 Sign-off status
 ---------------
 
-Sign-off run r11, on the routed ECO variant at three Farrow taps, gave
-SIGNOFF PASS: setup +28.7 ps at SS and hold +10.5 ps at FF in both modes,
-1.01% of static drop on the worse rail with the macros at 2.0 and 1.5 mW,
-clean routing, DRC and LVS. The project's own checks passed on the same
-layout: ``core_clk`` insertion 249 ps and skew 25 ps at SS, lane capture skew
-at most 3.6 ps at SS and 2.4 ps at FF, no SLVT cells, and a scan shift
-through all 16 chains. The macros' views are typical only, so their paths,
+Sign-off run r17 gave SIGNOFF PASS on the routed ECO variant at three Farrow
+taps: setup +25.8 ps at SS and hold +8.3 ps at FF in both modes, the static
+drop above, clean routing, DRC and LVS. The project's own checks passed on
+the same layout: ``core_clk`` insertion 238 ps and skew 25 ps at SS, the lane
+capture skew above, no SLVT cells, a scan shift through all 16 chains, and
+the acceptance trial. The macros' views are typical only, so their paths,
 power and drop are estimates. The top-level owner has not yet accepted the
 views.

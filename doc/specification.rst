@@ -336,8 +336,8 @@ The size is above the plan mainly because of two units of the tracking path.
 These unit figures come from synthesis of each unit on its own at the slow
 corner and the core clock. In the same kind of run the four lanes and the beam adder
 came to about 25,600 cells at 4 taps. The routed design of sign-off run
-r11, at 3 taps and with scan flops, clock trees and repair buffers, has
-71,219 placed cells (65,569 in the synthesized netlist).
+r17, at 3 taps and with scan flops, clock trees and repair buffers, has
+71,521 placed cells (65,569 in the synthesized netlist).
 
 Sample-path arithmetic
 ----------------------
@@ -982,12 +982,18 @@ macros counted. Routing uses M1 to M7. We sized it first from an estimate.
      - 13,314 / 0.54 = 24,660 um\ :sup:`2`, about 224 x 112 um
 
 The first synthesis of the complete RTL (run r01, at 4 taps) gave
-9,570 um\ :sup:`2` of cells and 4,565 um\ :sup:`2` of macros, which needs
-26,175 um\ :sup:`2` at 54%. The core is 228.96 x 114.48 um (106 by 53 steps
-of 2.16 um), 53.9% full, inside a die of 233.28 x 118.80 um with a margin of
-2.16 um (8 rows) for the pins. A step of 2.16 um is eight rows and 45 M4
-tracks, so the north core edge, and with it the top of every 256x32 RAM, lies
-on the M4 pin grid of the macros. We keep this outline at 3 taps.
+9,570 um\ :sup:`2` of cells and 4,565 um\ :sup:`2` of macros, and the first
+outline was sized from it. At RTL freeze the outline was set again from the
+frozen netlist at 3 taps, whose cells and macros cover 14,011 um\ :sup:`2` at
+the floorplan (run r14), so 54% asks for 25,946 um\ :sup:`2` of core. We keep
+the core in steps of 2.16 um, which is eight rows and 45 M4 tracks, so the
+north core edge, and with it the top of every 256x32 RAM, lies on the M4 pin
+grid of the macros. The nearest such core about twice as wide as deep is
+224.64 x 114.48 um (104 by 53 steps), 54.5% full. With a margin of 2.16 um
+(8 rows) for the pins the die is 228.96 x 118.80 um, 27,200 um\ :sup:`2`,
+within the 27,300 um\ :sup:`2` of the locked limits. One step more or less
+in the width moves the utilization by about one point, so the floorplan check
+holds it to half a point of 54%.
 
 The pins follow from the data flow. They stand on M5 at a pitch of 0.96 um
 (20 tracks), in groups.
@@ -997,8 +1003,8 @@ The pins follow from the data flow. They stand on M5 at a pitch of 0.96 um
   lane the order is data bits 0 to 7, ``rx_clkN``, then data bits 8 to 15, as
   the converter macro fixes it. Each lane group (16.3 um) is centred under
   the capture region of the lane, and the modem group ends 2 um inside the
-  east core edge. Spread evenly, the 94 pins would be 2.48 um apart on the
-  233.28 um edge of the die, about 52 tracks of M5, so the order binds and
+  east core edge. Spread evenly, the 94 pins would be 2.44 um apart on the
+  228.96 um edge of the die, about 51 tracks of M5, so the order binds and
   the pitch does not.
 - The north edge holds the other 60 pins. The ring group (the ring data and
   frame pins with ``ring_clk``) is centred at a quarter of the width,
@@ -1013,20 +1019,32 @@ The die is divided into bands and columns.
   because their pins lie on one vertical M4 edge, with a 2 um halo. Pairs of
   macros face each other with their pin edges across one channel, one of
   them mirrored.
-- Tracking section at the east, 96.3 um wide, from one 256x32 RAM, six 64x64
-  register files, three 10.26 um channels and one 7.02 um channel. The beam
-  snapshot faces the partial-sum buffer of the channelizer, the bin buffer
-  faces correlator RAM 0 and RAM 1 faces RAM 2, each pair across a 10.26 um
+- Lane slots, four of 27.74 um from the west core edge, lane 0 at the west.
+  Each is as wide as its snapshot RAM and steering table with their shared
+  7.02 um channel and two halos, and the two macros stand over its middle.
+  The lane datapath has a region guide from the capture strip up to the
+  north band, sized from its synthesized area at 60% density and no wider
+  than the slot (about 19.8 um). The router keeps every other cell out of a
+  region, clock and repair buffers included, so a column must stay narrow
+  enough that the tree's leaf buffers beside it reach its middle.
+- Tracking section east of the lanes, 113.7 um wide. Its macros stand flush
+  with the east core edge, 96.3 um from one 256x32 RAM, six 64x64 register
+  files, three 10.26 um channels and one 7.02 um channel. The beam snapshot
+  faces the partial-sum buffer of the channelizer, the bin buffer faces
+  correlator RAM 0 and RAM 1 faces RAM 2, each pair across a 10.26 um
   channel, and RAM 3 faces a 7.02 um channel at the east core edge. The
-  channelizer, correlator and fit sit below them, with the beam adder and
-  output registers at the south end under the modem pins.
-- Lane slots, four of about 33.2 um west of the tracking section, lane 0 at
-  the west. The snapshot RAM and steering table of each lane stand over the
-  middle of its slot across a 7.02 um channel, 23.7 um in all. The lane
-  datapath has a region guide between the south and north bands, sized from
-  its synthesized area at 65% density and no wider than the slot.
-- South band, 12 um deep. The capture flops of each lane have a region of
-  20 x 12 um directly above the pins of the lane.
+  15.4 um of the north band west of the beam snapshot hold logic.
+- In the tracking section the fit fills the south over the full width, the
+  channelizer the west above it, beside its buffers and the beam snapshot and
+  in the free part of the north band, and the correlator the east under its
+  four RAMs. Each gets a region sized from its area at 65% for global
+  placement, and the regions are dropped after it, so that legalization, the
+  clock tree and repair see no fence there. Without them the placer put the
+  FFT in the south-east corner, 100 um from the rest of the channelizer.
+- The beam adder's last stage and output registers have a guide of
+  28.9 x 4.32 um under the 26 modem pins at the east end of the south edge.
+- Capture strips, 20 x 2.16 um, directly above the pins of each lane, hold
+  its 32 capture flops and the input buffers of the lane.
 - The beam adder is a distributed tree. Lanes 0 and 1 are summed between
   their columns, lanes 2 and 3 likewise, and the final sum is made in the
   east, so no lane output crosses the die in one cycle with an add behind it.
@@ -1048,7 +1066,7 @@ Clock trees
   LVT tree of this size at about 300 ps of insertion, with 40 to 45 ps more
   for the gate level. If that margin were lost, the trunk would move to
   SLVT. RVT clock cells would give about 430 ps and are not used. On the
-  routed design of run r11 the register tree had 249 ps of insertion and
+  routed design of run r17 the register tree had 238 ps of insertion and
   25 ps of skew at SS.
 - The SRAM clock pins are hung on the register tree after it is built, each
   on a buffer of its own, so that the macros are not clocked ahead of their
@@ -1098,8 +1116,11 @@ Power and cells
 ---------------
 
 - The grid has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
-  0.288 um wide every 10.8 um, and M7 straps 0.544 um wide every 21.6 um that
-  are the supply pins of the block. Nothing is routed above M7.
+  0.288 um wide every 5.4 um, and M7 straps 0.544 um wide every 5.4 um that
+  are the supply pins of the block. Nothing is routed above M7. At wider M7
+  pitches an 8.36 um macro of the north band can fall between two straps of
+  one net. It dropped 4% with straps every 21.6 um (run r10) and 1.31% with
+  straps every 10.8 um (run r16).
 - The macros have their supply rails on M4, so M5 straps cross each macro
   every 2.16 um and join the M6 straps above.
 - Static IR drop is at most 2% on each rail, taking 2.0 mW for each 256x32 and

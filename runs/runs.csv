@@ -23,3 +23,9 @@ r09,2026-12-20,39850e7,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,reset bypass re
 r10,2026-12-20,9b3ebea,signoff,29.1,0.0,,,10.3,0,0,71270,10730.1,first full sign-off: 26 checks pass; IR 3.99% and two unbuffered scan ports fail; see r10_first_signoff.rst
 r11,2026-12-20,82b551e,signoff,28.7,0.0,,,10.5,0,0,71219,10732.7,grid pitches halved and scan ports buffered: SIGNOFF PASS with IR 1.01%; see r11_signoff_pass.rst
 r12,2026-12-20,7b64bbe,signoff,28.7,0.0,,,10.5,0,0,71219,10732.7,make ci then make signoff in a fresh clone with an empty HOME: SIGNOFF PASS with record; CI part 1058 s
+r13,2026-12-20,d2a8b0b,cts,21.4,-7.4,,,9.9,,,68785,,frozen outline 224.64 x 114.48 um core; tracking regions kept through the tree: core_clk 437 ps insertion and 215 ps skew; see r13_tracking_fences.rst
+r14,2026-12-20,d2a8b0b,eco,14.7,0.0,168.3,1358.9,10.5,0,,71357,,tracking regions dropped after global placement and scan flops kept in their regions: tree 251 ps and 24 ps; lane columns 72% and capture strips 6%; sign-off stopped once r15 was better
+r15,2026-12-20,a3b149c,eco,19.4,0.0,239.8,1412.8,9.0,,,,,capture strips 2.16 um and lane columns at 60%; beam adder's last stage 90 um north of the modem pins; uncommitted step of a3b149c without the beam guide
+r16,2026-12-20,a3b149c,signoff,24.6,0.0,247.6,1533.2,8.9,0,0,70856,10668.2,beam output guide under the modem pins: SIGNOFF PASS with record; IR 1.31% on VDD at the bin buffer; see r16_frozen_outline.rst
+r17,2026-12-20,eecbd2a,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,M7 straps every 5.4 um: SIGNOFF PASS with record on the frozen outline; IR 0.83% and 0.73%; every project check passes; see r17_signoff_frozen_outline.rst
+a01,2026-12-20,eecbd2a,acceptance,,,,,,,,,,the hand-off folder of r17 read as the top-level owner would: 60 port groups within tolerance and both bad copies caught; see a01_acceptance_trial.rst

@@ -12,52 +12,57 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 ## Targets and results
 
-Figures from the sign-off run r11 (`signoff run signoff/saury_ttd.toml --record`) and the project's own
-checks on the same layout, commit 82b551e, at 3 Farrow taps. SS is 0.63 V and 100 C, FF the fast corner.
+Figures from sign-off run r17 (`signoff run signoff/saury_ttd.toml --record`) on commit eecbd2a and the
+project's own checks on the same layout, at 3 Farrow taps. SS is 0.63 V and 100 C, FF the fast corner.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +28.7 ps (SS), hold slack +10.5 ps (FF), both modes | sign-off slack |
+| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +25.8 ps (SS), hold slack +8.3 ps (FF), both modes | sign-off slack |
 | uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | sign-off sdc |
-| core_clk insertion | 350 ps | 249 ps at SS | scripts/clock_report.tcl |
-| core_clk skew | 80 ps | 25 ps at SS over the registers, clock gates included (sign-off's figure over all sinks: 70 ps) | scripts/clock_report.tcl |
-| lane capture skew, every lane | 60 ps at SS and FF | at most 3.6 ps (SS), 2.4 ps (FF) | scripts/lane_skew.tcl |
+| core_clk insertion | 350 ps | 238 ps at SS | scripts/clock_report.tcl |
+| core_clk skew | 80 ps | 25 ps at SS over the registers, clock gates included | scripts/clock_report.tcl |
+| lane capture skew, every lane | 60 ps at SS and FF | at most 2.4 ps (SS), 2.1 ps (FF) | scripts/lane_skew.tcl |
 | latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | bench FIGURE latency_cycles |
 | beam throughput | one sample a cycle | 100% | bench FIGURE beam_rate_pct |
 | steering update | every 4,096 cycles | 4,096 cycles | bench FIGURE update_interval_cycles |
-| SLVT share | 25% of cells | 0% (75% RVT, 25% LVT) | scripts/slvt_share.tcl |
-| static IR drop | 2% a rail | 1.01% (7.1 mV), worst rail | sign-off ir |
-| starting utilization | 54% | 52.9% at the floorplan, 59.0% routed | floorplan check, sign-off placement |
-| size | about 50,000 cells | 65,569 synthesized, 71,219 placed | sign-off size and placement |
+| SLVT share | 25% of cells | 0% | scripts/slvt_share.tcl |
+| static IR drop | 2% a rail | 0.83% (5.8 mV) on VDD, 0.73% on VSS | sign-off ir |
+| die area | 27,300 um2 | 27,200 um2 (228.96 x 118.80 um) | sign-off goals |
+| starting utilization | 54% | 54.5% at the floorplan, 59.9% routed | floorplan check, sign-off placement |
+| size | about 50,000 cells | 65,569 synthesized, 71,521 placed | sign-off size and placement |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | sign-off |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
 
-The die is 233.28 x 118.80 um (27,714 um2), the core 228.96 x 114.48 um. Power on the workload is 100 mW
-at the typical corner, 69 mW of it in the macros; the macros' views are typical-only, so power, drop and
-the timing of paths through the macros are estimates.
+The core is 224.64 x 114.48 um. Power on the workload is 99.5 mW at the typical corner, 69 mW of it
+in the macros. The macros' views are typical-only, so power, drop and the timing of paths through the
+macros are estimates.
 
 ## What is closed and what is open
 
-The block is signed off: sign-off run r11 on commit 82b551e gave SIGNOFF PASS (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own scripts
+The block is signed off on the frozen outline: sign-off run r17 on commit eecbd2a gave SIGNOFF PASS (29
+checks passed; frozen, antenna, rebuilt, levels and record not applicable), and the project's own scripts
 passed on the same layout: clock insertion and skew, lane capture skew at SS and FF, the SLVT share, the
-floorplan and scan check, the scan shift through all 16 chains on the routed netlist, and the four-state
-run on the RTL and the synthesized netlist. `make ci` and then `make signoff` in a fresh clone of commit
-7b64bbe rebuilt everything from the committed files to GDS and gave SIGNOFF PASS again (run r12, 29
-checks including record, the same figures). signoff/pending is empty. The RTL is frozen at commit
-39850e7 (see the specification, section RTL freeze).
+floorplan and scan check with its bad inputs, the region report, the scan shift through all 16 chains on
+the routed netlist, the four-state run on the RTL and the synthesized netlist, and the acceptance trial
+of the hand-off folder. signoff/pending is empty. The RTL is frozen at commit 39850e7 (see the
+specification, section RTL freeze). Run records r13 to r17 and a01 in runs/ tell how the layout got
+there, with a table against the first outline's run r11.
 
 Still open, and written down in the documents:
 
-- The size is above the planned 50,000 cells (65,569 synthesized, 71,219 placed) at the smallest
+- The top-level owner has not yet accepted the hand-off views. Our own run of the owner's trial
+  (`make acceptance`, run record a01) passes.
+- The size is above the planned 50,000 cells (65,569 synthesized, 71,521 placed) at the smallest
   accepted tap count. The fit's pipelined CORDIC and adjacent-bin multiplier (about 19,000 cells) and the
   channelizer (about 10,600) carry most of it; see the specification, section Sizing.
 - The macros' timing views are typical-only, so their paths, power and drop are estimates.
 - A forced crossing phase (RX_PHASE) restores the calibrated latency after an rx reset, but a forced
   sampler that itself sits at the word toggle can still move by one cycle; zero-delay simulation cannot
   show this. After a core reset, software restores RX_PHASE and pulses the lane's rx reset.
-- The top-level owner has not yet accepted the hand-off views (`make handoff`).
+- The Liberty models read up to 19 ps more slack than flat timing at `frame_strobe` and `scan_in`, within
+  the trial's tolerance; the integration notes say so.
+- No check holds the tracking units in their places; the layout picture shows them.
 
 ## Using the repository
 
@@ -69,19 +74,25 @@ It runs `signoff run signoff/saury_ttd.toml --only lock,design,bench,coverage,mu
 through placement (synthesis, floorplan, placement with setup repair, checked for unconstrained ends,
 constraints that match nothing, illegal macros and unconnected supplies), the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan
-check with its bad-input test.
+check with its bad-input tests.
 
 `make` builds every result from the committed files: synthesis, floorplan, placement, clock trees,
-routing, the scripted ECO, the hand-off folder (`make handoff`, in build/handoff/saury_ttd: GDS, LEF,
-Liberty and SPEF for each corner, netlist, SDC for func and shift, pin order and the lane capture skew
-report) and the project's own checks (`make layout-checks`, `region-report`, `scan-sim`, `xcheck`, and
-`checks-test`, which feeds each check a bad input that must fail). `make signoff` adds the full sign-off
-run. `make bench` runs the testbench in Verilator. Results go to `build/`, which the
-repository does not hold.
+routing, the scripted ECO, the hand-off folder and the project's own checks. `make signoff` adds the
+full sign-off run. Results go to `build/`, which the repository does not hold.
+
+| target | what it does |
+|---|---|
+| `make handoff` | build/handoff/saury_ttd: GDS, LEF, netlist, SPEF for SS and FF, a Liberty model for each mode (func, shift) and corner (SS, FF), SDC for func and shift written flat, the pin order and the lane capture skew report |
+| `make acceptance`, `acceptance-test` | the top-level owner's trial of the hand-off folder from the folder and the kit alone, and its two bad inputs |
+| `make layout-checks`, `region-report` | clock insertion and skew, lane capture skew, SLVT share, density of each region |
+| `make scan-sim`, `xcheck` | scan shift through all 16 chains on the routed netlist; four-state run of RTL and synthesized netlist (`xcheck-rtl` for the RTL alone) |
+| `make checks-test`, `check-floorplan-test` | each project check fed a bad input that must fail |
+| `make bench`, `bench-sim` | the testbench in Verilator, as sign-off runs it, and in the four-state simulator |
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the
-OpenROAD flow scripts with the ASAP7 platform, Yosys, Verilator, KLayout and Python 3 with NumPy. The
-synthesis, place-and-route, simulation and equivalence tools and their settings are described in
+OpenROAD flow scripts with the ASAP7 platform, Yosys (which the flow's first step runs), Verilator,
+KLayout and its Python module, Python 3 with NumPy, Tcl (tclsh) and GNU time. The synthesis,
+place-and-route, simulation and equivalence tools and their settings are described in
 [tools/README.rst](tools/README.rst).
 
 | folder | content |
@@ -89,10 +100,11 @@ synthesis, place-and-route, simulation and equivalence tools and their settings 
 | rtl/ | SystemVerilog RTL, one module per file; rtl/gen/ holds generated coefficient packages |
 | tb/ | self-checking top-level testbench and the project's macro and clock-gate models |
 | model/ | reference model of the sample and tracking paths, and its tests |
-| scripts/ | coefficient generators, pin order, the project's own checks, the layout picture |
+| scripts/ | coefficient generators, pin order, the project's own checks, the acceptance trial, the layout picture |
 | sdc/ | constraints for the flow and for the func and shift sign-off modes |
 | flow/ | floorplan, pins, power grid, scan, clock tree, routing, ECO and view scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and records of the runs that decided something |
+| tests/ | bad inputs for the project's checks (cases/) and sign-off's planted faults (faults/) |
 | tools/ | tool commands and settings |

@@ -29,3 +29,4 @@ r15,2026-12-20,a3b149c,eco,19.4,0.0,239.8,1412.8,9.0,,,,,capture strips 2.16 um 
 r16,2026-12-20,a3b149c,signoff,24.6,0.0,247.6,1533.2,8.9,0,0,70856,10668.2,beam output guide under the modem pins: SIGNOFF PASS with record; IR 1.31% on VDD at the bin buffer; see r16_frozen_outline.rst
 r17,2026-12-20,eecbd2a,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,M7 straps every 5.4 um: SIGNOFF PASS with record on the frozen outline; IR 0.83% and 0.73%; every project check passes; see r17_signoff_frozen_outline.rst
 a01,2026-12-20,eecbd2a,acceptance,,,,,,,,,,the hand-off folder of r17 read as the top-level owner would: 60 port groups within tolerance and both bad copies caught; see a01_acceptance_trial.rst
+f01,2026-12-20,95853f2,faults,,,,,,,,,,clock-gate enables without the reset term planted in the fit and the channelizer: both caught by the four-state check (faults 2 of 2); see f01_gate_faults.rst

@@ -30,3 +30,5 @@ r16,2026-12-20,a3b149c,signoff,24.6,0.0,247.6,1533.2,8.9,0,0,70856,10668.2,beam 
 r17,2026-12-20,eecbd2a,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,M7 straps every 5.4 um: SIGNOFF PASS with record on the frozen outline; IR 0.83% and 0.73%; every project check passes; see r17_signoff_frozen_outline.rst
 a01,2026-12-20,eecbd2a,acceptance,,,,,,,,,,the hand-off folder of r17 read as the top-level owner would: 60 port groups within tolerance and both bad copies caught; see a01_acceptance_trial.rst
 f01,2026-12-20,95853f2,faults,,,,,,,,,,clock-gate enables without the reset term planted in the fit and the channelizer: both caught by the four-state check (faults 2 of 2); see f01_gate_faults.rst
+r18,2026-12-21,95853f2,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.0: .ci/run (923 s) and make signoff in a fresh clone with an empty home: SIGNOFF PASS with record 21 of 21 in 1996 s; see r18_release_1_0.rst
+r19,2026-12-21,95853f2,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1504 s

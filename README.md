@@ -12,8 +12,9 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 ## Targets and results
 
-Figures from sign-off run r17 (`signoff run signoff/saury_ttd.toml --record`) on commit eecbd2a and the
-project's own checks on the same layout, at 3 Farrow taps. SS is 0.63 V and 100 C, FF the fast corner.
+Figures from the release run r19 (`signoff run signoff/saury_ttd.toml --release` after `make signoff`, in
+a fresh clone of commit 95853f2) and the project's own checks on the same layout, at 3 Farrow taps. They
+equal those of sign-off run r17 on the same layout. SS is 0.63 V and 100 C, FF the fast corner.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -40,8 +41,9 @@ macros are estimates.
 
 ## What is closed and what is open
 
-The block is signed off on the frozen outline: sign-off run r17 on commit eecbd2a gave SIGNOFF PASS (29
-checks passed; frozen, antenna, rebuilt, levels and record not applicable), and the project's own scripts
+The block is signed off on the frozen outline: the release runs on commit 95853f2 (r18 and r19) gave
+SIGNOFF PASS (30 checks passed, record included; frozen, antenna, rebuilt and levels not applicable), as
+sign-off run r17 had on commit eecbd2a, and the project's own scripts
 passed on the same layout: clock insertion and skew, lane capture skew at SS and FF, the SLVT share, the
 floorplan and scan check with its bad inputs, the region report, the scan shift through all 16 chains on
 the routed netlist, the four-state run on the RTL and the synthesized netlist, and the acceptance trial
@@ -63,6 +65,30 @@ Still open, and written down in the documents:
 - The Liberty models read up to 19 ps more slack than flat timing at `frame_strobe` and `scan_in`, within
   the trial's tolerance; the integration notes say so.
 - No check holds the tracking units in their places; the layout picture shows them.
+
+## Release 1.0
+
+Release 1.0 is commit 95853f2, tagged v1.0. From a fresh clone with an empty home folder, `.ci/run`
+passed in 923 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the record check (run r18,
+1,996 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS (run r19, 1,504 s); see
+runs/r18_release_1_0.rst. `make acceptance` passed on the clone's hand-off folder (run record a01).
+
+The hand-off folder, build/handoff/saury_ttd after `make handoff`, holds:
+
+| file | view |
+|---|---|
+| saury_ttd.gds | layout, merged with the standard cells; the 15 macros are empty cells |
+| saury_ttd.lef | abstract, signal pins on M5, supply straps on M7 |
+| saury_ttd.v | netlist with scan, without fill and taps |
+| saury_ttd_slow.spef, saury_ttd_fast.spef | parasitics at SS and FF |
+| saury_ttd_func_slow.lib, saury_ttd_func_fast.lib | timing model, functional mode, SS and FF |
+| saury_ttd_shift_slow.lib, saury_ttd_shift_fast.lib | timing model, scan shift mode, SS and FF |
+| saury_ttd_func.sdc, saury_ttd_shift.sdc | constraints of both modes, written flat |
+| saury_ttd_pin_order.txt | side, group and order of every pin |
+| saury_ttd_lane_capture_skew.rpt | lane capture skew of every lane at SS and FF |
+
+The top-level owner has not yet accepted these views; doc/integration.rst tells the owner what the top
+must do.
 
 ## Using the repository
 

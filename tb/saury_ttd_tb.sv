@@ -481,7 +481,9 @@ module saury_ttd_tb;
   logic [7:0] frame_bytes [7];
   int frame_count = 0;
 
-  always @(negedge ring_clk) begin
+  // Sample on the rising edge, before the node's outputs change, so that a task woken by a falling edge finds
+  // the frames of earlier edges whatever order the simulator runs the two in.
+  always @(posedge ring_clk) begin
     if (ring_rst_n !== 1'b1) begin
       frame_count = 0;
     end else if (ring_out_frame === 1'b1) begin
@@ -497,7 +499,7 @@ module saury_ttd_tb;
         ring_frames.push_back({frame_bytes[0], frame_bytes[1], frame_bytes[2], frame_bytes[3], frame_bytes[4], frame_bytes[5], frame_bytes[6]});
         frame_count = 0;
       end
-    end else if (ring_out_frame !== 1'b0 && clocks_on && ring_reset_edges == 0 && cycle > 40) begin
+    end else if (ring_out_frame !== 1'b0 && clocks_on && cycle > 40) begin
       fail($sformatf("ring_out_frame is %b", ring_out_frame));
     end
   end

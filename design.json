@@ -120,7 +120,9 @@
       "+test=ring_csr",
       "+test=phase_sweep",
       "+test=fifo_flags",
-      "+test=track_exact"
+      "+test=track_exact",
+      "+test=reset_traffic",
+      "+test=reset_traffic_rx_ring"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1934,9 +1934,22 @@ module saury_ttd_tb;
     end
   endtask
 
+  // A strobe in the cycle of the fit's write reads the entry of the last commit, which must keep its words.
+  task automatic check_previous_entry(string what, word_set_t expected);
+    word_set_t words;
+    read_table(commit_index - 1, words);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (words[lane] != expected[lane]) begin
+        fail($sformatf("%s: lane %0d entry %0d holds %s after the next commit, it held %s", what, lane, (commit_index - 1) & 255,
+                       word_text(words[lane]), word_text(expected[lane])));
+      end
+    end
+  endtask
+
   task automatic test_strobe_phase();
     word_set_t words;
     word_set_t committed;
+    word_set_t earlier;
     bit ok;
     int delay [4];
     int mu [4];
@@ -1983,9 +1996,11 @@ module saury_ttd_tb;
           end
         join_none
       end
+      earlier = committed;
       wait_commit(cycle + 3 * UPDATE_CYCLES);
       read_table(commit_index, committed);
       check_programmed($sformatf("update %0d", update), committed, delay, mu, previous_delay, previous_mu);
+      check_previous_entry($sformatf("update %0d", update), earlier);
       candidate_sets.push_back(committed);
       previous_delay = delay;
       previous_mu = mu;
@@ -2721,6 +2736,470 @@ module saury_ttd_tb;
   endtask
 
 
+  // RESETS IN TRAFFIC
+  localparam int CAPTURE_LEAD = 31;                // sched runs from 4065 to 0 after a core reset
+  localparam int FIT_DONE = 3160 + 12 * 32 + 88;   // sched of the fit's done pulse with the reset band
+  localparam int STROBE_TO_BEAM = 14;
+  localparam int SWEEP_OFFSETS = 60;
+
+  real ring_rise_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_rise_time = $realtime;
+  end
+
+  // The interface's minimum of 12 ns with one ring cycle of margin
+  function automatic int core_reset_cycles();
+    return $rtoi($ceil((12.0 + ring_period) / core_period));
+  endfunction
+
+  task automatic hold_core_reset();
+    wait_until_cycle(core_reset_cycle + core_reset_cycles());
+    release_core_reset();
+  endtask
+
+  // The header is driven at the ring falling edge before the first rising edge that follows the last
+  // edge of the core domain reset, so that the node samples it in the first ring cycle after the reset.
+  task automatic access_after_core_reset(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
+                                         output logic [1:0] answer, output logic [31:0] answer_data);
+    real reset_end;
+    real ring_edge;
+    reset_end = edge_time[core_release_cycle & MASK] + real'(RESET_EDGES) * core_period;
+    ring_edge = ring_rise_time + ring_period * ($floor((reset_end - ring_rise_time) / ring_period) + 1.0);
+    if ($realtime > ring_edge - ring_period / 2.0 - 0.01) begin
+      fail("bench reached the first ring cycle after the core reset too late");
+    end
+    if ($realtime < ring_edge - 3.0 * ring_period / 2.0 + 0.01) begin
+      #(ring_edge - ring_period - $realtime);
+    end
+    ring_access(kind, address, data, answer, answer_data);
+  endtask
+
+  function automatic void check_reply(string what, logic [15:0] address, logic [31:0] expected, bit found, logic [55:0] frame);
+    if (!found) begin
+      fail($sformatf("%s: no response", what));
+    end else if (frame[53:48] != 6'd0 || frame[47:32] != address) begin
+      fail($sformatf("%s: response %h does not answer %h", what, frame, address));
+    end else if (frame[55:54] == KIND_ERROR && frame[31:0] != 32'd0) begin
+      fail($sformatf("%s: error response carries data %h", what, frame[31:0]));
+    end else if (frame[55:54] == KIND_OK && frame[31:0] != expected) begin
+      fail($sformatf("%s: OK response carries %h, expected %h", what, frame[31:0], expected));
+    end else if (!(frame[55:54] inside {KIND_OK, KIND_ERROR})) begin
+      fail($sformatf("%s: response %h is neither OK nor error", what, frame));
+    end
+  endfunction
+
+  // Sends one request and asserts core_rst_n at the given core cycle after its last byte was driven. The
+  // reset is held for its minimum length and until the response is complete.
+  task automatic access_cut_by_core_reset(input logic [1:0] kind, input logic [15:0] address, input logic [31:0] data,
+                                          input int offset, output bit found, output logic [55:0] frame);
+    fork
+      begin
+        ring_send({kind, 6'd0}, address, data);
+        ring_wait_frame(RING_TIMEOUT, found, frame);
+      end
+      begin
+        wait (ring_in_frame === 1'b1);
+        wait_ring_cycles(6);
+        wait_cycles(offset);
+        assert_core_reset();
+      end
+    join
+    hold_core_reset();
+  endtask
+
+  // Strobes every second cycle of one parity across a commit. Returns the first beam cycle with the new
+  // words.
+  task automatic commit_under_burst(input string what, input longint first, input longint last, input int parity,
+                                    output word_set_t committed, output longint switch_cycle);
+    word_set_t previous;
+    logic [31:0] data;
+    int last_set;
+    read_applied(previous);
+    burst_done = 1'b0;
+    fork
+      begin
+        strobe_burst(first, last, parity);
+        burst_done = 1'b1;
+      end
+    join_none
+    wait (burst_done);
+    csr_read(ADDR_COMMIT_INDEX, data);
+    commit_index = int'(data[7:0]);
+    read_table(commit_index, committed);
+    candidate_sets.delete();
+    candidate_sets.push_back(previous);
+    candidate_sets.push_back(committed);
+    check_sequence(what, first - 100, cycle - 2, 4'b1111, last_set);
+    switch_cycle = -1;
+    if (last_set != 1 || switch_cycles.size() != 1) begin
+      fail($sformatf("%s: the beam did not take the words of commit %0d", what, commit_index));
+    end else begin
+      switch_cycle = switch_cycles[0];
+    end
+  endtask
+
+  // A strobe sampled at edge j takes a write made at edge j or earlier, and a strobe read in the write's
+  // own cycle holds the write off by one cycle, so one of two bursts of opposite parity switches the beam
+  // at the write edge + 14 and the other one cycle later.
+  task automatic measure_write_edge(output longint write_edge);
+    word_set_t committed;
+    longint switch_at [2];
+    longint first;
+    first = core_release_cycle + RESET_EDGES + CAPTURE_LEAD + FIT_DONE - 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        csr_write(gain_address(lane), 32'(240 - 16 * round - 3 * lane));
+      end
+      commit_under_burst($sformatf("commit timing, parity %0d", round), first, first + 250, round, committed, switch_at[round]);
+      first = switch_at[round] + UPDATE_CYCLES - STROBE_TO_BEAM - 60;
+    end
+    switch_at[1] -= UPDATE_CYCLES;
+    write_edge = (switch_at[0] < switch_at[1] ? switch_at[0] : switch_at[1]) - STROBE_TO_BEAM;
+    if (switch_at[0] - switch_at[1] != 1 && switch_at[1] - switch_at[0] != 1) begin
+      fail($sformatf("strobe bursts of both parities switched the beam at %0d and %0d, expected one cycle apart",
+                     switch_at[0], switch_at[1]));
+    end
+  endtask
+
+  // Beam cycle of the first new words under a burst of the given parity, for a write due at write_edge
+  function automatic longint burst_switch(longint write_edge, int parity);
+    return write_edge + STROBE_TO_BEAM + ((int'(write_edge & 1) != parity) ? 1 : 0);
+  endfunction
+
+  task automatic test_reset_traffic();
+    word_set_t reset_words;
+    word_set_t committed;
+    bit ok;
+    bit found;
+    logic [55:0] frame;
+    logic [1:0] answer;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [15:0] address;
+    longint write_offset;
+    longint write_edge;
+    longint switch_cycle;
+    longint capture;
+    longint index;
+    int saved_latency [4];
+    int errors_seen;
+    int kept;
+    string what;
+
+    bring_up();
+    read_applied(reset_words);
+    calibrate(reset_words, "reset traffic", ok);
+    saved_latency = lane_latency;
+    set_modes(MODE_NOISE);
+    clear_status();
+
+    // RING ACCESS CUT BY A CORE RESET
+    for (int kind = 0; kind < 2; kind++) begin
+      errors_seen = 0;
+      kept = 0;
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        what = $sformatf("%s cut by a core reset %0d cycles after its last byte", kind == 0 ? "read of ID" : "write of MAG_THRESHOLD", offset);
+        written = 32'h005a_0000 + 32'(offset);
+        if (kind == 0) begin
+          access_cut_by_core_reset(KIND_READ, ADDR_ID, 32'd0, offset, found, frame);
+          check_reply(what, ADDR_ID, ID_VALUE, found, frame);
+          errors_seen += frame[55:54] == KIND_ERROR ? 1 : 0;
+          access_after_core_reset(KIND_READ, ADDR_ID, 32'd0, answer, data);
+          if (answer !== KIND_OK || data !== ID_VALUE) begin
+            fail($sformatf("%s: read of ID in the first ring cycle after the reset answered %b %h", what, answer, data));
+          end
+        end else begin
+          access_cut_by_core_reset(KIND_WRITE, ADDR_MAG_THRESHOLD, written, offset, found, frame);
+          check_reply(what, ADDR_MAG_THRESHOLD, written, found, frame);
+          errors_seen += frame[55:54] == KIND_ERROR ? 1 : 0;
+          access_after_core_reset(KIND_READ, ADDR_MAG_THRESHOLD, 32'd0, answer, data);
+          kept += data === written ? 1 : 0;
+          if (answer !== KIND_OK || (data !== 32'h100 && data !== written)) begin
+            fail($sformatf("%s: MAG_THRESHOLD read in the first ring cycle after the reset answered %b %h", what, answer, data));
+          end
+        end
+      end
+      if (kind == 0) begin
+        note($sformatf("%0d of %0d reads cut by a core reset answered with an error", errors_seen, SWEEP_OFFSETS));
+      end else begin
+        note($sformatf("%0d of %0d writes cut by a core reset answered with an error, %0d kept through the reset", errors_seen,
+                       SWEEP_OFFSETS, kept));
+      end
+    end
+    csr_expect(ADDR_STATUS, 32'h1 << STATUS_RING_DROP, 32'h0, "ring_drop after accesses cut by core resets");
+
+    // COMMIT TIMING
+    // The schedule restarts at every core reset, so the write edge is counted from the release.
+    measure_write_edge(write_edge);
+    write_offset = write_edge - core_release_cycle;
+    note($sformatf("first commit after a core reset written at edge %0d after the release, sched %0d", write_offset,
+                   write_offset - RESET_EDGES - CAPTURE_LEAD - 1));
+    if (write_offset - RESET_EDGES - CAPTURE_LEAD - 1 >= FIT_DONE) begin
+      fail($sformatf("the table write of the first commit after a core reset is at sched %0d, the fit should be done at sched %0d",
+                     write_offset - RESET_EDGES - CAPTURE_LEAD - 1, FIT_DONE));
+    end
+    read_table(commit_index, committed);
+
+    // TABLE READ HELD OFF BY STROBES
+    // Strobes in every cycle keep the ring read off the table, so only the reset can end the access.
+    for (int trial = 0; trial < 5; trial++) begin
+      address = table_address(trial % 4, commit_index);
+      what = $sformatf("table read held off by strobes, core reset %0d cycles after its last byte", 40 * trial);
+      @(negedge core_clk);
+      frame_strobe = 1'b1;
+      access_cut_by_core_reset(KIND_READ, address, 32'd0, 40 * trial, found, frame);
+      frame_strobe = 1'b0;
+      check_reply(what, address, committed[trial % 4], found, frame);
+      if (found && frame[55:54] != KIND_ERROR) begin
+        fail($sformatf("%s: answered %h while strobes held the table", what, frame));
+      end
+      access_after_core_reset(KIND_READ, address, 32'd0, answer, data);
+      if (answer !== KIND_OK || data !== committed[trial % 4]) begin
+        fail($sformatf("%s: table read in the first ring cycle after the reset answered %b %h, expected %h", what, answer, data,
+                       committed[trial % 4]));
+      end
+    end
+
+    // CORE RESET AT THE TABLE WRITE
+    // Each round resets the core within two cycles of a write, strobes in the first cycle after the reset,
+    // and times the next commit under a burst. A strobe in the first cycle restarts the schedule two cycles
+    // later than the reset alone would.
+    write_edge = core_release_cycle + write_offset;
+    for (int round = 0; round < 5; round++) begin
+      what = $sformatf("core reset %0d cycles from the table write", round - 2);
+      wait_until_cycle(write_edge + round - 4);
+      assert_core_reset();
+      hold_core_reset();
+      wait_until_cycle(core_release_cycle + RESET_EDGES);
+      frame_strobe = 1'b1;
+      wait_until_cycle(core_release_cycle + RESET_EDGES + 1);
+      frame_strobe = 1'b0;
+      csr_expect(ADDR_COMMIT_INDEX, '1, 32'h0, what);
+      csr_expect(ADDR_UPDATE_COUNT, '1, 32'h0, what);
+      csr_expect(ADDR_VOID_COUNT, '1, 32'h0, what);
+      csr_expect(ADDR_STATUS, 32'h1 << STATUS_TABLE_VALID, 32'h0, what);
+      for (int lane = 0; lane < 4; lane++) begin
+        csr_expect(applied_address(lane), '1, reset_words[lane], $sformatf("%s, strobe in the first cycle after", what));
+      end
+      csr_write(gain_address(0), 32'(200 + round));
+      write_edge = core_release_cycle + write_offset + 2;
+      commit_under_burst(what, write_edge - 60, write_edge + 60, round % 2, committed, switch_cycle);
+      check_beam($sformatf("%s, reset words", what), core_release_cycle + 60, write_edge - 200, reset_words, 4'b1111);
+      if (commit_index != 1) begin
+        fail($sformatf("%s: next commit wrote entry %0d", what, commit_index));
+      end
+      check_state_word($sformatf("%s, lane 0 word of the next commit", what), committed[0], 3, 0, 0, 200 + round);
+      for (int lane = 1; lane < 4; lane++) begin
+        if (committed[lane] != reset_words[lane]) begin
+          fail($sformatf("%s: lane %0d word of the next commit %s, expected the reset state's %s", what, lane,
+                         word_text(committed[lane]), word_text(reset_words[lane])));
+        end
+      end
+      if (switch_cycle >= 0 && switch_cycle != burst_switch(write_edge, round % 2)) begin
+        fail($sformatf("%s: next commit reached the beam at cycle %0d, expected %0d", what, switch_cycle,
+                       burst_switch(write_edge, round % 2)));
+      end
+      write_edge += UPDATE_CYCLES;
+    end
+
+    // CORE RESET IN A CAPTURE
+    // The snapshots of the first update after the reset are read while frozen after the capture, and
+    // freeze is cleared before the fit starts so that the update still commits.
+    wait_until_cycle(write_edge - write_offset + RESET_EDGES + CAPTURE_LEAD + 200);
+    assert_core_reset();
+    hold_core_reset();
+    capture = core_release_cycle + RESET_EDGES + CAPTURE_LEAD;
+    csr_write(gain_address(0), 32'd199);
+    wait_until_cycle(capture + CAPTURE_CYCLES / 2 + 40);
+    csr_write(ADDR_CTRL, CTRL_TRACK | CTRL_FREEZE);
+    for (int stream = 0; stream < 5; stream++) begin
+      for (int word = 0; word < 256; word += 127) begin
+        csr_read(snapshot_address(stream, word), data);
+        if (data !== own_snapshot_word(stream, word, capture)) begin
+          fail($sformatf("core reset in a capture: snapshot %0d word %0d reads %h, the capture 31 cycles after the reset holds %h",
+                         stream, word, data, own_snapshot_word(stream, word, capture)));
+        end
+      end
+    end
+    csr_write(ADDR_CTRL, CTRL_TRACK);
+    if (cycle > capture + 3100) begin
+      fail("snapshot reads after a core reset in a capture ran into the fit");
+    end
+    write_edge = core_release_cycle + write_offset;
+    commit_under_burst("core reset in a capture", write_edge - 60, write_edge + 60, 0, committed, switch_cycle);
+    if (switch_cycle >= 0 && switch_cycle != burst_switch(write_edge, 0)) begin
+      fail($sformatf("core reset in a capture: next commit reached the beam at cycle %0d, expected %0d", switch_cycle,
+                     burst_switch(write_edge, 0)));
+    end
+    csr_expect(ADDR_COMMIT_INDEX, '1, 32'h1, "core reset in a capture");
+    csr_expect(ADDR_VOID_COUNT, '1, 32'h0, "core reset in a capture");
+
+    // CORE RESET IN A LANE RELEASE
+    // The lane is released on a forced slot 1, one cycle late, so a release that kept RX_PHASE through
+    // the core reset would show in the beam.
+    for (int lane = 1; lane < 4; lane++) begin
+      what = $sformatf("core reset in the release of lane %0d", lane);
+      csr_write(ADDR_RX_PHASE + 16'(lane), 32'h500);
+      assert_rx_reset(lane, index);
+      wait_cycles(30);
+      release_rx_reset(lane, index);
+      wait_rx_rises(lane, 2 * lane - 1);
+      wait_cycles(lane - 1);
+      assert_core_reset();
+      hold_core_reset();
+      wait_cycles(200);
+      check_beam(what, core_release_cycle + 100, cycle - 2, reset_words, 4'b1111);
+      csr_read(ADDR_STATUS, data);
+      if (data[15:0] != 16'h0) begin
+        fail($sformatf("%s: STATUS %h", what, data));
+      end
+      csr_expect(ADDR_RX_PHASE + 16'(lane), 32'h700, 32'h0, what);
+    end
+    calibrate(reset_words, "after core resets", ok);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ok && lane_latency[lane] != saved_latency[lane]) begin
+        fail($sformatf("lane %0d latency %0d after core resets in traffic, %0d before", lane, lane_latency[lane], saved_latency[lane]));
+      end
+    end
+  endtask
+
+  // Resets lane N in running traffic and checks the beam before, while the lane is down, and after it is
+  // back at its old latency. With again set, the reset is asserted once more while the lane releases.
+  task automatic rx_reset_in_traffic(input string what, input int lane, input longint down_cycles, input bit again,
+                                     input word_set_t words, inout longint window_start);
+    longint index;
+    longint assert_cycle;
+    longint release_cycle;
+    logic [31:0] status;
+    check_beam($sformatf("before %s", what), window_start, cycle - 2, words, 4'b1111);
+    assert_rx_reset(lane, index);
+    if (again) begin
+      wait_cycles(30);
+      release_rx_reset(lane, index);
+      wait_rx_rises(lane, RESET_EDGES + 1);
+      assert_rx_reset(lane, index);
+    end
+    assert_cycle = cycle;
+    wait_cycles(20);
+    csr_read(ADDR_STATUS, status);
+    if (status[STATUS_DOWN +: 4] != 4'(1 << lane) || !status[STATUS_FAULT + lane]) begin
+      fail($sformatf("%s: STATUS %h while the lane is in reset", what, status));
+    end
+    wait_until_cycle(assert_cycle + down_cycles);
+    release_rx_reset(lane, index);
+    release_cycle = cycle;
+    wait_cycles(150);
+    if (release_cycle - assert_cycle > 80) begin
+      check_beam($sformatf("%s, lane down", what), assert_cycle + 80, release_cycle + 10, words, 4'(~(1 << lane)));
+    end
+    window_start = release_cycle + 150;
+    csr_read(ADDR_STATUS, status);
+    if (status[STATUS_DOWN +: 4] != 4'h0 || !status[STATUS_FAULT + lane] || status[STATUS_OVERFLOW +: 8] != 8'h00) begin
+      fail($sformatf("%s: STATUS %h after the release", what, status));
+    end
+  endtask
+
+  task automatic check_held(string what, int lane, int entry, word_set_t held, word_set_t words);
+    if (words[lane] != held[lane]) begin
+      fail($sformatf("%s: lane %0d table word %s at entry %0d, held word %s", what, lane, word_text(words[lane]), entry,
+                     word_text(held[lane])));
+    end
+  endtask
+
+  task automatic read_commit(input int entry, output word_set_t words);
+    csr_expect(ADDR_COMMIT_INDEX, '1, 32'(entry), $sformatf("commit %0d", entry));
+    read_table(entry, words);
+  endtask
+
+  // The ring node is reset for three ring cycles, and the header of the next read arrives in the first ring
+  // cycle after the ring domain reset ends.
+  task automatic ring_reset_in_traffic(input string what, input logic [15:0] address, input logic [31:0] expected);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(3);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(RESET_EDGES - 1);
+    csr_expect(address, '1, expected, what);
+  endtask
+
+  task automatic test_reset_traffic_rx_ring();
+    word_set_t words;
+    word_set_t sets [8];
+    bit ok;
+    logic [31:0] status;
+    longint write_edge;
+    longint sched_zero;
+    longint window_start;
+    int moved;
+
+    bring_up();
+    read_applied(words);
+    calibrate(words, "rx and ring resets in traffic", ok);
+    source_delay = '{0.30, -0.25, 0.20, -0.35};
+    source_phase = '{0.6, -0.5, 0.8, -0.3};
+    build_source();
+    set_modes(MODE_SOURCE);
+    clear_status();
+    sched_zero = core_release_cycle + RESET_EDGES + CAPTURE_LEAD;
+    measure_write_edge(write_edge);
+    read_applied(words);
+    window_start = cycle + 40;
+
+    // FIRST SET OF LANES
+    // A fit that starts while a lane is down, or within one update after its release, holds its word.
+    write_edge += 2 * UPDATE_CYCLES;
+    wait_until_cycle(write_edge - 3);
+    rx_reset_in_traffic("rx reset of lane 1 at the table write", 1, 300, 1'b0, words, window_start);
+    read_commit(3, sets[3]);
+    wait_until_cycle(sched_zero + 3 * UPDATE_CYCLES + 100);
+    rx_reset_in_traffic("rx reset of lane 2 in a capture", 2, 300, 1'b0, words, window_start);
+    wait_until_cycle(sched_zero + 3 * UPDATE_CYCLES + 3200);
+    rx_reset_in_traffic("rx reset of lane 3 in its release", 3, 40, 1'b1, words, window_start);
+    wait_until_cycle(write_edge + UPDATE_CYCLES + 20);
+    read_commit(4, sets[4]);
+    check_held("lane 1 reset at the table write, next commit", 1, 4, sets[3], sets[4]);
+    check_held("lane 2 reset in the capture", 2, 4, sets[3], sets[4]);
+
+    // RING RESETS
+    wait_until_cycle(sched_zero + 4 * UPDATE_CYCLES + 150);
+    ring_reset_in_traffic("read of ID after a ring reset in a capture", ADDR_ID, ID_VALUE);
+    wait_until_cycle(write_edge + 2 * UPDATE_CYCLES - 8);
+    ring_reset_in_traffic("COMMIT_INDEX after a ring reset at the table write", ADDR_COMMIT_INDEX, 32'd5);
+    read_table(5, sets[5]);
+    check_held("lane 3 released after the fit started, commit one update later", 3, 5, sets[4], sets[5]);
+
+    // SECOND SET OF LANES
+    wait_until_cycle(sched_zero + 5 * UPDATE_CYCLES + 100);
+    rx_reset_in_traffic("rx reset of lane 0 in a capture", 0, 300, 1'b0, words, window_start);
+    wait_until_cycle(sched_zero + 5 * UPDATE_CYCLES + 1500);
+    rx_reset_in_traffic("rx reset of lane 1 in its release", 1, 40, 1'b1, words, window_start);
+    wait_until_cycle(write_edge + 3 * UPDATE_CYCLES - 3);
+    rx_reset_in_traffic("rx reset of lane 2 at the table write", 2, 300, 1'b0, words, window_start);
+    read_commit(6, sets[6]);
+    check_held("lane 0 reset in the capture", 0, 6, sets[5], sets[6]);
+    check_held("lane 1 reset in its release", 1, 6, sets[5], sets[6]);
+    wait_until_cycle(write_edge + 4 * UPDATE_CYCLES + 20);
+    read_commit(7, sets[7]);
+    check_held("lane 2 reset at the table write, next commit", 2, 7, sets[6], sets[7]);
+
+    moved = 0;
+    for (int entry = 4; entry < 8; entry++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        moved += sets[entry][lane] != sets[entry - 1][lane] ? 1 : 0;
+      end
+    end
+    note($sformatf("%0d of 16 table words moved from one commit to the next", moved));
+    wait_cycles(20);
+    check_beam("after rx and ring resets", window_start, cycle - 2, words, 4'b1111);
+    csr_read(ADDR_STATUS, status);
+    if (status[STATUS_DOWN +: 4] != 4'h0 || status[STATUS_FAULT +: 4] != 4'hf || status[STATUS_OVERFLOW +: 8] != 8'h00
+        || status[STATUS_RING_DROP]) begin
+      fail($sformatf("STATUS %h after rx and ring resets in traffic", status));
+    end
+  endtask
+
+
   // MAIN
   initial begin : main
     int phase_ps;
@@ -2769,6 +3248,8 @@ module saury_ttd_tb;
       "phase_sweep": test_phase_sweep();
       "fifo_flags": test_fifo_flags();
       "track_exact": test_track_exact();
+      "reset_traffic": test_reset_traffic();
+      "reset_traffic_rx_ring": test_reset_traffic_rx_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -625,13 +625,13 @@ on, but nothing is captured or started.
      - last accumulator write
    * - 3160
      - fit start
-   * - 3160 + 12B + 88
+   * - 3160 + 12B + 96
      - fit done, after the table write and the commit, for a band of B bins
    * - 4065 to 4095
      - lead-in of the next capture
 
-With the reset band (B = 32) the fit is done at 3632, and with a full band of
-64 bins at 4016, so every band commits before the lead-in. Each strobe that
+With the reset band (B = 32) the fit is done at 3640, and with a full band of
+64 bins at 4024, so every band commits before the lead-in. Each strobe that
 holds the table port during the write adds one cycle. The channelizer writes
 the bins of each beam frame, in FFT output order, into the bin buffer and
 correlates the next four subarray frames against it at the same addresses.
@@ -818,8 +818,11 @@ accumulator port, 4B reads a pass.
    taken the write, ``commit_index``, ``table_valid`` and ``UPDATE_COUNT``
    change at the next edge, and the done pulse follows.
 
-From start to done this takes 12B + 88 cycles, plus one cycle for each strobe
-that holds the table port. A void update goes from start straight to done.
+From start to done this takes 12B + 96 cycles for a band of 8 bins or more,
+plus one cycle for each strobe that holds the table port. Narrower bands take
+longer than the formula gives, 149 cycles at 4 bins and 131 at 2. The table
+write is in the cycle before the done pulse. A void update goes from start
+straight to done.
 
 .. list-table::
    :header-rows: 1

@@ -2738,7 +2738,7 @@ module saury_ttd_tb;
 
   // RESETS IN TRAFFIC
   localparam int CAPTURE_LEAD = 31;                // sched runs from 4065 to 0 after a core reset
-  localparam int FIT_DONE = 3160 + 12 * 32 + 88;   // sched of the fit's done pulse with the reset band
+  localparam int FIT_DONE = 3160 + 12 * 32 + 96;   // sched of the fit's done pulse with the reset band
   localparam int STROBE_TO_BEAM = 14;
   localparam int SWEEP_OFFSETS = 60;
 
@@ -2935,9 +2935,9 @@ module saury_ttd_tb;
     write_offset = write_edge - core_release_cycle;
     note($sformatf("first commit after a core reset written at edge %0d after the release, sched %0d", write_offset,
                    write_offset - RESET_EDGES - CAPTURE_LEAD - 1));
-    if (write_offset - RESET_EDGES - CAPTURE_LEAD - 1 >= FIT_DONE) begin
-      fail($sformatf("the table write of the first commit after a core reset is at sched %0d, the fit should be done at sched %0d",
-                     write_offset - RESET_EDGES - CAPTURE_LEAD - 1, FIT_DONE));
+    if (write_offset - RESET_EDGES - CAPTURE_LEAD - 1 != FIT_DONE - 1) begin
+      fail($sformatf("the table write of the first commit after a core reset is at sched %0d, expected %0d, the cycle before the fit is done",
+                     write_offset - RESET_EDGES - CAPTURE_LEAD - 1, FIT_DONE - 1));
     end
     read_table(commit_index, committed);
 

@@ -1568,6 +1568,15 @@ module saury_ttd_tb;
                          lane, word_text(data), update + 1, word_text(held)));
         end
       end
+
+      // Tracking again from the third commit
+      wait_commit(cycle + 2 * UPDATE_CYCLES);
+      csr_read(table_address(lane, commit_index), data);
+      note($sformatf("lane %0d: table word %s at the third commit after the rx reset, held word %s", lane, word_text(data),
+                     word_text(held)));
+      if (data == held) begin
+        fail($sformatf("lane %0d: table word still held at the third commit after the rx reset", lane));
+      end
       check_beam($sformatf("while lane %0d is held", lane), window_start, cycle - 2, words, 4'b1111);
       window_start = cycle;
       clear_status();
@@ -1647,6 +1656,21 @@ module saury_ttd_tb;
       fail($sformatf("LOOP_SHIFT reads %h after a write cut by ring reset", data));
     end
     csr_expect(ADDR_ID, '1, ID_VALUE, "second read after a pending access was reset");
+
+    // Reset after the core has taken the access
+    // The node raises req one ring cycle after the last byte and the core starts the access within three core
+    // cycles of seeing it, so two ring cycles later the write must complete without a response.
+    ring_send({KIND_WRITE, 6'd0}, ADDR_LOOP_SHIFT, 32'h0102);
+    wait_ring_cycles(2);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(6);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(40);
+    if (ring_frames.size() != 0) begin
+      fail($sformatf("ring response %h sent for an access the core had taken before a ring reset", ring_frames[0]));
+      ring_frames.delete();
+    end
+    csr_expect(ADDR_LOOP_SHIFT, '1, 32'h0102, "write taken by the core before a ring reset");
 
     // Reset during a response
     ring_send({KIND_READ, 6'd0}, ADDR_ID, 32'd0);

@@ -689,7 +689,9 @@ Rx reset, first cycle after
    the rx domain reset released is the first one written. The lane releases
    again with the edge and slot that ``RX_PHASE`` gives, so with the same
    latency as before for the same phase and setting, and ``lane_down`` goes
-   to 0. The fit holds lane N for one full update after the release.
+   to 0. The fit holds lane N's loop and table word in the next two fits after
+   the release, so for at least one full update, and lane N tracks again from
+   the third fit.
 
 Ring reset alone
    Frames in flight are dropped and ``ring_out_frame`` is 0 during the reset,

@@ -128,8 +128,8 @@ what the rest of the block sees. The pin timing that this needs is given in
        down, and its own synchronizer of the lane reset sets the sticky fault
        bit. Lane N feeds zeros into its steering lane. The fit holds the loop
        and table word of lane N in every fit that starts while the lane is
-       down or within one update after it was down. The beam continues from
-       the other three lanes.
+       down and in the next two fits after its release. The beam continues
+       from the other three lanes.
    * - ``ring_rst_n``
      - ring node
      - Frames in flight are dropped and ``ring_out_frame`` stays low. Core
@@ -860,7 +860,10 @@ The fit takes its inputs at these times.
 - ``REF_DELAY`` and the loop shifts are taken in the loop stage, and
   ``LANE_GAIN`` and the loop states in the word stage.
 - A lane counts as down in an update if it was down at any time since the
-  previous start of a fit that was not void.
+  previous start of a fit that was not void. The fit holds a lane that was
+  down in its own update or in the update before, so after a release the
+  lane is held in the next two fits and tracks again from the third, 8,192
+  to 12,288 cycles after the release.
 - A load of a loop state from the ring takes effect at once. A load between
   the start and the loop write of that lane cancels the fit's write of that
   state, so the loaded value stays. The words use the states as they stand at
@@ -895,7 +898,7 @@ drift together and the beam latency stays where the modem calibrated it.
   between 0 and 7 + 511/512.
 - A lane that is inactive holds its loop, and its word is written again
   unchanged. A lane that goes down therefore holds until one full update
-  after its release has passed. The CORDIC result for a zero vector (about
+  after its release has passed (see Fit as built). The CORDIC result for a zero vector (about
   99.9 degrees) never reaches a loop.
 - Ring writes to ``LANE_DELAY_STATE`` and ``LANE_PHASE_STATE`` load the loop
   state as described under Fit as built, and ``LANE_GAIN`` is used from the

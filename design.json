@@ -120,9 +120,7 @@
       "+test=ring_csr",
       "+test=phase_sweep",
       "+test=fifo_flags",
-      "+test=track_exact",
-      "+test=reset_traffic",
-      "+test=reset_traffic_rx_ring"
+      "+test=track_exact"
     ],
     "timescale": "1ns/1ps"
   },

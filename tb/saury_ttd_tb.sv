@@ -3262,8 +3262,14 @@ module saury_ttd_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "reset_core": test_reset_core();
-      "reset_rx": test_reset_rx();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_traffic();
+      end
+      "reset_rx": begin
+        test_reset_rx();
+        test_reset_traffic_rx_ring();
+      end
       "reset_ring": test_reset_ring();
       "strobe_phase": test_strobe_phase();
       "swap": test_swap();
@@ -3272,8 +3278,6 @@ module saury_ttd_tb;
       "phase_sweep": test_phase_sweep();
       "fifo_flags": test_fifo_flags();
       "track_exact": test_track_exact();
-      "reset_traffic": test_reset_traffic();
-      "reset_traffic_rx_ring": test_reset_traffic_rx_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

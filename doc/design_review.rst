@@ -34,7 +34,8 @@ tracking schedule and the IR drop.
        one cycle at one address and only then advances a common index, and
        each strobe loads the entry at that index into all four lanes.
      - ``strobe_phase`` (strobes at every phase of the update and in bursts
-       across the table write, four lanes checked on one update)
+       across the table write, four lanes checked on one update, the previous
+       entry unchanged after each commit under a burst)
    * - R2
      - The four delay errors are measured against the beam and sum to zero. A
        bias of one mu step, or a half-LSB truncation in the integrators,
@@ -70,7 +71,10 @@ tracking schedule and the IR drop.
        pointers are held at zero until both sides are out of reset, and the
        overflow and underflow flags are masked until release.
      - ``reset_core``, ``reset_rx``, ``fifo_flags``, each checking the lane
-       latency after the release against the latency before
+       latency after the release against the latency before. ``reset_core``
+       and ``reset_rx`` also assert each reset alone with a ring access, a
+       table write, a capture or a lane release in flight and make an access
+       in the first cycle after it (specification, section Verification)
    * - R5
      - With four lane columns of 45 um in a 224 um core, 44 um were left in
        the east for one 256x32 and six 64x64 macros, which need 58.5 um side
@@ -110,8 +114,9 @@ tracking schedule and the IR drop.
      - The fit holds the loop and table word of a lane that is down, and for
        one full update after it is up again, and ignores a correlation below
        ``MAG_THRESHOLD``.
-     - ``reset_rx`` (the lane's table word unchanged for two commits, two
-       lanes down together)
+     - ``reset_rx`` (the lane's table word unchanged for two commits and
+       moving again at the third, two lanes down together, lanes reset at the
+       table write, in a capture and again in their release)
    * - R9
      - About 300 ps of ``core_clk`` insertion is expected at this size with an
        LVT tree. RVT buffers are about 1.26 times slower at SS and the clock

@@ -1174,6 +1174,251 @@ Targets and how they are measured
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 
+Verification
+------------
+
+The testbench drives the block at its pins and checks only what the pins and
+the registers show, so the same runs serve the RTL, the synthesized and routed
+netlists and the mutated RTL of the sign-off's mutant check. A reference of
+the sample path inside the testbench predicts every beam sample from the
+applied steering words. Each run starts from a core reset and judges nothing
+before the reset has acted, so it passes from any start state of the
+registers without reset. Every run passes in Verilator and in the four-state
+simulator and ends on the same cycle in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - all four lanes with a steered source, tracking and strobes; the beam
+       sample by sample, the throughput, latency and update interval figures
+   * - ``latency``
+     - an impulse in each lane at each integer delay; the latency to the pin
+   * - ``reset_core``
+     - core resets with strobes and ring requests during and near the reset;
+       reset values, the reset word, the first commit timed to the cycle.
+       Then, from a new bring-up, core resets that cut ring accesses, at the
+       table write, in a capture and in a lane release, with an access in the
+       first cycle after each
+   * - ``reset_rx``
+     - an rx reset of each lane alone and of two lanes; the lane's zeros, its
+       first word and latency after release, its word held in two commits and
+       moving again in the third. Then, from a new bring-up, rx resets of
+       every lane at the table write, in a capture and in a release, and ring
+       resets at the table write and in a capture
+   * - ``reset_ring``
+     - ring resets in a frame, before and after the core takes an access and
+       in a response; lost and completed accesses, forwarding afterwards
+   * - ``strobe_phase``
+     - strobes at every phase of the update and in bursts across the table
+       write; the four lanes apply one update, the previous entry keeps its
+       words, void and restarted updates
+   * - ``swap``
+     - steering swaps across an integer delay boundary; the beam against the
+       reference sample by sample
+   * - ``track``
+     - tracking of steered sources, one lane at each end of its range; the
+       mean delay at ``REF_DELAY`` after every update
+   * - ``ring_csr``
+     - every register and table entry, error responses, ``ring_drop``,
+       snapshots and loop-state loads during fit writes and strobes
+   * - ``phase_sweep``
+     - rx phases within a few picoseconds of a core edge, rx resets repeated;
+       one latency per phase, forced ``RX_PHASE`` kept
+   * - ``fifo_flags``
+     - a stopped and a fast rx clock, a lane in reset with its clock stopped,
+       a core reset; the sticky FIFO flags and the realigned latency
+   * - ``track_exact``
+     - model-generated lanes; snapshots and committed words bit for bit
+       against the reference model
+
+Resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is asserted alone while traffic is in flight, and an access is
+made in the first cycle of the domain after the reset ends. The tables give
+the run and the check for each case. A check is named by the message that the
+testbench prints when it fails.
+
+.. list-table:: ``core_rst_n``
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - In flight
+     - Run
+     - Check
+   * - sample stream
+     - ``reset_core``, ``fifo_flags``
+     - the beam before and after the reset against the reference,
+       ``beam_valid`` low in the reset, each lane's latency after the release
+       equal to the latency before
+   * - ring access waiting for its answer
+     - ``reset_core``
+     - a read of ``ID`` and a write of ``MAG_THRESHOLD`` cut by a reset at 60
+       offsets, from the last byte of the request to past its response: the
+       answer is the normal response or an error with data 0, a write took
+       effect or not, ``ring_drop`` stays 0. A steering-table read that a
+       strobe in every cycle keeps off the table port is answered with an
+       error.
+   * - steering-table write
+     - ``reset_core``
+     - resets two cycles before to two cycles after the write edge:
+       ``COMMIT_INDEX``, ``UPDATE_COUNT`` and ``VOID_COUNT`` read 0, the table
+       is not valid, the next commit writes entry 1 with the reset state and
+       reaches the beam on its cycle
+   * - snapshot capture
+     - ``reset_core``
+     - the first capture after the reset starts 31 cycles after it ends
+       (snapshot words against the testbench's record), that update commits
+       and ``VOID_COUNT`` stays 0
+   * - FIFO release
+     - ``reset_core``
+     - a reset while lanes 1 to 3 release on a forced slot: the beam from the
+       reset words, ``RX_PHASE`` cleared, each lane's latency equal to the
+       latency before
+   * - first cycle after
+     - ``reset_core``
+     - a ring request whose header arrives in the first ring cycle after the
+       reset ends is answered normally (``ID``, ``MAG_THRESHOLD``, a table
+       entry), a strobe sampled at the first edge loads the reset word and
+       restarts the schedule, each lane releases without force
+
+.. list-table:: ``rx_rst_n0`` to ``rx_rst_n3``
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - In flight
+     - Run
+     - Check
+   * - sample stream
+     - ``reset_rx``
+     - every lane: zeros from the cut-off sample, the other lanes unchanged,
+       ``lane_down`` and the sticky fault bit, ``beam_valid`` high throughout
+   * - ring access waiting for its answer
+     - ``reset_rx``
+     - ``STATUS`` reads made while the lane is in reset are answered normally.
+       The rx domain has no path into the ring, so there is nothing to cut.
+   * - steering-table write
+     - ``reset_rx``
+     - lanes 1 and 2 reset within two cycles of the write: the commit is made,
+       the lane's word is held in the next commit
+   * - snapshot capture
+     - ``reset_rx``
+     - lanes 2 and 0 reset in a capture: the update is not void, the lane's
+       word is held
+   * - FIFO release
+     - ``reset_rx``
+     - lanes 3 and 1 reset again while they release: the lane comes back at
+       its old latency, its word is held one update longer
+   * - first cycle after
+     - ``reset_rx``, ``phase_sweep``
+     - the first word written is the one captured at rx edge 4 or 5 after the
+       release, the latency equals the latency before for the same phase,
+       ``lane_down`` falls, the word is held in two commits and moves in the
+       third
+
+.. list-table:: ``ring_rst_n``
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - In flight
+     - Run
+     - Check
+   * - sample stream
+     - ``reset_ring``, ``reset_rx``
+     - the beam against the reference across every ring reset
+   * - ring access waiting for its answer
+     - ``reset_ring``
+     - a reset in a request frame, on its last byte (the core never sees the
+       access), two ring cycles later (the write lands and no response
+       leaves) and in a response (nothing more is sent)
+   * - steering-table write
+     - ``reset_rx``
+     - the commit is made and ``COMMIT_INDEX`` reads it in the first request
+       after the reset
+   * - snapshot capture
+     - ``reset_rx``
+     - the update commits, ``ID`` reads normally after the reset
+   * - FIFO release
+     - none
+     - The release runs on ``rx_clkN`` and ``core_clk`` and the ring node has
+       no path into it. No run resets the ring during a release.
+   * - first cycle after
+     - ``reset_ring``, ``reset_rx``
+     - a request whose header arrives in the first ring cycle after the reset
+       ends is served
+
+Mutants that no run can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check draws single-bit changes from the RTL and
+counts one as caught when a testbench run fails or hangs on it. Its proof
+replaces a mutant that changes no output from a start of zeros, within about
+a minute. The survivors below were not replaced, because the proof did not
+finish or the equivalent start is not all zeros. For each we give the reason
+that no output of the block can change, so no run can catch it. None of them
+was removed by changing the design or the draw. Mutant 109 of the same draw
+(a write of lane 1's table on the strobe's address) survived release 1.0 and
+is now caught by ``strobe_phase``, which reads the previous entry after every
+commit under a strobe burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Draw
+     - Change
+     - Why no output changes
+   * - 14
+     - ``u_lane2.u_weight_mul``: bit 3 of ``fill_count + 1`` inverted
+     - The count only decides when ``out_valid`` rises, at ``FILL - 1`` = 16
+       with 3 taps, and it stops once ``out_valid`` is 1. From its reset value
+       the mutated count runs 0, 9, 2, 11, 4, 13, 6, 15, 24, 17, 26, 19, 28,
+       21, 30, 23, 16, so it reaches 16 after 16 steps, as the true count
+       does. The count itself reaches no output. At 4 taps the two would part
+       (17 is not reached on step 17), but the block is built with 3.
+   * - 19
+     - ``u_tracker.u_correlator.u_acc_ram0``: write clock inverted
+     - The register file then writes on the falling edge inside the cycle in
+       which the write is issued, with the same address, data and enable,
+       which stand from the rising edge. That is half a cycle before the true
+       write. Only a read issued in the same cycle for the same address would
+       see the difference, and the design never issues one (see Tracking
+       schedule). The wrapper's assertion checks this in every run.
+   * - 91
+     - ``u_tracker.u_fit``: ``word_picked`` stuck at 1 as the enable of
+       ``word_start``, ``word_send_lane`` and ``word_phase``
+     - ``word_picked`` is ``word_request`` one cycle later, and the registers
+       it enables copy ``word_gain``, ``word_picked_lane`` and
+       ``word_picked_phase``, which load only under ``word_request``. So their
+       sources change only on the edge that also raises ``word_picked``, and
+       loading them in every cycle gives the same values. The CORDIC takes
+       them only with ``word_send``, one cycle after ``word_picked``.
+   * - 99
+     - ``u_csr``: ``ack`` not cleared by the core reset
+     - ``ack`` can be 1 at the reset only while the node's ``req`` is 1, and
+       the reset clears ``held`` and ``access``, so ``ack`` can stay but not
+       rise. The node sees ``ack`` and the core reset through synchronizers of
+       the same depth, and the reset is asserted at once, so a kept ``ack`` is
+       seen, if at all, together with the reset. The node then answers with an
+       error and data 0, as it does when ``ack`` is cleared, lowers ``req``,
+       and the kept ``ack`` falls two core edges later while the node is still
+       sending its response. Only a core reset too short for the node to see,
+       which the interface does not allow, would show it. ``reset_core``
+       was run on this mutant with the reset at 60 offsets across a read and a
+       write and gave the same responses.
+   * - 103
+     - ``u_lane3.u_rx_fifo.u_sync_toggle``: first stage inverted
+     - The falling-edge sighting of the word toggle is used only as
+       ``flip_fall``, the exclusive OR of ``toggle_fall`` and its value one
+       rising edge earlier. The inversion inverts both, so ``flip_fall``, the
+       forced-edge release and ``RX_PHASE`` are unchanged. Neither flop has a
+       reset. The equivalent start has both flops at 1, which is why the
+       proof from zeros did not replace it.
+
 RTL freeze
 ----------
 
@@ -1182,3 +1427,11 @@ runs called for (the reset synchronizer's test-mode OR). From there on the
 testbench reaches 100% of the RTL's lines and 99.8% of its branches, and CI
 holds it to 90% of both. A later RTL change needs a reason from a report, a
 review or a failing test, and gets the review that the plan got.
+
+The runs added for release 1.1 (resets in mid-traffic, the previous table
+entry under strobe bursts, the lane hold ending at the third commit) found
+no fault in the RTL, so it is unchanged and the layout of release 1.0 is kept.
+They found two statements of this document that did not match the design,
+and both were corrected here: the fit takes 12B + 96 cycles, not 12B + 88
+(``reset_core`` measured its table write at sched 3639), and a lane is held in
+the two fits after its release, which the earlier wording left open.

@@ -2304,7 +2304,13 @@ module saury_ttd_tb;
     logic [31:0] saved_offset;
     logic [31:0] after;
     csr_read(address, saved_offset);
-    expect_error(KIND_WRITE, address, ~saved_offset, "write to a read-only register");
+
+    // A table entry not yet written reads unknown in a four-state run, and its complement must not reach a pin
+    if ($isunknown(saved_offset)) begin
+      expect_error(KIND_WRITE, address, 32'h5a5a_a5a5, "write to a read-only register");
+    end else begin
+      expect_error(KIND_WRITE, address, ~saved_offset, "write to a read-only register");
+    end
     csr_read(address, after);
     if (constant && after != saved_offset) begin
       fail($sformatf("read-only %h changed from %h to %h by a write", address, saved_offset, after));

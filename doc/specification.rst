@@ -1351,6 +1351,20 @@ testbench prints when it fails.
      - a request whose header arrives in the first ring cycle after the reset
        ends is served
 
+What the runs leave out:
+
+- No run resets the ring node during a lane's FIFO release.
+- ``ring_csr`` reads every steering-table entry during fit writes and strobes
+  but checks only that each read is answered. The entries' words are checked
+  in ``strobe_phase``, ``reset_core`` and ``track_exact``.
+- The rx resets in a capture and at the table write hold several lanes within
+  a few updates. A lane that is held alone with the others active is checked
+  in ``reset_rx``'s first part, where its word stays for two commits and
+  moves at the third.
+- The core reset sweep over a waiting ring access holds the reset until the
+  response is complete, so at early offsets the reset lasts about 40 ns. The
+  minimum of 12 ns is used where the response has already left.
+
 Mutants that no run can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

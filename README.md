@@ -12,9 +12,10 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 ## Targets and results
 
-Figures from the release run r19 (`signoff run signoff/saury_ttd.toml --release` after `make signoff`, in
-a fresh clone of commit 95853f2) and the project's own checks on the same layout, at 3 Farrow taps. They
-equal those of sign-off run r17 on the same layout. SS is 0.63 V and 100 C, FF the fast corner.
+Figures from sign-off run r20 (`signoff run signoff/saury_ttd.toml --record` on commit b0e10bf, release
+1.1's testbench on release 1.0's layout) and the project's own checks on the same layout, at 3 Farrow
+taps. The layout figures equal those of runs r17 to r19, because the RTL and the layout did not change.
+SS is 0.63 V and 100 C, FF the fast corner.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -33,7 +34,7 @@ equal those of sign-off run r17 on the same layout. SS is 0.63 V and 100 C, FF t
 | size | about 50,000 cells | 65,569 synthesized, 71,521 placed | sign-off size and placement |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | sign-off |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors change no output (specification, section Verification) | sign-off mutants |
 
 The core is 224.64 x 114.48 um. Power on the workload is 99.5 mW at the typical corner, 69 mW of it
 in the macros. The macros' views are typical-only, so power, drop and the timing of paths through the
@@ -41,15 +42,21 @@ macros are estimates.
 
 ## What is closed and what is open
 
-The block is signed off on the frozen outline: the release runs on commit 95853f2 (r18 and r19) gave
-SIGNOFF PASS (30 checks passed, record included; frozen, antenna, rebuilt and levels not applicable), as
-sign-off run r17 had on commit eecbd2a, and the project's own scripts
-passed on the same layout: clock insertion and skew, lane capture skew at SS and FF, the SLVT share, the
-floorplan and scan check with its bad inputs, the region report, the scan shift through all 16 chains on
-the routed netlist, the four-state run on the RTL and the synthesized netlist, and the acceptance trial
-of the hand-off folder. signoff/pending is empty. The RTL is frozen at commit 39850e7 (see the
-specification, section RTL freeze). Run records r13 to r17 and a01 in runs/ tell how the layout got
-there, with a table against the first outline's run r11.
+The block is signed off on the frozen outline: sign-off run r20 on commit b0e10bf gave SIGNOFF PASS
+(29 passed, record written; frozen, antenna, rebuilt and levels not applicable) with release 1.1's
+testbench, on the layout that the release runs of 1.0 (r18 and r19, commit 95853f2) and sign-off run
+r17 signed off. The project's own scripts passed on that layout in runs r17 and r18: clock insertion and skew, lane capture
+skew at SS and FF, the SLVT share, the floorplan and scan check with its bad inputs, the region report,
+the scan shift through all 16 chains on the routed netlist, the four-state run on the RTL and the
+synthesized netlist, and the acceptance trial of the hand-off folder. signoff/pending is empty. The RTL
+is frozen at commit 39850e7 (see the specification, section RTL freeze). Run records r13 to r17 and a01
+in runs/ tell how the layout got there, with a table against the first outline's run r11, and r20 how
+the verification of release 1.1 was closed.
+
+Every reset is run alone with a ring access, a table write, a capture or a lane release in flight, with
+an access in the first cycle after it, and the specification's section Verification gives the run and
+the check for each case. Every bench run ends on the same cycle in Verilator and in the four-state
+simulator.
 
 Still open, and written down in the documents:
 
@@ -65,6 +72,29 @@ Still open, and written down in the documents:
 - The Liberty models read up to 19 ps more slack than flat timing at `frame_strobe` and `scan_in`, within
   the trial's tolerance; the integration notes say so.
 - No check holds the tracking units in their places; the layout picture shows them.
+- Five mutants of the sign-off's draw survive (14, 19, 91, 99 and 103). Each changes no output, for
+  the reason given in the specification, section Verification, so no run can catch it. They were not
+  proved by a tool: the sign-off's proof did not decide them, and the arguments rest on the RTL and on
+  invariants that every run asserts.
+- No run asserts a ring reset during a lane's FIFO release; the ring node has no path into it.
+
+## Changes since release 1.0
+
+Release 1.1 changes the testbench and the documents, not the RTL or the layout.
+
+- Each reset now also comes while a ring access waits for its answer, at the table write, in a capture
+  and in a lane release, with an access in the first cycle after it (runs reset_core and reset_rx), and
+  a ring reset comes after the core has taken a write (reset_ring).
+- strobe_phase reads the previous table entry after every commit under a strobe burst, which catches
+  mutant 109, and reset_rx checks that a lane's word moves again at the third commit after its release.
+- The frame monitor samples on the rising edge of ring_clk, which removed a race in the testbench that
+  made reset_ring end nine cycles apart in the two simulators.
+- The specification gives the fit's duration as built (12B + 96 cycles, done at sched 3640 with the reset
+  band), states exactly how long a lane is held after its release, and has a new section Verification
+  with the runs, a table for each reset and the argument for each surviving mutant.
+
+No run found a fault in the RTL, so no functional ECO was needed and the layout of release 1.0 stands.
+Run record r20 has the details.
 
 ## Release 1.0
 

@@ -7,7 +7,9 @@ quadrant and the modem, and joins the register ring of the chip. These notes
 are for the owner of the chip top level. The ports are specified in
 *Saury-TTD interface* and the design in *Saury-TTD specification*. Every
 figure below comes from sign-off run r17 on commit eecbd2a and the project's
-own checks on the same layout, unless another run is named.
+own checks on the same layout, unless another run is named. Release 1.1
+changed only the testbench and the documents and kept this layout, and its
+sign-off run r20 gave the same figures.
 
 Hand-off folder
 ---------------

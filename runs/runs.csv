@@ -33,3 +33,5 @@ f01,2026-12-20,95853f2,faults,,,,,,,,,,clock-gate enables without the reset term
 r18,2026-12-21,95853f2,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.0: .ci/run (923 s) and make signoff in a fresh clone with an empty home: SIGNOFF PASS with record 21 of 21 in 1996 s; see r18_release_1_0.rst
 r19,2026-12-21,95853f2,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1504 s
 r20,2026-12-21,b0e10bf,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.1 bench: resets in mid-traffic and the previous table entry under strobes; no RTL fault so the layout of 1.0 is kept; SIGNOFF PASS with record; mutants 28 of 30 and 17 of 20; see r20_release_1_1_verification.rst
+r21,2026-12-21,e737e73,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.1: .ci/run (790 s) and make signoff in a fresh clone with an empty home: SIGNOFF PASS with record 21 of 21 in 1814 s; see r21_release_1_1.rst
+r22,2026-12-21,e737e73,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1352 s

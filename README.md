@@ -12,10 +12,11 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 ## Targets and results
 
-Figures from sign-off run r20 (`signoff run signoff/saury_ttd.toml --record` on commit b0e10bf, release
-1.1's testbench on release 1.0's layout) and the project's own checks on the same layout, at 3 Farrow
-taps. The layout figures equal those of runs r17 to r19, because the RTL and the layout did not change.
-SS is 0.63 V and 100 C, FF the fast corner.
+Figures from the release runs r21 and r22 (`make signoff` and `signoff run signoff/saury_ttd.toml
+--release` in a fresh clone of commit e737e73, release 1.1) and the project's own checks on the same
+layout, at 3 Farrow taps. They equal those of sign-off run r20 (commit b0e10bf) and, for the layout,
+those of runs r17 to r19, because the RTL and the layout did not change since release 1.0. SS is
+0.63 V and 100 C, FF the fast corner.
 
 | target | limit | measured | measured by |
 |---|---|---|---|
@@ -42,10 +43,11 @@ macros are estimates.
 
 ## What is closed and what is open
 
-The block is signed off on the frozen outline: sign-off run r20 on commit b0e10bf gave SIGNOFF PASS
-(29 passed, record written; frozen, antenna, rebuilt and levels not applicable) with release 1.1's
-testbench, on the layout that the release runs of 1.0 (r18 and r19, commit 95853f2) and sign-off run
-r17 signed off. The project's own scripts passed on that layout in runs r17 and r18: clock insertion and skew, lane capture
+The block is signed off on the frozen outline: the release runs of 1.1 on commit e737e73 (r21 and r22)
+gave SIGNOFF PASS (30 checks passed, record included; frozen, antenna, rebuilt and levels not
+applicable), as sign-off run r20 had on commit b0e10bf with the same testbench, on the layout that
+release 1.0 (r18 and r19, commit 95853f2) and sign-off run r17 signed off. The project's own scripts
+passed on that layout in run r21 and the clone's `.ci/run`: clock insertion and skew, lane capture
 skew at SS and FF, the SLVT share, the floorplan and scan check with its bad inputs, the region report,
 the scan shift through all 16 chains on the routed netlist, the four-state run on the RTL and the
 synthesized netlist, and the acceptance trial of the hand-off folder. signoff/pending is empty. The RTL
@@ -95,6 +97,15 @@ Release 1.1 changes the testbench and the documents, not the RTL or the layout.
 
 No run found a fault in the RTL, so no functional ECO was needed and the layout of release 1.0 stands.
 Run record r20 has the details.
+
+## Release 1.1
+
+Release 1.1 is commit e737e73, tagged v1.1. From a fresh clone with an empty home folder, `.ci/run`
+passed in 790 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the record check (run r21,
+1,814 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS (run r22, 1,352 s); see
+runs/r21_release_1_1.rst. `make acceptance` passed on the clone's hand-off folder. The hand-off folder
+and the layout picture are those of release 1.0, which is still named below and builds from its own
+commit.
 
 ## Release 1.0
 

@@ -2,6 +2,7 @@
 module channelizer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,     // scan enable, opens the RAMs' clock gates
   input  logic                  start,
   output logic                  busy,
   output logic [4:0]            snap_re,     // one-hot: lanes 0..3, beam 4
@@ -199,7 +200,8 @@ module channelizer (
 
   tpram_64x64 u_psum_ram (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (psum_re),
     .raddr (psum_raddr),
     .rdata (psum_rdata),
@@ -450,7 +452,8 @@ module channelizer (
 
   tpram_64x64 u_bin_ram (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (bin_re),
     .raddr (read_step[5:0]),
     .rdata (bin_rdata),

@@ -2,6 +2,7 @@
 module correlator (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,     // scan enable, opens the RAMs' clock gates
   input  logic                  bin_valid,
   input  logic [1:0]            bin_lane,
   input  logic                  bin_first,
@@ -144,7 +145,8 @@ module correlator (
 
   tpram_64x64 u_acc_ram0 (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (acc_ren[0]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[0]),
@@ -155,7 +157,8 @@ module correlator (
 
   tpram_64x64 u_acc_ram1 (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (acc_ren[1]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[1]),
@@ -166,7 +169,8 @@ module correlator (
 
   tpram_64x64 u_acc_ram2 (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (acc_ren[2]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[2]),
@@ -177,7 +181,8 @@ module correlator (
 
   tpram_64x64 u_acc_ram3 (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .re    (acc_ren[3]),
     .raddr (acc_raddr),
     .rdata (acc_rdata[3]),

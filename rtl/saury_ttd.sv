@@ -281,6 +281,7 @@ module saury_ttd (
   steer_table u_steer_table0 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_en      (scan_en),
     .strobe       (strobe),
     .commit_index (commit_index),
     .table_valid  (table_valid),
@@ -299,6 +300,7 @@ module saury_ttd (
   steer_table u_steer_table1 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_en      (scan_en),
     .strobe       (strobe),
     .commit_index (commit_index),
     .table_valid  (table_valid),
@@ -317,6 +319,7 @@ module saury_ttd (
   steer_table u_steer_table2 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_en      (scan_en),
     .strobe       (strobe),
     .commit_index (commit_index),
     .table_valid  (table_valid),
@@ -335,6 +338,7 @@ module saury_ttd (
   steer_table u_steer_table3 (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .test_en      (scan_en),
     .strobe       (strobe),
     .commit_index (commit_index),
     .table_valid  (table_valid),

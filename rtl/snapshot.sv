@@ -3,6 +3,8 @@ module snapshot #(
   parameter int SAMPLE_BITS = 8  // bits of I and of Q at the input
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,       // core reset, closes the RAM's clock gate
+  input  logic                     test_en,     // scan enable, opens the RAM's clock gate
   input  logic [2*SAMPLE_BITS-1:0] sample,      // {I, Q}
   input  logic                     cap_we,
   input  logic [7:0]               cap_addr,
@@ -70,7 +72,9 @@ module snapshot #(
 
   // MEMORY
   sram_256x32 u_ram (
-    .clk   (clk),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .ce    (ce),
     .we    (cap_we),
     .addr  (addr),

@@ -4,6 +4,7 @@ module steer_table
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,  // scan enable, opens the RAM's clock gate
   input  logic        strobe,
   input  logic [7:0]  commit_index,
   input  logic        table_valid,
@@ -34,7 +35,9 @@ module steer_table
   assign ram_addr = strobe ? commit_index : (fit_we ? fit_addr : ring_addr);
 
   sram_256x32 u_ram (
-    .clk   (clk),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
     .ce    (ram_ce),
     .we    (fit_done),
     .addr  (ram_addr),

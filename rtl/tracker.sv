@@ -127,6 +127,8 @@ module tracker (
 
   snapshot u_snapshot0 (
     .clk        (snapshot_clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
     .sample     (lane_sample[15:0]),
     .cap_we     (cap_we),
     .cap_addr   (cap_addr),
@@ -140,6 +142,8 @@ module tracker (
 
   snapshot u_snapshot1 (
     .clk        (snapshot_clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
     .sample     (lane_sample[31:16]),
     .cap_we     (cap_we),
     .cap_addr   (cap_addr),
@@ -153,6 +157,8 @@ module tracker (
 
   snapshot u_snapshot2 (
     .clk        (snapshot_clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
     .sample     (lane_sample[47:32]),
     .cap_we     (cap_we),
     .cap_addr   (cap_addr),
@@ -166,6 +172,8 @@ module tracker (
 
   snapshot u_snapshot3 (
     .clk        (snapshot_clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
     .sample     (lane_sample[63:48]),
     .cap_we     (cap_we),
     .cap_addr   (cap_addr),
@@ -181,6 +189,8 @@ module tracker (
     .SAMPLE_BITS (12)
   ) u_snapshot4 (
     .clk        (snapshot_clk),
+    .rst_n      (rst_n),
+    .test_en    (test_en),
     .sample     (beam_data),
     .cap_we     (cap_we),
     .cap_addr   (cap_addr),
@@ -202,6 +212,7 @@ module tracker (
   channelizer u_channelizer (
     .clk       (channelizer_clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .start     (chan_start),
     .busy      (chan_busy),
     .snap_re   (chan_re),
@@ -224,6 +235,7 @@ module tracker (
   correlator u_correlator (
     .clk       (correlator_clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .bin_valid (bin_valid),
     .bin_lane  (bin_lane),
     .bin_first (bin_first),

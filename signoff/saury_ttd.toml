@@ -121,3 +121,18 @@ says = "gated clock unknown at xcheck_tb.dut.u_tracker.u_cg_fit"
 patch = "tests/faults/channelizer_gate_no_reset.patch"
 command = "make xcheck-rtl THREADS=4"
 says = "gated clock unknown at xcheck_tb.dut.u_tracker.u_cg_channelizer"
+
+# The beam snapshot's RAM gate takes the arbiter's unknown access enable on the first edge in reset, so
+# the macro may see an edge there. Both gate watches fail, the one on RAM gates in reset first.
+[[fault]]
+patch = "tests/faults/ram_gate_no_reset.patch"
+command = "make xcheck-rtl THREADS=4"
+says = "RAM clock in reset rose at xcheck_tb.dut.u_tracker.u_snapshot4.u_ram.u_ram_gate"
+
+# A RAM gate held open in reset gives the macro a clean, known clock, which the watch for unknown gated
+# clocks passes. Only the watch on RAM gates in reset fails. All nine single-port gates rise on the same
+# edge, and which one the simulator reports first is its own choice, so the message names none.
+[[fault]]
+patch = "tests/faults/ram_gate_open_in_reset.patch"
+command = "make xcheck-rtl THREADS=4"
+says = "RAM clock in reset rose at xcheck_tb.dut."

@@ -10,7 +10,8 @@ module xcheck_tb;
   localparam real RESET_NS = 40.0;        // 45 core, 22 rx and 10 ring cycles
   localparam int RUN_CYCLES = 4600;       // core cycles after release, past the first steering commit
   localparam int STROBE_CYCLES [2] = '{200, 4300};
-  localparam int CLOCK_GATES = 4;         // snapshot, channelizer, correlator and fit
+  localparam int CLOCK_GATES = 25;        // 4 units and 21 RAM ports
+  localparam int RAM_GATES = 21;          // 9 single-port RAMs, 6 two-port RAMs with a gate a port
 
   // DUT PINS
   logic        core_clk = 1'b0;
@@ -181,6 +182,7 @@ module xcheck_tb;
   // would still look reset. Every gated clock must therefore be known at every core edge, from the
   // first one in reset on. The watch is bound into the gate cell, which the RTL and the netlist share.
   int gates_watched = 0;
+  int ram_gates_in_reset = 0;
 
   bind ICGx1_ASAP7_75t_R gate_watch u_watch (
     .CLK  (CLK),
@@ -189,8 +191,8 @@ module xcheck_tb;
 
   // VERDICT
   initial begin
-    automatic string names [6] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out",
-                                   "gated clock"};
+    automatic string names [7] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out",
+                                   "gated clock", "RAM clock in reset"};
     automatic int failed = 0;
     wait (released);
     wait (core_cycle == RUN_CYCLES);
@@ -205,6 +207,10 @@ module xcheck_tb;
     $display("beam_valid was 1 in %0d of %0d cycles", valid_cycles, RUN_CYCLES);
     $display("clock gates watched: %0d of %0d", gates_watched, CLOCK_GATES);
     if (gates_watched != CLOCK_GATES) begin
+      failed++;
+    end
+    $display("RAM gates watched in reset: %0d of %0d", ram_gates_in_reset, RAM_GATES);
+    if (ram_gates_in_reset != RAM_GATES) begin
       failed++;
     end
     if (failed != 0) begin
@@ -232,6 +238,45 @@ module gate_watch (
   always @(posedge CLK) begin
     #(xcheck_tb.CORE_PERIOD / 4);   // clock high, so the latched enable shows
     xcheck_tb.judge("gated clock", !$isunknown(GCLK), $sformatf("unknown at %m"));
+  end
+
+  // RAM GATES IN RESET
+  // A RAM gate is told from a unit gate by its instance name, which synthesis keeps inside the flat,
+  // escaped name. Its clock must not rise while core_rst_n is low and must read 0 at every core edge
+  // there. The core edge is used rather than CLK, because a snapshot RAM's gate sits behind the
+  // snapshot unit's own gate.
+  bit ram_gate;
+  int reset_samples = 0;
+
+  function automatic bit path_has(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++) begin
+      if (path.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    automatic string path = $sformatf("%m");
+    ram_gate = path_has(path, "u_ram_gate") || path_has(path, "u_read_gate") || path_has(path, "u_write_gate");
+  end
+
+  always @(posedge GCLK) begin
+    if (ram_gate && xcheck_tb.core_rst_n === 1'b0) begin
+      xcheck_tb.judge("RAM clock in reset", 1'b0, $sformatf("rose at %m"));
+    end
+  end
+
+  always @(posedge xcheck_tb.core_clk) begin
+    if (ram_gate && xcheck_tb.core_rst_n === 1'b0) begin
+      #(xcheck_tb.CORE_PERIOD / 4);
+      xcheck_tb.judge("RAM clock in reset", GCLK === 1'b0, $sformatf("not 0 at %m"));
+      if (reset_samples == 0) begin
+        xcheck_tb.ram_gates_in_reset++;
+      end
+      reset_samples++;
+    end
   end
 
 endmodule

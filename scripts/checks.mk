@@ -74,7 +74,7 @@ xcheck: xcheck-rtl $(NETLIST)
 TEST_DIR := $(CHECKS_DIR)/tests
 
 checks-test: test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset test-lane-skew \
-    test-slvt-share test-clock-report check-floorplan-test
+    test-slvt-share test-clock-report check-floorplan-test check-release-outline-test
 
 $(TEST_DIR)/scan_%.v: $(ROUTED_NETLIST) $(SCAN_DIR)/routed/chains.txt tests/cases/scan_fault.py
 	mkdir -p $(@D)

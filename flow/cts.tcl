@@ -67,6 +67,29 @@ foreach port $clock_ports {
 }
 utl::info FLW 941 "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+# RAM CLOCK GATES
+# A gate that clocks only SRAM pins leaves the tree as well. flow/post_cts.tcl taps it one level above a
+# leaf and places it beside its pin, so that the pin, not the gate, lands at the registers' latency.
+set ::ram_gates {}
+foreach entry $::sram_clock_pins {
+    set net [$block findNet [lindex $entry 2]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate [$driver getInst]
+    if {[lsearch -exact -index 0 $::ram_gates [$gate getName]] >= 0} {
+        continue
+    }
+    if {[llength [$net getITerms]] != 1} {
+        utl::error FLW 946 "clock tree: RAM gate [$gate getName] drives more than its SRAM pin"
+    }
+    set clock_pin [$gate findITerm CLK]
+    lappend ::ram_gates [list [$gate getName] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+}
+utl::info FLW 947 "clock tree: [llength $::ram_gates] RAM clock gates held off the tree"
+
 # FIXED CELLS BY ROW
 # The converter lanes' own cells are placed by hand on free sites, clear of taps and of each other.
 set ::fixed_spans [dict create]

@@ -2,10 +2,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SRAMS ON THE TREE
-# Each macro gets a buffer of its own beside the nearest leaf buffer of its clock, behind no further gate,
-# and driven from the same net, so it sits at the leaf level without loading a leaf. The buffer is one
-# size up from the leaf's, because two register file clock pins weigh as much as 80 flops. A clock with no
-# register tree gives the macro its old net back.
+# Every SRAM clock pin takes its own RAM gate's output again. Each gate is then tapped from the input net of
+# the nearest leaf buffer of the clock that it was cut from, one level above the leaf, and stands beside its
+# pin, so that the gate's delay replaces the leaf buffer's and the pin lands at the registers' latency. A
+# clock with no buffer above its registers gives the gate its old net back.
 proc tree_leaves {net} {
     set leaves {}
     set clocks_registers 0
@@ -27,21 +27,26 @@ proc tree_leaves {net} {
     return $leaves
 }
 
-set clock_buffers $::env(CTS_BUF_LIST)
-set macro_pins [dict create]
+set gate_pins [dict create]
 foreach entry $::sram_clock_pins {
-    lassign $entry macro pin net
-    dict lappend macro_pins [list $macro $net] $pin
+    lassign $entry macro_name pin net_name
+    set iterm [[$block findInst $macro_name] findITerm $pin]
+    $iterm connect [$block findNet $net_name]
+    dict set gate_pins [[[[$block findNet $net_name] getFirstOutput] getInst] getName] $iterm
 }
-set index 0
-dict for {key pins} $macro_pins {
-    lassign $key macro_name net_name
-    set macro [$block findInst $macro_name]
-    set net [$block findNet $net_name]
-    lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
-    set nearest NULL
+
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach entry $::ram_gates {
+    lassign $entry gate_name parent_name
+    set gate [$block findInst $gate_name]
+    set parent [$block findNet $parent_name]
+    set pin [dict get $gate_pins $gate_name]
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    set tap $parent
     set best_distance inf
-    foreach leaf [tree_leaves $net] {
+    foreach leaf [tree_leaves $parent] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
@@ -49,27 +54,136 @@ dict for {key pins} $macro_pins {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set nearest [$driver getInst]
+            set tap [[[$driver getInst] findITerm A] getNet]
             set best_distance $distance
         }
     }
-    if {$nearest eq "NULL"} {
-        set target $net
+    [$gate findITerm CLK] connect $tap
+
+    # The pins face west or east, and the halo keeps rows one halo away from the macro.
+    set macro [$pin getInst]
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    set width [[$gate getMaster] getWidth]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMin] - [$halo xMin] - $width - 2 * $site_width}]
     } else {
-        set size [lsearch $clock_buffers [[$nearest getMaster] getName]]
-        set master [lindex $clock_buffers [expr {min($size + 1, [llength $clock_buffers] - 1)}]]
-        set buffer [odb::dbInst_create $block [$db findMaster $master] sram_clock_$index]
-        set target [odb::dbNet_create $block sram_clock_${index}_out]
-        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-        [$buffer findITerm Y] connect $target
-        $buffer setLocation {*}[$nearest getLocation]
-        $buffer setPlacementStatus PLACED
-        incr index
+        set x [expr {[$box xMax] + [$halo xMax] + 2 * $site_width}]
     }
-    foreach pin $pins {
-        [$macro findITerm $pin] connect $target
+    $gate setLocation $x [expr {$pin_y}]
+    $gate setPlacementStatus PLACED
+    utl::info FLW 945 "clock tree: $gate_name tapped from [$tap getName] beside [$macro getName]/[[$pin getMTerm] getName]"
+}
+
+# RAM GATE SIZES
+# Each gate tries the LVT gates of plain drive and keeps the weakest whose delay into its pin at SS is within
+# 5 ps of the fastest, since its clock pin toggles in every cycle of its clock. An ICGx1 there would be
+# slower than the leaf buffer by about 100 ps.
+set candidates {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^ICGx([0-9]+)_ASAP7_75t_L$} [$master getName] -> drive]} {
+            lappend candidates [list $drive $master]
+        }
     }
-    utl::info FLW 945 "clock tree: $macro_name on [$target getName]"
+}
+set candidates [lmap item [lsort -integer -index 0 $candidates] {lindex $item 1}]
+set_propagated_clock [all_clocks]
+foreach entry $::ram_gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set pin [dict get $gate_pins [$gate getName]]
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set delays {}
+    foreach master $candidates {
+        $gate swapMaster $master
+        estimate_parasitics -placement
+        set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] \
+            - [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
+        lappend delays [list $master $delay]
+    }
+    set fastest [lindex [lsort -real -index 1 $delays] 0 1]
+    foreach item $delays {
+        lassign $item master delay
+        if {$delay <= $fastest + 5.0} {
+            $gate swapMaster $master
+            break
+        }
+    }
+    utl::info FLW 950 "clock tree: [$gate getName] sized to [$master getName],\
+        [join [lmap item $delays {format "%s %.1f ps" [[lindex $item 0] getName] [lindex $item 1]}] ", "]"
+}
+# RAM GATE TAPS
+# The pin should land at the mean latency of the registers that launch into its inputs, read or write side
+# for a register file. Each gate tries its tap and up to two buffered levels above it, measuring the pin
+# and its registers with the gate on each, and keeps the tap that lands the pin closest. A tap on a gate's
+# or a port's own net is never tried, since its wire to the macro would slow every register below.
+proc launch_latency {starts} {
+    set total 0.0
+    set count 0
+    foreach start $starts {
+        set arrival [get_property $start arrival_max_rise]
+        if {abs($arrival) < 1e6} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : "none"}]
+}
+
+foreach entry $::ram_gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set pin [dict get $gate_pins [$gate getName]]
+    set macro_name [[$pin getInst] getName]
+    set clock_pin [[$pin getMTerm] getName]
+    set pin_name "$macro_name/$clock_pin"
+    set inputs {}
+    foreach iterm [[$pin getInst] getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $name ni {clk rclk wclk} && [$iterm getNet] ne "NULL"
+            && ($clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0])} {
+            lappend inputs [get_pins $macro_name/$name]
+        }
+    }
+    set starts {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start direction] eq "input"
+            && ![string match ICG* [get_property [get_cells -of_objects $start] ref_name]]} {
+            lappend starts $start
+        }
+    }
+    if {[llength $starts] == 0} {
+        continue
+    }
+
+    set taps {}
+    set net [[$gate findITerm CLK] getNet]
+    while {[llength $taps] < 3} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend taps $net
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set results {}
+    foreach tap $taps {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $tap
+        estimate_parasitics -placement
+        set target [launch_latency $starts]
+        if {$target ne "none"} {
+            lappend results [list $tap [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $target}]]
+        }
+    }
+    if {[llength $results] == 0} {
+        continue
+    }
+    set best [lindex [lsort -real -index 1 [lmap item $results {list [lindex $item 0] [expr {abs([lindex $item 1])}]}]] 0 0]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best
+    utl::info FLW 953 [format "clock tree: %s on %s, pin against its %d launching registers: %s" [$gate getName] \
+        [$best getName] [llength $starts] \
+        [join [lmap item $results {format "%s %+.1f ps" [[lindex $item 0] getName] [lindex $item 1]}] ", "]]
 }
 detailed_placement
 

@@ -2,8 +2,9 @@
 # A flow step that sources this file has its design and both corners loaded, and the slow corner gives
 # every late arrival there. Run alone, the script loads the slow corner and CHECK_DESIGN itself.
 set standalone [expr {[[ord::get_db] getChip] eq "NULL"}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 if {$standalone} {
-    foreach lib $::env(SLOW_LIB_FILES) {
+    foreach lib [expr {$corner eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}] {
         read_liberty $lib
     }
     set design $::env(CHECK_DESIGN)
@@ -20,7 +21,7 @@ if {$standalone} {
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-        read_spef [dict get $::env(CHECK_SPEF) slow]
+        read_spef [dict get $::env(CHECK_SPEF) $corner]
     } else {
         source $::env(SET_RC_TCL)
         set_wire_rc -clock -layer M5
@@ -97,12 +98,16 @@ proc register_latencies {clock {only {}}} {
 }
 
 # GROUPS
-# Each group is judged alone: core_clk's registers with its gated branches, its SRAMs, the ring tree,
-# and each converter lane's capture level apart from its FIFO write side.
+# Each group is judged alone: core_clk's registers with its gated branches, the same with the SRAM clock
+# pins, which sit behind their own gates, the ring tree, and each converter lane's capture level apart
+# from its FIFO write side.
 set groups {}
-lappend groups [list core_clk registers [register_latencies core_clk] 1]
+set core_registers [register_latencies core_clk]
 set macros [lmap name [macro_pins $block core_clk] {get_pins $name}]
-lappend groups [list core_clk SRAMs [latencies core_clk $macros rise] 0]
+set macro_latencies [latencies core_clk $macros rise]
+lappend groups [list core_clk registers $core_registers 1]
+lappend groups [list core_clk SRAMs $macro_latencies 0]
+lappend groups [list core_clk "all sinks" [concat $core_registers $macro_latencies] 1]
 lappend groups [list ring_clk registers [register_latencies ring_clk] 1]
 
 foreach lane {0 1 2 3} {
@@ -118,6 +123,40 @@ foreach lane {0 1 2 3} {
     }
     lappend groups [list rx_clk$lane capture [register_latencies rx_clk$lane $capture] 1]
     lappend groups [list rx_clk$lane "FIFO side" [register_latencies rx_clk$lane $fifo] 1]
+}
+
+# SRAM PINS AGAINST THEIR LAUNCHING REGISTERS
+# A register file's read clock launches from the registers behind its read pins, its write clock from those
+# behind its write pins. A pin later than its launching registers eats into hold at its inputs.
+set pin_lines [list [format "%-48s %6s %8s %9s %9s %8s" "SRAM clock pin" latency launches earliest latest margin]]
+foreach macro_pin $macros {
+    set name [get_full_name $macro_pin]
+    regexp {^(.*)/([^/]+)$} $name -> instance clock_pin
+    set inputs {}
+    foreach pin [get_pins $instance/*] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[get_property $pin direction] ne "input" || $pin_name in {clk rclk wclk}} {
+            continue
+        }
+        if {$clock_pin eq "clk" || [string index $pin_name 0] eq [string index $clock_pin 0]} {
+            lappend inputs $pin
+        }
+    }
+    set launching {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend launching [get_full_name $pin]
+        }
+    }
+    set pin_latency [lindex [latencies core_clk [list $macro_pin] rise] 0]
+    set launch_latencies [register_latencies core_clk $launching]
+    if {[llength $launch_latencies] == 0} {
+        lappend pin_lines [format "%-48s %6.1f %8d %9s %9s %8s" $name $pin_latency 0 - - -]
+        continue
+    }
+    set sorted [lsort -real $launch_latencies]
+    lappend pin_lines [format "%-48s %6.1f %8d %9.1f %9.1f %8.1f" $name $pin_latency [llength $sorted] \
+        [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted 0] - $pin_latency}]]
 }
 
 # REPORT
@@ -141,8 +180,15 @@ foreach group $groups {
     lappend lines [format "%-10s %-10s %6d %13.1f %8s  %s" $clock $name $count $insertion \
         [expr {$judge_skew ? [format %.1f $skew] : "-"}] [expr {$pass ? "PASS" : "FAIL"}]]
 }
-lappend lines "clock tree at SS against $insertion_limit ps insertion and $skew_limit ps skew:\
-    [expr {$failed ? "FAIL" : "PASS"}]"
+lappend lines "" "SRAM clock pins at [expr {$corner eq "fast" ? "FF" : "SS"}], latency in ps from core_clk,\
+    launching registers' earliest and latest, margin = earliest register - pin" {*}$pin_lines ""
+if {$corner eq "fast"} {
+    lappend lines "clock tree at FF: report only, the limits apply at SS"
+    set failed 0
+} else {
+    lappend lines "clock tree at SS against $insertion_limit ps insertion and $skew_limit ps skew:\
+        [expr {$failed ? "FAIL" : "PASS"}]"
+}
 
 foreach line $lines {
     puts $line

@@ -103,6 +103,10 @@ views: $(ECO_RESULTS)/6_final.def
 
 layout-checks: views region-report
 	$(FLOW) clock_report lane_skew slvt_share
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast CHECK_CORNER=fast \
+	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
+	    CHECK_SPEF="slow $(CURDIR)/$(VIEWS)/$(TOP)_slow.spef fast $(CURDIR)/$(VIEWS)/$(TOP)_fast.spef" \
+	    CHECK_REPORT=$(CURDIR)/build/backend/checks/clock_tree_fast.rpt > /dev/null
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the

@@ -107,6 +107,7 @@ layout-checks: views region-report
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
 	    CHECK_SPEF="slow $(CURDIR)/$(VIEWS)/$(TOP)_slow.spef fast $(CURDIR)/$(VIEWS)/$(TOP)_fast.spef" \
 	    CHECK_REPORT=$(CURDIR)/build/backend/checks/clock_tree_fast.rpt > /dev/null
+	python3 scripts/macro_channels.py $(ECO_RESULTS)/6_final.def --lef $(PIN_LEFS) > build/backend/checks/macro_channels.rpt
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the

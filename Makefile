@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place route final views layout-checks handoff picture signoff early check-floorplan \
     check-floorplan-test region-report equivalence ci ci-signoff ci-flow versions clean-flow
-all: handoff scan-sim xcheck check-release-outline
+all: handoff scan-sim xcheck check-release-outline pin-trace ram-access
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
@@ -213,7 +213,7 @@ picture: $(ECO_RESULTS)/6_final.def
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command and the project's own checks.
-signoff: handoff scan-sim xcheck check-release-outline
+signoff: handoff scan-sim xcheck check-release-outline pin-trace ram-access
 	signoff run signoff/$(TOP).toml
 
 # CHECKS
@@ -282,3 +282,4 @@ clean-flow:
 include scripts/checks.mk
 include scripts/release_compare.mk
 include tb/Makefile.inc
+include tb/activity.mk

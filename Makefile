@@ -6,8 +6,8 @@ export FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth floorplan place route final views layout-checks handoff picture signoff early check-floorplan \
-    check-floorplan-test region-report equivalence ci ci-signoff ci-flow versions clean-flow
-all: handoff scan-sim xcheck check-release-outline pin-trace ram-access
+    check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
+all: handoff scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
@@ -213,7 +213,7 @@ picture: $(ECO_RESULTS)/6_final.def
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command and the project's own checks.
-signoff: handoff scan-sim xcheck check-release-outline pin-trace ram-access
+signoff: handoff scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
 	signoff run signoff/$(TOP).toml
 
 # CHECKS
@@ -263,6 +263,14 @@ equivalence: $(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist \
 	    NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/netlist.log
 	$(call equivalence,$(TOP),$(RTL),$(EQUIV_DIR),$(CLOCKS),$(THREADS),$(SYNTH_DIR)/stages)
+
+# The routed netlist of the ECO variant, which is handed off, against the RTL.
+EQUIV_ROUTED_DIR := build/equivalence_routed
+equivalence-routed: $(ECO_RESULTS)/6_final.def
+	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist_routed \
+	    NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(CURDIR)/$(EQUIV_ROUTED_DIR)/in/net.v > $(EQUIV_ROUTED_DIR)/netlist.log
+	$(call equivalence,$(TOP),$(RTL),$(EQUIV_ROUTED_DIR),$(CLOCKS),$(THREADS),$(SYNTH_DIR)/stages)
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-flow

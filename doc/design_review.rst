@@ -244,3 +244,57 @@ tracking schedule and the IR drop.
        fit's region leaves that corner out.
      - floorplan check on the placed design (every register of the last
        stage in its guide)
+
+Release 1.2: clock gates at the RAMs
+------------------------------------
+
+The change of release 1.2 (a clock gate in front of every RAM clock pin, see
+the specification's sections Clock trees and Power and cells) was reviewed
+the same way, by reading and arithmetic, with the requirements and the
+specification of the built design. These held: each gate, enabled by the
+RAM's own ``ce``, ``re`` or ``we``, gives an edge at exactly the accesses of
+the tracking schedule, a strobe read, a table write and a ring read among
+them; a RAM gate behind a closed unit gate does not glitch; closing the RAM
+gates in core reset loses no access; scan shift keeps every RAM clocked; and
+the estimate of the RAM clock-pin power, from about 42 mW to about 7 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate hung where the macro pin hung in release 1.0 and driving the
+       pin has 146 ps (ICGx1 LVT) to 186 ps (ICGx1 RVT) of delay at SS, with
+       a slew over the cell's own limit. Each macro pin would land 113 to
+       153 ps later than in 1.0, at 326 to 391 ps against registers at 213
+       to 238 ps: skew of at least 88 ps against 80, insertion at or over
+       350 ps, and every RAM read path short by the same time.
+     - high
+     - The flow holds each RAM gate off the tree with its pin, places it
+       beside the pin and sizes it by query to the weakest LVT gate within
+       5 ps of the fastest (ICGx4: 64 to 67 ps into the pin at SS, against
+       155 ps for ICGx1). It then taps the gate at the buffered level of the
+       tree that lands the pin closest to the mean latency of the registers
+       that launch into it. The enable's earlier setup is timed by sign-off.
+     - clock report at SS and FF with the macro pins as ``core_clk`` sinks
+       and each pin against its launching registers (run r23: all sinks
+       259 ps and 47 ps of skew at SS); sign-off setup with the gating checks
+   * - P2
+     - With the placement of 1.0 and an ICGx1 LVT gate, each macro pin is 52
+       to 58 ps later at FF. The launching flops do not move, so each of the
+       1,230 macro inputs needs about four more hold buffers, about 4,900
+       cells, and a 64x64 pin edge would need about 13 um of channel where
+       the frozen channels have 10.26 um.
+     - high
+     - The balancing of P1 lands every macro pin no later than in 1.0
+       against its launching registers, so the hold repair at the macro
+       inputs shrinks and the channels need no more room.
+     - sign-off hold at FF; ``scripts/macro_channels.py`` on the routed
+       design (run r23: 375 hold buffers in chains ending on macro inputs,
+       against 1,118 in release 1.0, and routed wire in every channel
+       between macros at or below 1.0's)

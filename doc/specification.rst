@@ -1073,11 +1073,23 @@ Clock trees
   for the gate level. If that margin were lost, the trunk would move to
   SLVT. RVT clock cells would give about 430 ps and are not used. On the
   routed design of run r17 the register tree had 238 ps of insertion and
-  25 ps of skew at SS.
-- The SRAM clock pins are hung on the register tree after it is built, each
-  on a buffer of its own, so that the macros are not clocked ahead of their
-  flops. Clock wires are estimated on M5 and the trunk gets double spacing.
-  Insertion and skew at SS are reported after every tree.
+  25 ps of skew at SS. From release 1.2 on the 21 SRAM clock pins count as
+  sinks too: in run r23 the registers had 245 ps and 33 ps, and all sinks
+  259 ps and 47 ps.
+- Each SRAM clock pin is driven by its own RAM gate (below). The gates and
+  the pins are held off the tree while it is built. Each gate is then placed
+  beside its pin, sized to the weakest LVT ICG whose delay into the pin at SS
+  is within 5 ps of the fastest (ICGx4, 64 to 67 ps, where an ICGx1 takes
+  about 155 ps), and tapped at the buffered level of the tree, from the leaf's
+  input up to two levels above it, that lands the pin closest to the mean
+  latency of the registers that launch into its inputs. The gate's delay so
+  replaces one or two buffer levels. A pin clocked behind its launching
+  registers costs hold buffers at every macro input, and one clocked ahead of
+  them costs setup on the RAM's read paths.
+- Clock wires are estimated on M5 and the trunk gets double spacing.
+  Insertion and skew at SS are reported after every tree, and after routing
+  the clock report gives each macro pin's latency against its launching
+  registers at SS and FF.
 - Each ``rx_clkN`` drives its 32 capture flops from one dedicated buffer
   level, placed symmetrically about the clock pin, and the FIFO write side
   from a separate branch. The data pins get the same input buffer cell as the
@@ -1087,8 +1099,19 @@ Clock trees
 
 Clock gates sit in front of the snapshot, channelizer, correlator and fit,
 which are idle for most of each update. Each is an ICG with its scan enable on
-``scan_en``. Every gate is also open while the core reset is asserted, so the
-synchronous resets behind it act.
+``scan_en``. Every unit gate is also open while the core reset is asserted, so
+the synchronous resets behind it act.
+
+From release 1.2 on, every RAM wrapper also gates its own macro clock. The
+enable is the RAM's access enable, which the macro samples at the same edge,
+so the macro sees an edge in exactly the cycles in which it is accessed, and
+what it stores and returns is unchanged. The RAM gates are closed while the
+core reset is asserted, since no RAM holds state that a reset must reach and
+the first capture starts 31 cycles after the reset. Their scan enable is
+``scan_en`` too, so every RAM is clocked in scan shift as before. A RAM gate
+behind a unit gate is a second gate level. Its enable sets up at the gate,
+one gate delay ahead of the macro pin, and sign-off times it as a clock
+gating check.
 
 .. list-table::
    :header-rows: 1
@@ -1108,6 +1131,17 @@ synchronous resets behind it act.
    * - ``u_cg_fit``
      - the start pulse, the fit's busy and done, a ring write of a lane's
        delay or phase state, and any lane down
+   * - ``u_ram_gate`` of each steering table (4)
+     - a strobe read, the fit's table write, a granted ring read; behind no
+       unit gate
+   * - ``u_ram_gate`` of each snapshot (5)
+     - a capture write, a channelizer read, a granted ring read; behind
+       ``u_cg_snapshot``
+   * - ``u_read_gate``, ``u_write_gate`` of ``u_psum_ram`` and ``u_bin_ram``
+     - the register file's ``re`` and ``we``; behind ``u_cg_channelizer``
+   * - ``u_read_gate``, ``u_write_gate`` of ``u_acc_ram0`` to ``u_acc_ram3``
+     - the register file's ``re`` and ``we`` (the lane's read-modify-write
+       and the fit's reads); behind ``u_cg_correlator``
 
 The fit keeps its loop states and its record of lanes that went down behind
 its gate, which is why a ring write and a lane that is down open it.
@@ -1138,6 +1172,113 @@ Power and cells
   than 1% there, leaving at least half of the limit to the top.
 - Flops are RVT or LVT and clock cells LVT. SLVT is used only where a path
   needs it, within 25% of the cells.
+
+The kit's RAM views charge 1.345 pJ on each rising and each falling edge of a
+clock pin, whether the RAM is selected or not, which is about 3.0 mW a pin
+clocked in every cycle. Sign-off adds a fixed 2.0 mW for each 256x32 and
+1.5 mW for each 64x64, 27 mW for the 15 macros, which no design change moves.
+Until release 1.1 the steering tables were clocked in every cycle and the
+tracking RAMs whenever their unit's gate was open. From release 1.2 on a RAM's
+clock pin sees an edge only when it is accessed (see Clock trees). The table
+gives the edges of each clock pin on the workload run (61,619 cycles, counted
+by ``make ram-access``) and the clock-pin power that the edges give at
+1.125 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - RAM
+     - Pins
+     - Edges a pin, 1.1
+     - Edges a pin, 1.2
+     - Clock pins, 1.1 (mW)
+     - Clock pins, 1.2 (mW)
+   * - steering table, each of 4
+     - 1
+     - 61,619
+     - 360 to 362
+     - 3.03
+     - 0.02
+   * - snapshot, each of 5
+     - 1
+     - 46,243
+     - 11,576
+     - 2.27
+     - 0.57
+   * - ``u_psum_ram``
+     - 2
+     - 39,695
+     - 19,200 read, 19,200 write
+     - 3.90
+     - 1.89
+   * - ``u_bin_ram``
+     - 2
+     - 39,695
+     - 15,360 read, 3,840 write
+     - 3.90
+     - 0.94
+   * - ``u_acc_ram0`` to ``u_acc_ram3``, each
+     - 2
+     - 22,160
+     - 4,320 read, 3,840 write
+     - 2.18
+     - 0.40
+   * - all 15
+     - 21
+     -
+     -
+     - 40.0
+     - 7.3
+
+Each gated pin's edges equal its accesses, and each ungated pin's edges
+equal its unit's clock cycles, on every pin of the run. The estimate for
+release 1.2 was then about 27 + 7 = 34 mW in the macros and about 65 mW in
+all, against 99.5 mW in release 1.0 (run r17).
+
+Sign-off's power report on the workload at the typical corner gave 66.2 mW
+for the layout of release 1.2 (run r23). The groups include their leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - 1.0, r17 (mW)
+     - 1.2, r23 (mW)
+     - Change (mW)
+   * - macros, with the fixed 27 mW
+     - 69.0
+     - 36.4
+     - -32.6
+   * - sequential
+     - 16.1
+     - 15.9
+     - -0.1
+   * - combinational
+     - 9.4
+     - 9.3
+     - -0.1
+   * - clock tree and clock gates
+     - 5.1
+     - 4.6
+     - -0.5
+   * - total
+     - 99.5
+     - 66.2
+     - -33.3
+   * - of it leakage
+     - 2.0
+     - 2.0
+     - 0.0
+
+Each macro's own figure from the same reports, without the fixed part,
+follows its edge count above: a steering table fell from 3.16 to 0.15 mW
+(0.13 mW of it leakage), a snapshot from 2.42 to 0.71 mW, ``u_psum_ram``
+from 4.04 to 2.03 mW, ``u_bin_ram`` from 4.03 to 1.08 mW and each
+correlator RAM from 2.31 to 0.53 mW. The 21 RAM gates take 0.05 mW. The clock
+group fell although it gained 21 gates, because the tree no longer drives
+one buffer for each macro.
 
 Targets and how they are measured
 ---------------------------------
@@ -1364,6 +1505,13 @@ What the runs leave out:
 - The core reset sweep over a waiting ring access holds the reset until the
   response is complete, so at early offsets the reset lasts about 40 ns. The
   minimum of 12 ns is used where the response has already left.
+- Verilator and the four-state simulator draw different random stimulus from
+  the same seed, so the two runs of a test do not apply the same traffic.
+  Every check passes in both, but neither repeats the other.
+
+The testbench is held as it was in release 1.1 from release 1.2 on, so that
+the outputs at every pin can be compared across the RAM clock gating. These
+weaknesses therefore stay, and the README lists them as open.
 
 Mutants that no run can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1374,10 +1522,19 @@ replaces a mutant that changes no output from a start of zeros, within about
 a minute. The survivors below were not replaced, because the proof did not
 finish or the equivalent start is not all zeros. For each we give the reason
 that no output of the block can change, so no run can catch it. None of them
-was removed by changing the design or the draw. Mutant 109 of the same draw
-(a write of lane 1's table on the strobe's address) survived release 1.0 and
-is now caught by ``strobe_phase``, which reads the previous entry after every
-commit under a strobe burst.
+was removed by changing the design or the draw. Mutant 109 of the draw of
+release 1.0 (a write of lane 1's table on the strobe's address) survived
+release 1.0 and was caught from release 1.1 on by ``strobe_phase``, which
+reads the previous entry after every commit under a strobe burst.
+
+The draw follows the RTL, so the RAM gates of release 1.2 changed some of its
+mutants (sign-off run r23). Number 19 is now the gated write clock of
+``u_acc_ram0`` inverted at the macro pin. That clock rises in the middle of
+the cycle after the write, with the next cycle's enable, address and data, so
+writes are lost or misplaced and ``track_exact`` catches it. Number 12 is new
+among the survivors. The rows below give the survivors of run r23, and the
+row of number 19 gives the argument for release 1.1's RTL, where the write
+clock was not gated.
 
 .. list-table::
    :header-rows: 1
@@ -1386,6 +1543,16 @@ commit under a strobe burst.
    * - Draw
      - Change
      - Why no output changes
+   * - 12
+     - ``u_tracker.u_channelizer``: bit 1 of ``stream`` stuck at 0 in the
+       comparison ``stream == 4`` that selects the beam snapshot
+     - The comparison then also holds for ``stream`` = 6. The register has
+       no reset, but it is loaded with 4 by every start, the same start that
+       sets ``reading``, and then counts 4, 0, 1, 2, 3, 4 and so on, so it
+       is never 6 while ``reading`` is 1, and ``snap_re`` is the AND of the
+       two. Before the first start, when ``stream`` may hold any value,
+       ``reading`` is 0 from the core reset. The proof from zeros did not
+       finish within its time.
    * - 14
      - ``u_lane2.u_weight_mul``: bit 3 of ``fill_count + 1`` inverted
      - The count only decides when ``out_valid`` rises, at ``FILL - 1`` = 16
@@ -1394,7 +1561,7 @@ commit under a strobe burst.
        21, 30, 23, 16, so it reaches 16 after 16 steps, as the true count
        does. The count itself reaches no output. At 4 taps the two would part
        (17 is not reached on step 17), but the block is built with 3.
-   * - 19
+   * - 19 (release 1.1)
      - ``u_tracker.u_correlator.u_acc_ram0``: write clock inverted
      - The register file then writes on the falling edge inside the cycle in
        which the write is issued, with the same address, data and enable,
@@ -1449,3 +1616,24 @@ They found two statements of this document that did not match the design,
 and both were corrected here: the fit takes 12B + 96 cycles, not 12B + 88
 (``reset_core`` measured its table write at sched 3639), and a lane is held in
 the two fits after its release, which the earlier wording left open.
+
+Release 1.2 changes the RTL after the freeze, for a reason from a report:
+the power report of the signed-off layout (sign-off runs r17 to r22) gave
+99.5 mW on the workload at the typical corner, 69.0 mW of it in the 15
+macros, and about 40 mW of those were the macros' clock pins, which were
+clocked whether the RAM was accessed or not. Every RAM wrapper now gates its
+own macro clock with its access enable (see Clock trees), and the change got
+the review that the plan got (design review, section Release 1.2). The
+changed files are:
+
+- ``rtl/sram_256x32.sv`` and ``rtl/tpram_64x64.sv``, which hold the gates;
+- ``rtl/steer_table.sv``, ``rtl/snapshot.sv``, ``rtl/channelizer.sv``,
+  ``rtl/correlator.sv``, ``rtl/tracker.sv`` and ``rtl/saury_ttd.sv``, which
+  carry the core reset and the scan enable to the wrappers.
+
+The testbench is that of release 1.1 and did not change. All twelve runs
+pass and end on the same cycle as before, and ``make pin-trace`` finds every
+change of every output port in all twelve runs identical to release 1.1's
+RTL. The block was laid out again from this RTL on the frozen outline, with
+the die, pins, macro places and power grid of release 1.0, which
+``make check-release-outline`` compares.

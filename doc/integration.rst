@@ -6,10 +6,18 @@ Saury-TTD is one quadrant slice of the receive ASIC, built flat as the block
 quadrant and the modem, and joins the register ring of the chip. These notes
 are for the owner of the chip top level. The ports are specified in
 *Saury-TTD interface* and the design in *Saury-TTD specification*. Every
-figure below comes from sign-off run r17 on commit eecbd2a and the project's
-own checks on the same layout, unless another run is named. Release 1.1
-changed only the testbench and the documents and kept this layout, and its
-sign-off run r20 gave the same figures.
+figure below comes from sign-off run r23 on the layout of release 1.2
+(commit 9c55c48) and the project's own checks on the same layout, unless
+another run is named.
+
+Release 1.2 gates the clock of every RAM inside the block and was laid out
+again on the frozen outline. For the top-level owner this changes the timing
+models, the netlist, the parasitics, the GDS and the power: the block takes
+66.2 mW on the workload at the typical corner, against 99.5 mW in releases
+1.0 and 1.1. It does not change the die, the pins, their order, the supply
+straps or the places of the macros, which ``make check-release-outline``
+compares with release 1.0. Views of release 1.0 or 1.1 must not be mixed
+with those of 1.2.
 
 Hand-off folder
 ---------------
@@ -70,10 +78,11 @@ the folder and the kit alone. It places the abstract in a top of its own and
 checks the pins against the pin order file, the M7 supply straps, the layers
 and the outline against the GDS, and it times every port group through each
 model and flat with the netlist and SPEF, at SS and FF in both modes. On this
-run all 60 groups agree within their tolerance (see run record a01). The
-models read up to 19 ps more setup and hold slack than flat timing on
-``frame_strobe`` and ``scan_in`` at SS, so the top should keep that margin at
-those ports or time the block flat.
+run all 60 groups agree within their tolerance (see run record a01), and so
+they do on the views of release 1.2. The models read up to 17 ps more setup
+and hold slack than flat timing on ``frame_strobe`` and ``scan_in`` at SS
+(19 ps in release 1.0), so the top should keep that margin at those ports or
+time the block flat.
 
 Port budgets and clock latency
 ------------------------------
@@ -83,9 +92,12 @@ The SDC counts the 400 ps budgets of ``beam_data``, ``beam_valid`` and
 at the port registers (``-reference_pin``), so they hold at the registers
 whatever the tree's insertion. At the top these ports see the block's own
 clock latency on top of the budget. The models contain it. For a top that
-budgets by hand it is 206 ps of ``core_clk`` at SS and 117 ps at FF, and
-111 ps and 65 ps of ``ring_clk``. The register tree of ``core_clk`` has
-238 ps of insertion and 25 ps of skew at SS.
+budgets by hand it is 236 ps of ``core_clk`` at SS and 135 ps at FF, and
+111 ps and 65 ps of ``ring_clk``, each taken at the reference register that
+the hand-off SDC names (release 1.0 read 224 ps and 126 ps of ``core_clk`` the
+same way). The tree of ``core_clk`` has 259 ps of insertion and 47 ps of skew
+at SS with the SRAM clock pins counted, and 245 ps and 33 ps over the
+registers alone.
 
 Supplies
 --------
@@ -136,7 +148,7 @@ Converter lanes
 
 Each bit of a lane must reach its pin valid 300 ps before and after every
 ``rx_clkN`` edge. Inside the block the spread of data pin to D less clock pin
-to CK over a lane's 32 capture flops is at most 2.4 ps at SS and 2.1 ps at FF
+to CK over a lane's 32 capture flops is at most 2.2 ps at SS and 1.8 ps at FF
 against the budget of 60 ps, so nearly all of the window is left to the
 top. Matching each lane's 16 data bits and its clock from the converter to
 the block pins is a top-level task, and so is the lane's share of the window
@@ -149,8 +161,8 @@ The limit is 2% of the supply on each rail, and in the chip it is divided
 between the levels, because the drop in the block adds to the drop in the
 grid and bumps above it. The block is signed off fed at its M7 pins, taking
 2.0 mW for each of its nine 256x32 macros and 1.5 mW for each of its six
-64x64 macros. Its static drop is 0.83% on ``VDD`` and 0.73% on ``VSS``, which leaves the
-top at least 1.17% of the 2%. The macros' power is an estimate, because their views are typical
+64x64 macros. Its static drop is 0.55% on ``VDD`` and 0.50% on ``VSS``, which leaves the
+top at least 1.45% of the 2%. The macros' power is an estimate, because their views are typical
 only.
 
 Latency calibration and RX_PHASE
@@ -197,11 +209,14 @@ passes on the routed netlist.
 Sign-off status
 ---------------
 
-Sign-off run r17 gave SIGNOFF PASS on the routed ECO variant at three Farrow
-taps: setup +25.8 ps at SS and hold +8.3 ps at FF in both modes, the static
-drop above, clean routing, DRC and LVS. The project's own checks passed on
-the same layout: ``core_clk`` insertion 238 ps and skew 25 ps at SS, the lane
-capture skew above, no SLVT cells, a scan shift through all 16 chains, and
-the acceptance trial. The macros' views are typical only, so their paths,
-power and drop are estimates. The top-level owner has not yet accepted the
-views.
+Sign-off run r23 passed every check on the routed ECO variant of release 1.2
+at three Farrow taps but the record of release 1.0's figures, and run r24
+then gave SIGNOFF PASS with the new figures recorded: setup +26.2 ps at SS and
+hold +9.9 ps at FF in both modes, 66.2 mW on the workload, the static drop
+above, clean routing, DRC and LVS. The project's own checks passed on the
+same layout: ``core_clk`` insertion 259 ps and skew 47 ps at SS with the SRAM
+clock pins counted, the lane capture skew above, no SLVT cells, a scan shift
+through all 16 chains, the routed netlist equal to the RTL, the pins, macros
+and grid of release 1.0, and the acceptance trial. The macros' views are
+typical only, so their paths, power and drop are estimates. The top-level
+owner has not yet accepted the views.

@@ -35,3 +35,4 @@ r19,2026-12-21,95853f2,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signo
 r20,2026-12-21,b0e10bf,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.1 bench: resets in mid-traffic and the previous table entry under strobes; no RTL fault so the layout of 1.0 is kept; SIGNOFF PASS with record; mutants 28 of 30 and 17 of 20; see r20_release_1_1_verification.rst
 r21,2026-12-21,e737e73,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,release 1.1: .ci/run (790 s) and make signoff in a fresh clone with an empty home: SIGNOFF PASS with record 21 of 21 in 1814 s; see r21_release_1_1.rst
 r22,2026-12-21,e737e73,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1352 s
+r23,2026-12-21,9c55c48,signoff,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,release 1.2 RAM clock gates on the frozen outline: every check passes but record (power 66.2 mW against the recorded 99.5); hold buffers at macro inputs 375 against 1118; see r23_ram_clock_gates.rst

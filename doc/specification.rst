@@ -1301,8 +1301,15 @@ Targets and how they are measured
        from the workload run
    * - latency of at most 21 cycles plus the integer delay
      - testbench figure ``latency_cycles``
-   * - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS
+   * - ``core_clk`` insertion at most 350 ps and skew at most 80 ps at SS,
+       the SRAM clock pins counted
      - the project's clock report script, after each clock tree
+   * - power on the workload at most 70 mW at the typical corner (from
+       release 1.2)
+     - ``signoff`` power, with ``make ram-access`` for each RAM's edges
+   * - outputs at every pin as in release 1.1, die, pins, macro places and
+       power grid as in release 1.0
+     - ``make pin-trace`` and ``make check-release-outline``
    * - lane capture skew at most 60 ps for each lane at SS and FF
      - the project's lane capture skew report
    * - SLVT at most 25% of cells

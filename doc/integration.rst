@@ -218,5 +218,7 @@ same layout: ``core_clk`` insertion 259 ps and skew 47 ps at SS with the SRAM
 clock pins counted, the lane capture skew above, no SLVT cells, a scan shift
 through all 16 chains, the routed netlist equal to the RTL, the pins, macros
 and grid of release 1.0, and the acceptance trial. The macros' views are
-typical only, so their paths, power and drop are estimates. The top-level
-owner has not yet accepted the views.
+typical only, so their paths, power and drop are estimates. The release runs
+r25 and r26 rebuilt this layout from a clean clone of commit f20ceb3 (tag
+v1.2) and gave SIGNOFF PASS with the same figures, the second with the
+release bars. The top-level owner has not yet accepted the views.

@@ -37,3 +37,5 @@ r21,2026-12-21,e737e73,signoff,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,relea
 r22,2026-12-21,e737e73,release,25.8,0.0,239.5,1487.6,8.3,0,0,71521,10720.2,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1352 s
 r23,2026-12-21,9c55c48,signoff,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,release 1.2 RAM clock gates on the frozen outline: every check passes but record (power 66.2 mW against the recorded 99.5); hold buffers at macro inputs 375 against 1118; see r23_ram_clock_gates.rst
 r24,2026-12-21,cea8be2,signoff,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,signoff run --record on the layout of r23: SIGNOFF PASS 29 passed in 1338 s; release 1.2's figures written to runs/signoff.csv (power 66.2 mW)
+r25,2026-12-21,f20ceb3,signoff,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,release 1.2: .ci/run (783 s) and make signoff in a fresh clone with an empty home: SIGNOFF PASS with record 21 of 21 in 2034 s; see r25_release_1_2.rst
+r26,2026-12-21,f20ceb3,release,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,signoff run --release on the same clone beside the lock: SIGNOFF PASS 30 passed in 1161 s

@@ -12,9 +12,10 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 ## Targets and results
 
-Figures of release 1.2 from sign-off runs r23 (`make signoff` on the layout of commit 9c55c48) and r24
-(`signoff run --record` on commit cea8be2) and the project's own checks on the same layout, at 3
-Farrow taps. Release 1.0's figures (runs r17 to r19, commit 95853f2), which release 1.1 kept, are given
+Figures of release 1.2 from the release runs r25 and r26 (`make signoff` and `signoff run
+signoff/saury_ttd.toml --release` in a fresh clone of commit f20ceb3) and the project's own checks on the
+same layout, at 3 Farrow taps. They equal those of sign-off runs r23 (the first layout of 1.2, commit
+9c55c48) and r24 (`signoff run --record` on commit cea8be2). Release 1.0's figures (runs r17 to r19, commit 95853f2), which release 1.1 kept, are given
 where they differ. SS is 0.63 V and 100 C, FF the fast corner.
 
 | target | limit | measured, release 1.2 | release 1.0 and 1.1 | measured by |
@@ -52,10 +53,11 @@ through the macros are estimates. The power groups (mW, typical corner, sign-off
 
 ## What is closed and what is open
 
-Release 1.2 is signed off on the frozen outline: sign-off run r24 on commit cea8be2 gave SIGNOFF PASS
-(29 checks passed; frozen, antenna, rebuilt and levels not applicable) and wrote the new figures to
-runs/signoff.csv, against which the record check of every later run compares. Run r23 before it passed
-every check but the record, whose stored figures were still those of release 1.0. Every target of release 1.0
+Release 1.2 is signed off on the frozen outline: the release runs on commit f20ceb3 gave SIGNOFF PASS
+(r25 with the record check, r26 with `--release`, 30 checks passed; frozen, antenna, rebuilt and levels
+not applicable). Sign-off run r24 on commit cea8be2 had written the new figures to runs/signoff.csv, and
+run r23 before it had passed every check but the record, whose stored figures were still those of release
+1.0. Every target of release 1.0
 holds on the new layout, and the power target of 70 mW is met with 66.2 mW. The project's own scripts
 passed on that layout: clock insertion and skew with the SRAM clock pins counted, each SRAM pin against its
 launching registers at SS and FF, lane capture skew at SS and FF, the SLVT share, the floorplan and scan
@@ -108,6 +110,17 @@ Release 1.2 is the block's first power recovery. The testbench, the outline and 
   RTL.
 - The design review has a section for this change (P1, P2), and the specification gives the RAM gates,
   the power budget from each RAM's access count and the sign-off's figures before and after.
+
+## Release 1.2
+
+Release 1.2 is commit f20ceb3, tagged v1.2. From a fresh clone with an empty home folder, `.ci/run`
+passed in 783 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the record check (run r25,
+2,034 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS with 30 checks passed, the
+lock included (run r26, 1,161 s); see runs/r25_release_1_2.rst. The rebuilt layout equals that of run
+r23. `make acceptance` and `acceptance-test` passed on the clone's hand-off folder, and so did `make
+checks-test`. The hand-off folder holds the same files as in release 1.0 (listed below), rebuilt from the
+new layout: the timing models, netlist, parasitics and GDS changed, the LEF's pins, outline and straps did
+not. doc/layout.png shows the layout of release 1.2.
 
 ## Changes in release 1.1
 

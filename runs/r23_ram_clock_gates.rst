@@ -46,7 +46,9 @@ each candidate, so a tap that slows them is seen. The sizing query gave 154 to 1
 93 for ICGx2, 72 to 75 for ICGx3, 64 to 67 for ICGx4 and 61 to 64 for ICGx5 into a macro pin at SS; the
 weakest within 5 ps of the fastest is ICGx4.
 
-Routing, fill, ECO and the hand-off views then took 7 minutes. The ECO added 2 hold buffers. ``make
+At global route, before detailed routing, setup was +11.8 ps and hold +10.4 ps with estimated wires, no
+gcell overflowed (19.1% of the tracks used, release 1.0 19.0%), and ``core_clk`` had 280 ps of insertion
+and 48 ps of skew over all sinks. Routing, fill, ECO and the hand-off views then took 7 minutes. The ECO added 2 hold buffers. ``make
 signoff`` on commit 9c55c48's layout (run r23, 1,510 s) passed every check but ``record``, whose stored
 figures are those of release 1.0::
 

@@ -1112,10 +1112,10 @@ the first capture starts 31 cycles after the reset. Their scan enable is
 behind a unit gate is a second gate level. Its enable sets up at the gate,
 one gate delay ahead of the macro pin, and sign-off times it as a clock
 gating check. In run r23 the gate's clock pin was 59 ps ahead of lane 0's
-table pin and the gate's setup 53 ps at SS, and the strobe register, about
-150 um away, still reached that gate with 262 ps of slack. The worst enable
-of any RAM gate, the psum RAM's read enable from the channelizer's tap
-pipeline, had 139 ps, so no enable is taken a cycle early.
+table pin and the gate's setup 53 ps at SS, and the strobe register, 187 um
+away by Manhattan distance, still reached that gate with 262 ps of slack. The
+worst enable of any RAM gate, the psum RAM's read enable from the
+channelizer's tap pipeline, had 139 ps, so no enable is taken a cycle early.
 
 .. list-table::
    :header-rows: 1

@@ -140,11 +140,13 @@ Both resets of a crossing act through the write side, which stops only on
 edges of ``rx_clkN``, so the converter clock must run while they are asserted
 (*Saury-TTD interface*, section Reset pins, gives what happens otherwise).
 
-Each functional clock gate is forced open while the reset of its domain is
+Each unit clock gate is forced open while the reset of its domain is
 asserted. A gate sees the reset within one cycle, and ``reset_sync`` holds the
 reset for four edges, so at least three edges reach each gated register while
 its synchronous reset is asserted. Without this, a unit that was idle when the
-reset came would keep its old state.
+reset came would keep its old state. The RAM gates of release 1.2 do the
+opposite and stay closed in core reset, because a RAM holds no state that the
+reset must reach and its access inputs may be unknown there.
 
 Ports
 -----
@@ -337,7 +339,8 @@ These unit figures come from synthesis of each unit on its own at the slow
 corner and the core clock. In the same kind of run the four lanes and the beam adder
 came to about 25,600 cells at 4 taps. The routed design of sign-off run
 r17, at 3 taps and with scan flops, clock trees and repair buffers, has
-71,521 placed cells (65,569 in the synthesized netlist).
+71,521 placed cells (65,569 in the synthesized netlist), and that of release
+1.2 (run r23) 68,597 (63,310).
 
 Sample-path arithmetic
 ----------------------

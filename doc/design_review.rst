@@ -291,9 +291,12 @@ the estimate of the RAM clock-pin power, from about 42 mW to about 7 mW.
        cells, and a 64x64 pin edge would need about 13 um of channel where
        the frozen channels have 10.26 um.
      - high
-     - The balancing of P1 lands every macro pin no later than in 1.0
-       against its launching registers, so the hold repair at the macro
-       inputs shrinks and the channels need no more room.
+     - The balancing of P1 lands each macro pin near the mean latency of
+       its launching registers. Against the earliest of them every pin is
+       no later than in 1.0, except the correlator RAMs' read clocks, which
+       are about 10 ps later (-35 to -37 ps at SS against -24 to -28 ps).
+       The hold repair at the macro inputs still shrinks, and the channels
+       need no more room.
      - sign-off hold at FF; ``scripts/macro_channels.py`` on the routed
        design (run r23: 375 hold buffers in chains ending on macro inputs,
        against 1,118 in release 1.0, and routed wire in every channel

@@ -299,5 +299,6 @@ the estimate of the RAM clock-pin power, from about 42 mW to about 7 mW.
        need no more room.
      - sign-off hold at FF; ``scripts/macro_channels.py`` on the routed
        design (run r23: 375 hold buffers in chains ending on macro inputs,
-       against 1,118 in release 1.0, and routed wire in every channel
-       between macros at or below 1.0's)
+       against 1,118 in release 1.0; cells and hold buffers in every channel
+       between macros at or below 1.0's, routed wire at most 4.6 points of a
+       layer above it and at most 34% of a layer's tracks)

@@ -112,9 +112,10 @@ Power groups from sign-off's report (mW, leakage included in each)::
     macro 36.39   sequential 15.94   combinational 9.31   clock 4.60   total 66.24   leakage 1.95
     steering table 0.147 each   snapshot 0.707 to 0.722   psum 2.025   bin 1.077   correlator 0.531 to 0.533
 
-Channels between macros (``scripts/macro_channels.py``): cells and routed wire in each channel at or
+Channels between macros (``scripts/macro_channels.py``): cells and hold buffers in each channel at or
 below release 1.0's, for example 537 cells and 212 hold buffers between the beam snapshot and the psum RAM
-in 1.0 against 382 and 66 now.
+in 1.0 against 382 and 66 now. Routed wire rose by at most 4.6 points of a layer's tracks in a channel
+(M5 between steering table 3 and the beam snapshot), and no layer of any channel is above 34% used.
 
 Also run on the same layout: the routed netlist proved equal to the RTL (``make equivalence-routed``),
 ``make check-release-outline`` (156 pins, 15 macros, 12 wiring groups, 24 via groups as in release 1.0),

@@ -103,7 +103,8 @@ Release 1.2 is the block's first power recovery. The testbench, the outline and 
   (ICGx4) and taps it where the pin lands at the latency of its launching registers. The macro pins now
   count as core_clk sinks, and the clock report gives each pin against its launching registers.
 - The block was laid out again on the frozen outline. Hold buffers at the macro inputs fell from 1,118 to
-  375, and the channels between macros carry no more than before.
+  375; the channels between macros hold no more cells than before, and their routed wire stays under 34%
+  of any layer's tracks.
 - New checks: the four-state run watches the RAM gates and two planted faults in them; the pins, macros
   and grid are compared with release 1.0; the outputs at every pin are compared with release 1.1 in all
   twelve runs; the RAM accesses are counted on the workload; the routed netlist is proved equal to the

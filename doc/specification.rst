@@ -1284,8 +1284,11 @@ follows its edge count above: a steering table fell from 3.16 to 0.15 mW
 (0.13 mW of it leakage), a snapshot from 2.42 to 0.71 mW, ``u_psum_ram``
 from 4.04 to 2.03 mW, ``u_bin_ram`` from 4.03 to 1.08 mW and each
 correlator RAM from 2.31 to 0.53 mW. The 21 RAM gates take 0.05 mW. The clock
-group fell although it gained 21 gates, because the tree no longer drives
-one buffer for each macro.
+group fell by 0.5 mW although it gained 21 gates: release 1.0's 15 macro
+clock buffers took 0.26 mW, driving their macro pins in every cycle, where
+the gates take 0.05 mW and switch their pins only at an access, and the
+buffers of the rebuilt tree take 4.49 mW against 4.76 mW (instance figures
+of the same reports).
 
 Targets and how they are measured
 ---------------------------------

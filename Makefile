@@ -18,12 +18,13 @@ CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, not when a date moves. Each .hash file is rewritten
-# only if the hash differs, so make compares dates of content.
+# only if the hash differs, so make compares dates of content. Paths are hashed relative to the checkout,
+# so a build folder taken to another checkout keeps its stages.
 STAMPS := build/flow/stamps
 define hash_rule
 $(STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(2)); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 .PHONY: FORCE
@@ -52,7 +53,8 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/rc.tcl flow/floor
     flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 $(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)))
-$(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/config.mk flow/rc.tcl,$(PNR_VERSION) $(THREADS)))
+$(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+    flow/config.mk flow/rc.tcl,$(PNR_VERSION) $(THREADS)))
 
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
@@ -62,12 +64,13 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
 	    ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$@
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.def
 
-# Setup repair after detailed placement is part of the stage: the placed database is the repaired one,
-# and the clock tree starts from it.
+# Setup repair after detailed placement is part of the stage, and so are the spare cells, which then take
+# free sites: the placed database is the repaired one with its spares, and the clock tree starts from it.
 place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(STAMPS)/place.hash
 	$(FLOW) do-place do-3_6_place_repair_timing
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_7_place_spares \
+	    SPARE_INPUT=$(RESULTS)/3_6_place_repair_timing.odb SPARE_OUTPUT=$(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_place_checks \
 	    OR_ARGS="$(PNR_STRICT_ARGS)" STRICT_HOOK=$(PNR_STRICT_HOOK) CHECK_DB=$(RESULTS)/3_place.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_place_report \

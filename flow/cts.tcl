@@ -67,6 +67,19 @@ foreach port $clock_ports {
 }
 utl::info FLW 941 "clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+# SPARE FLOPS
+# Spare flops carry no data, so they must not shape the trees: each leaves its clock net until the trees
+# stand, and flow/post_cts.tcl hangs it on the nearest leaf buffer of its own domain.
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[string match spare_* [$inst getName]] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lappend ::spare_flops [list [$inst getName] [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+    }
+}
+utl::info FLW 955 "clock tree: [llength $::spare_flops] spare flops held off the trees"
+
 # RAM CLOCK GATES
 # A gate that clocks only SRAM pins leaves the tree as well. flow/post_cts.tcl taps it one level above a
 # leaf and places it beside its pin, so that the pin, not the gate, lands at the registers' latency.

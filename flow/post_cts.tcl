@@ -75,6 +75,40 @@ foreach entry $::ram_gates {
     utl::info FLW 945 "clock tree: $gate_name tapped from [$tap getName] beside [$macro getName]/[[$pin getMTerm] getName]"
 }
 
+# SPARE FLOPS ON THE TREES
+# Each spare flop takes the leaf net, among those that clock registers, whose buffer stands nearest to it:
+# core_clk's and ring_clk's free-running leaves from their ports, and a lane's write-side leaves from its
+# branch buffer, so no spare flop loads a capture buffer.
+foreach entry $::spare_flops {
+    lassign $entry flop_name clock_name
+    set flop [$block findInst $flop_name]
+    if {[regexp {^rx_clk[0-3]$} $clock_name]} {
+        set root [[[$block findInst ${clock_name}_fifo] findITerm Y] getNet]
+    } else {
+        set root [$block findNet $clock_name]
+    }
+    lassign [$flop getLocation] flop_x flop_y
+    set nearest NULL
+    set best_distance inf
+    foreach leaf [tree_leaves $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$distance < $best_distance} {
+            set nearest $leaf
+            set best_distance $distance
+        }
+    }
+    if {$nearest eq "NULL"} {
+        utl::error FLW 956 "clock tree: no leaf buffer of $clock_name for $flop_name"
+    }
+    [$flop findITerm CLK] connect $nearest
+}
+utl::info FLW 954 "clock tree: [llength $::spare_flops] spare flops hung on their nearest leaf buffers"
+
 # RAM GATE SIZES
 # Each gate tries the LVT gates of plain drive and keeps the weakest whose delay into its pin at SS is within
 # 5 ps of the fastest, since its clock pin toggles in every cycle of its clock. An ICGx1 there would be

@@ -243,8 +243,8 @@ region-report: $(RESULTS)/6_final.odb
 	    echo "region-report passed every zone at a 30% limit"; exit 1; fi
 	grep "REGION DENSITY FAIL" build/flow/tests/region_density_bad.log
 
-# A placed DEF with one south pin moved north, and a placed database with one lane 0 flop in the column of
-# lane 1, must fail the check.
+# A placed DEF with one south pin moved north, a placed database with one lane 0 flop in the column of
+# lane 1, and two with a spare flop on scan_en or spliced into a chain must each fail the check.
 check-floorplan-test: $(RESULTS)/3_place.def
 	mkdir -p build/flow/tests
 	tclsh tests/cases/pin_moved_north.tcl $< build/flow/tests/pin_moved_north.def
@@ -258,6 +258,17 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	    CHECK_DB=$(CURDIR)/build/flow/tests/lane_flop_moved.odb > build/flow/tests/lane_flop_moved.log 2>&1; then \
 	    echo "check-floorplan passed a lane 0 flop in the column of lane 1"; exit 1; fi
 	grep "FAIL: 1 cells of lane0 stand outside its region" build/flow/tests/lane_flop_moved.log
+	for fault in enable chain; do \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_on_scan.tcl RUN_LOG_NAME_STEM=spare_on_scan_$$fault \
+	        CHECK_FAULT=$$fault CHECK_SOURCE=$(RESULTS)/3_place.odb \
+	        CHECK_TARGET=$(CURDIR)/build/flow/tests/spare_$$fault.odb > /dev/null || exit 1; \
+	    if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_$$fault \
+	        CHECK_DB=$(CURDIR)/build/flow/tests/spare_$$fault.odb > build/flow/tests/spare_$$fault.log 2>&1; then \
+	        echo "check-floorplan passed a spare flop on the scan $$fault"; exit 1; fi; \
+	    test "$$(grep -c FAIL: build/flow/tests/spare_$$fault.log)" = 1 || exit 1; \
+	done
+	grep "FAIL: scan_en reaches the spare cell spare_ctrl_sdfhx1_0 at SE" build/flow/tests/spare_enable.log
+	grep -E "FAIL: chain [0-9]+ reaches the spare cell spare_ctrl_sdfhx1_0$$" build/flow/tests/spare_chain.log
 
 # The placed netlist, scan included, against the RTL.
 EQUIV_DIR := build/equivalence

@@ -210,7 +210,9 @@ foreach edge {south north west east} {
 # SCAN CHAINS
 # Sixteen chains from scan_in to scan_out, each in the clock domain of its number, with falling-edge flops
 # first, every scan flop in exactly one chain, no chain ending on a synchronizer's first stage, and
-# scan_en driven through a buffer tree.
+# scan_en driven through a buffer tree. Spare cells (spare_*) are not counted, and none may be reached
+# from a chain or from scan_en, because a metal change that later takes a spare into use would then
+# break a chain or load the scan_en tree.
 set domains {}
 set falling_flops {}
 foreach clock [all_clocks] {
@@ -232,8 +234,14 @@ proc domain_of {domains inst} {
     return [dict get $domains $inst]
 }
 
+proc spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # The chain's own wiring may hold buffers and inverters from repair, so a link is followed through them.
+# Every spare cell with an input on the way is listed in spares_reached.
 proc links {net out} {
+    upvar spares_reached spares_reached
     set found {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -246,6 +254,9 @@ proc links {net out} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[spare $inst]} {
+                dict set spares_reached $inst 1
+            }
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
             } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
@@ -274,6 +285,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set rising_seen 0
     set last NULL
     set ended 0
+    set spares_reached {}
     while {$net ne "NULL" && $length <= 100000} {
         set reached [links $net $out]
         set next [lsearch -all -inline -not -exact $reached $out]
@@ -284,8 +296,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
             break
         }
         set next [lindex $next 0]
-        incr length
         set last $next
+        # A spare flop in the chain is passed through uncounted, so the chain's own faults still show.
+        if {[spare $next]} {
+            set net [[$next findITerm QN] getNet]
+            continue
+        }
+        incr length
         set domain [domain_of $domains $next]
         if {$domain ne $want} {
             fail "chain $chain: [$next getName] is on '$domain', not $want"
@@ -299,6 +316,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set net [[$next findITerm QN] getNet]
     }
     incr chained $length
+    foreach inst [dict keys $spares_reached] {
+        fail "chain $chain reaches the spare cell [$inst getName]"
+    }
     if {!$ended || $last eq "NULL"} {
         fail "chain $chain does not reach scan_out\[$chain\]"
         continue
@@ -320,7 +340,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL" && ![spare $inst]} {
         incr scan_flops
     }
 }
@@ -340,7 +360,9 @@ while {[llength $nets]} {
         }
         incr loads
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SE"} {
+        if {[spare $inst]} {
+            fail "scan_en reaches the spare cell [$inst getName] at [[$iterm getMTerm] getName]"
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
             incr reached
         } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             lappend nets [[$inst findITerm Y] getNet]
@@ -350,7 +372,7 @@ while {[llength $nets]} {
 }
 set enables 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SE] ne "NULL" && ![spare $inst]} {
         incr enables
     }
 }

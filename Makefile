@@ -104,7 +104,7 @@ $(ECO_RESULTS)/6_final.def: $(STAMPS)/eco.hash
 views: $(ECO_RESULTS)/6_final.def
 	$(FLOW) views
 
-layout-checks: views region-report
+layout-checks: views region-report spare-report
 	$(FLOW) clock_report lane_skew slvt_share
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast CHECK_CORNER=fast \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \

@@ -1,5 +1,5 @@
 .PHONY: scan-sim xcheck xcheck-rtl checks-test test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset \
-    test-lane-skew test-slvt-share test-clock-report
+    test-lane-skew test-slvt-share test-clock-report spare-report spare-report-test
 
 # NETLIST CHECKS
 # The routed netlist and database are the ECO variant's, which is the one handed off.
@@ -68,13 +68,24 @@ xcheck: xcheck-rtl $(NETLIST)
 	$(call gate_sim,$(XCHECK_DIR)/netlist,$(NETLIST),tb/xcheck_tb.sv)
 	$(call four_state,$(XCHECK_DIR)/netlist)
 
+# SPARE CELLS
+# Spare cells of the routed database by type, clock, unit and cluster, with their reach, ties and keep-outs.
+SPARE_REPORT := build/backend/checks/spare_report.rpt
+
+spare-report: $(ROUTED_DB)
+	mkdir -p $(dir $(SPARE_REPORT))
+	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
+	    CHECK_DESIGN=$(abspath $<) CHECK_REPORT=$(CURDIR)/$(SPARE_REPORT) > $(SPARE_REPORT:.rpt=.log) 2>&1 \
+	    || { grep -E "FAIL|Error" $(SPARE_REPORT:.rpt=.log); exit 1; }
+	grep -E "^(spares take|farthest logic cell|SPARE REPORT)" $(SPARE_REPORT)
+
 # BAD INPUTS
 # Each test passes only when its check fails on a copy that is broken on purpose, and fails in the
 # way that the copy was broken.
 TEST_DIR := $(CHECKS_DIR)/tests
 
 checks-test: test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset test-lane-skew \
-    test-slvt-share test-clock-report check-floorplan-test check-release-outline-test
+    test-slvt-share test-clock-report spare-report-test check-floorplan-test check-release-outline-test
 
 $(TEST_DIR)/scan_%.v: $(ROUTED_NETLIST) $(SCAN_DIR)/routed/chains.txt tests/cases/scan_fault.py
 	mkdir -p $(@D)
@@ -146,3 +157,19 @@ test-clock-report: $(TEST_DIR)/clock_leaf_moved.odb
 	    CHECK_REPORT=$(abspath $(TEST_DIR)/clock_report.rpt) > $(TEST_DIR)/clock_report.log 2>&1; then \
 	    echo "the clock tree report passed a leaf buffer far from its flops"; exit 1; fi
 	grep -E "^core_clk +registers .*FAIL$$" $(TEST_DIR)/clock_report.rpt
+
+# The full cluster farthest from its neighbours is deleted, which leaves logic beyond reach, and so is the
+# small cluster of channel 3. Each copy must fail on its own rule alone.
+spare-report-test: $(TEST_DIR)/spare_cluster_removed.odb $(TEST_DIR)/spare_channel_removed.odb
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_cluster \
+	    CHECK_DESIGN=$(abspath $<) CHECK_REPORT=$(abspath $(TEST_DIR)/spare_cluster_removed.rpt) \
+	    > $(TEST_DIR)/spare_report_cluster.log 2>&1; then \
+	    echo "the spare report passed a design with a full cluster deleted"; exit 1; fi
+	grep -E "^FAIL: .* the nearest complete full cluster, over 20.0 um$$" $(TEST_DIR)/spare_cluster_removed.rpt
+	test "$$(grep -c '^FAIL:' $(TEST_DIR)/spare_cluster_removed.rpt)" = 1
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_channel \
+	    CHECK_DESIGN=$(abspath $(word 2,$^)) CHECK_REPORT=$(abspath $(TEST_DIR)/spare_channel_removed.rpt) \
+	    > $(TEST_DIR)/spare_report_channel.log 2>&1; then \
+	    echo "the spare report passed a channel without its small cluster"; exit 1; fi
+	grep -E "^FAIL: channel 3 \(.*\) holds no small cluster$$" $(TEST_DIR)/spare_channel_removed.rpt
+	test "$$(grep -c '^FAIL:' $(TEST_DIR)/spare_channel_removed.rpt)" = 1

@@ -72,16 +72,22 @@ proc latencies {clock pins edge} {
     return $values
 }
 
-# Clock gates and SRAMs answer all_registers too, but only the registers count here.
-proc register_latencies {clock {only {}}} {
+# Clock gates and SRAMs answer all_registers too, but only the registers count here. Spare flops (spare_*)
+# are counted with the rest unless spares is "without" or "only".
+proc register_latencies {clock {only {}} {spares with}} {
     set values {}
     foreach edge {rise fall} {
         set pins {}
         foreach pin [all_registers -edge_triggered -${edge}_clock [get_clocks $clock] -clock_pins] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
-                lappend pins $pin
+            if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+                continue
             }
+            set spare [string match spare_* [$inst getName]]
+            if {($spares eq "without" && $spare) || ($spares eq "only" && !$spare)} {
+                continue
+            }
+            lappend pins $pin
         }
         if {[llength $only]} {
             set chosen {}
@@ -99,16 +105,21 @@ proc register_latencies {clock {only {}}} {
 
 # GROUPS
 # Each group is judged alone: core_clk's registers with its gated branches, the same with the SRAM clock
-# pins, which sit behind their own gates, the ring tree, and each converter lane's capture level apart
-# from its FIFO write side.
+# pins, which sit behind their own gates, and with the spare flops, the ring tree, and each converter
+# lane's capture level apart from its FIFO write side. Spare flops count in every tree's judged figures and
+# are also listed on their own.
 set groups {}
-set core_registers [register_latencies core_clk]
+set core_registers [register_latencies core_clk {} without]
+set core_spares [register_latencies core_clk {} only]
 set macros [lmap name [macro_pins $block core_clk] {get_pins $name}]
 set macro_latencies [latencies core_clk $macros rise]
 lappend groups [list core_clk registers $core_registers 1]
+lappend groups [list core_clk "spare flops" $core_spares 0]
 lappend groups [list core_clk SRAMs $macro_latencies 0]
-lappend groups [list core_clk "all sinks" [concat $core_registers $macro_latencies] 1]
+lappend groups [list core_clk "no spares" [concat $core_registers $macro_latencies] 1]
+lappend groups [list core_clk "all sinks" [concat $core_registers $core_spares $macro_latencies] 1]
 lappend groups [list ring_clk registers [register_latencies ring_clk] 1]
+lappend groups [list ring_clk "spare flops" [register_latencies ring_clk {} only] 0]
 
 foreach lane {0 1 2 3} {
     set capture {}
@@ -123,6 +134,7 @@ foreach lane {0 1 2 3} {
     }
     lappend groups [list rx_clk$lane capture [register_latencies rx_clk$lane $capture] 1]
     lappend groups [list rx_clk$lane "FIFO side" [register_latencies rx_clk$lane $fifo] 1]
+    lappend groups [list rx_clk$lane "spare flops" [register_latencies rx_clk$lane $fifo only] 0]
 }
 
 # SRAM PINS AGAINST THEIR LAUNCHING REGISTERS
@@ -160,13 +172,13 @@ foreach macro_pin $macros {
 }
 
 # REPORT
-set lines [list [format "%-10s %-10s %6s %13s %8s  %s" clock group sinks insertion_ps skew_ps result]]
+set lines [list [format "%-11s %-11s %6s %13s %8s  %s" clock group sinks insertion_ps skew_ps result]]
 set failed 0
 foreach group $groups {
     lassign $group clock name values judge_skew
     set count [llength $values]
     if {$count == 0} {
-        lappend lines [format "%-10s %-10s %6d %13s %8s  %s" $clock $name 0 - - "FAIL (no sinks)"]
+        lappend lines [format "%-11s %-11s %6d %13s %8s  %s" $clock $name 0 - - "FAIL (no sinks)"]
         set failed 1
         continue
     }
@@ -177,8 +189,8 @@ foreach group $groups {
     if {!$pass} {
         set failed 1
     }
-    lappend lines [format "%-10s %-10s %6d %13.1f %8s  %s" $clock $name $count $insertion \
-        [expr {$judge_skew ? [format %.1f $skew] : "-"}] [expr {$pass ? "PASS" : "FAIL"}]]
+    lappend lines [format "%-11s %-11s %6d %13.1f %8s  %s" $clock $name $count $insertion \
+        [expr {$judge_skew ? [format %.1f $skew] : [format "(%.1f)" $skew]}] [expr {$pass ? "PASS" : "FAIL"}]]
 }
 lappend lines "" "SRAM clock pins at [expr {$corner eq "fast" ? "FF" : "SS"}], latency in ps from core_clk,\
     launching registers' earliest and latest, margin = earliest register - pin" {*}$pin_lines ""

@@ -1,15 +1,17 @@
 include = "signoff/saury_ttd.limits.toml"
 design = "design.json"
 
-# The scripted ECO's variant of the routed design is the one signed off and handed over.
+# The scripted ECO's variant of the routed design is the one signed off and handed over. A metal-only
+# change is signed off from its own folder through signoff/saury_ttd_metal.toml.
 [vars]
+results = "build/pnr/results/asap7/saury_ttd"
 variant = "eco"
 layout = "6_final"
 
 [files]
 synth = "build/synth/saury_ttd.v"
-def = "build/pnr/results/asap7/saury_ttd/$variant/$layout.def"
-gds = "build/pnr/results/asap7/saury_ttd/$variant/6_final.gds"
+def = "$results/$variant/$layout.def"
+gds = "$results/$variant/6_final.gds"
 
 # MODES
 [[mode]]

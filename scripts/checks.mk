@@ -1,4 +1,4 @@
-.PHONY: scan-sim xcheck xcheck-rtl checks-test test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset \
+.PHONY: scan-sim xcheck xcheck-rtl checks-test test-scan-cut test-scan-swap test-scan-spare test-scan-enable test-xcheck-reset \
     test-lane-skew test-slvt-share test-clock-report spare-report spare-report-test
 
 # NETLIST CHECKS
@@ -84,7 +84,7 @@ spare-report: $(ROUTED_DB)
 # way that the copy was broken.
 TEST_DIR := $(CHECKS_DIR)/tests
 
-checks-test: test-scan-cut test-scan-swap test-scan-enable test-xcheck-reset test-lane-skew \
+checks-test: test-scan-cut test-scan-swap test-scan-spare test-scan-enable test-xcheck-reset test-lane-skew \
     test-slvt-share test-clock-report spare-report-test check-floorplan-test check-release-outline-test
 
 $(TEST_DIR)/scan_%.v: $(ROUTED_NETLIST) $(SCAN_DIR)/routed/chains.txt tests/cases/scan_fault.py
@@ -102,6 +102,12 @@ test-scan-swap: $(TEST_DIR)/scan_swap.v
 	if python3 scripts/scan_shift.py $< $(TEST_DIR)/scan_swap --lef $(PIN_LEFS) > $(TEST_DIR)/scan_swap.log; then \
 	    echo "the scan trace passed two crossed chains"; exit 1; fi
 	grep -E "^chain (6|9): reaches scan_in\[(9|6)\]" $(TEST_DIR)/scan_swap.log
+
+test-scan-spare: $(TEST_DIR)/scan_spare.v
+	rm -rf $(TEST_DIR)/scan_spare && mkdir -p $(TEST_DIR)/scan_spare
+	if python3 scripts/scan_shift.py $< $(TEST_DIR)/scan_spare --lef $(PIN_LEFS) > $(TEST_DIR)/scan_spare.log; then \
+	    echo "the scan trace passed a spare flop in a chain"; exit 1; fi
+	grep "^chain 9 reaches the spare flop spare_ctrl_sdfhx1_0$$" $(TEST_DIR)/scan_spare.log
 
 # The chain still traces, so only the shift itself can find the flop that captures.
 test-scan-enable: $(TEST_DIR)/scan_enable.v

@@ -7,6 +7,7 @@ from pathlib import Path
 # Chains 0 to 3 shift on rx_clk0 to rx_clk3, chain 4 on ring_clk and chains 5 to 15 on core_clk.
 CHAIN_CLOCKS = [f"rx_clk{lane}" for lane in range(4)] + ["ring_clk"] + ["core_clk"] * 11
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -403,9 +404,16 @@ def main():
     for chain in chains:
         for flop in chain["flops"]:
             members.setdefault(flop, []).append(chain["chain"])
+    # Spare flops (prefix spare_) stand beside the chains: none may be on one, and they are left out of
+    # the count of flops that must be.
     scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    spares = [name for name in scan_flops if name.lstrip("\\").startswith(SPARE_PREFIX)]
+    scan_flops = [name for name in scan_flops if name not in spares]
     outside = [name for name in scan_flops if name not in members]
     repeated = [name for name, owners in members.items() if len(owners) > 1]
+    for name in spares:
+        if name in members:
+            problems.append(f"chain {members[name][0]} reaches the spare flop {name}")
     if outside and not problems:
         problems.append(f"{len(outside)} scan flops are on no chain, such as {outside[0]}")
     if repeated:
@@ -416,7 +424,7 @@ def main():
         lines.append(f"{chain['chain']:>5}  {chain['clock']:<8}  {chain['length']:>5}  {chain['falling']:>7}  "
                      f"{chain['buffers']:>7}  {chain['shift']:>5}  "
                      f"{'inverting' if chain['inverting'] else 'non-inverting'}")
-    lines.append(f"{len(scan_flops)} scan flops in {arguments.netlist}")
+    lines.append(f"{len(scan_flops)} scan flops in {arguments.netlist}, and {len(spares)} spare flops, which belong on no chain")
     lines += problems
     lines.append(f"scan chain trace: {'FAIL' if problems else 'PASS'}")
     (output / "scan_chains.rpt").write_text("\n".join(lines) + "\n")

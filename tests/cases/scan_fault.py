@@ -43,7 +43,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains", help="chain list of the unchanged netlist (chain, position, flop)")
     parser.add_argument("output")
-    parser.add_argument("--fault", choices=("cut", "swap", "enable"), required=True)
+    parser.add_argument("--fault", choices=("cut", "swap", "enable", "spare"), required=True)
     arguments = parser.parse_args()
 
     chains = []
@@ -55,6 +55,7 @@ def main():
     # cut: one scan input of chain 9 tied low, which breaks the chain in two.
     # swap: the scan inputs of two flops on chains 6 and 9 exchanged, which crosses the chains.
     # enable: one flop of chain 9 with its scan enable tied low, so it captures instead of shifting.
+    # spare: a spare flop spliced into chain 9, which the trace must refuse.
     flop = middle_flop(chains, 9)
     if arguments.fault == "cut":
         text = set_pin(text, flop, "SI", "1'b0")
@@ -62,6 +63,17 @@ def main():
     elif arguments.fault == "enable":
         text = set_pin(text, flop, "SE", "1'b0")
         change = f"SE of {flop} tied low"
+    elif arguments.fault == "spare":
+        spare = "spare_ctrl_sdfhx1_0"
+        start, end = instance_span(text, spare)
+        if re.search(r"\.QN\s*\(", text[start:end]):
+            sys.exit(f"{spare} drives a net already")
+        link = pin_net(text, flop, "SI")
+        text = text[:start] + text[start:end].replace("(", "(.QN(spare_splice),", 1) + text[end:]
+        text = set_pin(set_pin(text, spare, "SI", link), flop, "SI", "spare_splice")
+        text = re.sub(r"(\nmodule saury_ttd\b[^;]*;)", lambda match: match.group(1) + "\n wire spare_splice;", text,
+                      count=1)
+        change = f"{spare} spliced into chain 9 ahead of {flop}"
     else:
         other = middle_flop(chains, 6)
         first = pin_net(text, flop, "SI")

@@ -1,4 +1,5 @@
-"""Placement picture of the final DEF for the README: standard cells coloured by unit, macros in grey."""
+"""Placement picture of the final DEF for the README: standard cells coloured by unit, macros in grey, spare
+cells in black with a black square round each spare cluster."""
 import re
 import struct
 import sys
@@ -34,6 +35,8 @@ groups = [
     (r"^(u_csr|u_ring_node|u_steer_table)", (110, 110, 200)),
 ]
 other = (205, 205, 205)
+spare_colour = (0, 0, 0)
+spare_pattern = re.compile(r"^spare_(.+?)_[a-z0-9]+_\d+$")
 macro_colour = (90, 90, 90)
 
 # DEF
@@ -46,6 +49,7 @@ image = np.full((height, width, 3), 255, dtype=np.uint8)
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)")
 macros = []
+clusters = {}
 for match in pattern.finditer(components):
     name, master, x, y, orient = match.groups()
     if master not in sizes or master.startswith(("FILLER", "TAP", "DECAP")):
@@ -59,8 +63,21 @@ for match in pattern.finditer(components):
     if master.startswith("fake"):
         macros.append(box)
         continue
-    colour = next((c for expression, c in groups if re.search(expression, name.replace("\\", ""))), other)
+    spare = spare_pattern.match(name)
+    if spare:
+        clusters.setdefault(spare.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        colour = spare_colour
+    else:
+        colour = next((c for expression, c in groups if re.search(expression, name.replace("\\", ""))), other)
     image[box[1]:box[3], box[0]:box[2]] = colour
+for points in clusters.values():
+    cx = int(sum(p[0] for p in points) / len(points))
+    cy = int(sum(p[1] for p in points) / len(points))
+    half = 6
+    left, right = max(cx - half, 0), min(cx + half, width - 1)
+    top, bottom = max(cy - half, 0), min(cy + half, height - 1)
+    image[top:bottom + 1, [left, right]] = spare_colour
+    image[[top, bottom], left:right + 1] = spare_colour
 for left, top, right, bottom in macros:
     image[top:bottom, left:right] = macro_colour
     image[top:bottom, left:left + 1] = 0
@@ -79,4 +96,4 @@ with open(png, "wb") as out:
     out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     out.write(chunk(b"IEND", b""))
-print(f"placement picture {png}: {width} x {height} pixels, {len(macros)} macros")
+print(f"placement picture {png}: {width} x {height} pixels, {len(macros)} macros, {len(clusters)} spare clusters")

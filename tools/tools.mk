@@ -71,9 +71,5 @@ space := $(empty) $(empty)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
     --threads $(4) --build-threads $(4) $(5) > $(3) 2>&1
 
-# METAL-ONLY CHANGES
-# The router cures antenna faults of a metal-only change with metal bridges alone, so it adds no cell.
-METAL_ROUTE_ARGS := -bridge_antennas
-
 # VERSIONS
 tool_versions = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(SIM_EXE) --version; $(EQUIV_EXE) --version

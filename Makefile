@@ -302,6 +302,7 @@ clean-flow:
 
 # PROJECT CHECKS ON NETLISTS
 include scripts/checks.mk
+include tools/metal.mk
 include flow/metal.mk
 include scripts/release_compare.mk
 include tb/Makefile.inc

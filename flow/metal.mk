@@ -44,14 +44,16 @@ metal-checks:
 
 # Each refusal of the stage on a bad edit list: a spare already in use, a flop domain with no free spare
 # within reach, a type that no cluster has, and a cell outside the spares. Each list must stop the first
-# step, for its own reason, and the good list must pass it.
+# step, for its own reason, and the good list must pass it. Then the route step gets the good edit with
+# the wire of one held clock net taken out of its DEF: the router routes that net, and the step must see
+# that a held wire changed and stop.
 METAL_TEST_DIR = build/flow/tests/metal
 METAL_BAD = spare_in_use:"spare .* is already in use" \
     domain_out_of_reach:"no free spare SDFHx1 in domain ring_clk within 30.0 um" \
     type_missing:"no free spare NAND3x1 in domain - within 30.0 um of .* \\(none in the design\\)" \
-    not_a_spare:"is not a spare cell: only spares may be used"
+    not_a_spare:"u_ring_node._217_ is not a spare cell: only spares may be used"
 metal-change-test: $(ECO_RESULTS)/6_final.def
-	rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)
+	rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)/held
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_edit.tcl RUN_LOG_NAME_STEM=metal_edit_good \
 	    METAL_START=$(ECO_RESULTS)/6_final.odb METAL_EDITS=$(CURDIR)/tests/cases/metal_inverter_pair.edits \
 	    METAL_OUT=$(CURDIR)/$(METAL_TEST_DIR)/good > $(METAL_TEST_DIR)/good.log 2>&1 \
@@ -66,4 +68,15 @@ metal-change-test: $(ECO_RESULTS)/6_final.def
 	        { echo "$$case was not refused for its own reason"; tail -5 $$log; exit 1; }; \
 	    test ! -e $(METAL_TEST_DIR)/$$case/6_0_edit.odb || { echo "$$case left a database"; exit 1; }; \
 	done
-	@echo "metal-change-test: the good list passed, each bad list was refused for its own reason"
+	python3 tests/cases/metal_held_net_unrouted.py $(METAL_TEST_DIR)/good/6_0_edit.def \
+	    $(METAL_TEST_DIR)/held/6_0_edit.def clknet_leaf_14_core_clk
+	cp $(METAL_TEST_DIR)/good/metal_nets.txt $(METAL_TEST_DIR)/held/
+	if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(CURDIR)/$(METAL_TEST_DIR)/work NUM_CORES=$(THREADS) FLOW_VARIANT=metal \
+	    run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=metal_route_held \
+	    METAL_OUT=$(CURDIR)/$(METAL_TEST_DIR)/held METAL_HOLD=clock METAL_ROUTE_ARGS="$(METAL_ROUTE_ARGS)" \
+	    THREADS=$(THREADS) > $(METAL_TEST_DIR)/held.log 2>&1; then \
+	    echo "the route step passed a held clock net whose wire changed"; exit 1; fi
+	grep "^held nets whose wires changed: 1 clknet_leaf_14_core_clk" $(METAL_TEST_DIR)/held.log
+	@echo "metal-change-test: the good list passed, each bad list was refused for its own reason, and the route"
+	@echo "step stopped on a held clock net that had lost its wire"

@@ -187,7 +187,12 @@ foreach name $free {
         lappend unrouted $name
     }
 }
+# The router's report lists each violation that it left.
+set channel [open $out/metal_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
 set report [list "Metal-only route of [llength $free] nets, $held nets held ($::env(METAL_HOLD))" \
+    "violations left by the router: $violations" \
     "cells before and after: $cells_before $cells_after" \
     "held nets whose wires changed: [llength $moved] [lrange $moved 0 19]" \
     "touched nets left without wire: [llength $unrouted] $unrouted"]
@@ -195,7 +200,7 @@ set channel [open $out/metal_route.rpt w]
 puts $channel [join $report \n]
 close $channel
 puts [join $report \n]
-if {$cells_after != $cells_before || [llength $unrouted] > 0 || [llength $moved] > 0} {
+if {$cells_after != $cells_before || [llength $unrouted] > 0 || [llength $moved] > 0 || $violations > 0} {
     utl::error FLW 1034 "metal change: the route changed more than wires of the touched nets, see $out/metal_route.rpt"
 }
 

@@ -85,7 +85,8 @@ spare-report: $(ROUTED_DB)
 TEST_DIR := $(CHECKS_DIR)/tests
 
 checks-test: test-scan-cut test-scan-swap test-scan-spare test-scan-enable test-xcheck-reset test-lane-skew \
-    test-slvt-share test-clock-report spare-report-test check-floorplan-test check-release-outline-test
+    test-slvt-share test-clock-report spare-report-test check-floorplan-test check-release-outline-test \
+    metal-change-test
 
 $(TEST_DIR)/scan_%.v: $(ROUTED_NETLIST) $(SCAN_DIR)/routed/chains.txt tests/cases/scan_fault.py
 	mkdir -p $(@D)

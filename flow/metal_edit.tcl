@@ -7,7 +7,8 @@
 #
 #   reach UM                                  largest distance from the named cell to a spare (default 30)
 #   gate LABEL TYPE DOMAIN near INSTANCE      nearest unused spare of TYPE (INVx2, SDFHx1, ...) in DOMAIN
-#                                             (a clock port for a flop, - for a gate) to INSTANCE
+#                                             (for a flop its clock port and the clock gates between,
+#                                             core_clk/u_tracker.u_cg_fit.u_icg; - for a gate) to INSTANCE
 #   gate LABEL use INSTANCE                   the named spare, which must be unused
 #   net NAME                                  a new net
 #   connect LABEL/PIN NET                     a pin of a chosen spare onto an existing or new net
@@ -62,17 +63,19 @@ proc spare_unused {inst} {
 }
 
 # A flop's domain is the clock port that its clock pin reaches back through the tree's buffers,
-# inverters and clock gates; a gate has none (-).
+# inverters and clock gates, followed by each clock gate on the way, from the port down
+# (core_clk/u_tracker.u_cg_fit.u_icg); a gate has none (-).
 proc clock_domain {inst} {
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL"} {
         return -
     }
+    set gates {}
     set net [$clock_iterm getNet]
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
         set bterms [$net getBTerms]
         if {[llength $bterms] > 0} {
-            return [[lindex $bterms 0] getName]
+            return [join [concat [list [[lindex $bterms 0] getName]] [lreverse $gates]] /]
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -83,6 +86,9 @@ proc clock_domain {inst} {
         }
         if {$driver eq ""} {
             return ?
+        }
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend gates [[$driver getInst] getName]
         }
         set next NULL
         foreach iterm [[$driver getInst] getITerms] {

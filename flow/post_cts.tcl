@@ -76,9 +76,53 @@ foreach entry $::ram_gates {
 }
 
 # SPARE FLOPS ON THE TREES
-# Each spare flop takes the leaf net, among those that clock registers, whose buffer stands nearest to it:
-# core_clk's and ring_clk's free-running leaves from their ports, and a lane's write-side leaves from its
-# branch buffer, so no spare flop loads a capture buffer.
+# Each spare flop takes a leaf net of its own clock that clocks registers: for core_clk and ring_clk any
+# leaf below the port, behind a unit's clock gate too, and for a lane a write-side leaf below its branch
+# buffer, so no spare flop loads a capture buffer. It takes the leaf whose buffer or register sinks stand
+# nearest to it, since the router joins it there, and no leaf takes more than two spare flops. Held to
+# the free-running leaves, the spares of the tracking section, whose units are gated, hung 30 to 200 um
+# from their leaves, and their clock pins broke the 60 ps slew limit at TT. A spare behind a unit's gate
+# is clocked while that unit runs and in scan shift; the metal-only stage names its domain with the gate.
+proc spare_leaves {net} {
+    set leaves {}
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend leaves {*}[spare_leaves [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                lappend leaves {*}[spare_leaves $gated]
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            set clocks_registers 1
+        }
+    }
+    if {$clocks_registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+set ::spare_leaf_limit 2
+set leaf_points [dict create]
+set leaf_spares [dict create]
+set farthest 0.0
+proc leaf_points {leaf} {
+    set points {}
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || (![string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+                && ![string match ICG* [[$inst getMaster] getName]])} {
+            lappend points [$inst getLocation]
+        }
+    }
+    return $points
+}
 foreach entry $::spare_flops {
     lassign $entry flop_name clock_name
     set flop [$block findInst $flop_name]
@@ -90,24 +134,36 @@ foreach entry $::spare_flops {
     lassign [$flop getLocation] flop_x flop_y
     set nearest NULL
     set best_distance inf
-    foreach leaf [tree_leaves $root] {
+    foreach leaf [spare_leaves $root] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$distance < $best_distance} {
-            set nearest $leaf
-            set best_distance $distance
+        set name [$leaf getName]
+        if {[dict exists $leaf_spares $name] && [dict get $leaf_spares $name] >= $::spare_leaf_limit} {
+            continue
+        }
+        if {![dict exists $leaf_points $name]} {
+            dict set leaf_points $name [leaf_points $leaf]
+        }
+        foreach point [dict get $leaf_points $name] {
+            lassign $point x y
+            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$distance < $best_distance} {
+                set nearest $leaf
+                set best_distance $distance
+            }
         }
     }
     if {$nearest eq "NULL"} {
         utl::error FLW 956 "clock tree: no leaf buffer of $clock_name for $flop_name"
     }
     [$flop findITerm CLK] connect $nearest
+    dict incr leaf_spares [$nearest getName]
+    set farthest [expr {max($farthest, $best_distance / double($dbu))}]
 }
-utl::info FLW 954 "clock tree: [llength $::spare_flops] spare flops hung on their nearest leaf buffers"
+utl::info FLW 954 [format "clock tree: %d spare flops hung on %d leaves, at most %d a leaf, at most %.1f um from a sink or buffer of it" \
+    [llength $::spare_flops] [dict size $leaf_spares] $::spare_leaf_limit $farthest]
 
 # RAM GATE SIZES
 # Each gate tries the LVT gates of plain drive and keeps the weakest whose delay into its pin at SS is within

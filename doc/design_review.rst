@@ -302,3 +302,151 @@ the estimate of the RAM clock-pin power, from about 42 mW to about 7 mW.
        against 1,118 in release 1.0; cells and hold buffers in every channel
        between macros at or below 1.0's, routed wire at most 4.6 points of a
        layer above it and at most 34% of a layer's tracks)
+
+Release 1.3: spare cells and metal-only changes
+-----------------------------------------------
+
+The plan for spare cells and a metal-only change stage (specification,
+section Spare cells and metal-only changes) was reviewed the same way, by
+reading and arithmetic, with the requirements, the whole plan and the built
+design. The review numbered its findings S1 to S5; they are rows M1 to M5
+here, since S1 to S4 name the second review's rows above. These held: every
+cell of the cluster exists in the kit's RVT library (there is no MUX2, and
+AO22 serves); about 60 clusters of 16 cells are about 1,000 cells and
+140 um\ :sup:`2`, 1.3% of the standard-cell area; a clocked spare flop with
+tied D passes the constraint check where a tied clock pin would fail it;
+spare flops are on no data path and add no hold path; their clock pins cost
+about 0.2 mW; in ASAP7 the cell pins are on M1 and routing starts on M2, so
+a rewire changes V1 and above only; the floorplan check at 54% reads the
+database before the spares. Rows M6 to M8 are faults that the build and the
+stage's first trials showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Spares made in the step that ends with the scan stitch are taken as
+       scan flops: 120 SDFHx1 with SE tied low sit in chains 5 to 15 and the
+       shift fails. Made after the stitch, the floorplan and scan check counts
+       them: "N flops in chains, N+120 scan flops placed" and "scan_en
+       reaches M of M+120 enables", two failures.
+     - high
+     - The spares are made after placement repair, which follows the
+       stitch, under the prefix ``spare_``. The floorplan and scan check
+       leaves the prefix out of both counts and fails if a spare is on a
+       chain or on the ``scan_en`` net.
+     - ``make check-floorplan`` on the placed design with the spares, and
+       ``check-floorplan-test``, whose two bad databases (a spare flop on
+       ``scan_en``, one spliced into a chain) each fail for their own reason;
+       the scan shift through all 16 chains on the routed netlist
+   * - M2
+     - On a 20 um square grid the centre of each square is exactly 20 um from
+       the four clusters round it, so any move to free space breaks the rule;
+       a lane slot's north band has rows only in its channel; every RAM gate
+       beside a 256x32 clock pin, 41 um up the macro's edge, is 41 um or more
+       from a cluster in the open rows.
+     - medium-high
+     - A grid of about 16 um (16.05 x 16.35 um), every second point taken and
+       alternate rows offset, each point moved out of the keep-outs (macros
+       and halos, the eight channels, the capture strips and the beam adder's
+       output guide); a cluster for the ring node, the tracking control, the
+       fit and each lane's write side; clusters added where a logic cell
+       outside the channels is still beyond 17 um; one small cluster at the
+       north end of each channel. The rule is measured on the routed
+       database.
+     - ``make spare-report`` on the routed design (this layout: the farthest
+       logic cell 17.03 um from a complete cluster, every channel's cluster
+       3.4 to 3.7 um from its north end) and ``spare-report-test``, whose
+       databases with one full cluster and one channel cluster removed each
+       fail
+   * - M3
+     - With every spare flop on ``core_clk``, a sticky flag in the ring node
+       needs a crossing, and moving its clock pin to ``ring_clk`` changes two
+       trees, which a metal-only change must not do; the same holds for the
+       lanes' FIFO write sides.
+     - medium
+     - The ring node's cluster has its flops on ``ring_clk``, and each lane's
+       cluster beside its FIFO write side has its flops on that lane's
+       write-side branch, never on the capture buffers. Each spare flop is
+       held off the tree while it is built and then hung on the nearest leaf
+       of its domain (row M9 says which leaves count).
+     - the spare report by domain (132 on ``core_clk``, 75 of them behind a
+       unit's gate, 2 on ``ring_clk``, 2 below each ``rx_clkN_fifo``
+       buffer); the clock report with the spare flops counted in every
+       tree; the lane capture skew report at SS and FF
+   * - M4
+     - The rehearsal passes frozen, routing, DRC, LVS and equivalence, none
+       of which times it; the router moves neighbours and clock trunks
+       whatever their wire type. With 9.9 ps of hold at FF, a trunk branch
+       moved by 10 ps breaks hold while every listed check passes.
+     - medium
+     - Every metal-only variant is signed off with the full configuration and
+       a ``[frozen]`` section (``signoff/saury_ttd_metal.toml``), and the
+       clock and lane skew reports are run on it. The stage routes the
+       touched nets with the clock nets held as special wires, and checks
+       that no held wire changed.
+     - the rehearsal's full sign-off and its clock, lane skew and comparison
+       reports (run record r29)
+   * - M5
+     - A scratch variant kept in the build beside the one design reads as a
+       second design; a refill after the route places FILLER and DECAP cells
+       again, which are base-layer cells, so frozen base_layers fails.
+     - low
+     - The rehearsal is the stage's test, run by ``make metal-change`` in a
+       folder of its own, outside the release build, and recorded in runs/.
+       The stage keeps every cell and its place, fill included, and changes
+       wires and vias only.
+     - the rehearsal's run record r29 and sign-off's frozen check (cells
+       added, removed, moved: 0)
+   * - M6
+     - The project's scan trace on the routed netlist also counted every
+       scan flop: with the spares in, "142 scan flops are on no chain" and the
+       scan shift stopped before it ran.
+     - high
+     - The trace leaves the prefix out of its count, as the floorplan check
+       does, and fails if a spare is on a chain.
+     - ``make scan-sim``, and ``test-scan-spare``, whose netlist with a spare
+       flop spliced into chain 9 fails the trace
+   * - M7
+     - Spares made after global placement and hung on the tree as ordinary
+       sinks (the first layout of this release) pulled leaf clusters apart:
+       527 hold buffers at the macro inputs against 375 in release 1.2. With
+       the spare flops held off the tree it was still 483, because the
+       clusters took sites that repair and the hold buffers had used.
+     - medium
+     - The clusters go into free sites after placement repair, with every
+       other cell locked, and the spare flops join the tree after it is
+       built (third layout: 335 hold buffers; 361 once row M9's fix had
+       changed the tree, against 375 in release 1.2).
+     - ``scripts/macro_channels.py`` on the routed design, against release
+       1.2's layout rebuilt from its commit (run record r27: 361 with the
+       final tree, see row M9)
+   * - M8
+     - A net held for the metal-only route with both its own wire and the
+       copy as special wires reads to the router as shorted to itself: the
+       first trial left 41,676 cut shorts on V1 to V6 and did not close.
+     - medium
+     - The held net's wire is detached while its copy stands and attached
+       again after the route; the stage then compares every held wire with
+       its state before.
+     - the rehearsal's route report (no violation, 0 held wires changed)
+   * - M9
+     - Spare flops of ``core_clk`` hung on the nearest free-running leaf
+       buffer: the tracking section's units are gated, so its spares hung 30
+       to 48 um from their leaf, twelve on one leaf, and sign-off failed the
+       clock slew at TT (run r27: 60.2 ps against 60 ps at
+       ``spare_f03_sdfhx1_0/CLK``, 2 of 13,426 pins). Spread at two a leaf
+       over free-running leaves only, they hung up to 200 um away (103 ps).
+     - medium
+     - A spare flop takes the leaf of its clock, behind a unit's gate too,
+       whose buffer or register sinks stand nearest to it, at most two to a
+       leaf. A spare behind a gate is clocked while its unit runs and in
+       scan shift, and the metal-only stage names its domain with the gate.
+     - sign-off's clock slew on the layout of release 1.3 (run r28); the
+       spare report by domain and gate

@@ -6,18 +6,20 @@ Saury-TTD is one quadrant slice of the receive ASIC, built flat as the block
 quadrant and the modem, and joins the register ring of the chip. These notes
 are for the owner of the chip top level. The ports are specified in
 *Saury-TTD interface* and the design in *Saury-TTD specification*. Every
-figure below comes from sign-off run r23 on the layout of release 1.2
-(commit 9c55c48) and the project's own checks on the same layout, unless
+figure below comes from sign-off run r28 on the layout of release 1.3
+(commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
-Release 1.2 gates the clock of every RAM inside the block and was laid out
-again on the frozen outline. For the top-level owner this changes the timing
-models, the netlist, the parasitics, the GDS and the power: the block takes
-66.2 mW on the workload at the typical corner, against 99.5 mW in releases
-1.0 and 1.1. It does not change the die, the pins, their order, the supply
-straps or the places of the macros, which ``make check-release-outline``
-compares with release 1.0. Views of release 1.0 or 1.1 must not be mixed
-with those of 1.2.
+Release 1.3 adds spare cells to the base layers and a stage that makes a
+change in metal and vias alone (section Spare cells and metal-only changes
+below). For the top-level owner this changes the GDS, the netlist, the
+parasitics and the timing models, which must be taken together; views of
+releases 1.0 to 1.2 must not be mixed with those of 1.3. It does not change
+the die, the pins, their order, the supply straps or the places of the
+macros, which ``make check-release-outline`` compares with release 1.0, nor
+the function or the ports. Release 1.2 had gated the clock of every RAM
+inside the block, which took its power on the workload from 99.5 mW to
+66.2 mW.
 
 Hand-off folder
 ---------------
@@ -79,10 +81,10 @@ checks the pins against the pin order file, the M7 supply straps, the layers
 and the outline against the GDS, and it times every port group through each
 model and flat with the netlist and SPEF, at SS and FF in both modes. On this
 run all 60 groups agree within their tolerance (see run record a01), and so
-they do on the views of release 1.2. The models read up to 17 ps more setup
-and hold slack than flat timing on ``frame_strobe`` and ``scan_in`` at SS
-(19 ps in release 1.0), so the top should keep that margin at those ports or
-time the block flat.
+they do on the views of release 1.3 (layout of run r28). The models read up
+to 20 ps more setup and hold slack than flat timing on ``frame_strobe`` and
+``scan_in`` at SS (17 ps in release 1.2, 19 ps in release 1.0), so the top
+should keep that margin at those ports or time the block flat.
 
 Port budgets and clock latency
 ------------------------------
@@ -92,11 +94,13 @@ The SDC counts the 400 ps budgets of ``beam_data``, ``beam_valid`` and
 at the port registers (``-reference_pin``), so they hold at the registers
 whatever the tree's insertion. At the top these ports see the block's own
 clock latency on top of the budget. The models contain it. For a top that
-budgets by hand it is 236 ps of ``core_clk`` at SS and 135 ps at FF, and
-111 ps and 65 ps of ``ring_clk``, each taken at the reference register that
-the hand-off SDC names (release 1.0 read 224 ps and 126 ps of ``core_clk`` the
-same way). The tree of ``core_clk`` has 259 ps of insertion and 47 ps of skew
-at SS with the SRAM clock pins counted, and 245 ps and 33 ps over the
+budgets by hand it is 227 ps of ``core_clk`` at SS and 131 ps at FF, and
+110 ps and 65 ps of ``ring_clk``, each taken at the reference register that
+the hand-off SDC names (``u_tracker.u_fit.u_pair.row[0][1][10]`` and
+``u_ring_node.word[12]``); release 1.2's layout, rebuilt from its commit,
+reads 227 ps and 111 ps at SS at the same registers. The tree of
+``core_clk`` has 261 ps of insertion and 49 ps of skew at SS with the SRAM
+clock pins and the spare flops counted, and 250 ps and 39 ps over the
 registers alone.
 
 Supplies
@@ -148,7 +152,7 @@ Converter lanes
 
 Each bit of a lane must reach its pin valid 300 ps before and after every
 ``rx_clkN`` edge. Inside the block the spread of data pin to D less clock pin
-to CK over a lane's 32 capture flops is at most 2.2 ps at SS and 1.8 ps at FF
+to CK over a lane's 32 capture flops is at most 2.1 ps at SS and 1.6 ps at FF
 against the budget of 60 ps, so nearly all of the window is left to the
 top. Matching each lane's 16 data bits and its clock from the converter to
 the block pins is a top-level task, and so is the lane's share of the window
@@ -161,7 +165,7 @@ The limit is 2% of the supply on each rail, and in the chip it is divided
 between the levels, because the drop in the block adds to the drop in the
 grid and bumps above it. The block is signed off fed at its M7 pins, taking
 2.0 mW for each of its nine 256x32 macros and 1.5 mW for each of its six
-64x64 macros. Its static drop is 0.55% on ``VDD`` and 0.50% on ``VSS``, which leaves the
+64x64 macros. Its static drop is 0.55% on ``VDD`` and 0.51% on ``VSS``, which leaves the
 top at least 1.45% of the 2%. The macros' power is an estimate, because their views are typical
 only.
 
@@ -206,19 +210,42 @@ synchronizers. The scan flops of the kit have an inverting output, so chains
 0 to 4 and 15 invert and the others do not. A shift through all 16 chains
 passes on the routed netlist.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 75 spare clusters, 1,278 cells in all (specification,
+section Spare cells and metal-only changes). Their names start with
+``spare_``. In the netlist they are cells whose inputs are tied low through
+their own tie cells and whose outputs are open, so they read nothing and
+drive nothing; the routed netlist is proved equal to the RTL with them in.
+The 142 spare flops are clocked (132 on ``core_clk``, 2 on ``ring_clk`` and 2
+on each ``rx_clkN``), are on no scan chain, and count in the block's clock
+latency, which the timing models carry. The top needs to do nothing for
+them.
+
+A late change of function or a timing fix inside the block can then be made
+in metal and vias alone, by the block's metal-only change stage on the
+released database. Such a change reaches the top as a new GDS, netlist,
+parasitics and timing models, with the LEF, the pins, the outline, the
+supply straps and the base layers (every cell and its place, fill included)
+unchanged: the stage's sign-off configuration fails any variant in which
+one of them differs from the release, and the variant is signed off in full
+with the clock and lane skew reports run on it. The top then needs no new
+placement; it takes the new views, times the block again with them, and
+streams the new GDS, whose layers below V1 equal the release's. The stage
+was rehearsed once on the full design and its variant was not released.
+
 Sign-off status
 ---------------
 
-Sign-off run r23 passed every check on the routed ECO variant of release 1.2
-at three Farrow taps but the record of release 1.0's figures, and run r24
-then gave SIGNOFF PASS with the new figures recorded: setup +26.2 ps at SS and
-hold +9.9 ps at FF in both modes, 66.2 mW on the workload, the static drop
+Sign-off run r28 gave SIGNOFF PASS on the routed ECO variant of release 1.3
+at three Farrow taps, with the new figures recorded: setup +25.3 ps at SS and
+hold +8.1 ps at FF in both modes, 66.4 mW on the workload, the static drop
 above, clean routing, DRC and LVS. The project's own checks passed on the
-same layout: ``core_clk`` insertion 259 ps and skew 47 ps at SS with the SRAM
-clock pins counted, the lane capture skew above, no SLVT cells, a scan shift
-through all 16 chains, the routed netlist equal to the RTL, the pins, macros
-and grid of release 1.0, and the acceptance trial. The macros' views are
-typical only, so their paths, power and drop are estimates. The release runs
-r25 and r26 rebuilt this layout from a clean clone of commit f20ceb3 (tag
-v1.2) and gave SIGNOFF PASS with the same figures, the second with the
-release bars. The top-level owner has not yet accepted the views.
+same layout: ``core_clk`` insertion 261 ps and skew 49 ps at SS with the SRAM
+clock pins and spare flops counted, the lane capture skew above, no SLVT
+cells, the spare report, a scan shift through all 16 chains, the routed
+netlist equal to the RTL, the pins, macros and grid of release 1.0, and the
+acceptance trial. The macros' views are typical only, so their paths, power
+and drop are estimates. The top-level owner has not
+yet accepted the views.

@@ -1067,6 +1067,29 @@ edge), which fits the 10.26 um and 7.02 um channels with room to route the
 pins out. A script places the macros by querying them by name, on the
 manufacturing grid.
 
+From release 1.3 the core also holds 75 spare clusters (section Spare cells
+and metal-only changes): none inside a channel between macros but a small
+one at the north end of each, none in a capture strip or the beam adder's
+output guide, and the lanes' clusters inside their regions. They take free
+sites after placement repair, so the placement of release 1.2's cells does
+not move for them; they add 1,278 cells and 164.1 um\ :sup:`2` (1.54% of
+the standard-cell area). The floorplan check at 54% reads the floorplan,
+before the spares, and is unchanged. Against release 1.2's layout rebuilt
+from its commit, each channel between macros holds its small cluster, and
+channels 3, 4 and 6 also one cell each of a full cluster beside them, which
+legalization moved in (the spare report counts 10 spare cells there and 9
+in the others). The other
+cells of a channel changed by -15 to +3, and its hold buffers by -16 to +5
+(+2 between the bin RAM and correlator RAM 0, +5 between correlator RAMs 1
+and 2). In all
+361 hold buffers sit in chains on the macro inputs against 375, and the
+channels' routed wire, weighted by channel area, is lower than in 1.2 on
+every layer but M5 (14.5% of its tracks against 14.4%); in single channels a
+layer is up to 1.4 points higher (M7 between steering table 0 and snapshot
+1, M5 between correlator RAMs 1 and 2) or 2.7 points lower, and the most
+used layer of any channel is at 34.1% against 33.8% (section Targets and how
+they are measured).
+
 Clock trees
 -----------
 
@@ -1078,7 +1101,12 @@ Clock trees
   routed design of run r17 the register tree had 238 ps of insertion and
   25 ps of skew at SS. From release 1.2 on the 21 SRAM clock pins count as
   sinks too: in run r23 the registers had 245 ps and 33 ps, and all sinks
-  259 ps and 47 ps.
+  259 ps and 47 ps. From release 1.3 the 132 spare flops on ``core_clk`` are
+  sinks too, each hung on its nearest leaf buffer after the tree is built
+  (section Spare cells and metal-only changes). On the layout of release 1.3
+  the registers have 250.3 ps and 38.6 ps, the spare flops 247.9 ps, and all
+  sinks 260.9 ps and 49.2 ps at SS; the ring and lane trees carry their own
+  domains' spare flops within their skew.
 - Each SRAM clock pin is driven by its own RAM gate (below). The gates and
   the pins are held off the tree while it is built. Each gate is then placed
   beside its pin, sized to the weakest LVT ICG whose delay into the pin at SS
@@ -1290,6 +1318,197 @@ the gates take 0.05 mW and switch their pins only at an access, and the
 buffers of the rebuilt tree take 4.49 mW against 4.76 mW (instance figures
 of the same reports).
 
+From release 1.3 the block carries 1,278 spare cells (section Spare cells
+and metal-only changes). Sign-off's power report on the workload gave
+66.39 mW for the layout of release 1.3 (run r28), 0.16 mW more than release
+1.2's 66.24 mW: the sequential group rose from 15.94 to 16.13 mW with the 142
+spare flops' clock pins, the clock tree and gates from 4.60 to 4.63 mW, the
+combinational group fell from 9.31 to 9.25 mW, the macros stayed at
+36.39 mW and the leakage at 1.95 mW. Static IR drop was 0.55% on ``VDD`` and
+0.51% on ``VSS`` (release 1.2: 0.55% and 0.50%).
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 on the block carries spare gates and flops in its base
+layers, and the flow has a stage that makes a change of function or a late
+timing fix in metal and vias alone. The function, the outline, the pins, the
+macro places and the power grid of release 1.2 stay.
+
+**Cluster mix.** A full cluster is the mix that the late changes of a block
+like this need: a status or control bit with its register, load enable,
+reset term and read-mux term, or a gate-level fix of a few gates. It holds
+2 INVx2, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, 1 AOI22x1, 1 OAI22x1, 2 AO22x1, 1
+XOR2x1, 1 XNOR2x1 and 2 SDFHx1, all RVT, and 2 TIELOx1 that tie its inputs.
+The kit has no MUX2: AO22 with an inverter is the mux. SDFHx1 is the flop
+that the design uses, so a spare flop can take the place of any register. A
+small cluster, at the north end of each channel between macros, holds 2
+BUFx2, 2 INVx2, 1 NAND2x1, 1 NOR2x1, 1 AO22x1, 1 SDFHx1 and one TIELOx1:
+enough for a RAM gate's enable term or a buffer on a macro input, in the
+little room of a channel.
+
+**Ties.** Every input of a spare, D, SE and SI of the flops included, is
+tied to a TIELOx1 of its own cluster; outputs stay open. Neither the Liberty
+files nor the constraints set a fanout limit, so the project bounds a tie
+cell at 20 inputs: a full cluster's 38 inputs take two tie cells and a
+small cluster's 15 one. The
+combinational spares, the tie cells and the tie nets are dont_touch, so that
+repair and buffer removal leave them. Every spare's name starts with
+``spare_``, then its cluster, its cell type and a number
+(``spare_g17_nand2x1_1``); a tie net is ``spare_<cluster>_lo<n>``. A spare
+is unused while all its inputs but the clock sit on its cluster's tie nets
+and its outputs drive nothing.
+
+**Placement rule.** Full clusters stand on a grid of 16.05 x 16.35 um over
+the core, every second point taken and alternate rows offset by one pitch,
+so that no point of the standard-cell area is far from one. A point that
+falls into a keep-out moves to the nearest allowed place; 46 of the 49
+points are kept. The keep-outs are the macros with their halos, the eight
+channels between macros, the four capture strips and the beam adder's output
+guide, each widened by half a cluster. The ring node, the tracking control
+and the fit get a cluster each at the centroid of their cells, and each lane
+one at the centroid of its FIFO write-side registers. Where a logic cell
+outside the channels is then still more than 17 um (3 um inside the rule of
+20 um, for legalization) from a cluster, a cluster is added beside it, worst
+cell first: 14 such clusters. Each channel gets a small cluster at its north
+end, near the macros' clock pins and the RAM gates. A cluster inside a
+lane's region joins that region's group.
+
+The clusters are made on the placed and repaired database, after the scan
+stitch and before the clock trees, by ``flow/spares.tcl``, which finds
+everything by query. Every other cell is locked while detailed placement
+puts the spares into free sites, so no placed cell moves. Made earlier, in
+global placement, they pulled the leaf clusters of the tree apart and cost
+hold buffers (design review, row M7).
+
+**Count and area.** 67 full and 8 small clusters: 1,278 cells with 142 tie
+cells, 164.1 um\ :sup:`2`, 1.54% of the 10,675.8 um\ :sup:`2` of standard
+cells (fill, taps and decap left out). The plan's estimate was about 60
+clusters, 1,000 cells and 140 um\ :sup:`2`; the 14 clusters of the coverage
+step and the tie cells make the difference. On the routed database every
+logic cell outside the channels is within 17.03 um (Manhattan, cell to
+cluster centre) of a complete full cluster, and each channel's small cluster
+stands 3.4 to 3.7 um below its north end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Where
+     - Clusters
+     - Cells
+     - um\ :sup:`2`
+   * - lanes 0 to 3 (their regions)
+     - 4 to 7 each
+     - 90, 72, 90, 126
+     - 11.7, 9.3, 11.7, 16.3
+   * - channels between macros
+     - 8 small
+     - 9 or 10 each
+     - 1.0 to 1.3 each
+   * - tracking section
+     - 
+     - 414
+     - 53.7
+   * - elsewhere (ring node, beam adder, control)
+     - 
+     - 411
+     - 53.0
+
+**Spare flops and clocks.** A spare flop is clocked, since an unclocked
+register pin fails the constraint check and a flop whose clock pin is tied
+cannot be used without a new clock connection, which would change a tree.
+The 142 spare flops are held off the trees while they are built. Each is
+then hung on the leaf of its own clock whose buffer or register sinks stand
+nearest to it, since the router joins it there, with at most two spare flops
+on one leaf: 132 on ``core_clk``, the ring node's 2 on ``ring_clk``, and
+each lane's 2 on its ``rx_clkN`` write-side branch (below the buffer
+``rx_clkN_fifo``), never on the capture buffers, so lane capture skew does
+not move. A ``core_clk`` spare may hang behind a unit's clock gate, since
+the snapshot, channelizer, correlator and fit are gated and fill most of the
+tracking section: such a spare is clocked while its unit runs and in scan
+shift, which suits a change in that unit, and the metal-only stage names its
+domain with the gate (``core_clk/u_tracker.u_cg_fit.u_icg``). Held to the
+free-running leaves, the spares of the tracking section hung 30 to 200 um
+from their leaves, twelve on one leaf, and their clock pins broke the 60 ps
+slew limit at TT (design review, row M9). The clock report counts the spare
+flops in every tree.
+
+**Scan.** The spares are made after the stitch, so no spare flop is on a
+chain and none is on the ``scan_en`` tree; their SE and SI are tied low. The
+floorplan and scan check and the scan trace on the routed netlist leave the
+prefix out of their counts and fail if a spare is on a chain or on
+``scan_en``.
+
+**Cost.** The spares add about 1.5% to the standard-cell area and about half
+a point to the utilization (59.7% routed, against 59.1% in release 1.2).
+Their inputs never switch, so their power is the spare flops' clock pins and
+the leakage of 1,278 cells: sign-off's power report on the workload gave
+66.39 mW against 66.24 mW in release 1.2 (run r28; see Power and cells).
+
+**Metal-only change stage.** ``make metal-change METAL_NAME=NAME
+METAL_EDITS=FILE`` works on the release's routed database in a folder of its
+own, build/metal/NAME, outside the release build. It reads an edit list, one
+statement a line, ``#`` starting a comment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Statement
+     - Meaning
+   * - ``reach UM``
+     - largest distance from the named cell to a spare (default 30 um)
+   * - ``gate LABEL TYPE DOMAIN near INSTANCE``
+     - the nearest unused spare of TYPE (``INVx2``, ``SDFHx1``, ...) whose
+       clock domain is DOMAIN to INSTANCE. A flop's domain is the clock port
+       that its clock pin reaches through the tree, followed by each clock
+       gate on the way (``core_clk``, ``rx_clk2``,
+       ``core_clk/u_tracker.u_cg_fit.u_icg``); a gate without a clock has
+       ``-``
+   * - ``gate LABEL use INSTANCE``
+     - the named spare, which must be unused
+   * - ``net NAME``
+     - a new net
+   * - ``connect LABEL/PIN NET``
+     - a pin of a chosen spare onto an existing or new net; an output only
+       onto a net that has no driver
+   * - ``move INSTANCE/PIN NET``
+     - a data input pin of a logic cell onto another net
+
+The stage checks every statement before it changes anything. It refuses a
+list that names a spare in use or a cell that is not a spare, that asks for a
+type or domain with no free spare within reach, that drives a net twice or
+leaves a new net without a driver. It then reconnects the pins, destroys the
+wires of every net whose pins changed, tie nets included, and writes the
+edited database and DEF. A second session reads that DEF, holds the clock
+nets (every net from a clock port through buffers, inverters and clock gates
+to the registers) as special wires, so that the router can neither move nor
+reroute them, routes the touched nets and checks that no held wire changed,
+no cell was added and every touched net has its wire. The router cures any
+antenna fault with metal alone. The flow's finish then reports the database
+and streams the GDS, and ``scripts/metal_compare.py`` compares the variant's
+DEF with the release's: cells, pins, grid and every net's connections and
+wires. The stage places nothing and fills nothing again: FILLER and DECAP
+cells are base-layer cells. In ASAP7 the cell pins are on M1 and routing
+starts on M2, so a change touches V1 and above.
+
+Each variant is signed off in full with ``signoff/saury_ttd_metal.toml``,
+which is the release's configuration with a ``[frozen]`` section that keeps
+base_layers, pins, pin_order and outline against the release's routed
+design, and the clock and lane skew reports are run on it (``make
+metal-checks``), since a held clock net cannot move but the timing of the
+touched nets and their neighbours' coupling can.
+
+The stage was rehearsed once on the full design with an inverter pair of two
+spares put into one net (run record r29): the stage took ``spare_ch2_invx2_0`` and
+``spare_ch2_invx2_1``, 1.5 and 2.8 um from the register, and routed the 4
+touched nets in seconds with the 602 clock nets held; no other net's wire,
+no cell, pin or strap moved. The variant's full sign-off with the frozen
+section passed (cells added, removed, resized and moved 0, nets rerouted 4),
+with the release's slack and power, and its clock and lane skew reports are
+identical to the release's.
+
 Targets and how they are measured
 ---------------------------------
 
@@ -1329,6 +1548,21 @@ Targets and how they are measured
      - the project's floorplan check on the placed design
    * - size of about 50,000 cells
      - placed standard cells without fill, tap or decap, from ``signoff``
+   * - spares of about 1.3% of the standard-cell area, every logic cell
+       outside the channels within 20 um of a complete cluster, one small
+       cluster at the north end of each channel, none in a capture strip or
+       the beam adder's output guide, spare flops by domain (from release
+       1.3)
+     - the project's spare report on the routed design
+   * - hold buffers at the macro inputs and wire in the channels between
+       macros no worse than release 1.2's (from release 1.3)
+     - ``scripts/macro_channels.py`` on the routed design against release
+       1.2's layout rebuilt from its commit
+   * - a metal-only variant changes wires and vias only and meets every
+       target above (from release 1.3)
+     - ``signoff`` with ``signoff/saury_ttd_metal.toml`` (frozen base
+       layers, pins, pin order and outline), the clock and lane skew reports
+       on the variant
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 

@@ -5,16 +5,16 @@ saury_ttd,bench_latency_cycles,19
 saury_ttd,bench_traffic_end_ns,36194
 saury_ttd,bench_traffic_start_ns,1241
 saury_ttd,bench_update_interval_cycles,4096
-saury_ttd,cell_area_um2,10507.1
+saury_ttd,cell_area_um2,10675.8
 saury_ttd,core_area_um2,25716.8
 saury_ttd,die_area_um2,27200.4
 saury_ttd,excepted_endpoints,1062
 saury_ttd,exceptions,18
-saury_ttd,hold_slack_ns,0.009893
+saury_ttd,hold_slack_ns,0.008095
 saury_ttd,max_delays_ns,16.6667
 saury_ttd,period_ns,0.888889
-saury_ttd,power_mw,66.2372
-saury_ttd,setup_slack_ns,0.026182
+saury_ttd,power_mw,66.3941
+saury_ttd,setup_slack_ns,0.025339
 saury_ttd,synth_cells,63310
 saury_ttd,timed_endpoints,54827
-saury_ttd,wire_length_um,415847
+saury_ttd,wire_length_um,413626

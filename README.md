@@ -8,70 +8,92 @@ snapshots the lanes and the beam, channelizes them into 64 bins, correlates ever
 and fits a new delay and phase for each lane every 4,096 cycles. It is built flat in ASAP7 with 15 SRAM
 macros and signed off at SS, 0.63 V, 100 C.
 
-![Placement of the routed block: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey](doc/layout.png)
+![Placement of the routed block: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, spare cells in black with a black square round each of the 75 spare clusters](doc/layout.png)
 
 ## Targets and results
 
-Figures of release 1.2 from the release runs r25 and r26 (`make signoff` and `signoff run
-signoff/saury_ttd.toml --release` in a fresh clone of commit f20ceb3) and the project's own checks on the
-same layout, at 3 Farrow taps. They equal those of sign-off runs r23 (the first layout of 1.2, commit
-9c55c48) and r24 (`signoff run --record` on commit cea8be2). Release 1.0's figures (runs r17 to r19, commit 95853f2), which release 1.1 kept, are given
-where they differ. SS is 0.63 V and 100 C, FF the fast corner.
+Figures of release 1.3 come from sign-off run r28 (`signoff run signoff/saury_ttd.toml --record` on the
+layout built from commit a26a4b9) and the project's own checks on the same layout (`make all` on that
+commit), at 3 Farrow taps. Release 1.2's figures (runs r23 to r26, commit f20ceb3)
+stand beside them; release 1.0's (runs r17 to r19, commit 95853f2), which release 1.1 kept, are in the
+specification and the run records. SS is 0.63 V and 100 C, FF the fast corner.
 
-| target | limit | measured, release 1.2 | release 1.0 and 1.1 | measured by |
-|---|---|---|---|---|
-| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +26.2 ps (SS), hold slack +9.9 ps (FF), both modes | +25.8 ps, +8.3 ps | sign-off slack |
-| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | | sign-off sdc |
-| power on the workload, typical corner | 70 mW | 66.2 mW, 36.4 of it in the macros | 99.5 mW, 69.0 in the macros | sign-off power |
-| core_clk insertion, SRAM clock pins counted | 350 ps | 259 ps at SS (registers alone 245 ps) | 263 ps (238 ps) | scripts/clock_report.tcl |
-| core_clk skew, SRAM clock pins counted | 80 ps | 47 ps at SS (registers alone 33 ps) | 50 ps (25 ps) | scripts/clock_report.tcl |
-| lane capture skew, every lane | 60 ps at SS and FF | at most 2.2 ps (SS), 1.8 ps (FF) | 2.4 ps, 2.1 ps | scripts/lane_skew.tcl |
-| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | 19 cycles | bench FIGURE latency_cycles |
-| beam throughput | one sample a cycle | 100% | 100% | bench FIGURE beam_rate_pct |
-| steering update | every 4,096 cycles | 4,096 cycles | 4,096 cycles | bench FIGURE update_interval_cycles |
-| outputs at every pin | those of release 1.1 | identical in all 12 runs | | make pin-trace |
-| SLVT share | 25% of cells | 0% | 0% | scripts/slvt_share.tcl |
-| static IR drop | 2% a rail | 0.55% (3.9 mV) on VDD, 0.50% on VSS | 0.83%, 0.73% | sign-off ir |
-| die area and pins | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | same | sign-off goals, make check-release-outline |
-| starting utilization | 54% | 53.9% at the floorplan, 59.1% routed | 54.5%, 59.9% | floorplan check, sign-off placement |
-| size | about 50,000 cells | 63,310 synthesized, 68,597 placed | 65,569, 71,521 | sign-off size and placement |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | clean | sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors change no output (specification, section Verification) | 28 of 30, 17 of 20 | sign-off mutants |
-| equivalence | routed netlist equal to the RTL | equal | | make equivalence-routed, sign-off equiv |
+| target | limit | release 1.3 | run | release 1.2 | measured by |
+|---|---|---|---|---|---|
+| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +25.3 ps (SS), hold slack +8.1 ps (FF), both modes | r28 | +26.2 ps, +9.9 ps | sign-off slack |
+| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | r28 | as limited | sign-off sdc |
+| power on the workload, typical corner | 70 mW | 66.4 mW, 36.4 of it in the macros | r28 | 66.2 mW, 36.4 | sign-off power |
+| core_clk insertion, SRAM clock pins and spare flops counted | 350 ps | 261 ps at SS (registers alone 250 ps, spare flops 248 ps) | layout of r28 | 259 ps (245 ps) | scripts/clock_report.tcl |
+| core_clk skew, SRAM clock pins and spare flops counted | 80 ps | 49 ps at SS (registers alone 39 ps) | layout of r28 | 47 ps (33 ps) | scripts/clock_report.tcl |
+| clock slew at a register | 60 ps | 33.6 ps | r28 | not noted | sign-off clocks |
+| lane capture skew, every lane | 60 ps at SS and FF | at most 2.1 ps (SS), 1.6 ps (FF) | layout of r28 | 2.2 ps, 1.8 ps | scripts/lane_skew.tcl |
+| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r28 | 19 cycles | bench FIGURE latency_cycles |
+| beam throughput | one sample a cycle | 100% | r28 | 100% | bench FIGURE beam_rate_pct |
+| steering update | every 4,096 cycles | 4,096 cycles | r28 | 4,096 cycles | bench FIGURE update_interval_cycles |
+| outputs at every pin | those of release 1.1 | identical in all 12 runs | commit a26a4b9 | identical | make pin-trace |
+| SLVT share | 25% of cells | 0% | layout of r28 | 0% | scripts/slvt_share.tcl |
+| static IR drop | 2% a rail | 0.55% (3.8 mV) on VDD, 0.51% on VSS | r28 | 0.55%, 0.50% | sign-off ir |
+| die area and pins | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r28, layout of r28 | same | sign-off goals, make check-release-outline |
+| starting utilization | 54% | 53.9% at the floorplan, 59.7% routed | r28 | 53.9%, 59.1% | floorplan check, sign-off placement |
+| size | about 50,000 cells | 63,310 synthesized, 69,855 placed, 1,278 of them spares | r28 | 63,310, 68,597 | sign-off size and placement |
+| spare cells | about 1.3% of the cell area, every logic cell within 20 um of a complete cluster | 1,278 cells, 164.1 um2, 1.54%; farthest logic cell 17.03 um; a small cluster 3.4 to 3.7 um below each channel's north end; none in a capture strip or the beam output guide | layout of r28 | none | make spare-report |
+| spare flops by domain | every domain | 132 core_clk (75 behind a unit's gate), 2 ring_clk, 2 on each rx_clkN write-side branch | layout of r28 | none | make spare-report |
+| hold buffers at the macro inputs | no more than release 1.2 | 361 | layout of r28 | 375 | scripts/macro_channels.py |
+| wire in the channels between macros | no worse than release 1.2 | lower on every layer but M5 (+0.16 points), weighted by channel area; up to 1.4 points higher on one layer of a single channel (see open items) | layout of r28 | | scripts/macro_channels.py |
+| metal-only change | wires and vias only, every target kept | rehearsal signed off with frozen base layers, pins, pin order and outline: SIGNOFF PASS, 31 checks; cells added, removed, moved 0; 4 nets rerouted, no other wire moved; clock and lane skew reports identical to the release's | r29 | no stage | make metal-change, signoff/saury_ttd_metal.toml |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r28 | clean | sign-off |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches | r28 | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors change no output (specification, section Verification) | r28 | same | sign-off mutants |
+| equivalence | routed netlist equal to the RTL | equal, the spares as unread logic | r28, commit a26a4b9 | equal | make equivalence-routed, sign-off equiv |
 
 The core is 224.64 x 114.48 um. The macros' views are typical-only, so power, drop and the timing of paths
 through the macros are estimates. The power groups (mW, typical corner, sign-off's report):
 
-| group | release 1.0 (r17) | release 1.2 (r23) |
-|---|---|---|
-| macros, with the fixed 2.0 or 1.5 mW a macro | 69.0 | 36.4 |
-| sequential | 16.1 | 15.9 |
-| combinational | 9.4 | 9.3 |
-| clock tree and clock gates | 5.1 | 4.6 |
-| total | 99.5 | 66.2 |
+| group | release 1.0 (r17) | release 1.2 (r23) | release 1.3 (r28) |
+|---|---|---|---|
+| macros, with the fixed 2.0 or 1.5 mW a macro | 69.0 | 36.4 | 36.4 |
+| sequential | 16.1 | 15.9 | 16.1 |
+| combinational | 9.4 | 9.3 | 9.2 |
+| clock tree and clock gates | 5.1 | 4.6 | 4.6 |
+| total | 99.5 | 66.2 | 66.4 |
 
 ## What is closed and what is open
 
-Release 1.2 is signed off on the frozen outline: the release runs on commit f20ceb3 gave SIGNOFF PASS
-(r25 with the record check, r26 with `--release`, 30 checks passed; frozen, antenna, rebuilt and levels
-not applicable). Sign-off run r24 on commit cea8be2 had written the new figures to runs/signoff.csv, and
-run r23 before it had passed every check but the record, whose stored figures were still those of release
-1.0. Every target of release 1.0
-holds on the new layout, and the power target of 70 mW is met with 66.2 mW. The project's own scripts
-passed on that layout: clock insertion and skew with the SRAM clock pins counted, each SRAM pin against its
-launching registers at SS and FF, lane capture skew at SS and FF, the SLVT share, the floorplan and scan
-check with its bad inputs, the comparison of pins, macros and grid with release 1.0 with its bad inputs,
-the region report, the scan shift through all 16 chains on the routed netlist, the four-state run on the
-RTL and the synthesized netlist (25 gated clocks watched, 21 RAM gates closed in reset), the equivalence
-of the routed netlist to the RTL, the pin trace against release 1.1 and the acceptance trial of the
-hand-off folder. signoff/pending is empty. Run record r23 tells how the layout of 1.2 was reached.
+Release 1.3 adds spare cells to the base layers and a metal-only change stage, with the RTL, the
+testbench, the outline, the pins, the macros and the grid of release 1.2. Sign-off run r28 on the layout
+of commit a26a4b9 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt and levels not
+applicable) and wrote the new figures to runs/signoff.csv; the run before it, r27, failed the clock slew
+at TT on spare flops (60.2 ps against 60 ps), which the flow then mended (run record r27).
+Every target of release 1.2 holds on the new layout but the channel wire, which is open below. The
+project's own scripts passed on that layout: the spare report with its two bad inputs, clock insertion and
+skew with the SRAM clock pins and the spare flops counted, each SRAM pin against its launching registers
+at SS and FF, lane capture skew at SS and FF, the SLVT share, the floorplan and scan check with its bad
+inputs (two of them with a spare on the scan enable or in a chain), the comparison of pins, macros and
+grid with release 1.0, the region report, the scan shift through all 16 chains on the routed netlist (the
+trace refuses a spare in a chain, seen on a bad netlist), the four-state run, the equivalence of the
+routed netlist to the RTL, the pin trace against release 1.1 and the acceptance trial of the hand-off
+folder. The metal-only change stage refused each of four bad edit lists and stopped on a held clock net
+whose wire was taken out (`make metal-change-test`), and its rehearsal, an inverter pair of two spares on
+one net, was signed off in full with the frozen base layers (run r29; its variant is not released).
+signoff/pending is empty. Run records r27 and r29 tell how the layout and the stage were reached.
 
 Still open, and written down in the documents:
 
+- The channels between macros are not in every respect at or below release 1.2 (layout of r28 against
+  release 1.2's layout rebuilt from its commit, specification, section Floorplan): weighted by channel
+  area their wire is lower on every layer but M5 (14.52% of its tracks against 14.36%), single layers of
+  single channels are up to 1.4 points higher (M7 over the 4 um gap between steering table 0 and snapshot
+  1, M5 between correlator RAMs 1 and 2) and the most used layer of any channel is at 34.1% against 33.8%;
+  the hold buffers, 361 against 375 in all, are 2 and 5 more in the channels beside correlator RAM 0 and
+  between RAMs 1 and 2. The small clusters' own wires are short; the rest moves with the router's choices
+  over layouts that differ in their trees. Of the five layouts of this release (run record r27), the last
+  is the best that also passes sign-off; layouts 1 and 2 were not measured on channel wire.
+- From the fit's registers the nearest free-running core_clk spare flop is about 116 um away: the
+  tracking section's spare flops hang behind their units' clock gates, so a change there that needs a
+  free-running flop takes one from the control or beam adder area, or a gated one.
 - The top-level owner has not yet accepted the hand-off views. Our own run of the owner's trial
-  (`make acceptance`) passes on the views of release 1.2.
-- The size is above the planned 50,000 cells (63,310 synthesized, 68,597 placed) at the smallest
+  (`make acceptance`) passes on the views of release 1.3.
+- The size is above the planned 50,000 cells (63,310 synthesized, 69,855 placed) at the smallest
   accepted tap count. The fit's pipelined CORDIC and adjacent-bin multiplier (about 19,000 cells) and the
   channelizer (about 10,600) carry most of it; see the specification, section Sizing.
 - The macros' timing views are typical-only, so their paths, power and drop are estimates. The power
@@ -92,7 +114,33 @@ Still open, and written down in the documents:
   is complete, so the shortest reset is used only at later offsets; and Verilator and the four-state
   simulator draw different random stimulus from one seed.
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+Release 1.3 is the block's preparation for a change in metal alone. The RTL, the testbench, the function,
+the outline, the pins, the macro places and the grid are those of release 1.2.
+
+- 75 spare clusters in the base layers (67 full, 8 small at the channels' north ends), 1,278 cells and
+  164.1 um2, made by `flow/spares.tcl` after placement repair in free sites, every input tied, the gates
+  dont_touch. The 142 spare flops are clocked on their own domains' trees (core_clk, ring_clk, each
+  lane's write-side branch) and are on no scan chain.
+- `make metal-change` makes a metal-only change from an edit list on the release's routed database, in a
+  folder of its own: spares by query, touched nets routed with the clock nets held as special wires,
+  database, DEF, GDS and netlist of a variant. `signoff/saury_ttd_metal.toml` signs a variant off in full
+  with a frozen section, and `make metal-checks` runs the clock and lane skew reports on it.
+- New checks and reports: the spare report with two bad inputs, spare flops in the clock report, the scan
+  check and scan trace refusing a spare in a chain or on the scan enable, the stage's refusal tests.
+- The block was laid out again on the frozen outline; the power rose by 0.16 mW and the hold buffers at
+  the macro inputs fell from 375 to 361.
+- The design review has a section for this change (M1 to M9), and the specification a section on spare
+  cells and metal-only changes, with notes in Floorplan, Clock trees, and Power and cells.
+
+## Release 1.3
+
+Release 1.3 is the commit tagged v1.3. Its release runs from a fresh clone with an empty home folder
+(`.ci/run`, `make signoff` with the record check, `signoff run signoff/saury_ttd.toml --release`, and the
+acceptance trial of the rebuilt hand-off folder) are recorded in run record r30 when they have run.
+
+## Changes in release 1.2
 
 Release 1.2 is the block's first power recovery. The testbench, the outline and the pins are unchanged.
 
@@ -121,7 +169,7 @@ lock included (run r26, 1,161 s); see runs/r25_release_1_2.rst. The rebuilt layo
 r23. `make acceptance` and `acceptance-test` passed on the clone's hand-off folder, and so did `make
 checks-test`. The hand-off folder holds the same files as in release 1.0 (listed below), rebuilt from the
 new layout: the timing models, netlist, parasitics and GDS changed, the LEF's pins, outline and straps did
-not. doc/layout.png shows the layout of release 1.2.
+not. The layout picture of release 1.2 is doc/layout.png in that commit.
 
 ## Changes in release 1.1
 
@@ -198,6 +246,9 @@ full sign-off run. Results go to `build/`, which the repository does not hold.
 | `make check-release-outline`, `check-release-outline-test` | die, LEF pins, macro places and power grid against release 1.0, and three bad inputs |
 | `make pin-trace`, `ram-access` | every output change of the 12 bench runs against release 1.1's RTL; each RAM's clock edges and accesses on the workload |
 | `make equivalence-routed` | the routed netlist of the ECO variant proved equal to the RTL |
+| `make spare-report`, `spare-report-test` | spares by type, domain and unit region, the farthest logic cell from a complete cluster, the cluster at each channel's north end, on the routed design; and its two bad inputs |
+| `make metal-change METAL_NAME=NAME METAL_EDITS=FILE` | a metal-only change from an edit list on the release's routed database, in build/metal/NAME, outside the release build; `make metal-checks` runs the views, clock and lane skew reports on the variant, and `signoff run signoff/saury_ttd_metal.toml -D results=build/metal/NAME/results/asap7/saury_ttd -D variant=metal --out build/metal/NAME/signoff` signs it off |
+| `make metal-change-test` | the stage's four refusals of bad edit lists and its stop on a held clock net that lost its wire |
 | `make scan-sim`, `xcheck` | scan shift through all 16 chains on the routed netlist; four-state run of RTL and synthesized netlist (`xcheck-rtl` for the RTL alone) |
 | `make checks-test`, `check-floorplan-test` | each project check fed a bad input that must fail |
 | `make bench`, `bench-sim` | the testbench in Verilator, as sign-off runs it, and in the four-state simulator |
@@ -219,5 +270,5 @@ place-and-route, simulation and equivalence tools and their settings are describ
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and records of the runs that decided something |
-| tests/ | bad inputs for the project's checks (cases/) and sign-off's planted faults (faults/) |
+| tests/ | bad inputs for the project's checks and the metal-only stage's edit lists (cases/), and sign-off's planted faults (faults/) |
 | tools/ | tool commands and settings |

@@ -247,5 +247,7 @@ clock pins and spare flops counted, the lane capture skew above, no SLVT
 cells, the spare report, a scan shift through all 16 chains, the routed
 netlist equal to the RTL, the pins, macros and grid of release 1.0, and the
 acceptance trial. The macros' views are typical only, so their paths, power
-and drop are estimates. The top-level owner has not
-yet accepted the views.
+and drop are estimates. The release runs r30 and r31 rebuilt this layout
+from a clean clone of commit 482ed69 (tag v1.3) and gave SIGNOFF PASS with
+the same figures, the second with the release bars. The top-level owner has
+not yet accepted the views.

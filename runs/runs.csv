@@ -42,3 +42,5 @@ r26,2026-12-21,f20ceb3,release,26.2,0.0,248.0,1459.1,9.9,0,0,68597,10507.1,signo
 r27,2026-12-21,309803c,signoff,31.8,0.0,248.5,1454.7,8.7,0,0,69891,10680.5,release 1.3 spares (layout 3 of r27_spare_cells.rst) with --record: every check but clocks passes; clock slew 60.2 ps at TT (limit 60) on spare_f03_sdfhx1_0/CLK; power 66.59 mW; 1650 s
 r28,2026-12-21,a26a4b9,signoff,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,release 1.3 spares with each spare flop on its nearest leaf behind unit gates too (layout 5): signoff run --record SIGNOFF PASS 29 passed in 1863 s; power 66.39 mW; clock slew 33.6 ps; see r27_spare_cells.rst
 r29,2026-12-21,a26a4b9,metal,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,metal-only rehearsal (inverter pair of two spares on u_ring_node._044_) on r28's layout: signoff run signoff/saury_ttd_metal.toml SIGNOFF PASS 31 passed in 1670 s; frozen base_layers pins pin_order outline 0 changes; 4 nets rerouted; see r29_metal_rehearsal.rst
+r30,2026-12-21,482ed69,signoff,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,release 1.3: .ci/run (783 s) and make signoff in a fresh clone beside the lock with an empty home: SIGNOFF PASS with lock and record 21 of 21 in 2037 s; final DEF equal to r28's; see r30_release_1_3.rst
+r31,2026-12-21,482ed69,release,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1300 s

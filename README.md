@@ -14,7 +14,9 @@ macros and signed off at SS, 0.63 V, 100 C.
 
 Figures of release 1.3 come from sign-off run r28 (`signoff run signoff/saury_ttd.toml --record` on the
 layout built from commit a26a4b9) and the project's own checks on the same layout (`make all` on that
-commit), at 3 Farrow taps. Release 1.2's figures (runs r23 to r26, commit f20ceb3)
+commit), at 3 Farrow taps. The release runs r30 and r31 (`make signoff` and `signoff run
+signoff/saury_ttd.toml --release` in a fresh clone of commit 482ed69, tag v1.3) rebuilt the same layout
+and gave the same figures. Release 1.2's figures (runs r23 to r26, commit f20ceb3)
 stand beside them; release 1.0's (runs r17 to r19, commit 95853f2), which release 1.1 kept, are in the
 specification and the run records. SS is 0.63 V and 100 C, FF the fast corner.
 
@@ -63,7 +65,9 @@ Release 1.3 adds spare cells to the base layers and a metal-only change stage, w
 testbench, the outline, the pins, the macros and the grid of release 1.2. Sign-off run r28 on the layout
 of commit a26a4b9 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt and levels not
 applicable) and wrote the new figures to runs/signoff.csv; the run before it, r27, failed the clock slew
-at TT on spare flops (60.2 ps against 60 ps), which the flow then mended (run record r27).
+at TT on spare flops (60.2 ps against 60 ps), which the flow then mended (run record r27). The release
+runs on commit 482ed69 (tag v1.3) gave SIGNOFF PASS (r30 with the lock and record checks, r31 with
+`--release`, 30 checks passed; frozen, antenna, rebuilt and levels not applicable).
 Every target of release 1.2 holds on the new layout but the channel wire, which is open below. The
 project's own scripts passed on that layout: the spare report with its two bad inputs, clock insertion and
 skew with the SRAM clock pins and the spare flops counted, each SRAM pin against its launching registers
@@ -136,9 +140,15 @@ the outline, the pins, the macro places and the grid are those of release 1.2.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged v1.3. Its release runs from a fresh clone with an empty home folder
-(`.ci/run`, `make signoff` with the record check, `signoff run signoff/saury_ttd.toml --release`, and the
-acceptance trial of the rebuilt hand-off folder) are recorded in run record r30 when they have run.
+Release 1.3 is commit 482ed69, tagged v1.3. From a fresh clone beside the lock with an empty home folder,
+`.ci/run` passed in 783 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the lock and record
+checks (run r30, 2,037 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS with 30
+checks passed (run r31, 1,300 s); see runs/r30_release_1_3.rst. The rebuilt layout is that of run r28, its
+final DEF byte for byte. `make acceptance` and `acceptance-test` passed on the clone's hand-off folder,
+and `make checks-test` passed in the clone, the metal-only stage's refusal tests among them. The hand-off
+folder holds the same files as in release 1.0 (listed below), rebuilt from the new layout: the GDS, netlist, parasitics and timing models changed, the LEF's pins, outline and
+straps did not. doc/layout.png shows the layout of release 1.3 with its spare cells. The metal-only
+rehearsal's variant (run r29) is not released.
 
 ## Changes in release 1.2
 

@@ -305,5 +305,6 @@ include scripts/checks.mk
 include tools/metal.mk
 include flow/metal.mk
 include scripts/release_compare.mk
+include eco/eco.mk
 include tb/Makefile.inc
 include tb/activity.mk

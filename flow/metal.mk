@@ -70,7 +70,7 @@ metal-change-test: $(ECO_RESULTS)/6_final.def
 	done
 	python3 tests/cases/metal_held_net_unrouted.py $(METAL_TEST_DIR)/good/6_0_edit.def \
 	    $(METAL_TEST_DIR)/held/6_0_edit.def clknet_leaf_14_core_clk
-	cp $(METAL_TEST_DIR)/good/metal_nets.txt $(METAL_TEST_DIR)/held/
+	cp $(METAL_TEST_DIR)/good/metal_nets.txt $(METAL_TEST_DIR)/good/dont_touch.txt $(METAL_TEST_DIR)/held/
 	if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	    WORK_HOME=$(CURDIR)/$(METAL_TEST_DIR)/work NUM_CORES=$(THREADS) FLOW_VARIANT=metal \
 	    run RUN_SCRIPT=$(CURDIR)/flow/metal_route.tcl RUN_LOG_NAME_STEM=metal_route_held \

@@ -17,7 +17,8 @@
 # Every statement is checked before anything changes; a refused list changes nothing.
 #
 # In:  METAL_START (routed database), METAL_EDITS (edit list), METAL_REACH (default reach in um)
-# Out: METAL_OUT/6_0_edit.odb and .def, METAL_OUT/metal_nets.txt (nets to route), METAL_OUT/metal_edit.rpt
+# Out: METAL_OUT/6_0_edit.odb and .def, METAL_OUT/metal_nets.txt (nets to route), METAL_OUT/metal_edit.rpt,
+#      METAL_OUT/dont_touch.txt (the cells and nets marked dont_touch, for the route step)
 
 read_db $::env(METAL_START)
 set block [ord::get_db_block]
@@ -31,8 +32,6 @@ proc refuse {line_no text} {
 }
 
 # SPARES
-# A spare is unused while every input but its clock sits on a tie net of its cluster (spare_*_lo*) and
-# its outputs drive nothing.
 proc cell_type {inst} {
     regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} type
     return $type
@@ -42,25 +41,7 @@ proc is_spare {inst} {
     return [string match spare_* [$inst getName]]
 }
 
-proc spare_unused {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        set mterm [$iterm getMTerm]
-        if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-                return 0
-            }
-        } elseif {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "CLK"} {
-            if {$net ne "NULL" && ![string match spare_*_lo* [$net getName]]} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
+source [file join [file dirname [info script]] spare_state.tcl]
 
 # A flop's domain is the clock port that its clock pin reaches back through the tree's buffers,
 # inverters and clock gates, followed by each clock gate on the way, from the port down
@@ -368,6 +349,22 @@ puts [join $report \n]
 
 set channel [open $out/metal_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+
+# The route step reads the design from DEF, which carries no dont_touch, so the marks go with it as a list.
+set marked {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend marked "inst [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend marked "net [$net getName]"
+    }
+}
+set channel [open $out/dont_touch.txt w]
+puts $channel [join $marked \n]
 close $channel
 
 write_db $out/6_0_edit.odb

@@ -6,8 +6,8 @@
 # plain again. METAL_HOLD says which nets are held: 'clock' holds the clock networks (every net from a
 # clock port through buffers, inverters and clock gates to the registers), 'all' holds every net.
 #
-# In:  METAL_OUT/6_0_edit.def, METAL_OUT/metal_nets.txt, METAL_HOLD, METAL_ROUTE_ARGS (extra words for
-#      the detailed route), THREADS
+# In:  METAL_OUT/6_0_edit.def, METAL_OUT/metal_nets.txt, METAL_OUT/dont_touch.txt, METAL_HOLD,
+#      METAL_ROUTE_ARGS (extra words for the detailed route), THREADS
 # Out: METAL_OUT/6_1_fill.odb (the finished variant's database, which the flow's finish then reports and
 #      streams), METAL_OUT/metal_route.rpt
 
@@ -203,6 +203,21 @@ puts [join $report \n]
 if {$cells_after != $cells_before || [llength $unrouted] > 0 || [llength $moved] > 0 || $violations > 0} {
     utl::error FLW 1034 "metal change: the route changed more than wires of the touched nets, see $out/metal_route.rpt"
 }
+
+# DONT_TOUCH
+# The marks of the start database, which the DEF lost, go back on the same cells and nets.
+set channel [open $out/dont_touch.txt]
+set marks [lsearch -all -inline -not [split [read $channel] \n] {}]
+close $channel
+foreach mark $marks {
+    lassign $mark kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        utl::error FLW 1035 "metal change: $kind $name, dont_touch in the start database, is not in the routed design"
+    }
+    $object setDoNotTouch 1
+}
+utl::info FLW 1036 "metal change: dont_touch set again on [llength $marks] cells and nets"
 
 # No fill is placed again: FILLER and DECAP cells are base-layer cells, and they stand as they were.
 write_db $out/6_1_fill.odb

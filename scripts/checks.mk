@@ -1,5 +1,5 @@
 .PHONY: scan-sim xcheck xcheck-rtl checks-test test-scan-cut test-scan-swap test-scan-spare test-scan-enable test-xcheck-reset \
-    test-lane-skew test-slvt-share test-clock-report spare-report spare-report-test
+    test-lane-skew test-slvt-share test-clock-report spare-report spare-report-variant spare-report-test
 
 # NETLIST CHECKS
 # The routed netlist and database are the ECO variant's, which is the one handed off.
@@ -69,15 +69,39 @@ xcheck: xcheck-rtl $(NETLIST)
 	$(call four_state,$(XCHECK_DIR)/netlist)
 
 # SPARE CELLS
-# Spare cells of the routed database by type, clock, unit and cluster, with their reach, ties and keep-outs.
+# Spare cells of the routed database by type, clock, unit and cluster, with their reach, ties and keep-outs,
+# and the spares that metal-only changes took. A layout that carries such changes names the stage's report
+# of each in SPARE_CHANGES (NAME=PATH ...). A variant is read from its own folder, with its own change:
+#
+#   make spare-report-variant SPARE_VARIANT=build/metal/NAME
 SPARE_REPORT := build/backend/checks/spare_report.rpt
+SPARE_CHANGES ?=
+SPARE_LINES := "^(spares take|[0-9]+ of [0-9]+ spares in use|[0-9]+ spares? (is|are) in use, so|farthest logic cell|SPARE REPORT)"
 
 spare-report: $(ROUTED_DB)
 	mkdir -p $(dir $(SPARE_REPORT))
 	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
-	    CHECK_DESIGN=$(abspath $<) CHECK_REPORT=$(CURDIR)/$(SPARE_REPORT) > $(SPARE_REPORT:.rpt=.log) 2>&1 \
-	    || { grep -E "FAIL|Error" $(SPARE_REPORT:.rpt=.log); exit 1; }
-	grep -E "^(spares take|farthest logic cell|SPARE REPORT)" $(SPARE_REPORT)
+	    CHECK_DESIGN=$(abspath $<) CHECK_CHANGES="$(SPARE_CHANGES)" CHECK_REPORT=$(CURDIR)/$(SPARE_REPORT) \
+	    > $(SPARE_REPORT:.rpt=.log) 2>&1 || { grep -E "FAIL|Error" $(SPARE_REPORT:.rpt=.log); exit 1; }
+	grep -E $(SPARE_LINES) $(SPARE_REPORT)
+
+SPARE_VARIANT ?=
+SPARE_VARIANT_NAME = $(notdir $(patsubst %/,%,$(SPARE_VARIANT)))
+SPARE_VARIANT_RESULTS = $(SPARE_VARIANT)/results/asap7/$(TOP)/metal
+SPARE_VARIANT_REPORT = $(CHECKS_DIR)/spares/$(SPARE_VARIANT_NAME).rpt
+
+spare-report-variant:
+	test -n "$(SPARE_VARIANT_NAME)" || { echo "spare-report-variant needs SPARE_VARIANT=build/metal/NAME"; exit 1; }
+	test -f $(SPARE_VARIANT_RESULTS)/6_final.odb -a -f $(SPARE_VARIANT_RESULTS)/metal_edit.rpt \
+	    || { echo "$(SPARE_VARIANT) holds no finished metal-only change"; exit 1; }
+	mkdir -p $(dir $(SPARE_VARIANT_REPORT))
+	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl \
+	    RUN_LOG_NAME_STEM=spare_report_$(SPARE_VARIANT_NAME) CHECK_DESIGN=$(abspath $(SPARE_VARIANT_RESULTS))/6_final.odb \
+	    CHECK_CHANGES="$(SPARE_CHANGES) $(SPARE_VARIANT_NAME)=$(abspath $(SPARE_VARIANT_RESULTS))/metal_edit.rpt" \
+	    CHECK_REPORT=$(abspath $(SPARE_VARIANT_REPORT)) > $(SPARE_VARIANT_REPORT:.rpt=.log) 2>&1 \
+	    || { grep -E "FAIL|Error" $(SPARE_VARIANT_REPORT:.rpt=.log); exit 1; }
+	sed -n '/^used spare/,/ spares in use /p' $(SPARE_VARIANT_REPORT)
+	grep -E $(SPARE_LINES) $(SPARE_VARIANT_REPORT)
 
 # BAD INPUTS
 # Each test passes only when its check fails on a copy that is broken on purpose, and fails in the
@@ -166,8 +190,12 @@ test-clock-report: $(TEST_DIR)/clock_leaf_moved.odb
 	grep -E "^core_clk +registers .*FAIL$$" $(TEST_DIR)/clock_report.rpt
 
 # The full cluster farthest from its neighbours is deleted, which leaves logic beyond reach, and so is the
-# small cluster of channel 3. Each copy must fail on its own rule alone.
-spare-report-test: $(TEST_DIR)/spare_cluster_removed.odb $(TEST_DIR)/spare_channel_removed.odb
+# small cluster of channel 3. A used spare is counted as free where a spare buffer drives a logic gate
+# while its input stays tied and no change names it. The stage's first step makes the rehearsal's edit on
+# the release, and its report given with the release itself names two spares that are unused there. Each
+# case must fail on its own rule alone, and the edited database with its report must pass.
+spare-report-test: $(TEST_DIR)/spare_cluster_removed.odb $(TEST_DIR)/spare_channel_removed.odb \
+    $(TEST_DIR)/spare_drives_logic.odb $(TEST_DIR)/spare_edit/metal_edit.rpt
 	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_cluster \
 	    CHECK_DESIGN=$(abspath $<) CHECK_REPORT=$(abspath $(TEST_DIR)/spare_cluster_removed.rpt) \
 	    > $(TEST_DIR)/spare_report_cluster.log 2>&1; then \
@@ -180,3 +208,29 @@ spare-report-test: $(TEST_DIR)/spare_cluster_removed.odb $(TEST_DIR)/spare_chann
 	    echo "the spare report passed a channel without its small cluster"; exit 1; fi
 	grep -E "^FAIL: channel 3 \(.*\) holds no small cluster$$" $(TEST_DIR)/spare_channel_removed.rpt
 	test "$$(grep -c '^FAIL:' $(TEST_DIR)/spare_channel_removed.rpt)" = 1
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_drives \
+	    CHECK_DESIGN=$(abspath $(word 3,$^)) CHECK_REPORT=$(abspath $(TEST_DIR)/spare_drives_logic.rpt) \
+	    > $(TEST_DIR)/spare_report_drives.log 2>&1; then \
+	    echo "the spare report counted a spare that drives logic as free"; exit 1; fi
+	grep -E "^FAIL: spare_ctrl_bufx2_0 is in use \(Y drives case_spare_load\) but no change report names it$$" \
+	    $(TEST_DIR)/spare_drives_logic.rpt
+	test "$$(grep -c '^FAIL:' $(TEST_DIR)/spare_drives_logic.rpt)" = 1
+	if $(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_named \
+	    CHECK_DESIGN=$(abspath $(ROUTED_DB)) CHECK_CHANGES="inverter_pair=$(abspath $(word 4,$^))" \
+	    CHECK_REPORT=$(abspath $(TEST_DIR)/spare_named_unused.rpt) > $(TEST_DIR)/spare_report_named.log 2>&1; then \
+	    echo "the spare report passed a change whose spares are unused"; exit 1; fi
+	test "$$(grep -cE '^FAIL: change inverter_pair takes spare_ch2_invx2_[01] \(inv_[ab]\), but the database shows it unused$$' \
+	    $(TEST_DIR)/spare_named_unused.rpt)" = 2
+	test "$$(grep -c '^FAIL:' $(TEST_DIR)/spare_named_unused.rpt)" = 2
+	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_edit \
+	    CHECK_DESIGN=$(abspath $(TEST_DIR)/spare_edit/6_0_edit.odb) CHECK_CHANGES="inverter_pair=$(abspath $(word 4,$^))" \
+	    CHECK_REPORT=$(abspath $(TEST_DIR)/spare_edit.rpt) > $(TEST_DIR)/spare_report_edit.log 2>&1 \
+	    || { grep FAIL $(TEST_DIR)/spare_edit.rpt; echo "the spare report failed the edited release"; exit 1; }
+	test "$$(grep -cE '^spare_ch2_invx2_[01] +spare_ch2 +INVx2 +- +inverter_pair +inv_[ab]$$' $(TEST_DIR)/spare_edit.rpt)" = 2
+
+$(TEST_DIR)/spare_edit/metal_edit.rpt: $(ROUTED_DB) flow/metal_edit.tcl flow/spare_state.tcl \
+    tests/cases/metal_inverter_pair.edits
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(CHECKS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_edit.tcl RUN_LOG_NAME_STEM=spare_edit \
+	    METAL_START=$(abspath $<) METAL_EDITS=$(CURDIR)/tests/cases/metal_inverter_pair.edits \
+	    METAL_OUT=$(abspath $(@D)) > $(TEST_DIR)/spare_edit.log 2>&1 || { tail -5 $(TEST_DIR)/spare_edit.log; exit 1; }

@@ -1,5 +1,6 @@
 # DESIGN
 read_db $::env(CHECK_DESIGN)
+source $::env(PROJECT_DIR)/flow/spare_state.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set lines {}
@@ -31,7 +32,7 @@ proc finish {} {
 }
 
 proc centre {inst} {
-    upvar dbu dbu
+    upvar #0 dbu dbu
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -45,6 +46,19 @@ proc area {inst} {
 proc inside {x y box} {
     lassign $box left bottom right top
     return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+
+proc cell_type {inst} {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} type
+    return $type
+}
+
+proc is_tie {inst} {
+    return [string match TIE* [[$inst getMaster] getName]]
+}
+
+proc cluster_of {name} {
+    return [lindex [regexp -inline {^spare_[a-z0-9]+} $name] 0]
 }
 
 # CLUSTER MIX
@@ -81,6 +95,116 @@ if {![llength $spares]} {
     finish
 }
 
+# USED AND UNUSED
+# Used and unused are told apart by the metal-only stage's own test. Tie cells belong to the mix but are
+# never taken.
+set used [dict create]
+set takeable 0
+foreach inst $spares {
+    if {[is_tie $inst]} {
+        continue
+    }
+    incr takeable
+    if {![spare_unused $inst]} {
+        dict set used [$inst getName] $inst
+    }
+}
+set variant [expr {[dict size $used] > 0}]
+
+proc off_ties {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1} {
+                lappend pins "$pin drives [$net getName]"
+            }
+        } elseif {$pin ne "CLK" && ![string match spare_*_lo* [$net getName]]} {
+            lappend pins "$pin on [$net getName]"
+        }
+    }
+    return [join $pins {, }]
+}
+
+# CHANGES
+# CHECK_CHANGES lists the metal-only changes that the layout carries, each as NAME=PATH, where PATH is the
+# stage's report of that change. Its table names every spare that the change took.
+set taken [dict create]
+set change_names {}
+set entries [expr {[info exists ::env(CHECK_CHANGES)] ? [regexp -all -inline {\S+} $::env(CHECK_CHANGES)] : {}}]
+foreach entry $entries {
+    if {![regexp {^([A-Za-z0-9_.-]+)=(.+)$} $entry -> change path]} {
+        fail "change entry $entry is not NAME=PATH"
+        continue
+    }
+    if {$change in $change_names} {
+        fail "change $change is given twice"
+        continue
+    }
+    lappend change_names $change
+    if {![file readable $path]} {
+        fail "change $change: no report $path"
+        continue
+    }
+    set channel [open $path]
+    set report_lines [split [read -nonewline $channel] \n]
+    close $channel
+    if {![string match "Metal-only change: *" [lindex $report_lines 0]]} {
+        fail "change $change: $path is not a report of the metal-only stage"
+        continue
+    }
+
+    set state header
+    set line_no 1
+    foreach text [lrange $report_lines 1 end] {
+        incr line_no
+        if {$state eq "header"} {
+            if {[regexp {^label +spare +type +domain +near +distance_um$} $text]} {
+                set state rows
+            } elseif {$text ne ""} {
+                fail "change $change: unparsed line $line_no of $path"
+            }
+            continue
+        }
+        if {$state eq "summary"} {
+            if {![regexp {^([0-9]+ new nets, [0-9]+ spare pins connected, [0-9]+ logic pins moved|[0-9]+ nets to route again:|  \S+|)$} $text]} {
+                fail "change $change: unparsed line $line_no of $path"
+            }
+            continue
+        }
+        if {$text eq ""} {
+            set state summary
+            continue
+        }
+        set words [regexp -all -inline {\S+} $text]
+        if {[llength $words] != 6 || ![string is double -strict [lindex $words 5]]} {
+            fail "change $change: unparsed line $line_no of $path"
+            continue
+        }
+        lassign $words label name type domain
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name] || [is_tie $inst]} {
+            fail "change $change takes $name ($label), which is not a spare of the design"
+        } elseif {[dict exists $taken $name]} {
+            fail "change $change takes $name ($label), which change [lindex [dict get $taken $name] 0] took already"
+        } elseif {[cell_type $inst] ne $type} {
+            fail "change $change takes $name ($label) as $type, but it is [cell_type $inst]"
+        } else {
+            dict set taken $name [list $change $label $domain]
+            if {![dict exists $used $name]} {
+                fail "change $change takes $name ($label), but the database shows it unused"
+            }
+        }
+    }
+    if {$state eq "header"} {
+        fail "change $change: $path has no table of taken spares"
+    }
+}
+
 # BY TYPE
 set types [dict create]
 set spare_area 0.0
@@ -88,17 +212,38 @@ foreach inst $spares {
     dict lappend types [[$inst getMaster] getName] $inst
     set spare_area [expr {$spare_area + [area $inst]}]
 }
-line [format "%-24s %6s %9s" cell count area_um2]
+line [format "%-24s %6s %5s %9s" cell count used area_um2]
 foreach type [lsort [dict keys $types]] {
     set total 0.0
+    set in_use 0
     foreach inst [dict get $types $type] {
         set total [expr {$total + [area $inst]}]
+        incr in_use [dict exists $used [$inst getName]]
     }
-    line [format "%-24s %6d %9.2f" $type [llength [dict get $types $type]] $total]
+    line [format "%-24s %6d %5d %9.2f" $type [llength [dict get $types $type]] $in_use $total]
 }
-line [format "%-24s %6d %9.2f" total [llength $spares] $spare_area]
+line [format "%-24s %6d %5d %9.2f" total [llength $spares] [dict size $used] $spare_area]
 line [format "spares take %.2f%% of %.1f um2 of standard cells (fill, tap and decap cells left out)" \
     [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+line ""
+
+# USED SPARES
+# Every used spare must be taken by one of the given changes, or it would be counted as free.
+if {$variant} {
+    line [format "%-24s %-12s %-8s %-34s %-16s %s" "used spare" cluster type domain change label]
+}
+foreach name [lsort -dictionary [dict keys $used]] {
+    set inst [dict get $used $name]
+    if {[dict exists $taken $name]} {
+        lassign [dict get $taken $name] change label domain
+    } else {
+        lassign {- - -} change label domain
+        fail "$name is in use ([off_ties $inst]) but no change report names it"
+    }
+    line [format "%-24s %-12s %-8s %-34s %-16s %s" $name [cluster_of $name] [cell_type $inst] $domain $change $label]
+}
+set change_text [expr {[llength $change_names] ? "changes given: [join $change_names {, }]" : "no change given"}]
+line "[dict size $used] of $takeable spares in use (tie cells left out), $change_text"
 line ""
 
 # CLOCK DOMAINS
@@ -194,18 +339,23 @@ foreach lane {0 1 2 3} {
 line ""
 
 # TIES AND DONT_TOUCH
-# Every spare input but the clock is on a net driven by a tie cell, no tie net drives more than 20 inputs,
-# and every spare but the flops is dont_touch, so that repair neither removes nor resizes them.
+# Every input of an unused spare but the clock is on a net driven by a tie cell, no tie net drives more
+# than 20 inputs, and every spare but the flops is dont_touch, so that repair neither removes nor resizes
+# them. A used flop keeps SE and SI on its ties, which hold it off the scan chains.
 set tie_limit 20
 set tie_nets [dict create]
 foreach inst $spares {
     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    set in_use [dict exists $used [$inst getName]]
     if {!$flop && ![$inst isDoNotTouch]} {
         fail "[$inst getName] is not dont_touch"
     }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin eq "CLK"} {
+            continue
+        }
+        if {$in_use && !($flop && $pin in {SI SE})} {
             continue
         }
         set net [$iterm getNet]
@@ -358,7 +508,7 @@ foreach inst $spares {
     }
     dict lappend unit_cells $unit $inst
 }
-line [format "%-12s %6s %9s" unit cells area_um2]
+line [format "%-12s %6s %5s %9s" unit cells used area_um2]
 set unit_names {lane0 lane1 lane2 lane3}
 for {set index 0} {$index < [llength $channels]} {incr index} {
     lappend unit_names "channel $index"
@@ -369,26 +519,35 @@ foreach unit [concat $unit_names tracking elsewhere] {
     if {[dict exists $unit_cells $unit]} {
         set members [dict get $unit_cells $unit]
     }
+    set in_use 0
     foreach inst $members {
         set total [expr {$total + [area $inst]}]
+        incr in_use [dict exists $used [$inst getName]]
     }
-    line [format "%-12s %6d %9.2f" $unit [llength $members] $total]
+    line [format "%-12s %6d %5d %9.2f" $unit [llength $members] $in_use $total]
 }
 line ""
 
 # CLUSTERS
+# A cluster is placed whole when its cells match the mix by name, and complete when in addition none of
+# them is used.
 set full_centres {}
+set placed_centres {}
 set small_clusters {}
-line [format "%-12s %-5s %5s %8s %8s %-8s %s" cluster kind cells x_um y_um complete "flop clock"]
+line [format "%-12s %-5s %5s %5s %8s %8s %-8s %s" cluster kind cells used x_um y_um complete "flop clock"]
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set kind [expr {[regexp {^spare_ch[0-9]+$} $cluster] ? "small" : "full"}]
     set counts [dict create]
+    set used_counts [dict create]
     set sum_x 0.0
     set sum_y 0.0
     set members [dict get $clusters $cluster]
     foreach member $members {
         lassign $member inst type
         dict incr counts $type
+        if {[dict exists $used [$inst getName]]} {
+            dict incr used_counts $type
+        }
         lassign [centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -408,73 +567,128 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
             lappend missing "$type [dict get $counts $type] of 0"
         }
     }
-    set complete [expr {[llength $missing] ? "no" : "yes"}]
+    set in_use [::tcl::mathop::+ 0 {*}[dict values $used_counts]]
+    set placed [expr {[llength $missing] == 0}]
+    set complete [expr {$placed && $in_use == 0 ? "yes" : "no"}]
     set clocks [expr {[dict exists $flop_clocks $cluster] ? [lsort -unique [dict get $flop_clocks $cluster]] : "-"}]
-    line [format "%-12s %-5s %5d %8.2f %8.2f %-8s %s" $cluster $kind [llength $members] $x $y $complete [join $clocks]]
+    line [format "%-12s %-5s %5d %5d %8.2f %8.2f %-8s %s" $cluster $kind [llength $members] $in_use $x $y $complete \
+        [join $clocks]]
     if {[llength $missing]} {
         line "    incomplete: [join $missing {, }]"
     }
-    if {$kind eq "full" && $complete eq "yes"} {
-        lappend full_centres [list $cluster $x $y]
-    } elseif {$kind eq "small"} {
-        lappend small_clusters [list $cluster $x $y $complete [lmap member $members {lindex $member 0}]]
+    if {$in_use} {
+        line "    used: [join [lmap {type count} [lsort -stride 2 $used_counts] {list $count $type}] {, }]"
+    }
+    if {$kind eq "full"} {
+        if {$placed} {
+            lappend placed_centres [list $cluster $x $y]
+        }
+        if {$complete eq "yes"} {
+            lappend full_centres [list $cluster $x $y]
+        }
+    } else {
+        lappend small_clusters [list $cluster $x $y $placed $complete [lmap member $members {lindex $member 0}]]
     }
 }
-line "[llength $full_centres] complete full clusters of [dict size $clusters] clusters"
+set text "[llength $full_centres] complete full clusters of [dict size $clusters] clusters"
+set partly [expr {[llength $placed_centres] - [llength $full_centres]}]
+if {$partly} {
+    append text ", $partly more placed whole with cells in use"
+}
+line $text
 line ""
 
 # DISTANCE
 # Every logic cell outside the channels must lie within 20 um (Manhattan) of the centre of a complete
-# full cluster, so that a fix anywhere has a full cluster in reach.
+# full cluster, so that a fix anywhere has a full cluster in reach. On a variant the rule is held on the
+# clusters placed whole, which a change in metal cannot undo, and the reach of the complete clusters is
+# reported as what is left for the next change.
 set distance_limit 20.0
-set worst -1.0
-set worst_cell ""
-set worst_cluster ""
-set measured 0
+set points {}
 foreach inst $logic {
     lassign [centre $inst] x y
-    if {[channel_of $x $y] >= 0} {
-        continue
+    if {[channel_of $x $y] < 0} {
+        lappend points [list $inst $x $y]
     }
-    incr measured
-    set nearest inf
-    set nearest_cluster ""
-    foreach entry $full_centres {
-        lassign $entry cluster cluster_x cluster_y
-        set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set nearest_cluster $cluster
+}
+
+proc farthest {points centres} {
+    set worst -1.0
+    set worst_cell ""
+    set worst_cluster ""
+    foreach point $points {
+        lassign $point inst x y
+        set nearest inf
+        set nearest_cluster ""
+        foreach entry $centres {
+            lassign $entry cluster cluster_x cluster_y
+            set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_cluster $cluster
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell $inst
+            set worst_cluster $nearest_cluster
         }
     }
-    if {$nearest > $worst} {
-        set worst $nearest
-        set worst_cell $inst
-        set worst_cluster $nearest_cluster
-    }
-}
-if {$worst_cell eq ""} {
-    fail "no logic cell outside the channels"
-} elseif {![llength $full_centres]} {
-    fail "no complete full cluster"
-} else {
     lassign [centre $worst_cell] x y
-    set text [format "%s at (%.2f, %.2f) is %.2f um from %s, the nearest complete full cluster" \
-        [$worst_cell getName] $x $y $worst $worst_cluster]
-    if {$worst > $distance_limit} {
-        fail "$text, over $distance_limit um"
+    return [list $worst [format "%s at (%.2f, %.2f) is %.2f um from %s" [$worst_cell getName] $x $y $worst \
+        $worst_cluster]]
+}
+
+if {![llength $points]} {
+    fail "no logic cell outside the channels"
+} elseif {!$variant} {
+    line "no spare is in use, so the $distance_limit um rule is judged on the complete full clusters"
+    if {![llength $full_centres]} {
+        fail "no complete full cluster"
     } else {
-        line "farthest logic cell: $text"
+        lassign [farthest $points $full_centres] worst text
+        append text ", the nearest complete full cluster"
+        if {$worst > $distance_limit} {
+            fail "$text, over $distance_limit um"
+        } else {
+            line "farthest logic cell: $text"
+        }
+    }
+} else {
+    set count [expr {[dict size $used] == 1 ? "1 spare is" : "[dict size $used] spares are"}]
+    line "$count in use, so the $distance_limit um rule is judged on the full clusters placed whole, and\
+        the reach of the complete ones is what is left"
+    if {![llength $placed_centres]} {
+        fail "no full cluster placed whole"
+    } else {
+        lassign [farthest $points $placed_centres] worst text
+        append text ", the nearest full cluster placed whole"
+        if {$worst > $distance_limit} {
+            fail "$text, over $distance_limit um"
+        } else {
+            line "farthest logic cell, clusters placed whole: $text"
+        }
+    }
+    if {![llength $full_centres]} {
+        line "no complete full cluster is left"
+    } else {
+        lassign [farthest $points $full_centres] worst text
+        line "farthest logic cell: $text, the nearest complete full cluster"
+        if {$worst > $distance_limit} {
+            line "    beyond $distance_limit um, so a change there can no longer take a whole cluster within reach"
+        }
     }
 }
-line "$measured logic cells outside the channels measured against [llength $full_centres] clusters"
+line "[llength $points] logic cells outside the channels measured against [llength $full_centres] complete\
+    full clusters"
 line ""
 
 # SMALL CLUSTERS
-# Each channel holds one complete small cluster, every cell of it inside the channel and its centre in the
-# northern 10 um.
+# Each channel holds one small cluster placed whole, every cell of it inside the channel and its centre in
+# the northern 10 um. On a layout without used spares it must also be complete; on a variant its used
+# cells are reported.
 set north_limit 10.0
-line [format "%-8s %-12s %12s %s" channel cluster north_um macros]
+line [format "%-8s %-12s %12s %6s %s" channel cluster north_um unused macros]
 set index 0
 foreach channel $channels {
     lassign $channel left bottom right top macro_pair
@@ -487,15 +701,22 @@ foreach channel $channels {
         }
     }
     if {$found eq ""} {
-        line [format "%-8d %-12s %12s %s" $index - - $macro_pair]
+        line [format "%-8d %-12s %12s %6s %s" $index - - - $macro_pair]
         fail "channel $index ($macro_pair) holds no small cluster"
         incr index
         continue
     }
-    lassign $found cluster x y complete members
+    lassign $found cluster x y placed complete members
     set north [expr {$top - $y}]
-    line [format "%-8d %-12s %12.2f %s" $index $cluster $north $macro_pair]
-    if {$complete ne "yes"} {
+    set cells 0
+    set in_use 0
+    foreach inst $members {
+        incr cells [expr {![is_tie $inst]}]
+        incr in_use [dict exists $used [$inst getName]]
+    }
+    set unused "[expr {$cells - $in_use}]/$cells"
+    line [format "%-8d %-12s %12.2f %6s %s" $index $cluster $north $unused $macro_pair]
+    if {!$placed || ($complete ne "yes" && !$variant)} {
         fail "channel $index: $cluster is not complete"
     }
     foreach inst $members {
@@ -509,6 +730,7 @@ foreach channel $channels {
     }
     incr index
 }
+line "unused: spares of the cluster that no change has taken, tie cells left out"
 line ""
 
 # VERDICT

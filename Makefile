@@ -5,9 +5,11 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route final views layout-checks handoff picture signoff early check-floorplan \
+.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base picture signoff early check-floorplan \
     check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
-all: handoff scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
+# Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
+BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
+all: $(BASE_CHECKS) change-checks
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
@@ -115,24 +117,34 @@ layout-checks: views region-report spare-report
 # HAND-OFF
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the
 # constraints of both modes written flat, the pin order and the lane capture skew report, in one folder
-# for the top-level owner.
+# for the top-level owner. The GDS goes without the date stamps of its headers, so that a rebuild from one
+# commit gives the same file. Release 1.4's hand-off is the metal-only change's (make handoff, in
+# eco/eco.mk); release 1.3's layout, which the change is made on, gets its own (make handoff-base).
 HANDOFF ?= build/handoff/$(TOP)
+HANDOFF_BASE ?= build/handoff/$(TOP)_base
 VIEWS := build/backend/views
-MODELS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-handoff: layout-checks
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(HANDOFF)/
-	cp $(MODELS) $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(HANDOFF)/
-	for mode in func shift; do \
-	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
-	        SDC_DESIGN=$(ECO_RESULTS)/6_final.odb SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
-	        SDC_OUT=$(abspath $(HANDOFF))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
-	done
-	if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(HANDOFF)/$(TOP)_*.sdc; then \
-	    echo "the hand-off SDC still calls the sign-off helpers"; exit 1; fi
-	cp flow/pin_order.txt $(HANDOFF)/$(TOP)_pin_order.txt
-	cp build/backend/checks/lane_skew.rpt $(HANDOFF)/$(TOP)_lane_capture_skew.rpt
-	ls $(HANDOFF)
+models = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/$(TOP)_$(mode)_$(corner).lib))
+
+# $(call handoff_folder,views folder,routed database,lane skew report,hand-off folder)
+define handoff_folder
+rm -rf $(4) && mkdir -p $(4)
+python3 scripts/gds_dates.py $(1)/$(TOP).gds $(4)/$(TOP).gds
+cp $(1)/$(TOP).lef $(1)/$(TOP).v $(4)/
+cp $(call models,$(1)) $(1)/$(TOP)_slow.spef $(1)/$(TOP)_fast.spef $(4)/
+for mode in func shift; do \
+    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
+        SDC_DESIGN=$(abspath $(2)) SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
+        SDC_OUT=$(abspath $(4))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
+done
+if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(4)/$(TOP)_*.sdc; then \
+    echo "the hand-off SDC still calls the sign-off helpers"; exit 1; fi
+cp flow/pin_order.txt $(4)/$(TOP)_pin_order.txt
+cp $(3) $(4)/$(TOP)_lane_capture_skew.rpt
+ls $(4)
+endef
+
+handoff-base: layout-checks
+	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,build/backend/checks/lane_skew.rpt,$(HANDOFF_BASE))
 
 # ACCEPTANCE
 # The top-level owner's trial of a hand-off folder, from that folder and the installed kit alone: the
@@ -216,8 +228,11 @@ picture: $(ECO_RESULTS)/6_final.def
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command and the project's own checks.
-signoff: handoff scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
+# Both are signed off, one after the other: release 1.3's layout and the change made on it, which is
+# release 1.4 and the hand-off.
+signoff: $(BASE_CHECKS)
 	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory change-signoff THREADS=$(THREADS)
 
 # CHECKS
 # Sign-off's early run holds the placed design's constraints and taps to the limits in every mode.

@@ -36,3 +36,106 @@ $(CHANGE_NETLIST): $(STAMPS)/change_synth.hash | $(CHANGE_DESIGN)
 	rm -rf $(CHANGE_SYNTH) && mkdir -p $(CHANGE_SYNTH)
 	$(call synthesize,$(TOP),$(CHANGE_RTL),sdc/saury_ttd_flow.sdc,$(CHANGE_SYNTH),$(THREADS))
 	grep -E "FLOW-040|cells|registers|area" $(CHANGE_SYNTH)/results.txt $(CHANGE_SYNTH)/synth.log | head -8
+
+# THE METAL-ONLY CHANGE
+# eco/lane_tracked.edits on release 1.3's routed database, through the metal-only stage in its own folder.
+# The stage reruns when the release's layout, the edit list or the stage's scripts change in content.
+.PHONY: change-layout change-equivalence change-edit-equivalence
+CHANGE_EDITS := eco/lane_tracked.edits
+CHANGE_WORK := build/metal/$(CHANGE_NAME)
+CHANGE_RESULTS := $(CHANGE_WORK)/results/asap7/$(TOP)/metal
+$(eval $(call hash_rule,change_layout,$(ECO_RESULTS)/6_final.def $(CHANGE_EDITS) flow/metal_edit.tcl \
+    flow/metal_route.tcl flow/metal.mk tools/metal.mk flow/config.mk,$(PNR_VERSION) $(THREADS)))
+
+change-layout: $(CHANGE_RESULTS)/6_final.def
+$(CHANGE_RESULTS)/6_final.def: $(STAMPS)/change_layout.hash
+	$(MAKE) --no-print-directory metal-change METAL_NAME=$(CHANGE_NAME) METAL_EDITS=$(CHANGE_EDITS) METAL_HOLD=clock \
+	    THREADS=$(THREADS)
+
+# EQUIVALENCE OF THE CHANGE
+# The variant's routed netlist against the patched RTL, with the patched RTL's synthesis stages as hints.
+# The same check runs on the edit step's database alone, before any routing, to prove a new edit list early.
+CHANGE_EQUIV_DIR := $(CHANGE_DIR)/equivalence
+$(CHANGE_DIR)/equivalence_%/in/net.v: | $(CHANGE_NETLIST)
+	rm -rf $(CHANGE_DIR)/equivalence_$* && mkdir -p $(@D)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist_change_$* \
+	    NETLIST_DB=$(abspath $(CHANGE_EQUIV_DB)) NETLIST_OUT=$(abspath $@) > $(CHANGE_DIR)/netlist_$*.log
+
+change-equivalence: $(CHANGE_RESULTS)/6_final.def $(CHANGE_NETLIST)
+	rm -rf $(CHANGE_DIR)/equivalence_routed
+	$(MAKE) --no-print-directory $(CHANGE_DIR)/equivalence_routed/in/net.v CHANGE_EQUIV_DB=$(CHANGE_RESULTS)/6_final.odb
+	$(call equivalence,$(TOP),$(CHANGE_RTL),$(CHANGE_DIR)/equivalence_routed,$(CLOCKS),$(THREADS),$(CHANGE_SYNTH)/stages)
+
+CHANGE_EDIT_DB ?= $(CHANGE_DIR)/edit/6_0_edit.odb
+change-edit-equivalence: $(CHANGE_NETLIST)
+	rm -rf $(CHANGE_DIR)/edit $(CHANGE_DIR)/equivalence_edit
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_edit.tcl RUN_LOG_NAME_STEM=metal_edit_change \
+	    METAL_START=$(ECO_RESULTS)/6_final.odb METAL_EDITS=$(abspath $(CHANGE_EDITS)) \
+	    METAL_OUT=$(abspath $(CHANGE_DIR)/edit) > $(CHANGE_DIR)/edit.log 2>&1 || { tail -5 $(CHANGE_DIR)/edit.log; exit 1; }
+	$(MAKE) --no-print-directory $(CHANGE_DIR)/equivalence_edit/in/net.v CHANGE_EQUIV_DB=$(CHANGE_EDIT_DB)
+	$(call equivalence,$(TOP),$(CHANGE_RTL),$(CHANGE_DIR)/equivalence_edit,$(CLOCKS),$(THREADS),$(CHANGE_SYNTH)/stages)
+
+# VIEWS AND REPORTS OF THE CHANGE
+# The metal-only stage starts its work folder afresh, so views and reports that are missing are made again.
+.PHONY: change-views change-timing change-spare-report change-reports handoff change-outline change-scan-sim \
+    change-checks change-signoff
+CHANGE_VIEWS := $(CHANGE_WORK)/views
+CHANGE_CHECKS := $(CHANGE_WORK)/checks
+
+change-views: $(CHANGE_VIEWS)/$(TOP)_fast.spef
+$(CHANGE_VIEWS)/$(TOP)_fast.spef: $(CHANGE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory metal-checks METAL_NAME=$(CHANGE_NAME) THREADS=$(THREADS)
+
+# Every net that the edit list made or reconnected, at SS and at FF with the views' parasitics, setup and
+# hold, one corner a session.
+change-timing: $(CHANGE_VIEWS)/$(TOP)_fast.spef
+	for corner in slow fast; do \
+	    $(METAL_FLOW) METAL_NAME=$(CHANGE_NAME) run RUN_SCRIPT=$(CURDIR)/scripts/metal_timing.tcl \
+	        RUN_LOG_NAME_STEM=metal_timing_$$corner CHECK_CORNER=$$corner \
+	        CHECK_DESIGN=$(abspath $(CHANGE_RESULTS))/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
+	        CHECK_SPEF=$(abspath $(CHANGE_VIEWS))/$(TOP)_$$corner.spef \
+	        CHECK_NETS=$(abspath $(CHANGE_RESULTS))/metal_nets.txt \
+	        CHECK_REPORT=$(abspath $(CHANGE_CHECKS))/metal_timing_$$corner.rpt > /dev/null || exit 1; \
+	    grep -E "^(worst|nets without|METAL TIMING)" $(CHANGE_CHECKS)/metal_timing_$$corner.rpt; \
+	done
+
+change-spare-report: $(CHANGE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory spare-report-variant SPARE_VARIANT=$(CHANGE_WORK) THREADS=$(THREADS)
+
+# The clock and lane skew reports of the change against release 1.3's: only the lines that name the
+# database or its parasitics may differ.
+change-reports: change-views
+	for report in clock_tree.rpt clock_tree_fast.rpt lane_skew.rpt; do \
+	    test -s $(CHANGE_CHECKS)/$$report || { echo "no $(CHANGE_CHECKS)/$$report"; exit 1; }; \
+	    test -s build/backend/checks/$$report || { echo "no build/backend/checks/$$report"; exit 1; }; \
+	    if diff build/backend/checks/$$report $(CHANGE_CHECKS)/$$report > $(CHANGE_CHECKS)/$$report.diff; then \
+	        echo "$$report: the same as release 1.3's"; \
+	    else \
+	        echo "$$report: differs from release 1.3's"; cat $(CHANGE_CHECKS)/$$report.diff; exit 1; \
+	    fi; \
+	done
+
+handoff: change-views change-spare-report
+	$(call handoff_folder,$(CHANGE_VIEWS),$(CHANGE_RESULTS)/6_final.odb,$(CHANGE_CHECKS)/lane_skew.rpt,$(HANDOFF))
+
+# Die, pins, macros and grid of the change against release 1.0's record, as for every release.
+change-outline: handoff
+	$(MAKE) --no-print-directory check-release-outline RELEASE_LEF=$(HANDOFF)/$(TOP).lef \
+	    RELEASE_DEF=$(CHANGE_RESULTS)/6_final.def
+
+# Scan shift through every chain of the change's routed netlist, which must trace the chains of 1.3.
+change-scan-sim: $(CHANGE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-sim ROUTED_DIR=$(CHANGE_RESULTS) CHECKS_DIR=$(CHANGE_DIR)/checks THREADS=$(THREADS)
+	test -s build/checks/scan/routed/chains.txt || $(MAKE) --no-print-directory build/checks/scan/routed/chains.txt
+	cmp build/checks/scan/routed/chains.txt $(CHANGE_DIR)/checks/scan/routed/chains.txt
+	echo "change-scan-sim: the change's chains are those of release 1.3"
+
+# CHECKS AND SIGN-OFF OF THE CHANGE
+# The change's own sign-off configuration takes the patched RTL and bench, the resynthesized netlist and the
+# variant's layout, and [frozen] holds the variant to release 1.3's base layers. Its run has a folder of
+# its own, since both configurations carry the design's name.
+CHANGE_SIGNOFF := $(CHANGE_DIR)/signoff
+change-checks: handoff change-timing change-equivalence change-scan-sim change-outline change-reports
+
+change-signoff: change-checks
+	signoff run signoff/$(TOP)_lane_tracked.toml --out $(CHANGE_SIGNOFF)

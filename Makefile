@@ -219,12 +219,8 @@ acceptance-test:
 	echo "acceptance-test: the trial failed on both bad copies, each for its own fault"
 
 # LAYOUT PICTURE
-# doc/layout.png is committed; this draws it again from the final DEF.
+# doc/layout.png is committed; make picture (in eco/eco.mk) draws it again from release 1.4's layout.
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-picture: $(ECO_RESULTS)/6_final.def
-	python3 scripts/layout_image.py $< doc/layout.png 720 \
-	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, the sign-off command and the project's own checks.

@@ -1,5 +1,6 @@
 """Placement picture of the final DEF for the README: standard cells coloured by unit, macros in grey, spare
-cells in black with a black square round each spare cluster."""
+cells in black with a black square round each spare cluster. With --used and the metal-only stage's edit
+report, the spares that the change took are drawn in red, and so is the square of each cluster they are in."""
 import re
 import struct
 import sys
@@ -9,6 +10,19 @@ import numpy as np
 
 def_file, png, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 lef_files = sys.argv[4:]
+used = set()
+if lef_files[:1] == ["--used"]:
+    report, lef_files = lef_files[1], lef_files[2:]
+    lines = open(report).read().splitlines()
+    if not any(line.startswith("label ") for line in lines):
+        sys.exit(f"layout_image: {report} is not an edit report of the metal-only stage")
+    for line in lines[lines.index(next(line for line in lines if line.startswith("label "))) + 1:]:
+        words = line.split()
+        if not words:
+            break
+        used.add(words[1].replace("\\", ""))
+    if not used:
+        sys.exit(f"layout_image: {report} names no spare")
 
 # CELL SIZES
 sizes = {}
@@ -36,6 +50,7 @@ groups = [
 ]
 other = (205, 205, 205)
 spare_colour = (0, 0, 0)
+used_colour = (230, 0, 0)
 spare_pattern = re.compile(r"^spare_(.+?)_[a-z0-9]+_\d+$")
 macro_colour = (90, 90, 90)
 
@@ -50,6 +65,7 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)")
 macros = []
 clusters = {}
+taken = set()
 for match in pattern.finditer(components):
     name, master, x, y, orient = match.groups()
     if master not in sizes or master.startswith(("FILLER", "TAP", "DECAP")):
@@ -67,17 +83,24 @@ for match in pattern.finditer(components):
     if spare:
         clusters.setdefault(spare.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
         colour = spare_colour
+        if name.replace("\\", "") in used:
+            colour = used_colour
+            taken.add(spare.group(1))
     else:
         colour = next((c for expression, c in groups if re.search(expression, name.replace("\\", ""))), other)
     image[box[1]:box[3], box[0]:box[2]] = colour
-for points in clusters.values():
+for cluster, points in clusters.items():
     cx = int(sum(p[0] for p in points) / len(points))
     cy = int(sum(p[1] for p in points) / len(points))
-    half = 6
+    half = 8 if cluster in taken else 6
+    colour = used_colour if cluster in taken else spare_colour
     left, right = max(cx - half, 0), min(cx + half, width - 1)
     top, bottom = max(cy - half, 0), min(cy + half, height - 1)
-    image[top:bottom + 1, [left, right]] = spare_colour
-    image[[top, bottom], left:right + 1] = spare_colour
+    image[top:bottom + 1, [left, right]] = colour
+    image[[top, bottom], left:right + 1] = colour
+    if cluster in taken:
+        image[top + 1:bottom, [left + 1, right - 1]] = colour
+        image[[top + 1, bottom - 1], left + 1:right] = colour
 for left, top, right, bottom in macros:
     image[top:bottom, left:right] = macro_colour
     image[top:bottom, left:left + 1] = 0
@@ -96,4 +119,8 @@ with open(png, "wb") as out:
     out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     out.write(chunk(b"IEND", b""))
-print(f"placement picture {png}: {width} x {height} pixels, {len(macros)} macros, {len(clusters)} spare clusters")
+missing = used - {name.replace("\\", "") for name in re.findall(r"-\s+(spare_\S+)", components)}
+if missing:
+    sys.exit(f"layout_image: the DEF has no cell {sorted(missing)[0]} of the edit report")
+print(f"placement picture {png}: {width} x {height} pixels, {len(macros)} macros, {len(clusters)} spare clusters, "
+      f"{len(used)} spares of the change in {len(taken)} clusters")

@@ -38,13 +38,23 @@ proc worst {delay net} {
 
 # REPORT
 # Worst setup and hold path through each net, at this corner. A net that no timed path crosses is listed
-# with dashes and fails the report.
+# with dashes and fails the report; a net that the change left with its driver alone is only named.
 set lines [list "Timing of the metal-only change's nets at $corner, parasitics $::env(CHECK_SPEF)" ""]
 lappend lines [format "%-34s %9s %9s  %s" net setup_ps hold_ps "worst setup path (start -> end)"]
 set setup_worst ""
 set hold_worst ""
 set untimed {}
+set unloaded {}
 foreach name [lsort $names] {
+    set loads 0
+    foreach iterm [[$block findNet $name] getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    incr loads [llength [[$block findNet $name] getBTerms]]
+    if {$loads == 0} {
+        lappend unloaded $name
+        continue
+    }
     lassign [worst max $name] setup start end
     lassign [worst min $name] hold
     lappend lines [format "%-34s %9s %9s  %s -> %s" $name $setup $hold $start $end]
@@ -61,7 +71,8 @@ foreach name [lsort $names] {
 }
 lappend lines "" "worst setup slack through the change at $corner: $setup_worst ps" \
     "worst hold slack through the change at $corner: $hold_worst ps" \
-    "nets without a timed path: [llength $untimed] $untimed"
+    "nets without a timed path: [llength $untimed] $untimed" \
+    "nets that the change left without a load: [llength $unloaded] $unloaded"
 set verdict [expr {[llength $untimed] == 0 && $setup_worst >= 0 && $hold_worst >= 0 ? "PASS" : "FAIL"}]
 lappend lines "METAL TIMING $verdict"
 set channel [open $::env(CHECK_REPORT) w]

@@ -302,6 +302,8 @@ ci: ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6
+	$(MAKE) --no-print-directory change-src
+	signoff run signoff/$(TOP)_lane_tracked.toml --only design,bench -j 6 --out build/eco/ci_signoff
 
 ci-flow: versions place equivalence early check-floorplan check-floorplan-test
 
@@ -317,5 +319,6 @@ include tools/metal.mk
 include flow/metal.mk
 include scripts/release_compare.mk
 include eco/eco.mk
+include eco/bench.mk
 include tb/Makefile.inc
 include tb/activity.mk

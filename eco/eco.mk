@@ -78,6 +78,7 @@ change-edit-equivalence: $(CHANGE_NETLIST)
 # VIEWS AND REPORTS OF THE CHANGE
 # The metal-only stage starts its work folder afresh, so views and reports that are missing are made again.
 .PHONY: change-views change-timing change-spare-report change-reports handoff change-outline change-scan-sim \
+    change-handoff-compare picture \
     change-checks change-signoff
 CHANGE_VIEWS := $(CHANGE_WORK)/views
 CHANGE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -140,7 +141,8 @@ change-scan-sim: $(CHANGE_RESULTS)/6_final.def
 # variant's layout, and [frozen] holds the variant to release 1.3's base layers. Its run has a folder of
 # its own, since both configurations carry the design's name.
 CHANGE_SIGNOFF := $(CHANGE_DIR)/signoff
-change-checks: handoff change-timing change-equivalence change-scan-sim change-outline change-reports
+change-checks: handoff change-timing change-equivalence change-scan-sim change-outline change-reports \
+    change-handoff-compare change-locked-bench change-bench-test
 
 change-signoff: change-checks
 	signoff run signoff/$(TOP)_lane_tracked.toml --out $(CHANGE_SIGNOFF)
@@ -151,3 +153,18 @@ picture: $(CHANGE_RESULTS)/6_final.def
 	python3 scripts/layout_image.py $< doc/layout.png 720 --used $(CHANGE_RESULTS)/metal_edit.rpt \
 	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
+
+# The hand-off of the change against release 1.3's: the pin order and constraints must be the same files
+# and the abstract the same pins, shapes and obstructions (the writer lists the supply pins in another
+# order once the design has been read from DEF); the views that carry the new wiring are named.
+change-handoff-compare: handoff handoff-base
+	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	for file in $(TOP)_pin_order.txt $(TOP)_func.sdc $(TOP)_shift.sdc; do \
+	    cmp $(HANDOFF_BASE)/$$file $(HANDOFF)/$$file || { echo "$$file differs from release 1.3's"; exit 1; }; \
+	    echo "$$file: the same as release 1.3's"; \
+	done
+	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(HANDOFF))) \
+	    $(TOP)_lane_capture_skew.rpt; do \
+	    if cmp -s $(HANDOFF_BASE)/$$file $(HANDOFF)/$$file; then echo "$$file: the same as release 1.3's"; \
+	    else echo "$$file: rebuilt, differs from release 1.3's"; fi; \
+	done

@@ -40,3 +40,14 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The bench's copy compares STATUS.lane_tracked in full on every STATUS read it makes: runs reset_core,
+# reset_rx, ring_csr and fifo_flags print their counts, the least of them 7 (ring_csr) and the most 37
+# (reset_rx).
+[[goal]]
+figure = "bench_min_lane_tracked_checks"
+min = 7
+
+[[goal]]
+figure = "bench_max_lane_tracked_checks"
+min = 37

@@ -319,6 +319,7 @@ include tools/metal.mk
 include flow/metal.mk
 include scripts/release_compare.mk
 include eco/eco.mk
+include eco/xcheck.mk
 include eco/bench.mk
 include tb/Makefile.inc
 include tb/activity.mk

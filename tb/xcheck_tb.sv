@@ -89,6 +89,38 @@ module xcheck_tb;
   int unknown [string];
   int checked [string];
 
+  // ROUTED NETLISTS
+  // A routed netlist's scan_out carries the last flop of each chain, so +skip_scan_out leaves it out.
+  // +known_flops=NAME,NAME names cells that must hold a known state at every core edge from the end of
+  // core reset on. Their watch is bound into the netlist's flop cells from a file of its own.
+  bit skip_scan_out;
+  string known_flops [$];
+  int flop_clocks [string];
+
+  initial begin
+    automatic string list = "";
+    automatic int start = 0;
+    skip_scan_out = $test$plusargs("skip_scan_out");
+    void'($value$plusargs("known_flops=%s", list));
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > start) begin
+          known_flops.push_back(list.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  end
+
+  function automatic bit flop_named(string name);
+    foreach (known_flops[index]) begin
+      if (known_flops[index] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // RESETS
   // Every domain starts from X. The resets fall from X ahead of the first clock edge, so that the
   // synchronizers see an asserting edge, and all are released together.
@@ -162,7 +194,9 @@ module xcheck_tb;
     if (released) begin
       core_cycle++;
       judge("beam_valid", !$isunknown(beam_valid));
-      judge("scan_out", scan_out === 16'h0000, "not 0");
+      if (!skip_scan_out) begin
+        judge("scan_out", scan_out === 16'h0000, "not 0");
+      end
       if (beam_valid === 1'b1) begin
         valid_cycles++;
         judge("beam_data", !$isunknown(beam_data));
@@ -191,11 +225,16 @@ module xcheck_tb;
 
   // VERDICT
   initial begin
-    automatic string names [7] = '{"beam_valid", "beam_data", "ring_out_frame", "ring_out_data", "scan_out",
-                                   "gated clock", "RAM clock in reset"};
+    automatic string names [$] = {"beam_valid", "beam_data", "ring_out_frame", "ring_out_data"};
     automatic int failed = 0;
     wait (released);
     wait (core_cycle == RUN_CYCLES);
+    if (skip_scan_out) begin
+      $display("scan_out: left out");
+    end else begin
+      names.push_back("scan_out");
+    end
+    names = {names, known_flops, "gated clock", "RAM clock in reset"};
     foreach (names[index]) begin
       automatic int count = unknown.exists(names[index]) ? unknown[names[index]] : 0;
       automatic int total = checked.exists(names[index]) ? checked[names[index]] : 0;
@@ -212,6 +251,16 @@ module xcheck_tb;
     $display("RAM gates watched in reset: %0d of %0d", ram_gates_in_reset, RAM_GATES);
     if (ram_gates_in_reset != RAM_GATES) begin
       failed++;
+    end
+    if (known_flops.size() != 0) begin
+      $display("flops watched: %0d of %0d", flop_clocks.num(), known_flops.size());
+    end
+    foreach (known_flops[index]) begin
+      automatic int clocks = flop_clocks.exists(known_flops[index]) ? flop_clocks[known_flops[index]] : 0;
+      $display("%s clocked %0d times after reset", known_flops[index], clocks);
+      if (clocks == 0) begin
+        failed++;
+      end
     end
     if (failed != 0) begin
       $error("XCHECK FAIL: %0d signals unknown or never sampled", failed);

@@ -321,5 +321,6 @@ include scripts/release_compare.mk
 include eco/eco.mk
 include eco/xcheck.mk
 include eco/bench.mk
+include eco/pins.mk
 include tb/Makefile.inc
 include tb/activity.mk

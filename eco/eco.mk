@@ -142,7 +142,8 @@ change-scan-sim: $(CHANGE_RESULTS)/6_final.def
 # its own, since both configurations carry the design's name.
 CHANGE_SIGNOFF := $(CHANGE_DIR)/signoff
 change-checks: handoff change-timing change-equivalence change-scan-sim change-outline change-reports \
-    change-handoff-compare change-locked-bench change-bench-test change-xcheck change-xcheck-test
+    change-handoff-compare change-locked-bench change-bench-test change-xcheck change-xcheck-test \
+    change-pin-compare change-pin-compare-test
 
 change-signoff: change-checks
 	signoff run signoff/$(TOP)_lane_tracked.toml --out $(CHANGE_SIGNOFF)

@@ -6,7 +6,7 @@
 #   make change-layout, then
 #   signoff run signoff/saury_ttd_lane_tracked.toml --out build/eco/signoff
 include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml"]
-name = "saury_ttd"
+name = "saury_ttd-lane_tracked"
 design = "build/eco/design.json"
 
 [vars]

@@ -450,3 +450,140 @@ stage's first trials showed.
        scan shift, and the metal-only stage names its domain with the gate.
      - sign-off's clock slew on the layout of release 1.3 (run r28); the
        spare report by domain and gate
+
+Release 1.4: STATUS.lane_tracked in metal alone
+-----------------------------------------------
+
+The plan for the first change of function through the spares (specification,
+section STATUS.lane_tracked in metal alone) was reviewed by reading and
+arithmetic, with the requirements, the whole plan and the built design of
+release 1.3. These held: the commit condition is the right load; ``active``
+is stable from the loop start to the next fit start; void updates,
+``track_en`` 0 and ``clear_status`` leave the field, and hold, a weak lane
+and a down lane give 0; the first two commits after a core reset read 0000;
+the fit's clock gate is open at the commit and in core reset; a read in the
+commit cycle returns the old field with the old ``table_valid``; the run of
+about 240 um from the fit to csr has setup to spare and no hold risk; the
+spare flops' clock pins already sit on the fit's leaves and the clock nets
+are held, so insertion, skew and lane skew cannot move; no ``STATUS`` mask of
+the locked bench covers bits 21:18. The review's findings are rows R14-1 to
+R14-5. Rows R14-6 to R14-9 are faults that the build of the change showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - ``freeze`` gives 0000 or keeps the field by the schedule phase at
+       which it is set: with all four lanes tracked, ``freeze`` written at
+       ``sched`` 100 voids every update while it is 1 and the field reads
+       1111 throughout; written at ``sched`` 1,000 the fit starts at 3,160
+       with its hold set and commits 0000.
+     - medium
+     - The interface notes state both outcomes with their phases, and the
+       case of ``freeze`` set once the fit has started; software reads
+       ``CTRL.freeze`` and ``VOID_COUNT`` beside the field.
+     - the bench copy's two freeze cases in run ``fifo_flags`` (set at
+       ``sched`` 40: 1111 kept, the update void; set at 1,000: 0000
+       committed)
+   * - R14-2
+     - SDFHx1 has only QN. With an AOI22 and a NOR2 before D and QN fed back,
+       the field reads 1111 after core reset, and in each of about 480 gated
+       edges of a fit without a commit the bit toggles.
+     - low
+     - Each bit stores the field itself (D = next value, as every flop of the
+       design does), and a spare inverter turns QN back into the field for
+       the hold term: D = (en & rst_n & active) | (!en & rst_n & field),
+       one AO22 from the netlist's own load and hold terms. The read terms
+       take QN.
+     - ``equiv`` and ``rtl`` in the change's sign-off; the bench copy's
+       core reset case; the four-state run on the variant's netlist
+   * - R14-3
+     - The spare report failed every spare input not on a tie net, so the
+       variant's hand-off could not build, and it counted a cluster complete
+       by its cells' names, so the reach figure overstated what is left.
+     - medium
+     - The report tells used from unused spares by the stage's own test (now
+       one file that both source), lists the used ones by the change that
+       took them, and measures completeness and reach on unused spares; on a
+       variant the 20 um rule is held on clusters placed whole and the reach
+       of complete ones is reported as what is left.
+     - ``make change-spare-report`` (26 used, the farthest logic cell 32.27 um
+       from a complete cluster, 17.03 um from one placed whole) and
+       ``spare-report-test``, whose two old bad inputs still fail and whose
+       new ones (a spare driving logic that no change names, a change whose
+       spares the database shows unused) fail for their own reasons
+   * - R14-4
+     - The locked bench stops at its limit of 30 errors on the changed
+       ``ID`` in run ``reset_core``, so nothing after that gives pin output,
+       and the patched bench changes the runs' stimulus, so it cannot stand
+       in for a comparison at the pins.
+     - medium
+     - A second copy of the locked bench whose only change is the expected
+       ``ID`` (``eco/pin_bench.patch``) runs on the changed RTL and on the
+       variant's netlist, and its outputs are compared with the locked bench
+       on release 1.3's RTL, every difference listed.
+     - ``make change-pin-compare`` (158 answers differ, 134 to ``ID`` reads in
+       bit 0, 23 to ``STATUS`` reads in bits 21:18, one echoed write to ``ID``,
+       nothing else, on the changed RTL and on the variant's netlist) and its
+       test with two planted differences; ``make change-locked-bench`` (48
+       errors in 12 runs, all on the ``ID``, ``reset_core`` stopping at 30).
+       The netlist runs in the four-state simulator, since the cell models in
+       Verilator took 23 minutes for one test, against the locked bench on
+       release 1.3's RTL in the same simulator.
+   * - R14-5
+     - ``make xcheck`` runs on the RTL and the synthesized netlist, which for
+       the change hold none of the spares, so the hand-made reset and hold
+       terms are never simulated in four states.
+     - low
+     - The four-state bench also runs on the variant's routed netlist, with
+       ``scan_out`` left out of the judged outputs and the four field flops
+       judged known after core reset.
+     - ``make change-xcheck`` and ``change-xcheck-test``, whose edit list
+       with one reset term left off must fail it
+   * - R14-6
+     - The first edit list gated the read terms with ``in_regs``. The RTL
+       loads ``reg_read`` into the answer word on every access without error
+       that is not a write, a table or snapshot read too, before the macro's
+       data replaces it. The difference never reaches a pin, but sign-off's
+       equivalence found five answer flops (``ack_rdata`` bits 0 and 18 to
+       21) whose next states differ from the patched RTL's synthesis.
+     - medium
+     - The terms are gated as ``reg_read`` is, with the netlist's own net for
+       ``access & !access_error`` and ``!write``.
+     - ``equiv`` and ``rtl`` on the variant (run record r32)
+   * - R14-7
+     - The stage's route step reads the design from DEF, which carries no
+       dont_touch, so every spare and tie net of a variant lost the mark and
+       the spare report failed on all 1,136.
+     - low
+     - The edit step writes the marks of the start database to a list, and
+       the route step puts them back after reading the DEF.
+     - ``make change-spare-report``; ``make metal-change-test``
+   * - R14-8
+     - Timing of the read terms at SS: an AO22 fed from bit 18's old D net,
+       driven by an INVxp33, left -4.0 ps; the select ``access &
+       !access_error`` taken early and decoded with the address left -32.5
+       ps, since it is the answer's latest signal and its extra load slowed
+       the old paths too.
+     - medium
+     - Bit 18 takes a NAND2 pair in place of its inverter, and the select
+       enters each bit in its last gate through two spare buffers beside its
+       driver, the address and field decoded early (worst setup through the
+       change 41.2 ps at SS, hold 32.1 ps at FF).
+     - ``make change-timing`` at SS and FF with the views' parasitics, and
+       sign-off's timing of the variant
+   * - R14-9
+     - The hand-off abstract of the variant is not the same file as release
+       1.3's: the writer lists the supply pins first once the design has been
+       read from DEF.
+     - low
+     - The abstracts are compared by content, every pin's shapes and the
+       obstructions, and found the same; pin order and constraints are the
+       same files.
+     - ``make change-handoff-compare``

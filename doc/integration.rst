@@ -10,14 +10,20 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
-Release 1.3 adds spare cells to the base layers and a stage that makes a
+Release 1.4 is a change of function made in metal and vias alone on release
+1.3's layout (section Release 1.4 below). ``STATUS`` gains bits 21:18
+(``lane_tracked``) and ``ID`` reads 0x5A77_0101, its bits 7:0 being the
+metal revision. Every cell, its place, the die, the pins, their order, the
+supply straps and the macros are those of release 1.3, and so are the LEF,
+the pin order and the SDC. The GDS, the netlist, the parasitics and the
+timing models are rebuilt and must be taken together.
+
+Release 1.3 added spare cells to the base layers and a stage that makes a
 change in metal and vias alone (section Spare cells and metal-only changes
-below). For the top-level owner this changes the GDS, the netlist, the
-parasitics and the timing models, which must be taken together; views of
-releases 1.0 to 1.2 must not be mixed with those of 1.3. It does not change
-the die, the pins, their order, the supply straps or the places of the
-macros, which ``make check-release-outline`` compares with release 1.0, nor
-the function or the ports. Release 1.2 had gated the clock of every RAM
+below). Views of releases 1.0 to 1.2 must not be mixed with those of 1.3 or
+1.4. Neither release changes the die, the pins, their order, the supply
+straps or the places of the macros, which ``make check-release-outline``
+compares with release 1.0. Release 1.2 had gated the clock of every RAM
 inside the block, which took its power on the workload from 99.5 mW to
 66.2 mW.
 
@@ -25,7 +31,12 @@ Hand-off folder
 ---------------
 
 ``make handoff`` writes the folder ``build/handoff/saury_ttd/`` from the
-routed database of the ECO stage, the database that is signed off. Nothing in
+routed database of release 1.4's metal-only change, the database that is
+signed off and released, and ``make handoff-base`` writes release 1.3's
+folder (``build/handoff/saury_ttd_base/``) from the routed database of the
+ECO stage, on which the change is made. The GDS goes without the date stamps
+of its library and structure headers, so that two builds of one commit give
+the same file. Nothing in
 it is committed. The SDC files are written flat by the router from the
 block's constraints, so they source nothing and name only ports, clocks and
 leaf pins.
@@ -235,8 +246,56 @@ placement; it takes the new views, times the block again with them, and
 streams the new GDS, whose layers below V1 equal the release's. The stage
 was rehearsed once on the full design and its variant was not released.
 
+Release 1.4
+-----------
+
+For software, ``STATUS`` bits 21:18 say which lanes took part in the last
+committed update, and ``ID`` bits 7:0 (0x01) tell the changed design from
+release 1.3 (0x00). The field is 0 after core reset and in the first two
+commits after it, and keeps its value through updates that commit nothing;
+*Saury-TTD interface*, section Tracked lanes, gives every case. Nothing
+else that the ring or the pins show has changed: the project's comparison at
+the pins finds every output of release 1.3 in all twelve runs of the bench
+but ring answers to ``STATUS`` bits 21:18 and ``ID`` bit 0.
+
+For the top level, the change took 26 of release 1.3's spares (4 flops on
+the fit's gated clock and 22 gates) and rewired them in metal and vias. No
+cell was added, removed, resized or moved, and sign-off's frozen check holds
+the base layers, pins, pin order and outline to release 1.3's routed
+design. The clock nets were held during the route, so the clock latency,
+skew and lane capture skew move only by the coupling of the new wires (at
+most 0.4 ps in the clock report). The views changed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Against release 1.3
+   * - LEF, pin order, functional and shift SDC
+     - the same (the LEF lists the supply pins in another order, with the
+       same pins, shapes and obstructions)
+   * - lane capture skew report
+     - the same
+   * - GDS, netlist, SPEF of both corners, the four timing models
+     - rebuilt from the changed wiring
+
+The four new flops are not on a scan chain, so the chains, ``scan_en`` and
+the test patterns of release 1.3 stand; 4 of 13,264 flops are outside scan
+test.
+
 Sign-off status
 ---------------
+
+Sign-off run r34 gave SIGNOFF PASS on release 1.4's variant with its own
+configuration, the frozen base layers, pins, pin order and outline against
+release 1.3 among its checks: setup +25.3 ps at SS and hold +8.0 ps at FF
+in both modes, 66.4 mW on the workload, a static drop of 0.55%, clock slew
+33.6 ps, clean routing, DRC and LVS, and the routed netlist equal to the
+patched RTL and its synthesis. The paths through the change have +41.2 ps
+of setup at SS and +32.1 ps of hold at FF. Release 1.3's own figures
+follow.
+
 
 Sign-off run r28 gave SIGNOFF PASS on the routed ECO variant of release 1.3
 at three Farrow taps, with the new figures recorded: setup +25.3 ps at SS and

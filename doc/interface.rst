@@ -334,8 +334,8 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5A77_0100
-     - block identifier
+     - 0x5A77_0101
+     - block identifier and metal revision
    * - 0x0001
      - ``CTRL``
      - RW
@@ -344,8 +344,8 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
    * - 0x0002
      - ``STATUS``
      - RO
-     - bits 15:4 are 0
-     - lane and ring status
+     - bits 21:4 are 0
+     - lane, tracking and ring status
    * - 0x0003
      - ``REF_DELAY``
      - RW
@@ -425,6 +425,15 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
      - Bits
      - Field
      - Meaning
+   * - ``ID``
+     - 31:8
+     - ``block``
+     - 0x5A77_01, the block and its interface
+   * -
+     - 7:0
+     - ``metal_revision``
+     - 0x00 on the layers of release 1.3, 0x01 on release 1.4. A change made
+       in metal alone raises it.
    * - ``CTRL``
      - 0
      - ``track_en``
@@ -472,6 +481,12 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
      - 17
      - ``table_valid``
      - live, 1 once a complete update has been committed since core reset
+   * -
+     - 21:18
+     - ``lane_tracked``
+     - bit 18 + N is 1 when lane N took part in the last committed update.
+       Loaded at each commit, 0 after core reset, left by ``clear_status``
+       (see Tracked lanes)
    * - ``REF_DELAY``
      - 11:9
      - ``int``
@@ -583,6 +598,58 @@ reset. A core reset clears ``RX_PHASE``, so the release after a core reset is
 always without force. To restore a calibrated pair after a core reset,
 software writes the pair with ``force`` at 1 and then pulses ``rx_rst_nN``.
 
+Tracked lanes
+-------------
+
+``STATUS.lane_tracked`` tells software which lanes the tracking loops follow.
+Bit 18 + N is the fit's ``active`` bit of lane N in the last committed update:
+the lane's derotated correlation was at or over ``MAG_THRESHOLD``, the lane
+was not down since the start of the previous fit, and the loops were not held.
+The field is loaded in the cycle that ``commit_index`` advances, so it always
+belongs to the entry that ``COMMIT_INDEX`` names. The loops of the four lanes
+move only when at least two lanes take part, so a field with one bit set
+still leaves every loop where it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - ``lane_tracked``
+   * - core reset
+     - 0000, and the first two commits after it also write 0000, because
+       every lane is down during the reset and a lane is held in the next two
+       fits after it went down. The third commit is the first that can set a
+       bit.
+   * - lane N under ``MAG_THRESHOLD`` at the fit
+     - bit N is 0 in that commit
+   * - lane N down
+     - bit N is 0 in every commit whose fit starts while the lane is down
+       or was down since the previous fit started, and in the two commits
+       after its release
+   * - ``CTRL.hold`` 1 at the fit's start (``sched`` 3160)
+     - that commit writes 0000. The words are still written and committed.
+   * - void update (a strobe during capture, ``beam_valid`` 0 during capture)
+     - kept, because nothing is committed
+   * - ``CTRL.track_en`` 0
+     - kept, since no update runs
+   * - ``clear_status`` written
+     - kept
+   * - ``CTRL.freeze`` set during a capture (``sched`` 0 to 511)
+     - kept. The update is void, and so is every update whose capture sees
+       ``freeze`` at 1.
+   * - ``CTRL.freeze`` set after the capture and before the fit starts
+       (``sched`` 512 to 3159)
+     - the fit takes ``freeze`` as its hold, so that update commits 0000.
+       The updates after it are void while ``freeze`` stays 1, and the field
+       keeps 0000.
+   * - ``CTRL.freeze`` set once the fit has started (``sched`` 3160 to 4095)
+     - that commit is made as without ``freeze``, and the next update is void
+
+Software that needs to know why a lane is not tracked reads ``CTRL.freeze``
+and ``VOID_COUNT`` beside the field. The field does not say whether a commit
+has happened since it was last read. ``UPDATE_COUNT`` does.
+
 Steering table and frame strobe
 -------------------------------
 
@@ -644,6 +711,17 @@ Ring write of loop state against the fit update
    they stand at the fit's word stage, so a write lands in the first commit
    whose word stage comes after it. The applied word and the tables change
    only at a commit and the strobe after it.
+
+Ring read of ``STATUS`` in the cycle of a commit
+   The read takes the field and ``table_valid`` of the previous commit,
+   because both are loaded at the end of that cycle. A read one cycle later
+   sees the new commit in both.
+
+Ring read of ``STATUS`` or ``ID`` against the end of a core reset
+   A read that the node answers with an error while the core is in reset
+   returns no data. The first read served after the reset ends returns
+   ``lane_tracked`` 0000 and ``table_valid`` 0. ``ID`` reads 0x5A77_0101 at
+   any time outside a core reset.
 
 Ring frame while the node is busy
    The frame is dropped, nothing is forwarded and ``STATUS.ring_drop`` is set.

@@ -1500,6 +1500,17 @@ design, and the clock and lane skew reports are run on it (``make
 metal-checks``), since a held clock net cannot move but the timing of the
 touched nets and their neighbours' coupling can.
 
+The spare report reads a variant too. It tells used spares from free ones
+by the stage's own test, lists each used spare with the change that took it
+(from the stage's edit report), and fails on a used spare that no change
+names or on a named one that the database shows unused. Completeness and
+reach are measured on free spares alone; on a variant the 20 um rule is held
+on the clusters placed whole, which a change in metal cannot undo, and the
+reach of the complete ones is reported as what is left for the next change.
+The route step reads the design from DEF, which carries no dont_touch, so the
+edit step writes the start database's marks to a list and the route step puts
+them back.
+
 The stage was rehearsed once on the full design with an inverter pair of two
 spares put into one net (run record r29): the stage took ``spare_ch2_invx2_0`` and
 ``spare_ch2_invx2_1``, 1.5 and 2.8 um from the register, and routed the 4
@@ -1508,6 +1519,157 @@ no cell, pin or strap moved. The variant's full sign-off with the frozen
 section passed (cells added, removed, resized and moved 0, nets rerouted 4),
 with the release's slack and power, and its clock and lane skew reports are
 identical to the release's.
+
+STATUS.lane_tracked in metal alone
+----------------------------------
+
+Release 1.4 is the first change of function made through the spares: a block
+takes such a change after its base masks are made. Software could not tell
+which lanes the tracking loops follow, since a lane under ``MAG_THRESHOLD``,
+down or held keeps its old steering word, and that showed only by reading
+``LANE_DELAY_STATE`` across updates. ``STATUS`` bits 21:18 (``lane_tracked``)
+now hold the fit's ``active`` bits of the last commit, and ``ID`` bits 7:0
+hold a metal revision, 0x01, so that software can tell the changed design
+from release 1.3 (0x5A77_0100). The field's behaviour, with the cases of
+reset, hold, a weak or down lane, void updates, ``track_en``, ``freeze`` in
+both of its phases and a read in the cycle of a commit, is given in
+*Saury-TTD interface*, section Tracked lanes. The loops move only when at
+least two lanes take part, so a field with one bit set leaves every loop
+where it was.
+
+The base layers of release 1.3 stay exactly: every cell, fill and decap
+included, keeps its master and place, and the die, pins, pin order, macro
+places and power grid are unchanged. Only metal and vias differ.
+
+**RTL patch.** The frozen RTL in ``rtl/`` does not change, so that make
+still rebuilds release 1.3's routed database. The change is the patch
+``eco/rtl.patch``, which ``make change-src`` applies to a copy in
+build/eco/src. It adds four registers ``lane_tracked`` in the fit beside
+``commit_index``, with its reset and its enable (``table_we &&
+table_write_done``), so they are behind the fit's clock gate, and the read
+terms in csr's register read (``STATUS`` bits 21:18, ``ID`` 0x5A77_0101).
+``tracker`` and the top carry the four bits from the fit to csr. The patched
+RTL is synthesized as the base is (``make change-synth``, 65,552 cells with
+13,288 registers), and that netlist is ``files.synth`` of the change's
+sign-off.
+
+**Gate-level mapping.** The change is mapped by hand onto release 1.3's
+spares in ``eco/lane_tracked.edits``, the metal-only stage's edit list. The
+nets it reads are found in the routed netlist from the registers that
+synthesis named (``commit_index``, ``table_valid``, ``over_threshold``,
+``down_held``, ``hold_loops``, csr's ``access``, ``write`` and ``addr``) by
+tracing their fan-out and comparing each net's function with the RTL's
+term. SDFHx1 has only QN, so each bit stores the field itself, as every flop
+of the design does (D is the next value), and a spare inverter turns QN back
+into the field for the hold term::
+
+    D = (en & rst_n & active) | (!en & rst_n & field),  field = !QN
+
+``en & rst_n`` and ``!en & rst_n`` exist in the netlist as the load and hold
+terms of ``update_count`` and ``commit_index``, and each ``active`` bit as an
+input of the loops. In csr the answer word takes ``reg_read`` on an access
+without error that is not a write, whichever space the address is in, so
+each read term is gated the same way. The netlist has that select
+(``access & !access_error``) as one net, which arrives late (about 750 ps at
+SS) and lies on the answer's longest path. It is taken through two buffers
+beside its driver and enters each bit in its last gate, an AO22 whose second
+AND has both inputs on the old D net, so the old answer passes unchanged
+wherever the term is 0. The address and the field are decoded early beside
+the answer flops. Bit 18's old D net comes from an INVxp33 that was too weak
+for an AO22's inputs and the wire to them (-4 ps at SS), so there the
+inverter's input and the term go into a NAND2 pair in its place
+(D = !(old_n & !(select & tracked))), and the inverter is left without a
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 32
+
+   * - Function
+     - Spares
+     - Cluster
+     - Distance to the named cell (um)
+   * - field flops, lanes 0 and 1 (fit's gated clock)
+     - 2 SDFHx1, 2 AO22x1, 2 INVx2
+     - g04
+     - 12.6 to 15.2 from the lanes' ``active`` gates
+   * - field flops, lanes 2 and 3 (fit's gated clock)
+     - 2 SDFHx1, 2 AO22x1, 2 INVx2
+     - g10
+     - 9.1 to 15.1 from the commit enable
+   * - select buffers
+     - 2 BUFx2
+     - g09, g16
+     - 17.5 from the select's driver
+   * - address decode (``STATUS`` and ``ID`` reads)
+     - 1 NAND2x1, 1 NOR2x1
+     - g08, g22
+     - 6.6 and 8.9
+   * - field terms, bits 18 to 21
+     - 4 NOR2x1
+     - g22, g08, g07
+     - 5.2 to 16.1 from the answer flops
+   * - last gates, bits 0 and 19 to 21
+     - 4 AO22x1
+     - g22, g08, g07
+     - 5.6 to 14.4
+   * - last gates, bit 18
+     - 2 NAND2x1
+     - g22
+     - 15.1 and 15.4
+
+The stage took 26 spares in 7 clusters, connected 84 spare pins and moved
+the D pins of five answer flops (``ack_rdata`` bits 0 and 18 to 21). It
+routed 55 nets with the 602 clock nets held, in about a minute, with no
+violation left. The router also rerouted three nets that the edit did not
+touch, beside the new wires (``_1137_``, ``u_tracker.u_fit._01335_``,
+``u_tracker.u_fit.u_loop._0741_``). The route step now puts back the
+dont_touch marks of the start database, which the DEF does not carry.
+
+**Scan.** The four field flops stay off the chains with SE and SI on their
+tie nets, and the chains, ``scan_en`` and the scan shift are those of
+release 1.3: 4 of 13,264 flops (0.03%) can be neither loaded nor observed
+by scan. The change's 22 gates are tested only where they lie between
+scanned flops (the address decode and the select buffers into the answer
+flops); the load and hold terms of the field are seen only through the
+unscanned flops.
+
+**Timing of the new paths.** The stage's own timing session reads the
+variant with the hand-off views' parasitics, one corner a session, and
+reports the worst setup and hold path through every net that the edit list
+made or reconnected (``make change-timing``). The worst setup slack through
+the change is 41.2 ps at SS, on bit 19's old path through its new AO22, and
+the worst hold slack 32.1 ps at FF, on ``write`` into bit 18. No hold buffer
+was needed. The field's own paths have over 400 ps of setup at SS, and its
+long run from the fit to csr (about 100 um) needs no buffer.
+
+**What is left.** 1,110 of the 1,136 spares are unused. 60 of the 67 full
+clusters and all 8 small ones are still complete. Measured on complete
+clusters alone, the farthest logic cell (``u_lane2.u_farrow._3990_``) is
+32.27 um from one, against 17.03 um on release 1.3, because the clusters
+round csr and the fit gave up cells; every logic cell is still within
+17.03 um of a full cluster placed whole, most of whose cells are free. The
+fit's domain keeps 2 free spare flops in each of clusters f01, g11 and fit.
+
+**Evidence.**
+
+- Equivalence of the variant's routed netlist with the patched RTL's
+  synthesis (``equiv``) and with the patched RTL (``rtl``) in sign-off. The
+  project's own equivalence run (``make change-equivalence``) ends undecided,
+  with about 200 registers of the patched RTL that it pairs with none, and is
+  not counted.
+- The bench's copy (``eco/bench.patch``) on the patched RTL in all twelve
+  runs, with coverage and mutants at their bars, and the four-state run on
+  the variant's routed netlist with the four flops judged known after core
+  reset.
+- At the pins, the locked bench with only the expected ``ID`` changed, on the
+  patched RTL and on the variant's netlist, against the locked bench on
+  release 1.3's RTL (``make change-pin-compare``).
+- The locked bench on the changed RTL fails on the ``ID`` check alone (48
+  errors in 12 runs, ``reset_core`` stopping at its limit of 30).
+- Sign-off of the variant in full with ``signoff/saury_ttd_lane_tracked.toml``,
+  whose ``[frozen]`` section keeps base_layers, pins, pin_order and outline
+  against release 1.3's routed design.
 
 Targets and how they are measured
 ---------------------------------
@@ -1563,6 +1725,14 @@ Targets and how they are measured
      - ``signoff`` with ``signoff/saury_ttd_metal.toml`` (frozen base
        layers, pins, pin order and outline), the clock and lane skew reports
        on the variant
+   * - release 1.4: ``STATUS.lane_tracked`` and ``ID`` 0x5A77_0101 in metal
+       alone, with 0 cells added, removed, resized or moved and every target
+       above met on the variant; at the pins the outputs of release 1.3 but
+       for ring answers to ``STATUS`` bits 21:18 and ``ID`` bit 0
+     - ``signoff`` with ``signoff/saury_ttd_lane_tracked.toml`` (the patched
+       RTL and bench, frozen base layers, pins, pin order and outline),
+       ``make change-pin-compare``, ``make change-xcheck``, ``make
+       change-scan-sim`` and the clock and lane skew reports on the variant
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 
@@ -1888,3 +2058,11 @@ change of every output port in all twelve runs identical to release 1.1's
 RTL. The block was laid out again from this RTL on the frozen outline, with
 the die, pins, macro places and power grid of release 1.0, which
 ``make check-release-outline`` compares.
+
+Release 1.4 changes function in metal alone (see STATUS.lane_tracked in
+metal alone), and ``rtl/`` stays as it was frozen for release 1.2, so that
+make rebuilds release 1.3's layout, on which the change is made. The RTL
+change is the patch ``eco/rtl.patch`` on a copy: the fit, the tracker, the
+top and csr. The locked testbench does not change either. Its copy with the
+field and the new ``ID`` is ``eco/bench.patch``, and a second copy whose only
+change is the expected ``ID`` is ``eco/pin_bench.patch``.

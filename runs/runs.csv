@@ -44,3 +44,6 @@ r28,2026-12-21,a26a4b9,signoff,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,relea
 r29,2026-12-21,a26a4b9,metal,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,metal-only rehearsal (inverter pair of two spares on u_ring_node._044_) on r28's layout: signoff run signoff/saury_ttd_metal.toml SIGNOFF PASS 31 passed in 1670 s; frozen base_layers pins pin_order outline 0 changes; 4 nets rerouted; see r29_metal_rehearsal.rst
 r30,2026-12-21,482ed69,signoff,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,release 1.3: .ci/run (783 s) and make signoff in a fresh clone beside the lock with an empty home: SIGNOFF PASS with lock and record 21 of 21 in 2037 s; final DEF equal to r28's; see r30_release_1_3.rst
 r31,2026-12-21,482ed69,release,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,signoff run --release on the same clone: SIGNOFF PASS 30 passed in 1300 s
+r32,2026-12-21,96b63c1,metal,25.3,0.0,,,8.0,0,0,69855,10675.8,release 1.4 change STATUS.lane_tracked in metal alone on r28's layout: four versions of eco/lane_tracked.edits judged by sign-off equiv and rtl (--only) and make change-timing; version 1 failed equiv on 5 answer flops (read terms gated by in_regs); version 2 -4.0 ps setup at SS; version 3 -32.5 ps; version 4 +41.2 ps setup and +32.1 ps hold through the change; 26 spares; 55 nets routed in 52 s; see r32_lane_tracked.rst
+r33,2026-12-21,2d35f82,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml on the variant of r32 version 4: every check passes but record (30 passed; 1676 s); the configuration still carried release 1.3's name so synth_cells 65537 was held to 63310; the configuration was renamed saury_ttd-lane_tracked
+r34,2026-12-21,07af3c3,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml --record on the same variant: SIGNOFF PASS 30 passed in 1897 s; frozen cells added removed resized moved 0; nets rerouted 58; power 66.40 mW; IR 0.55%; clock slew 33.6 ps; bench_min_lane_tracked_checks 7

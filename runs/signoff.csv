@@ -18,3 +18,23 @@ saury_ttd,setup_slack_ns,0.025339
 saury_ttd,synth_cells,63310
 saury_ttd,timed_endpoints,54827
 saury_ttd,wire_length_um,413626
+saury_ttd-lane_tracked,bench_beam_rate_pct,100
+saury_ttd-lane_tracked,bench_cycles,61619
+saury_ttd-lane_tracked,bench_lane_tracked_checks,12
+saury_ttd-lane_tracked,bench_latency_cycles,19
+saury_ttd-lane_tracked,bench_traffic_end_ns,36194
+saury_ttd-lane_tracked,bench_traffic_start_ns,1241
+saury_ttd-lane_tracked,bench_update_interval_cycles,4096
+saury_ttd-lane_tracked,cell_area_um2,10675.8
+saury_ttd-lane_tracked,core_area_um2,25716.8
+saury_ttd-lane_tracked,die_area_um2,27200.4
+saury_ttd-lane_tracked,excepted_endpoints,1062
+saury_ttd-lane_tracked,exceptions,18
+saury_ttd-lane_tracked,hold_slack_ns,0.008043
+saury_ttd-lane_tracked,max_delays_ns,16.6667
+saury_ttd-lane_tracked,period_ns,0.888889
+saury_ttd-lane_tracked,power_mw,66.3962
+saury_ttd-lane_tracked,setup_slack_ns,0.025343
+saury_ttd-lane_tracked,synth_cells,65537
+saury_ttd-lane_tracked,timed_endpoints,54835
+saury_ttd-lane_tracked,wire_length_um,414584

@@ -1,0 +1,185 @@
+r32: STATUS.lane_tracked in metal alone
+=======================================
+
+Cause. Release 1.4 adds ``STATUS.lane_tracked`` and the metal revision in ``ID`` as a change in metal and
+vias alone on release 1.3's routed database (sign-off run r28, commit a26a4b9, rebuilt unchanged from the
+frozen RTL and flow). The RTL side is the patch ``eco/rtl.patch``, the gate side the hand-mapped edit list
+``eco/lane_tracked.edits`` for the metal-only stage::
+
+    make change-layout THREADS=8
+
+which runs ``make metal-change METAL_NAME=lane_tracked METAL_EDITS=eco/lane_tracked.edits`` in
+build/metal/lane_tracked. The edit list took four versions. Each was judged by the stage's route report,
+by sign-off's ``equiv`` and ``rtl`` checks on the variant (``--only equiv,rtl``) and by the stage's own
+timing session at SS and FF with the views' parasitics (``make change-timing``).
+
+Versions of the edit list
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Version
+     - Read terms
+     - Result
+   * - 1
+     - gated by ``access & in_regs & !write``, from the flops' QN through a NOR2 and a NAND2
+     - ``equiv`` FAIL on the edit step's database: "5 of 13312 registers' next states differ from the
+       synthesised netlist: u_csr.ack_rdata[0], u_csr.ack_rdata[18], ... [21]". The RTL loads
+       ``reg_read`` on a table or snapshot read too, before the macro's data replaces it, so the
+       difference never reaches a pin (design review, row R14-6). Our own equivalence run on the same
+       netlist, with the patched RTL's synthesis stages as hints, ended with no answer after 13.7 minutes.
+   * - 2
+     - gated by ``access & !access_error`` (the netlist's net ``u_csr._0105_``) and ``!write``, one
+       AO22 a bit ORed into the old D net
+     - ``equiv`` PASS (82 s), ``rtl`` PASS (688 s). Setup -4.0 ps at SS into ``ack_rdata[18]``, whose old
+       D net comes from an INVxp33 that now drove the AO22's inputs and 15 um of wire (60.5 ps, slew
+       121 ps, then 86.8 ps in the AO22)
+   * - 3
+     - as 2, bit 18 through a NAND2 pair in place of its inverter, the select's NAND2 beside its driver
+     - bit 18's old path 111.4 ps, but the select, the answer's latest signal (751 ps at SS), now ran
+       through a NAND2, 32 um of wire and a NOR2 before the AO22: setup -32.5 ps
+   * - 4
+     - the select through two BUFx2 beside its driver into each bit's last gate, address and field
+       decoded early beside the answer flops, bit 18's NAND2 pair kept
+     - setup 41.2 ps at SS, hold 32.1 ps at FF through every touched net; ``equiv`` PASS (74 s), ``rtl``
+       PASS; the version of the release
+
+The change as made
+------------------
+
+The edit report of version 4 (26 spares in clusters g04, g07, g08, g09, g10, g16 and g22)::
+
+    flop0      spare_g04_sdfhx1_0    SDFHx1    core_clk/u_tracker.u_cg_fit.u_icg u_tracker.u_fit.u_loop._4301_ 13.9
+    flop1      spare_g04_sdfhx1_1    SDFHx1    core_clk/u_tracker.u_cg_fit.u_icg u_tracker.u_fit.u_loop._4261_ 15.2
+    flop2      spare_g10_sdfhx1_0    SDFHx1    core_clk/u_tracker.u_cg_fit.u_icg u_tracker.u_fit._05231_      10.4
+    flop3      spare_g10_sdfhx1_1    SDFHx1    core_clk/u_tracker.u_cg_fit.u_icg u_tracker.u_fit._05231_      15.1
+    select_north spare_g09_bufx2_0   BUFx2     -         u_csr._0873_                 17.5
+    select_south spare_g16_bufx2_1   BUFx2     -         u_csr._0873_                 17.5
+    ...
+    26 new nets, 84 spare pins connected, 5 logic pins moved
+    55 nets to route again
+
+The stage's route report::
+
+    Metal-only route of 55 nets, 602 nets held (clock)
+    violations left by the router: 0
+    cells before and after: 145920 145920
+    held nets whose wires changed: 0
+    touched nets left without wire: 0
+
+The whole stage took 52 s (``metal-change: lane_tracked done in 52 s``), with the flow's finish report and
+GDS. The comparison of the variant's DEF with the release's::
+
+    cells: 145920 in the release, 145920 in the variant; added 0, removed 0, changed or moved 0
+    pins: 156, changed 0
+    special nets (the grid): 2, changed 0
+    nets: 75464 in the release, 75490 in the variant; new 26, gone 0
+    nets with changed connections: 29
+    nets with the same connections and new wires: 3, of them not touched by the edit: 3
+      _1137_  (moved by the router)
+      u_tracker.u_fit._01335_  (moved by the router)
+      u_tracker.u_fit.u_loop._0741_  (moved by the router)
+
+Besides the 55 touched nets the router rerouted three nets beside the new wires in the fit; every clock
+net, strap and cell stayed. The D net of bit 18's old inverter (``u_csr._0422_``) is left with its driver
+alone.
+
+Timing of the new paths
+-----------------------
+
+Worst slack through the touched nets (``make change-timing``, views' parasitics, the locked
+uncertainties), before and after the versions that mended setup. No hold fix was needed, so there is no
+before and after for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Net
+     - release 1.3, SS setup
+     - version 2, SS setup
+     - version 4, SS setup
+     - version 4, FF hold
+   * - old D net of ``ack_rdata[18]`` (bit 18's inverter input in version 4)
+     - 171.7 ps
+     - -4.0 ps
+     - 91.5 ps
+     - 68.3 ps
+   * - old D net of ``ack_rdata[19]``
+     - 165.3 ps
+     - 36.5 ps
+     - 41.2 ps
+     - 54.9 ps
+   * - ``u_csr._0105_`` (the select)
+     - not touched
+     - -4.0 ps
+     - 41.2 ps
+     - 111.2 ps
+   * - the field nets, QN of the field flops to csr
+     - none
+     - 500.7 ps or more
+     - 427.3 ps or more
+     - 79.2 ps or more
+   * - worst of all touched nets
+     - 47.8 ps
+     - -4.0 ps
+     - 41.2 ps
+     - 32.1 ps
+
+The release 1.3 column is the same script on release 1.3's database for the nets that exist there.
+
+Sign-off of the variant
+-----------------------
+
+``signoff run signoff/saury_ttd_lane_tracked.toml`` on version 4 (run r33) passed every check but the
+record, since the configuration then carried release 1.3's name and its resynthesized netlist's cell
+count (65,537) was held to release 1.3's (63,310). Renamed ``saury_ttd-lane_tracked``, it was run again
+with ``--record`` (run r34)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS saury_ttd-lane_tracked: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.3 (r28)
+     - release 1.4 (r34)
+   * - setup slack, SS
+     - 25.339 ps
+     - 25.343 ps
+   * - hold slack, FF
+     - 8.095 ps
+     - 8.043 ps
+   * - power on the workload
+     - 66.394 mW
+     - 66.396 mW
+   * - wire length
+     - 413,626 um
+     - 414,584 um
+   * - timed endpoints
+     - 54,827
+     - 54,835
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 58
+
+The worst setup and hold paths of the block are those of release 1.3; none runs through the change.
+
+What was not checked here
+-------------------------
+
+The gate-level mapping rests on nets that synthesis
+named in release 1.3's netlist (``u_tracker.u_fit._01312_`` and so on); they are frozen with that
+netlist, and the equivalence of the variant with the patched RTL is what shows that each is the term the
+edit list says.

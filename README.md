@@ -8,45 +8,47 @@ snapshots the lanes and the beam, channelizes them into 64 bins, correlates ever
 and fits a new delay and phase for each lane every 4,096 cycles. It is built flat in ASAP7 with 15 SRAM
 macros and signed off at SS, 0.63 V, 100 C.
 
-![Placement of the routed block: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, spare cells in black with a black square round each of the 75 spare clusters](doc/layout.png)
+![Placement of the routed block of release 1.4: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, spare cells in black with a black square round each of the 75 spare clusters, and the 26 spares that release 1.4's change took in red, with a red square round their 7 clusters](doc/layout.png)
 
 ## Targets and results
 
-Figures of release 1.3 come from sign-off run r28 (`signoff run signoff/saury_ttd.toml --record` on the
-layout built from commit a26a4b9) and the project's own checks on the same layout (`make all` on that
-commit), at 3 Farrow taps. The release runs r30 and r31 (`make signoff` and `signoff run
-signoff/saury_ttd.toml --release` in a fresh clone of commit 482ed69, tag v1.3) rebuilt the same layout
-and gave the same figures. Release 1.2's figures (runs r23 to r26, commit f20ceb3)
-stand beside them; release 1.0's (runs r17 to r19, commit 95853f2), which release 1.1 kept, are in the
-specification and the run records. SS is 0.63 V and 100 C, FF the fast corner.
+Release 1.4 is release 1.3's layout with one change of function made in metal and vias alone: STATUS bits
+21:18 (lane_tracked) and ID 0x5A77_0101. Its figures come from sign-off run r34 (`signoff run
+signoff/saury_ttd_lane_tracked.toml --record` at commit 07af3c3 on the variant that the edit list of
+commit 96b63c1 made) and the project's own checks on the same variant (`make change-checks`, commits
+96b63c1 to 8b030e4, which did not change the variant). Release 1.3's figures (run r28,
+commit a26a4b9, its layout rebuilt unchanged by every later commit) stand beside them; those of releases
+1.0 to 1.2 are in the run records. SS is 0.63 V and 100 C, FF the fast corner.
 
-| target | limit | release 1.3 | run | release 1.2 | measured by |
+| target | limit | release 1.4 | run | release 1.3 | measured by |
 |---|---|---|---|---|---|
-| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +25.3 ps (SS), hold slack +8.1 ps (FF), both modes | r28 | +26.2 ps, +9.9 ps | sign-off slack |
-| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | r28 | as limited | sign-off sdc |
-| power on the workload, typical corner | 70 mW | 66.4 mW, 36.4 of it in the macros | r28 | 66.2 mW, 36.4 | sign-off power |
-| core_clk insertion, SRAM clock pins and spare flops counted | 350 ps | 261 ps at SS (registers alone 250 ps, spare flops 248 ps) | layout of r28 | 259 ps (245 ps) | scripts/clock_report.tcl |
-| core_clk skew, SRAM clock pins and spare flops counted | 80 ps | 49 ps at SS (registers alone 39 ps) | layout of r28 | 47 ps (33 ps) | scripts/clock_report.tcl |
-| clock slew at a register | 60 ps | 33.6 ps | r28 | not noted | sign-off clocks |
-| lane capture skew, every lane | 60 ps at SS and FF | at most 2.1 ps (SS), 1.6 ps (FF) | layout of r28 | 2.2 ps, 1.8 ps | scripts/lane_skew.tcl |
-| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r28 | 19 cycles | bench FIGURE latency_cycles |
-| beam throughput | one sample a cycle | 100% | r28 | 100% | bench FIGURE beam_rate_pct |
-| steering update | every 4,096 cycles | 4,096 cycles | r28 | 4,096 cycles | bench FIGURE update_interval_cycles |
-| outputs at every pin | those of release 1.1 | identical in all 12 runs | commit a26a4b9 | identical | make pin-trace |
-| SLVT share | 25% of cells | 0% | layout of r28 | 0% | scripts/slvt_share.tcl |
-| static IR drop | 2% a rail | 0.55% (3.8 mV) on VDD, 0.51% on VSS | r28 | 0.55%, 0.50% | sign-off ir |
-| die area and pins | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r28, layout of r28 | same | sign-off goals, make check-release-outline |
-| starting utilization | 54% | 53.9% at the floorplan, 59.7% routed | r28 | 53.9%, 59.1% | floorplan check, sign-off placement |
-| size | about 50,000 cells | 63,310 synthesized, 69,855 placed, 1,278 of them spares | r28 | 63,310, 68,597 | sign-off size and placement |
-| spare cells | about 1.3% of the cell area, every logic cell within 20 um of a complete cluster | 1,278 cells, 164.1 um2, 1.54%; farthest logic cell 17.03 um; a small cluster 3.4 to 3.7 um below each channel's north end; none in a capture strip or the beam output guide | layout of r28 | none | make spare-report |
-| spare flops by domain | every domain | 132 core_clk (75 behind a unit's gate), 2 ring_clk, 2 on each rx_clkN write-side branch | layout of r28 | none | make spare-report |
-| hold buffers at the macro inputs | no more than release 1.2 | 361 | layout of r28 | 375 | scripts/macro_channels.py |
-| wire in the channels between macros | no worse than release 1.2 | lower on every layer but M5 (+0.16 points), weighted by channel area; up to 1.4 points higher on one layer of a single channel (see open items) | layout of r28 | | scripts/macro_channels.py |
-| metal-only change | wires and vias only, every target kept | rehearsal signed off with frozen base layers, pins, pin order and outline: SIGNOFF PASS, 31 checks; cells added, removed, moved 0; 4 nets rerouted, no other wire moved; clock and lane skew reports identical to the release's | r29 | no stage | make metal-change, signoff/saury_ttd_metal.toml |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r28 | clean | sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | r28 | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors change no output (specification, section Verification) | r28 | same | sign-off mutants |
-| equivalence | routed netlist equal to the RTL | equal, the spares as unread logic | r28, commit a26a4b9 | equal | make equivalence-routed, sign-off equiv |
+| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +25.3 ps (SS), hold slack +8.0 ps (FF), both modes | r34 | +25.3 ps, +8.1 ps | sign-off slack |
+| paths through the change | | setup +41.2 ps (SS), hold +32.1 ps (FF) through every touched net, no hold buffer | layout of r34 | | make change-timing |
+| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | r34 | as limited | sign-off sdc |
+| power on the workload, typical corner | 70 mW | 66.4 mW | r34 | 66.4 mW | sign-off power |
+| core_clk insertion, SRAM clock pins and spare flops counted | 350 ps | 261 ps at SS (registers alone 250 ps) | layout of r34 | 261 ps (250 ps) | scripts/clock_report.tcl |
+| core_clk skew, SRAM clock pins and spare flops counted | 80 ps | 49 ps at SS (registers alone 38.5 ps) | layout of r34 | 49 ps (38.6 ps) | scripts/clock_report.tcl |
+| clock slew at a register | 60 ps | 33.6 ps | r34 | 33.6 ps | sign-off clocks |
+| lane capture skew, every lane | 60 ps at SS and FF | at most 2.1 ps (SS), 1.6 ps (FF), the report identical to release 1.3's | layout of r34 | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
+| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r34 | 19 cycles | bench FIGURE latency_cycles |
+| beam throughput | one sample a cycle | 100% | r34 | 100% | bench FIGURE beam_rate_pct |
+| steering update | every 4,096 cycles | 4,096 cycles | r34 | 4,096 cycles | bench FIGURE update_interval_cycles |
+| SLVT share | 25% of cells | 0% | layout of r34 | 0% | sign-off corners |
+| static IR drop | 2% a rail | 0.55% (3.8 mV), the worse rail | r34 | 0.55%, 0.51% | sign-off ir |
+| die area, pins, macros and grid | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r34, layout of r34 | same | sign-off goals, make change-outline |
+| base layers of release 1.3 | kept exactly | frozen base_layers, pins, pin_order and outline pass; cells added, removed, resized, moved 0 | r34 | | sign-off frozen |
+| nets rerouted | the change's | 55 touched nets and 3 untouched nets beside them; no clock net, strap or cell moved | layout of r34 | | make change-layout (metal_compare.py) |
+| spares used and left | | 26 used (4 SDFHx1, 22 gates in 7 clusters); 1,110 left, 60 of 67 full clusters and all 8 small ones complete; farthest logic cell 32.27 um from a complete full cluster, 17.03 um from one placed whole | layout of r34 | 1,136 free, 17.03 um | make change-spare-report |
+| outputs at every pin | those of release 1.3, but ring answers to STATUS bits 21:18 and ID bit 0 | so in all 12 runs, on the changed RTL and on the variant's netlist: 158 answers differ, 134 to ID reads in bit 0, 23 to STATUS reads in bits 21:18, one write to ID echoed; no other difference | commit 8170396 | | make change-pin-compare |
+| the locked bench on the change | fails on the ID | 48 errors in 12 runs, every one on the ID; reset_core stops at its limit of 30 | commit 8170396 | | make change-locked-bench |
+| bench of the change | every STATUS read checks the field | 4 runs compare it, 7 to 37 reads a run; all 12 runs pass | r34 | | sign-off bench, FIGURE lane_tracked_checks |
+| scan | the 16 chains of release 1.3 | the same chains traced; shift passes through all 16; the 4 field flops are off the chains (4 of 13,264 flops) | layout of r34 | 16 chains | make change-scan-sim |
+| four-state run on the routed netlist | outputs and the 4 new flops known after core reset | passes; a copy of the edit list with one reset term left off fails it on that flop | layout of r34 | not run on the routed netlist | make change-xcheck, change-xcheck-test |
+| size | about 50,000 cells | 65,537 synthesized (the patched RTL, resynthesized), 69,855 placed, as release 1.3 | r34 | 63,310, 69,855 | sign-off size and placement |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r34 | clean | sign-off |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches of the patched RTL | r34 | 100%, 99.8% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 on the patched RTL; the same five survivors, none on the new lines | r34 | same | sign-off mutants |
+| equivalence | routed netlist equal to the RTL | equal to the patched RTL and to its synthesis | r34 | equal | sign-off equiv and rtl |
 
 The core is 224.64 x 114.48 um. The macros' views are typical-only, so power, drop and the timing of paths
 through the macros are estimates. The power groups (mW, typical corner, sign-off's report):
@@ -59,29 +61,122 @@ through the macros are estimates. The power groups (mW, typical corner, sign-off
 | clock tree and clock gates | 5.1 | 4.6 | 4.6 |
 | total | 99.5 | 66.2 | 66.4 |
 
+Release 1.4 adds 0.002 mW to release 1.3's total (66.396 against 66.394 mW).
+
 ## What is closed and what is open
 
-Release 1.3 adds spare cells to the base layers and a metal-only change stage, with the RTL, the
-testbench, the outline, the pins, the macros and the grid of release 1.2. Sign-off run r28 on the layout
-of commit a26a4b9 gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt and levels not
-applicable) and wrote the new figures to runs/signoff.csv; the run before it, r27, failed the clock slew
-at TT on spare flops (60.2 ps against 60 ps), which the flow then mended (run record r27). The release
-runs on commit 482ed69 (tag v1.3) gave SIGNOFF PASS (r30 with the lock and record checks, r31 with
-`--release`, 30 checks passed; frozen, antenna, rebuilt and levels not applicable).
-Every target of release 1.2 holds on the new layout but the channel wire, which is open below. The
-project's own scripts passed on that layout: the spare report with its two bad inputs, clock insertion and
-skew with the SRAM clock pins and the spare flops counted, each SRAM pin against its launching registers
-at SS and FF, lane capture skew at SS and FF, the SLVT share, the floorplan and scan check with its bad
-inputs (two of them with a spare on the scan enable or in a chain), the comparison of pins, macros and
-grid with release 1.0, the region report, the scan shift through all 16 chains on the routed netlist (the
-trace refuses a spare in a chain, seen on a bad netlist), the four-state run, the equivalence of the
-routed netlist to the RTL, the pin trace against release 1.1 and the acceptance trial of the hand-off
-folder. The metal-only change stage refused each of four bad edit lists and stopped on a held clock net
-whose wire was taken out (`make metal-change-test`), and its rehearsal, an inverter pair of two spares on
-one net, was signed off in full with the frozen base layers (run r29; its variant is not released).
-signoff/pending is empty. Run records r27 and r29 tell how the layout and the stage were reached.
+Release 1.4 makes STATUS.lane_tracked and the metal revision in metal and vias alone on release 1.3's
+routed database, with 26 of its spares. The RTL in rtl/, the locked testbench and the flow are those of
+release 1.3, so make rebuilds release 1.3's layout, and the change is a set of patches and an edit list in
+eco/. Sign-off run r34 of the variant with its own configuration (the patched RTL and bench, the
+resynthesized netlist, frozen base layers, pins, pin order and outline against release 1.3) gave SIGNOFF
+PASS (31 checks passed; antenna, rebuilt and levels not applicable) and recorded its figures under
+saury_ttd-lane_tracked; the run before it, r33, failed only the record check, because the variant then
+carried release 1.3's name and its resynthesized netlist's cell count was held to 1.3's. Release 1.3's
+layout is signed off as before. The project's own checks passed on the variant: the timing of every
+touched net at SS and FF, the spare report with its bad inputs, the clock and lane skew reports against
+release 1.3's, the comparison at the pins with a planted difference, the locked bench failing on the ID
+alone, the patched bench failing on two faulty RTL copies, the four-state run with its planted fault, the
+scan shift through the chains of release 1.3, die, pins, macros and grid against release 1.0, and the
+hand-off compared with release 1.3's. signoff/pending is empty.
 
 Still open, and written down in the documents:
+
+- The field is seen at the pins of the locked bench only in run reset_rx (23 answers); the bench's copy
+  checks it in four runs, and the interface's third freeze case (freeze set once the fit has started) is
+  covered by its prediction, not by a case of its own. The bench assumes its noise and source streams are
+  over MAG_THRESHOLD up to 0x100; the boundary at the threshold is not tested.
+- The comparison at the pins runs the variant's netlist in the four-state simulator against the locked
+  bench on release 1.3's RTL in that simulator, a second reference beside the Verilator one of the RTL
+  comparison, since the two simulators draw different stimulus. rx_data enters the comparison only as a
+  checksum every 1,024 cycles, and the netlist runs are zero-delay.
+- The four-state run on the variant shows the four new flops known after core reset; with one commit in
+  its 4,600 cycles and 0000 after reset, it does not show that they load the right value (the equivalence
+  and the bench do).
+- The project's own equivalence check of the variant against the patched RTL (`make change-equivalence`,
+  and the same on the edit step's database) ends undecided (exit 2) after about 20 minutes: about 200
+  registers of the patched RTL, most of them unnamed, find no partner in release 1.3's netlist. It is a
+  listed miss outside `make signoff`; sign-off's equiv and rtl checks prove the variant.
+- The four field flops are outside scan test (4 of 13,264 flops), and so are the load and hold terms in
+  front of them.
+- The gate-level mapping reads nets that synthesis named in release 1.3's netlist; the equivalence of the
+  variant with the patched RTL is what shows that each is the term the edit list says.
+- After the change, the farthest logic cell is 32.27 um from a complete full cluster (17.03 um in release
+  1.3), in lane 2 beside csr; the next change there takes cells from clusters that gave some up.
+- Open from release 1.3 and unchanged: the channels between macros are not in every respect at or below
+  release 1.2; the nearest free-running core_clk spare flop is about 116 um from the fit; the top-level
+  owner has not yet accepted the hand-off views (our own run of the owner's trial passes); the size is
+  above the planned 50,000 cells; the macros' views are typical-only; a forced crossing phase at the word
+  toggle can still move by one cycle; the Liberty models read more slack than flat timing at
+  `frame_strobe` and `scan_in`; no check holds the tracking units in their places; five mutants survive
+  that change no output; the locked testbench's known weaknesses stand. The release 1.3 notes below give
+  each in full.
+
+## Changes since release 1.3
+
+Release 1.4 changes function in metal alone on the layout of release 1.3.
+
+- STATUS bits 21:18 (lane_tracked): bit 18 + N is the fit's active bit of lane N at the last commit. ID
+  reads 0x5A77_0101, bits 7:0 being the metal revision (0x00 for release 1.3). doc/interface.rst,
+  section Tracked lanes, gives every case for software.
+- eco/rtl.patch adds the four registers beside commit_index and the read terms; `make change-src` applies
+  it and the bench patches to copies in build/eco/src, and `make change-synth` resynthesizes the patched
+  RTL. rtl/ and the locked tb/ do not change.
+- eco/lane_tracked.edits maps the change by hand onto 26 spares (four field flops on the fit's gated
+  clock, their load and hold terms, the read terms in csr); `make change-layout` runs the metal-only stage
+  with it, and signoff/saury_ttd_lane_tracked.toml signs the variant off.
+- New checks: the timing of every touched net at SS and FF, the four-state run on the routed netlist, the
+  comparison at the pins with every difference listed, the locked bench failing on the ID, the spare
+  report on a variant (used spares by change, what is left), the hand-off compared with release 1.3's.
+- The metal-only stage puts back the dont_touch marks that the DEF loses, and the hand-off GDS goes
+  without date stamps, so that a rebuild from one commit is the same file.
+- The design review has a section for this change (R14-1 to R14-9), and the specification a section
+  STATUS.lane_tracked in metal alone.
+
+## Release 1.4
+
+Release 1.4 is release 1.3's layout with the change of eco/lane_tracked.edits, signed off in run r34.
+`make handoff` writes its hand-off folder (build/handoff/saury_ttd, the files listed under release 1.0)
+from the variant: the GDS, netlist, parasitics and timing models are rebuilt, and the LEF, pin order, SDC
+and lane capture skew report are those of release 1.3, which `make change-handoff-compare` checks (the
+LEF by content, since its writer lists the supply pins in another order). The GDS is written without
+the date stamps of its headers. doc/layout.png shows release 1.4's layout with the spares that the change
+took. Release 1.3 stays buildable from commit 482ed69, and from any later commit `make handoff-base`
+writes its folder.
+
+## Changes in release 1.3
+
+Release 1.3 is the block's preparation for a change in metal alone. The RTL, the testbench, the function,
+the outline, the pins, the macro places and the grid are those of release 1.2.
+
+- 75 spare clusters in the base layers (67 full, 8 small at the channels' north ends), 1,278 cells and
+  164.1 um2, made by `flow/spares.tcl` after placement repair in free sites, every input tied, the gates
+  dont_touch. The 142 spare flops are clocked on their own domains' trees (core_clk, ring_clk, each
+  lane's write-side branch) and are on no scan chain.
+- `make metal-change` makes a metal-only change from an edit list on the release's routed database, in a
+  folder of its own: spares by query, touched nets routed with the clock nets held as special wires,
+  database, DEF, GDS and netlist of a variant. `signoff/saury_ttd_metal.toml` signs a variant off in full
+  with a frozen section, and `make metal-checks` runs the clock and lane skew reports on it.
+- New checks and reports: the spare report with two bad inputs, spare flops in the clock report, the scan
+  check and scan trace refusing a spare in a chain or on the scan enable, the stage's refusal tests.
+- The block was laid out again on the frozen outline; the power rose by 0.16 mW and the hold buffers at
+  the macro inputs fell from 375 to 361.
+- The design review has a section for this change (M1 to M9), and the specification a section on spare
+  cells and metal-only changes, with notes in Floorplan, Clock trees, and Power and cells.
+
+## Release 1.3
+
+Release 1.3 is commit 482ed69, tagged v1.3. From a fresh clone beside the lock with an empty home folder,
+`.ci/run` passed in 783 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the lock and record
+checks (run r30, 2,037 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS with 30
+checks passed (run r31, 1,300 s); see runs/r30_release_1_3.rst. The rebuilt layout is that of run r28, its
+final DEF byte for byte. `make acceptance` and `acceptance-test` passed on the clone's hand-off folder,
+and `make checks-test` passed in the clone, the metal-only stage's refusal tests among them. The hand-off
+folder holds the same files as in release 1.0 (listed below), rebuilt from the new layout: the GDS, netlist, parasitics and timing models changed, the LEF's pins, outline and
+straps did not. doc/layout.png shows the layout of release 1.3 with its spare cells. The metal-only
+rehearsal's variant (run r29) is not released.
+
+Open in release 1.3, and written down in the documents:
 
 - The channels between macros are not in every respect at or below release 1.2 (layout of r28 against
   release 1.2's layout rebuilt from its commit, specification, section Floorplan): weighted by channel
@@ -117,38 +212,6 @@ Still open, and written down in the documents:
   hold checks with several lanes held are thin; the core reset sweep holds the reset until the response
   is complete, so the shortest reset is used only at later offsets; and Verilator and the four-state
   simulator draw different random stimulus from one seed.
-
-## Changes since release 1.2
-
-Release 1.3 is the block's preparation for a change in metal alone. The RTL, the testbench, the function,
-the outline, the pins, the macro places and the grid are those of release 1.2.
-
-- 75 spare clusters in the base layers (67 full, 8 small at the channels' north ends), 1,278 cells and
-  164.1 um2, made by `flow/spares.tcl` after placement repair in free sites, every input tied, the gates
-  dont_touch. The 142 spare flops are clocked on their own domains' trees (core_clk, ring_clk, each
-  lane's write-side branch) and are on no scan chain.
-- `make metal-change` makes a metal-only change from an edit list on the release's routed database, in a
-  folder of its own: spares by query, touched nets routed with the clock nets held as special wires,
-  database, DEF, GDS and netlist of a variant. `signoff/saury_ttd_metal.toml` signs a variant off in full
-  with a frozen section, and `make metal-checks` runs the clock and lane skew reports on it.
-- New checks and reports: the spare report with two bad inputs, spare flops in the clock report, the scan
-  check and scan trace refusing a spare in a chain or on the scan enable, the stage's refusal tests.
-- The block was laid out again on the frozen outline; the power rose by 0.16 mW and the hold buffers at
-  the macro inputs fell from 375 to 361.
-- The design review has a section for this change (M1 to M9), and the specification a section on spare
-  cells and metal-only changes, with notes in Floorplan, Clock trees, and Power and cells.
-
-## Release 1.3
-
-Release 1.3 is commit 482ed69, tagged v1.3. From a fresh clone beside the lock with an empty home folder,
-`.ci/run` passed in 783 s, `make signoff` rebuilt everything and gave SIGNOFF PASS with the lock and record
-checks (run r30, 2,037 s), and `signoff run signoff/saury_ttd.toml --release` gave SIGNOFF PASS with 30
-checks passed (run r31, 1,300 s); see runs/r30_release_1_3.rst. The rebuilt layout is that of run r28, its
-final DEF byte for byte. `make acceptance` and `acceptance-test` passed on the clone's hand-off folder,
-and `make checks-test` passed in the clone, the metal-only stage's refusal tests among them. The hand-off
-folder holds the same files as in release 1.0 (listed below), rebuilt from the new layout: the GDS, netlist, parasitics and timing models changed, the LEF's pins, outline and
-straps did not. doc/layout.png shows the layout of release 1.3 with its spare cells. The metal-only
-rehearsal's variant (run r29) is not released.
 
 ## Changes in release 1.2
 
@@ -238,23 +301,29 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/saury_ttd.toml --only lock,design,bench,coverage,mutants`, then the flow
+It runs `signoff run signoff/saury_ttd.toml --only lock,design,bench,coverage,mutants` and the change's
+bench (`make change-src`, then `signoff run signoff/saury_ttd_lane_tracked.toml --only design,bench`), then the flow
 through placement (synthesis, floorplan, placement with setup repair, checked for unconstrained ends,
 constraints that match nothing, illegal macros and unconnected supplies), the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan
 check with its bad-input tests.
 
 `make` builds every result from the committed files: synthesis, floorplan, placement, clock trees,
-routing, the scripted ECO, the hand-off folder and the project's own checks. `make signoff` adds the
-full sign-off run. Results go to `build/`, which the repository does not hold.
+routing and the scripted ECO of release 1.3's layout with its checks and hand-off folder, then release
+1.4's metal-only change on it with its own checks and the hand-off folder. `make signoff` adds both
+full sign-off runs, release 1.3's and the change's. Results go to `build/`, which the repository does not
+hold.
 
 | target | what it does |
 |---|---|
-| `make handoff` | build/handoff/saury_ttd: GDS, LEF, netlist, SPEF for SS and FF, a Liberty model for each mode (func, shift) and corner (SS, FF), SDC for func and shift written flat, the pin order and the lane capture skew report |
+| `make handoff` | build/handoff/saury_ttd, release 1.4's: GDS without date stamps, LEF, netlist, SPEF for SS and FF, a Liberty model for each mode (func, shift) and corner (SS, FF), SDC for func and shift written flat, the pin order and the lane capture skew report; `make handoff-base` writes release 1.3's to build/handoff/saury_ttd_base |
+| `make change-layout`, `change-checks`, `change-signoff` | release 1.4's change: eco/lane_tracked.edits through the metal-only stage on release 1.3's routed database (build/metal/lane_tracked), its views and checks (timing of the touched nets, equivalence, scan, outline, clock and lane skew against release 1.3, spare report, four-state run, pin comparison, the locked bench on the ID, hand-off against release 1.3), and its sign-off with signoff/saury_ttd_lane_tracked.toml into build/eco/signoff |
+| `make change-src`, `change-synth`, `change-bench` | the patched RTL and benches in build/eco/src and build/eco/pin, the patched RTL's synthesis, the patched bench's twelve runs |
 | `make acceptance`, `acceptance-test` | the top-level owner's trial of the hand-off folder from the folder and the kit alone, and its two bad inputs |
 | `make layout-checks`, `region-report` | clock insertion and skew with each SRAM pin against its launching registers at SS and FF, lane capture skew, SLVT share, hold buffers at the macro inputs and use of the channels between macros, density of each region |
 | `make check-release-outline`, `check-release-outline-test` | die, LEF pins, macro places and power grid against release 1.0, and three bad inputs |
 | `make pin-trace`, `ram-access` | every output change of the 12 bench runs against release 1.1's RTL; each RAM's clock edges and accesses on the workload |
+| `make change-pin-compare`, `change-pin-compare-test` | the locked bench with the new ID on the changed RTL and the variant's netlist against the locked bench on release 1.3's RTL, every difference listed; and its two planted differences |
 | `make equivalence-routed` | the routed netlist of the ECO variant proved equal to the RTL |
 | `make spare-report`, `spare-report-test` | spares by type, domain and unit region, the farthest logic cell from a complete cluster, the cluster at each channel's north end, on the routed design; and its two bad inputs |
 | `make metal-change METAL_NAME=NAME METAL_EDITS=FILE` | a metal-only change from an edit list on the release's routed database, in build/metal/NAME, outside the release build; `make metal-checks` runs the views, clock and lane skew reports on the variant, and `signoff run signoff/saury_ttd_metal.toml -D results=build/metal/NAME/results/asap7/saury_ttd -D variant=metal --out build/metal/NAME/signoff` signs it off |
@@ -280,5 +349,6 @@ place-and-route, simulation and equivalence tools and their settings are describ
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and records of the runs that decided something |
+| eco/ | release 1.4's change: the RTL and bench patches, the edit list and its make files |
 | tests/ | bad inputs for the project's checks and the metal-only stage's edit lists (cases/), and sign-off's planted faults (faults/) |
 | tools/ | tool commands and settings |

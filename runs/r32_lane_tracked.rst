@@ -176,6 +176,45 @@ with ``--record`` (run r34)::
 
 The worst setup and hold paths of the block are those of release 1.3; none runs through the change.
 
+Reports on the variant
+----------------------
+
+The spare report (``make change-spare-report``)::
+
+    cell                      count  used  area_um2
+    AO22x1_ASAP7_75t_R          142     8     18.63
+    BUFx2_ASAP7_75t_R           150     2     10.94
+    INVx2_ASAP7_75t_R           150     4      8.75
+    NAND2x1_ASAP7_75t_R         142     3     12.42
+    NOR2x1_ASAP7_75t_R          142     5     12.42
+    SDFHx1_ASAP7_75t_R          142     4     51.76
+    26 of 1136 spares in use (tie cells left out), changes given: lane_tracked
+    60 complete full clusters of 75 clusters, 7 more placed whole with cells in use
+    farthest logic cell, clusters placed whole: u_beam_adder.east_low_q\[13\]$_DFF_P_ at (211.17, 2.83) is 17.03 um from spare_g06, the nearest full cluster placed whole
+    farthest logic cell: u_lane2.u_farrow._3990_ at (76.46, 40.63) is 32.27 um from spare_g02, the nearest complete full cluster
+    SPARE REPORT PASS
+
+The timing of the touched nets (``make change-timing``)::
+
+    worst setup slack through the change at slow: 41.2 ps
+    worst hold slack through the change at slow: 75.3 ps
+    nets that the change left without a load: 1 u_csr._0422_
+    worst setup slack through the change at fast: 426.9 ps
+    worst hold slack through the change at fast: 32.1 ps
+
+The comparison at the pins (``make change-pin-compare``), two of its 24 run lines and its end::
+
+    changed_rtl reset_rx: pass, 23924 ring and 107657 core cycles, 0 differences not allowed, allowed ID 3, STATUS 23, reference BENCH PASS, changed_rtl BENCH PASS
+    netlist reset_core: pass, 22006 ring and 99028 core cycles, 0 differences not allowed, allowed ID 114, reference BENCH PASS, netlist BENCH PASS
+    changed_rtl reset_rx: ring_clk cycle 3629 (14515.300 ns): answer to read of 0002 (STATUS), data bits 21:18, reference 00020000, variant 003e0000: allowed
+    316 differences listed in build/eco/pins/differences.txt
+    PIN COMPARE PASS
+
+The 316 lines are the same 158 differences on the changed RTL and on the variant's netlist. The clock
+report of the variant differs from release 1.3's in five lines at SS, by 0.1 ps on core_clk's skew and
+0.1 to 0.4 ps on rx_clk3's and one RAM pin (``make change-reports``), and the lane capture skew report is
+the same file.
+
 What was not checked here
 -------------------------
 

@@ -147,7 +147,7 @@ change-checks: handoff change-timing change-scan-sim change-outline change-repor
     change-handoff-compare change-locked-bench change-bench-test change-xcheck change-xcheck-test \
     change-pin-compare change-pin-compare-test
 
-change-signoff: change-checks
+change-signoff: change-checks $(CHANGE_NETLIST) $(CHANGE_DESIGN)
 	signoff run signoff/$(TOP)_lane_tracked.toml --out $(CHANGE_SIGNOFF)
 
 # LAYOUT PICTURE

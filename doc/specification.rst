@@ -1549,8 +1549,8 @@ build/eco/src. It adds four registers ``lane_tracked`` in the fit beside
 table_write_done``), so they are behind the fit's clock gate, and the read
 terms in csr's register read (``STATUS`` bits 21:18, ``ID`` 0x5A77_0101).
 ``tracker`` and the top carry the four bits from the fit to csr. The patched
-RTL is synthesized as the base is (``make change-synth``, 65,552 cells with
-13,288 registers), and that netlist is ``files.synth`` of the change's
+RTL is synthesized as the base is (``make change-synth``, 65,537 cells by
+sign-off's count, with 13,288 registers), and that netlist is ``files.synth`` of the change's
 sign-off.
 
 **Gate-level mapping.** The change is mapped by hand onto release 1.3's

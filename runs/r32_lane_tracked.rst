@@ -211,9 +211,9 @@ The comparison at the pins (``make change-pin-compare``), two of its 24 run line
     PIN COMPARE PASS
 
 The 316 lines are the same 158 differences on the changed RTL and on the variant's netlist. The clock
-report of the variant differs from release 1.3's in five lines at SS, by 0.1 ps on core_clk's skew and
-0.1 to 0.4 ps on rx_clk3's and one RAM pin (``make change-reports``), and the lane capture skew report is
-the same file.
+report of the variant differs from release 1.3's in five lines at SS (``make change-reports``): core_clk's
+register skew 38.5 ps against 38.6 ps, the spread of its spare flops 32.5 ps against 32.9 ps, rx_clk3's
+write side and one RAM pin by 0.1 ps. The lane capture skew report is the same file.
 
 What was not checked here
 -------------------------

@@ -33,7 +33,7 @@ commit a26a4b9, its layout rebuilt unchanged by every later commit) stand beside
 | latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r34 | 19 cycles | bench FIGURE latency_cycles |
 | beam throughput | one sample a cycle | 100% | r34 | 100% | bench FIGURE beam_rate_pct |
 | steering update | every 4,096 cycles | 4,096 cycles | r34 | 4,096 cycles | bench FIGURE update_interval_cycles |
-| SLVT share | 25% of cells | 0% | layout of r34 | 0% | sign-off corners |
+| SLVT share | 25% of cells | 0% (release 1.3's cells, by the frozen check; the report run once on the variant by hand) | layout of r34 | 0% | scripts/slvt_share.tcl |
 | static IR drop | 2% a rail | 0.55% (3.8 mV), the worse rail | r34 | 0.55%, 0.51% | sign-off ir |
 | die area, pins, macros and grid | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r34, layout of r34 | same | sign-off goals, make change-outline |
 | base layers of release 1.3 | kept exactly | frozen base_layers, pins, pin_order and outline pass; cells added, removed, resized, moved 0 | r34 | | sign-off frozen |

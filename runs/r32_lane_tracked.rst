@@ -215,6 +215,18 @@ report of the variant differs from release 1.3's in five lines at SS (``make cha
 register skew 38.5 ps against 38.6 ps, the spread of its spare flops 32.5 ps against 32.9 ps, rx_clk3's
 write side and one RAM pin by 0.1 ps. The lane capture skew report is the same file.
 
+The locked bench on the changed RTL (``make change-locked-bench``), which must fail on the ``ID`` alone::
+
+    workload: 1 errors, 0 of them not on the ID, ran to its end
+    reset_core: 30 errors, 0 of them not on the ID, stopped at the error limit
+    reset_rx: 3 errors, 0 of them not on the ID, ran to its end
+    reset_ring: 5 errors, 0 of them not on the ID, ran to its end
+    ring_csr: 2 errors, 0 of them not on the ID, ran to its end
+    (one error, on the ID, in each of the seven other runs)
+
+The bench's copy on the patched RTL (``make change-bench``) passed all twelve runs, and printed
+``FIGURE lane_tracked_checks`` 12, 37, 7 and 31 in reset_core, reset_rx, ring_csr and fifo_flags.
+
 What was not checked here
 -------------------------
 

@@ -293,7 +293,10 @@ release 1.3 among its checks: setup +25.3 ps at SS and hold +8.0 ps at FF
 in both modes, 66.4 mW on the workload, a static drop of 0.55%, clock slew
 33.6 ps, clean routing, DRC and LVS, and the routed netlist equal to the
 patched RTL and its synthesis. The paths through the change have +41.2 ps
-of setup at SS and +32.1 ps of hold at FF. Release 1.3's own figures
+of setup at SS and +32.1 ps of hold at FF. The release runs r35 and r36
+rebuilt both layouts from a clean clone of commit eec2de2 and gave SIGNOFF
+PASS on each, the change's with the release bars, and the hand-off GDS of
+the clone is the same file as the working build's. Release 1.3's own figures
 follow.
 
 

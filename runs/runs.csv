@@ -47,3 +47,5 @@ r31,2026-12-21,482ed69,release,25.3,0.0,247.7,1467.9,8.1,0,0,69855,10675.8,signo
 r32,2026-12-21,96b63c1,metal,25.3,0.0,,,8.0,0,0,69855,10675.8,release 1.4 change STATUS.lane_tracked in metal alone on r28's layout: four versions of eco/lane_tracked.edits judged by sign-off equiv and rtl (--only) and make change-timing; version 1 failed equiv on 5 answer flops (read terms gated by in_regs); version 2 -4.0 ps setup at SS; version 3 -32.5 ps; version 4 +41.2 ps setup and +32.1 ps hold through the change; 26 spares; 55 nets routed in 52 s; see r32_lane_tracked.rst
 r33,2026-12-21,2d35f82,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml on the variant of r32 version 4: every check passes but record (30 passed; 1676 s); the configuration still carried release 1.3's name so synth_cells 65537 was held to 63310; the configuration was renamed saury_ttd-lane_tracked
 r34,2026-12-21,07af3c3,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml --record on the same variant: SIGNOFF PASS 30 passed in 1897 s; frozen cells added removed resized moved 0; nets rerouted 58; power 66.40 mW; IR 0.55%; clock slew 33.6 ps; bench_min_lane_tracked_checks 7
+r35,2026-12-21,eec2de2,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,release 1.4: .ci/run (893 s) and make signoff in a fresh clone beside the lock with an empty home: release 1.3's layout rebuilt (final DEF equal to r28's) SIGNOFF PASS 30 with record, then the change (final DEF equal to r34's) SIGNOFF PASS 31 with lock and record; 5187 s; hand-off GDS equal to the working build's; see r35_release_1_4.rst
+r36,2026-12-21,eec2de2,release,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml --release on the same clone: SIGNOFF PASS 31 passed in 1537 s; make acceptance and acceptance-test passed on the clone's hand-off folder

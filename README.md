@@ -78,7 +78,9 @@ touched net at SS and FF, the spare report with its bad inputs, the clock and la
 release 1.3's, the comparison at the pins with a planted difference, the locked bench failing on the ID
 alone, the patched bench failing on two faulty RTL copies, the four-state run with its planted fault, the
 scan shift through the chains of release 1.3, die, pins, macros and grid against release 1.0, and the
-hand-off compared with release 1.3's. signoff/pending is empty.
+hand-off compared with release 1.3's. The release runs on commit eec2de2 in a fresh clone gave SIGNOFF
+PASS on both layouts (r35, with the lock and record checks) and on the change with `--release` (r36).
+signoff/pending is empty.
 
 Still open, and written down in the documents:
 
@@ -136,6 +138,15 @@ Release 1.4 changes function in metal alone on the layout of release 1.3.
 ## Release 1.4
 
 Release 1.4 is release 1.3's layout with the change of eco/lane_tracked.edits, signed off in run r34.
+Its release runs were made in a fresh clone of commit eec2de2 beside the lock, with an empty home folder
+(runs/r35_release_1_4.rst): `.ci/run` passed in 893 s; `make signoff` rebuilt release 1.3's layout (its
+final DEF that of run r28), gave SIGNOFF PASS on it (30 checks), made the change (its final DEF that of run
+r34) and gave SIGNOFF PASS on it with the lock and record checks (31 checks, run r35, 5,187 s in all); and
+`signoff run signoff/saury_ttd_lane_tracked.toml --release` gave SIGNOFF PASS with 31 checks passed (run
+r36, 1,537 s). `make acceptance` and `acceptance-test` passed on the clone's hand-off folder, and `make checks-test`
+passed in the clone. The hand-off
+GDS of the clone and of the working build are the same file (sha256 e0c71158...), while the flow's own
+GDS differs between them in its date stamps. Later commits change only documents.
 `make handoff` writes its hand-off folder (build/handoff/saury_ttd, the files listed under release 1.0)
 from the variant: the GDS, netlist, parasitics and timing models are rebuilt, and the LEF, pin order, SDC
 and lane capture skew report are those of release 1.3, which `make change-handoff-compare` checks (the

@@ -137,8 +137,8 @@ Release 1.4 changes function in metal alone on the layout of release 1.3.
 
 ## Release 1.4
 
-Release 1.4 is release 1.3's layout with the change of eco/lane_tracked.edits, signed off in run r34.
-Its release runs were made in a fresh clone of commit eec2de2 beside the lock, with an empty home folder
+Release 1.4 is release 1.3's layout with the change of eco/lane_tracked.edits, signed off in run r34:
+commit eec2de2, with the documents and run records of the commits after it. Its release runs were made in a fresh clone of commit eec2de2 beside the lock, with an empty home folder
 (runs/r35_release_1_4.rst): `.ci/run` passed in 893 s; `make signoff` rebuilt release 1.3's layout (its
 final DEF that of run r28), gave SIGNOFF PASS on it (30 checks), made the change (its final DEF that of run
 r34) and gave SIGNOFF PASS on it with the lock and record checks (31 checks, run r35, 5,187 s in all); and

@@ -1,17 +1,37 @@
 set_units -time ps -capacitance fF
 
+# PERIODS
+# The speed grade's periods in ps come from the environment, set by the flow's settings or by sign-off's mode
+# variables. Without them the constraints are those of the 1.125 GHz grade. Every bound below that follows
+# from a period is computed from these three.
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_period $::env(CORE_CLK_PERIOD)
+} else {
+    set core_period 888.889
+}
+if {[info exists ::env(RX_CLK_PERIOD)]} {
+    set rx_period $::env(RX_CLK_PERIOD)
+} else {
+    set rx_period 1777.778
+}
+if {[info exists ::env(RING_CLK_PERIOD)]} {
+    set ring_period $::env(RING_CLK_PERIOD)
+} else {
+    set ring_period 4000
+}
+
 # CLOCKS
-create_clock -name core_clk -period 888.889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 foreach lane {0 1 2 3} {
-    create_clock -name rx_clk$lane -period 1777.778 [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period $rx_period [get_ports rx_clk$lane]
 }
 set_clock_uncertainty -setup 40 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk*]
 
-create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
@@ -34,8 +54,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fak
 source /opt/signoff/sdc.tcl
 
 # CONVERTER LANES
-# Centre-aligned DDR data is valid 300 ps either side of every rx_clk edge at the pins, so each edge's data
-# may move from 300 ps after it to 300 ps before the opposite edge.
+# Centre-aligned DDR data is valid 300 ps either side of every rx_clk edge at the pins, so at 562.5 MHz each
+# edge's data may move from 300 ps after it to 300 ps before the opposite edge. The budget is absolute and does
+# not follow rx_period: at a shorter period the block meets a window tighter than the converter's.
 foreach lane {0 1 2 3} {
     set data [get_ports rx_data$lane*]
     set_input_delay -clock rx_clk$lane -max 588.9 $data
@@ -85,25 +106,25 @@ foreach lane {0 1 2 3} {
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Reset pins assert asynchronously and are released through reset_sync, so only a bound of one period of the
 # domain's clock is kept to the synchronizer.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # As above, for the converter lanes.
-set_max_delay 1777.778 -ignore_clock_latency -from [get_ports rx_rst_n*]
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n*]
 # As above, for the ring.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n* ring_rst_n}]
 
 # CROSSINGS
 # Gray pointers, toggles and held FIFO words between each converter clock and core_clk pass through sync_2ff. One
 # core_clk period keeps the skew between pointer bits, and the age of a held word, below one read cycle.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
 # The read pointer and the core reset go back to each write side through sync_2ff, bounded as above.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 # The ring request and answer are toggles through sync_2ff, and the access and response words are held until the
 # other side has seen them, so one core_clk period bounds both directions.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The answer toggle and the held response word, as above.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold between asynchronous clocks has no meaning once the setup side is bounded.
 set_false_path -hold -from [get_clocks {rx_clk* ring_clk}] -to [get_clocks core_clk]
 # The same for the other direction.

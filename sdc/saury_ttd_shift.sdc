@@ -1,18 +1,19 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-# The tester drives every clock pin at 100 MHz while the chains shift.
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+# The tester drives every clock pin at 100 MHz while the chains shift, in every speed grade.
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 foreach lane {0 1 2 3} {
-    create_clock -name rx_clk$lane -period 10000 [get_ports rx_clk$lane]
+    create_clock -name rx_clk$lane -period $shift_period [get_ports rx_clk$lane]
 }
 set_clock_uncertainty -setup 40 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk*]
 
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 100 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
@@ -80,15 +81,15 @@ foreach lane {0 1 2 3} {
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # Reset pins assert asynchronously and are released through reset_sync, so only a bound of one shift period is
 # kept to the synchronizers.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n* ring_rst_n}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n* ring_rst_n}]
 # Hold does not apply to an asynchronous assertion.
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n* ring_rst_n}]
 
 # CROSSINGS
 # The functional crossings stay asynchronous in shift mode, each bounded by one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks {rx_clk* ring_clk}] -to [get_clocks core_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks {rx_clk* ring_clk}] -to [get_clocks core_clk]
 # The same for the other direction.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk* ring_clk}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rx_clk* ring_clk}]
 # Hold between asynchronous clocks has no meaning once the setup side is bounded.
 set_false_path -hold -from [get_clocks {rx_clk* ring_clk}] -to [get_clocks core_clk]
 # The same for the other direction.

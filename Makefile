@@ -5,16 +5,44 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base picture signoff early check-floorplan \
+# SPEED GRADE
+# GRADE=1250 builds the 1.25 GHz grade of release 1.4's function with the same scripts, in a build folder and
+# under database names of its own: the patched RTL, the grade's periods in the constraints' environment and
+# SLVT cells loaded for the flow's swaps. The default is the 1.125 GHz grade of releases 1.3 and 1.4.
+GRADE ?= 1125
+GRADE_1250_PERIODS := core_clk=800 rx_clk=1600 ring_clk=4000
+grade_period = $(patsubst $(1)=%,%,$(filter $(1)=%,$(GRADE_$(2)_PERIODS)))
+ifeq ($(GRADE),1125)
+BUILD := build
+NICKNAME := $(TOP)
+GRADE_TAG :=
+else ifeq ($(GRADE),1250)
+BUILD := build/grade1250
+NICKNAME := $(TOP)_1250
+export CORE_CLK_PERIOD := $(call grade_period,core_clk,1250)
+export RX_CLK_PERIOD := $(call grade_period,rx_clk,1250)
+export RING_CLK_PERIOD := $(call grade_period,ring_clk,1250)
+GRADE_TAG := grade $(GRADE) $(CORE_CLK_PERIOD) $(RX_CLK_PERIOD) $(RING_CLK_PERIOD)
+else
+$(error GRADE is 1125 or 1250, not $(GRADE))
+endif
+
+.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff picture signoff early check-floorplan \
     check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
 BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
-all: $(BASE_CHECKS) change-checks
+all: $(BASE_CHECKS) change-checks grade-checks
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
-RTL ?= rtl/saury_pkg.sv rtl/gen/farrow_coef_pkg.sv rtl/gen/channelizer_coef_pkg.sv \
+# The grade takes the copy of the RTL with release 1.4's patch, which make change-src writes.
+BASE_RTL := rtl/saury_pkg.sv rtl/gen/farrow_coef_pkg.sv rtl/gen/channelizer_coef_pkg.sv \
     $(filter-out rtl/saury_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(GRADE),1125)
+RTL ?= $(BASE_RTL)
+else
+RTL ?= $(addprefix build/eco/src/,$(BASE_RTL))
+endif
 FLOW_SDC := sdc/saury_ttd_flow.sdc sdc/saury_ttd_func.sdc
 CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk
 
@@ -22,7 +50,7 @@ CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk
 # A stage reruns when the hash of its inputs changes, not when a date moves. Each .hash file is rewritten
 # only if the hash differs, so make compares dates of content. Paths are hashed relative to the checkout,
 # so a build folder taken to another checkout keeps its stages.
-STAMPS := build/flow/stamps
+STAMPS := $(BUILD)/flow/stamps
 define hash_rule
 $(STAMPS)/$(1).hash: $(2) FORCE
 	@mkdir -p $(STAMPS)
@@ -33,10 +61,10 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
-$(eval $(call hash_rule,synth,$(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT)))
+$(eval $(call hash_rule,synth,$(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT)$(if $(GRADE_TAG), $(GRADE_TAG))))
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
@@ -46,17 +74,17 @@ $(NETLIST): $(STAMPS)/synth.hash
 
 # LAYOUT
 # The layout flow reads flow/config.mk. Its results stay under build/pnr, one database for each step.
-PNR_WORK := $(CURDIR)/build/pnr
-RESULTS := $(PNR_WORK)/results/asap7/$(TOP)/base
-LOGS := $(PNR_WORK)/logs/asap7/$(TOP)/base
+PNR_WORK := $(CURDIR)/$(BUILD)/pnr
+RESULTS := $(PNR_WORK)/results/asap7/$(NICKNAME)/base
+LOGS := $(PNR_WORK)/logs/asap7/$(NICKNAME)/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(PNR_WORK) NUM_CORES=$(THREADS)
+    WORK_HOME=$(PNR_WORK) NUM_CORES=$(THREADS) GRADE=$(GRADE) DESIGN_NICKNAME=$(NICKNAME) GRADE_BUILD=$(CURDIR)/$(BUILD)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/rc.tcl flow/floorplan.tcl flow/pins.tcl \
     flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
-$(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)))
+$(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)$(if $(GRADE_TAG), $(GRADE_TAG))))
 $(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-    flow/config.mk flow/rc.tcl,$(PNR_VERSION) $(THREADS)))
+    flow/config.mk flow/rc.tcl flow/dont_use.tcl flow/place_slvt.tcl flow/vt_swap.tcl,$(PNR_VERSION) $(THREADS)))
 
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
@@ -86,10 +114,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_place.def
 # The clock trees, repair, routing, fill and GDS of the main run, then the scripted ECO on its routed
 # database, whose variant is the design that is signed off and handed over.
 BACKEND_INPUTS := $(RESULTS)/3_place.odb flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/global_route.tcl \
-    flow/detail_route.tcl flow/rc.tcl
+    flow/detail_route.tcl flow/rc.tcl flow/config.mk flow/vt_swap.tcl
 $(eval $(call hash_rule,route,$(BACKEND_INPUTS),$(PNR_VERSION) $(THREADS)))
-$(eval $(call hash_rule,eco,$(RESULTS)/6_final.odb flow/eco.tcl flow/backend.mk,$(PNR_VERSION) $(THREADS)))
-ECO_RESULTS := $(PNR_WORK)/results/asap7/$(TOP)/eco
+$(eval $(call hash_rule,eco,$(RESULTS)/6_final.odb flow/eco.tcl flow/backend.mk flow/config.mk flow/vt_swap.tcl,$(PNR_VERSION) $(THREADS)))
+ECO_RESULTS := $(PNR_WORK)/results/asap7/$(NICKNAME)/eco
 
 route: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/route.hash
@@ -111,8 +139,8 @@ layout-checks: views region-report spare-report
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast CHECK_CORNER=fast \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
 	    CHECK_SPEF="slow $(CURDIR)/$(VIEWS)/$(TOP)_slow.spef fast $(CURDIR)/$(VIEWS)/$(TOP)_fast.spef" \
-	    CHECK_REPORT=$(CURDIR)/build/backend/checks/clock_tree_fast.rpt > /dev/null
-	python3 scripts/macro_channels.py $(ECO_RESULTS)/6_final.def --lef $(PIN_LEFS) > build/backend/checks/macro_channels.rpt
+	    CHECK_REPORT=$(CURDIR)/$(BUILD)/backend/checks/clock_tree_fast.rpt > /dev/null
+	python3 scripts/macro_channels.py $(ECO_RESULTS)/6_final.def --lef $(PIN_LEFS) > $(BUILD)/backend/checks/macro_channels.rpt
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the
@@ -121,8 +149,12 @@ layout-checks: views region-report spare-report
 # commit gives the same file. Release 1.4's hand-off is the metal-only change's (make handoff, in
 # eco/eco.mk); release 1.3's layout, which the change is made on, gets its own (make handoff-base).
 HANDOFF ?= build/handoff/$(TOP)
+ifeq ($(GRADE),1125)
 HANDOFF_BASE ?= build/handoff/$(TOP)_base
-VIEWS := build/backend/views
+else
+HANDOFF_BASE ?= build/handoff/$(NICKNAME)
+endif
+VIEWS := $(BUILD)/backend/views
 models = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/$(TOP)_$(mode)_$(corner).lib))
 
 # $(call handoff_folder,views folder,routed database,lane skew report,hand-off folder)
@@ -143,8 +175,9 @@ cp $(3) $(4)/$(TOP)_lane_capture_skew.rpt
 ls $(4)
 endef
 
-handoff-base: layout-checks
-	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,build/backend/checks/lane_skew.rpt,$(HANDOFF_BASE))
+handoff-base: layout-handoff
+layout-handoff: layout-checks
+	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(BUILD)/backend/checks/lane_skew.rpt,$(HANDOFF_BASE))
 
 # ACCEPTANCE
 # The top-level owner's trial of a hand-off folder, from that folder and the installed kit alone: the
@@ -229,6 +262,7 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 signoff: $(BASE_CHECKS)
 	signoff run signoff/$(TOP).toml
 	$(MAKE) --no-print-directory change-signoff THREADS=$(THREADS)
+	$(MAKE) --no-print-directory grade-signoff THREADS=$(THREADS)
 
 # CHECKS
 # Sign-off's early run holds the placed design's constraints and taps to the limits in every mode.
@@ -245,44 +279,44 @@ check-floorplan: $(RESULTS)/3_place.odb
 # Density of each region and of the tracking section on the routed database, and the global route's
 # congestion table; a second call with a tightened limit must fail.
 region-report: $(RESULTS)/6_final.odb
-	mkdir -p build/flow/tests
+	mkdir -p $(BUILD)/flow/tests
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=region_density \
 	    CHECK_DB=$(RESULTS)/6_final.odb GRT_LOG=$(LOGS)/5_1_grt.log
 	if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=region_density_bad \
 	    CHECK_DB=$(RESULTS)/6_final.odb GRT_LOG=$(LOGS)/5_1_grt.log DENSITY_LIMIT=0.30 \
-	    > build/flow/tests/region_density_bad.log 2>&1; then \
+	    > $(BUILD)/flow/tests/region_density_bad.log 2>&1; then \
 	    echo "region-report passed every zone at a 30% limit"; exit 1; fi
-	grep "REGION DENSITY FAIL" build/flow/tests/region_density_bad.log
+	grep "REGION DENSITY FAIL" $(BUILD)/flow/tests/region_density_bad.log
 
 # A placed DEF with one south pin moved north, a placed database with one lane 0 flop in the column of
 # lane 1, and two with a spare flop on scan_en or spliced into a chain must each fail the check.
 check-floorplan-test: $(RESULTS)/3_place.def
-	mkdir -p build/flow/tests
-	tclsh tests/cases/pin_moved_north.tcl $< build/flow/tests/pin_moved_north.def
+	mkdir -p $(BUILD)/flow/tests
+	tclsh tests/cases/pin_moved_north.tcl $< $(BUILD)/flow/tests/pin_moved_north.def
 	if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    CHECK_DEF=$(CURDIR)/build/flow/tests/pin_moved_north.def > build/flow/tests/pin_moved_north.log 2>&1; then \
+	    CHECK_DEF=$(CURDIR)/$(BUILD)/flow/tests/pin_moved_north.def > $(BUILD)/flow/tests/pin_moved_north.log 2>&1; then \
 	    echo "check-floorplan passed a DEF with a south pin on the north edge"; exit 1; fi
-	grep "FAIL: south edge holds 93 pins" build/flow/tests/pin_moved_north.log
+	grep "FAIL: south edge holds 93 pins" $(BUILD)/flow/tests/pin_moved_north.log
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/lane_flop_moved.tcl RUN_LOG_NAME_STEM=lane_flop_moved \
-	    CHECK_SOURCE=$(RESULTS)/3_place.odb CHECK_TARGET=$(CURDIR)/build/flow/tests/lane_flop_moved.odb > /dev/null
+	    CHECK_SOURCE=$(RESULTS)/3_place.odb CHECK_TARGET=$(CURDIR)/$(BUILD)/flow/tests/lane_flop_moved.odb > /dev/null
 	if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_flop \
-	    CHECK_DB=$(CURDIR)/build/flow/tests/lane_flop_moved.odb > build/flow/tests/lane_flop_moved.log 2>&1; then \
+	    CHECK_DB=$(CURDIR)/$(BUILD)/flow/tests/lane_flop_moved.odb > $(BUILD)/flow/tests/lane_flop_moved.log 2>&1; then \
 	    echo "check-floorplan passed a lane 0 flop in the column of lane 1"; exit 1; fi
-	grep "FAIL: 1 cells of lane0 stand outside its region" build/flow/tests/lane_flop_moved.log
+	grep "FAIL: 1 cells of lane0 stand outside its region" $(BUILD)/flow/tests/lane_flop_moved.log
 	for fault in enable chain; do \
 	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/spare_on_scan.tcl RUN_LOG_NAME_STEM=spare_on_scan_$$fault \
 	        CHECK_FAULT=$$fault CHECK_SOURCE=$(RESULTS)/3_place.odb \
-	        CHECK_TARGET=$(CURDIR)/build/flow/tests/spare_$$fault.odb > /dev/null || exit 1; \
+	        CHECK_TARGET=$(CURDIR)/$(BUILD)/flow/tests/spare_$$fault.odb > /dev/null || exit 1; \
 	    if $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_$$fault \
-	        CHECK_DB=$(CURDIR)/build/flow/tests/spare_$$fault.odb > build/flow/tests/spare_$$fault.log 2>&1; then \
+	        CHECK_DB=$(CURDIR)/$(BUILD)/flow/tests/spare_$$fault.odb > $(BUILD)/flow/tests/spare_$$fault.log 2>&1; then \
 	        echo "check-floorplan passed a spare flop on the scan $$fault"; exit 1; fi; \
-	    test "$$(grep -c FAIL: build/flow/tests/spare_$$fault.log)" = 1 || exit 1; \
+	    test "$$(grep -c FAIL: $(BUILD)/flow/tests/spare_$$fault.log)" = 1 || exit 1; \
 	done
-	grep "FAIL: scan_en reaches the spare cell spare_ctrl_sdfhx1_0 at SE" build/flow/tests/spare_enable.log
-	grep -E "FAIL: chain [0-9]+ reaches the spare cell spare_ctrl_sdfhx1_0$$" build/flow/tests/spare_chain.log
+	grep "FAIL: scan_en reaches the spare cell spare_ctrl_sdfhx1_0 at SE" $(BUILD)/flow/tests/spare_enable.log
+	grep -E "FAIL: chain [0-9]+ reaches the spare cell spare_ctrl_sdfhx1_0$$" $(BUILD)/flow/tests/spare_chain.log
 
 # The placed netlist, scan included, against the RTL.
-EQUIV_DIR := build/equivalence
+EQUIV_DIR := $(BUILD)/equivalence
 equivalence: $(RESULTS)/3_place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist \
@@ -290,7 +324,7 @@ equivalence: $(RESULTS)/3_place.odb
 	$(call equivalence,$(TOP),$(RTL),$(EQUIV_DIR),$(CLOCKS),$(THREADS),$(SYNTH_DIR)/stages)
 
 # The routed netlist of the ECO variant, which is handed off, against the RTL.
-EQUIV_ROUTED_DIR := build/equivalence_routed
+EQUIV_ROUTED_DIR := $(BUILD)/equivalence_routed
 equivalence-routed: $(ECO_RESULTS)/6_final.def
 	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist_routed \
@@ -311,7 +345,7 @@ versions:
 	@$(tool_versions)
 
 clean-flow:
-	rm -rf build/synth build/pnr build/equivalence build/flow/stamps build/flow/tests
+	rm -rf build/synth build/pnr build/equivalence build/flow/stamps $(BUILD)/flow/tests
 
 # PROJECT CHECKS ON NETLISTS
 include scripts/checks.mk
@@ -322,5 +356,6 @@ include eco/eco.mk
 include eco/xcheck.mk
 include eco/bench.mk
 include eco/pins.mk
+include flow/grade.mk
 include tb/Makefile.inc
 include tb/activity.mk

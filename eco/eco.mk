@@ -10,12 +10,12 @@ CHANGE_NAME := lane_tracked
 CHANGE_DIR := build/eco
 CHANGE_SRC := $(CHANGE_DIR)/src
 CHANGE_PIN := $(CHANGE_DIR)/pin
-CHANGE_RTL := $(addprefix $(CHANGE_SRC)/,$(RTL))
+CHANGE_RTL := $(addprefix $(CHANGE_SRC)/,$(BASE_RTL))
 CHANGE_DESIGN := $(CHANGE_DIR)/design.json
 CHANGE_PATCH = patch -s -F 0 -p1 --no-backup-if-mismatch -d
 
 change-src: $(CHANGE_DESIGN)
-$(CHANGE_DESIGN): $(RTL) $(wildcard tb/*.sv) eco/rtl.patch eco/bench.patch eco/pin_bench.patch design.json \
+$(CHANGE_DESIGN): $(BASE_RTL) $(wildcard tb/*.sv) eco/rtl.patch eco/bench.patch eco/pin_bench.patch design.json \
     scripts/eco_design.py
 	rm -rf $(CHANGE_SRC) $(CHANGE_PIN) && mkdir -p $(CHANGE_SRC) $(CHANGE_PIN)
 	cp -r rtl tb $(CHANGE_SRC)/
@@ -29,7 +29,7 @@ $(CHANGE_RTL): $(CHANGE_DESIGN)
 # The patched RTL, synthesized as the base is: files.synth of the change's sign-off.
 CHANGE_SYNTH := $(CHANGE_DIR)/synth
 CHANGE_NETLIST := $(CHANGE_SYNTH)/$(TOP).v
-$(eval $(call hash_rule,change_synth,$(RTL) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT)))
+$(eval $(call hash_rule,change_synth,$(BASE_RTL) eco/rtl.patch $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT)))
 
 change-synth: $(CHANGE_NETLIST)
 $(CHANGE_NETLIST): $(STAMPS)/change_synth.hash | $(CHANGE_DESIGN)

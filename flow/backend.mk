@@ -47,7 +47,7 @@ eco:
 	$(MAKE) -f $(FLOW_HOME)/Makefile FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # HAND-OFF VIEWS
-VIEWS_DIR ?= $(PROJECT_DIR)/build/backend/views
+VIEWS_DIR ?= $(GRADE_BUILD)/backend/views
 VIEWS_SOURCE ?= $(eco_results)
 
 # One session for each corner and mode. The functional session of a corner goes first, since the shift
@@ -66,7 +66,7 @@ views:
 	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
 # PROJECT CHECKS
-CHECKS_DIR ?= $(PROJECT_DIR)/build/backend/checks
+CHECKS_DIR ?= $(GRADE_BUILD)/backend/checks
 check_inputs = CHECK_DESIGN=$(VIEWS_SOURCE)/6_final.odb CHECK_SDC=$(PROJECT_DIR)/sdc/saury_ttd_func.sdc \
     CHECK_SPEF="slow $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef fast $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef"
 

@@ -7,7 +7,9 @@ export PLATFORM = asap7
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step, so the flow only reads it.
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/saury_ttd.v
+# GRADE_BUILD is the build folder of the speed grade that make builds.
+GRADE_BUILD ?= $(PROJECT_DIR)/build
+export SYNTH_NETLIST_FILES = $(GRADE_BUILD)/synth/saury_ttd.v
 export SDC_FILE = $(PROJECT_DIR)/sdc/saury_ttd_flow.sdc
 export ASAP7_USE_VT = RVT LVT
 
@@ -37,6 +39,25 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl
 # Scan flops may be sized like any cell, so only cells without a scan twin and the platform's congested
 # and clock-gate cells stay barred. The platform sets this list after this file, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# SPEED GRADE
+# The 1.25 GHz grade also loads SLVT, for flow/vt_swap.tcl alone, so the repair may not choose it. Fill takes
+# every threshold voltage, since the legalizer wants fill of an SLVT cell's own implant beside it. The swap
+# moves the cells of the paths that are still under its margin after the placement's repair and after the
+# tree's, and the ECO gives back to RVT or LVT every SLVT cell whose paths keep their margins without it. The
+# cap stops the swaps at the planned share of 15%, well inside the 25% limit.
+ifeq ($(GRADE),1250)
+export ASAP7_USE_VT = RVT LVT SLVT
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_slvt.tcl
+export SLVT_PLACE_MARGIN = 15
+export SLVT_CTS_MARGIN = 5
+export SLVT_ECO_MARGIN = 0
+export SLVT_CAP_PCT = 15
+export VT_RECOVER_SETUP_MARGIN = 5
+export VT_RECOVER_HOLD_MARGIN = 3
+endif
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.2

@@ -63,8 +63,18 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# The 1.25 GHz grade loads SLVT, which the repair may not choose.
+if {[info exists ::env(SLVT_ECO_MARGIN)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Only the 1.25 GHz grade sets the margin: paths that the repair left short get SLVT cells ahead of the hold
+# repair.
+if {[info exists ::env(SLVT_ECO_MARGIN)]} {
+    source $::env(PROJECT_DIR)/flow/vt_swap.tcl
+    slvt_swap ECO $::env(SLVT_ECO_MARGIN) 8 $::env(SLVT_CAP_PCT)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZE NEW AND RESIZED CELLS
@@ -119,6 +129,13 @@ check_placement
 
 # AFTER
 extract $out/eco_after.spef
+
+# LEAKAGE RECOVERY
+# Only the 1.25 GHz grade recovers: each SLVT cell goes back to RVT or LVT where its paths keep the margins
+# with the extracted wires. The footprint stays, so nothing is routed again.
+if {[info exists ::env(VT_RECOVER_SETUP_MARGIN)]} {
+    vt_recover $::env(VT_RECOVER_SETUP_MARGIN) $::env(VT_RECOVER_HOLD_MARGIN)
+}
 set report [concat $report [list ""] [timing_summary "After the ECO"]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach line $report {

@@ -296,6 +296,18 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# SLVT ON FAILING CONES
+# Only the 1.25 GHz grade sets the margin. Paths still under it get SLVT cells, and hold is repaired again
+# behind them, since a faster cell can break hold at FF.
+if {[info exists ::env(SLVT_CTS_MARGIN)]} {
+    source $::env(PROJECT_DIR)/flow/vt_swap.tcl
+    slvt_swap "after the clock tree" $::env(SLVT_CTS_MARGIN) 8 $::env(SLVT_CAP_PCT)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
+
 # REPORTS
 report_worst_slack -max
 report_worst_slack -min

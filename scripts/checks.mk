@@ -3,8 +3,8 @@
 
 # NETLIST CHECKS
 # The routed netlist and database are the ECO variant's, which is the one handed off.
-CHECKS_DIR := build/checks
-ROUTED_DIR ?= $(PNR_WORK)/results/asap7/$(TOP)/eco
+CHECKS_DIR := $(BUILD)/checks
+ROUTED_DIR ?= $(PNR_WORK)/results/asap7/$(NICKNAME)/eco
 ROUTED_NETLIST := $(ROUTED_DIR)/6_final.v
 ROUTED_DB := $(ROUTED_DIR)/6_final.odb
 CHECKS_FLOW = $(FLOW) WORK_HOME=$(CURDIR)/$(CHECKS_DIR)/flow
@@ -74,7 +74,7 @@ xcheck: xcheck-rtl $(NETLIST)
 # of each in SPARE_CHANGES (NAME=PATH ...). A variant is read from its own folder, with its own change:
 #
 #   make spare-report-variant SPARE_VARIANT=build/metal/NAME
-SPARE_REPORT := build/backend/checks/spare_report.rpt
+SPARE_REPORT := $(BUILD)/backend/checks/spare_report.rpt
 SPARE_CHANGES ?=
 SPARE_LINES := "^(spares take|[0-9]+ of [0-9]+ spares in use|[0-9]+ spares? (is|are) in use, so|farthest logic cell|SPARE REPORT)"
 
@@ -149,7 +149,7 @@ test-xcheck-reset: tests/cases/fill_count_no_reset.patch
 	rm -rf $(TEST_DIR)/no_reset && mkdir -p $(TEST_DIR)/no_reset
 	cp -r rtl $(TEST_DIR)/no_reset/
 	patch -s -d $(TEST_DIR)/no_reset -p1 < $<
-	printf '%s\n' $(addprefix $(TEST_DIR)/no_reset/,$(RTL)) $(RTL_MODELS) tb/xcheck_tb.sv \
+	printf '%s\n' $(addprefix $(TEST_DIR)/no_reset/,$(BASE_RTL)) $(RTL_MODELS) tb/xcheck_tb.sv \
 	    > $(TEST_DIR)/no_reset/files.f
 	if $(call simulate,$(TEST_DIR)/no_reset/files.f,xcheck_tb,$(TEST_DIR)/no_reset/sim.log,$(THREADS)); then \
 	    echo "the four-state check passed a lane fill counter without reset"; exit 1; fi

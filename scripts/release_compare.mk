@@ -6,7 +6,7 @@
 # for the metal-only change of release 1.4 after make handoff (make change-outline).
 RELEASE_REFERENCE ?= flow/release_1_0_outline.txt
 RELEASE_LEF ?= $(HANDOFF_BASE)/$(TOP).lef
-RELEASE_DEF ?= build/pnr/results/asap7/$(TOP)/eco/6_final.def
+RELEASE_DEF ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))/6_final.def
 
 check-release-outline:
 	python3 scripts/compare_release.py $(RELEASE_LEF) $(RELEASE_DEF) $(RELEASE_REFERENCE)

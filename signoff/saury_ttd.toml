@@ -1,4 +1,4 @@
-include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml"]
+include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml", "signoff/saury_ttd_modes.toml"]
 design = "design.json"
 
 # Release 1.3's design. The scripted ECO's variant of the routed design is the one signed off. A metal-only

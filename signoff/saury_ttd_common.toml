@@ -1,15 +1,7 @@
-# What release 1.3's design and its functional change in metal share: modes, macro models, scan, crossings,
-# the power workload, the scan ports' delays and the project's faults. signoff/saury_ttd.toml and
-# signoff/saury_ttd_lane_tracked.toml each add their design, files and layout.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/saury_ttd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/saury_ttd_shift.sdc"]
+# What release 1.3's design, its functional change in metal and the 1.25 GHz grade share: macro models, scan,
+# crossings, the power workload, the scan ports' delays and the project's faults. signoff/saury_ttd.toml,
+# signoff/saury_ttd_lane_tracked.toml and signoff/saury_ttd_1250.toml each add their design, modes, files and
+# layout.
 
 # MACROS
 # The kit's models of both macros are wrong for this design (writes OR into the old word, and the register

@@ -5,7 +5,7 @@
 # fill, pins, pin order and outline must equal release 1.3's, so that only wires and vias differ.
 #   make change-layout, then
 #   signoff run signoff/saury_ttd_lane_tracked.toml --out build/eco/signoff
-include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml"]
+include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml", "signoff/saury_ttd_modes.toml"]
 name = "saury_ttd-lane_tracked"
 design = "build/eco/design.json"
 

@@ -1,0 +1,88 @@
+# THE 1.25 GHZ GRADE: RELEASE 1.5
+# The grade is the same flow with GRADE=1250 (see the Makefile) in build/grade1250: release 1.4's function
+# from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
+# build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
+.PHONY: grade-design grade-layout grade-measure grade-checks grade-handoff-compare grade-synchronizers \
+    grade-acceptance grade-signoff
+
+GRADE_DIR := build/grade1250
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_HANDOFF := build/handoff/$(TOP)_1250
+GRADE_RESULTS := $(GRADE_DIR)/pnr/results/asap7/$(TOP)_1250/eco
+GRADE_VIEWS := $(GRADE_DIR)/backend/views
+GRADE_CHECKS := $(GRADE_DIR)/backend/checks
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250 THREADS=$(THREADS)
+GRADE_ENV := CORE_CLK_PERIOD=$(call grade_period,core_clk,1250) RX_CLK_PERIOD=$(call grade_period,rx_clk,1250) \
+    RING_CLK_PERIOD=$(call grade_period,ring_clk,1250)
+
+# DESIGN DESCRIPTION
+# The patched RTL and bench of release 1.4 with the grade's clocks, so that the bench runs at 0.8 ns and the
+# power workload at the constraints' period.
+grade-design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(CHANGE_DESIGN) scripts/eco_design.py design.json Makefile
+	mkdir -p $(@D)
+	python3 scripts/eco_design.py design.json $(CHANGE_SRC) $@ core_clk=$(call grade_period,core_clk,1250) \
+	    $(foreach lane,0 1 2 3,rx_clk$(lane)=$(call grade_period,rx_clk,1250)) \
+	    ring_clk=$(call grade_period,ring_clk,1250)
+
+grade-layout:
+	$(GRADE_MAKE) final
+
+# MEASUREMENT
+# Release 1.4's routed database timed with the grade's constraints and the views' parasitics, one corner
+# and mode a session: the worst and total negative slack and the failing ends by path class and by unit.
+GRADE_MEASURE := $(GRADE_DIR)/measure
+grade-measure: $(CHANGE_VIEWS)/$(TOP)_fast.spef
+	mkdir -p $(GRADE_MEASURE)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(GRADE_ENV) $(FLOW) WORK_HOME=$(CURDIR)/$(GRADE_MEASURE)/flow run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl \
+	            RUN_LOG_NAME_STEM=classes_$${mode}_$$corner CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	            CHECK_DESIGN=$(abspath $(CHANGE_RESULTS))/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
+	            CHECK_SPEF=$(abspath $(CHANGE_VIEWS))/$(TOP)_$$corner.spef \
+	            CHECK_REPORT=$(CURDIR)/$(GRADE_MEASURE)/release_1_4_$${mode}_$$corner.rpt \
+	            > $(GRADE_MEASURE)/release_1_4_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(GRADE_MEASURE)/release_1_4_$${mode}_$$corner.log; exit 1; }; \
+	        grep -E "^$$mode $$corner (setup|hold):" $(GRADE_MEASURE)/release_1_4_$${mode}_$$corner.rpt; \
+	    done; \
+	done
+
+# CHECKS
+# The grade's hand-off and layout reports (clock trees and lane capture skew at SS and FF, SLVT share,
+# spares, region density), scan shift through every chain of its routed netlist, the four-state run on its
+# synthesized netlist, its die, pins, macros and grid against release 1.0's record, and its routed netlist
+# proved equal to the patched RTL.
+grade-checks: grade-design
+	$(GRADE_MAKE) layout-handoff scan-sim xcheck check-release-outline equivalence-routed grade-synchronizers
+	$(MAKE) --no-print-directory grade-handoff-compare
+
+# The grade keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
+# obstructions, and every other view is new.
+grade-handoff-compare:
+	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make handoff-base writes release 1.3's hand-off"; exit 1; }
+	test -d $(GRADE_HANDOFF) || { echo "no $(GRADE_HANDOFF)"; exit 1; }
+	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef
+	cmp $(HANDOFF_BASE)/$(TOP)_pin_order.txt $(GRADE_HANDOFF)/$(TOP)_pin_order.txt
+	echo "$(TOP)_pin_order.txt: the same as release 1.3's"
+	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(GRADE_HANDOFF))) \
+	    $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_lane_capture_skew.rpt; do \
+	    if cmp -s $(HANDOFF_BASE)/$$file $(GRADE_HANDOFF)/$$file; then echo "$$file: the same as release 1.3's"; \
+	    else echo "$$file: the grade's own"; fi; \
+	done
+
+# The second stage of every synchronizer at SS with the views' parasitics: the slack that is left to resolve
+# a metastable first stage.
+grade-synchronizers:
+	mkdir -p $(CHECKS_DIR)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack CHECK_CORNER=slow \
+	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
+	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/sync_slack.rpt \
+	    > $(CHECKS_DIR)/sync_slack.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_slack.log; exit 1; }
+	grep -E "^(synchronizers|SYNC)" $(CHECKS_DIR)/sync_slack.rpt
+
+grade-acceptance:
+	$(MAKE) --no-print-directory acceptance HANDOFF=$(GRADE_HANDOFF) ACCEPT_DIR=$(ACCEPT_DIR)/grade1250
+
+# SIGN-OFF
+grade-signoff: grade-checks
+	signoff run signoff/$(TOP)_1250.toml --out $(GRADE_DIR)/signoff

@@ -73,6 +73,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # repair.
 if {[info exists ::env(SLVT_ECO_MARGIN)]} {
     source $::env(PROJECT_DIR)/flow/vt_swap.tcl
+    vt_synchronizers L
     slvt_swap ECO $::env(SLVT_ECO_MARGIN) 8 $::env(SLVT_CAP_PCT)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -153,8 +153,14 @@ foreach lane {0 1 2 3} {
     place_north $block u_steer_table$lane.u_ram.u_macro [expr {$left + $channel_256x32}] R0 $core_top $halo
 
     # Each column holds its lane's FIFO, delay line, Farrow filter and weight multiplier at the lane
-    # density, but no wider than its slot.
+    # density, but no wider than its slot. The 1.25 GHz grade keeps the lane's reset synchronizer there
+    # too: placed freely in its first layout, all four went 80 um north into the tracking section, and each
+    # write-side tree grew to reach them, until the capture flops stood up to 115 ps from their clock's mean
+    # arrival against a limit of 5% of 1.6 ns.
     set lane_patterns [list u_lane$lane.* - u_lane$lane.u_rx_capture.*]
+    if {[info exists ::env(LANE_RESET_IN_COLUMN)]} {
+        set lane_patterns [list u_lane$lane.* u_rx_rst_sync$lane.* - u_lane$lane.u_rx_capture.*]
+    }
     set area [unit_area $block $lane_patterns]
     set width [expr {min($slot, $area / ($band_top - $band_bottom) / $lane_density)}]
     set column_left [on_sites [expr {$middle - $width / 2.0}]]

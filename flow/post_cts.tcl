@@ -301,6 +301,7 @@ estimate_parasitics -placement
 # behind them, since a faster cell can break hold at FF.
 if {[info exists ::env(SLVT_CTS_MARGIN)]} {
     source $::env(PROJECT_DIR)/flow/vt_swap.tcl
+    vt_synchronizers L
     slvt_swap "after the clock tree" $::env(SLVT_CTS_MARGIN) 8 $::env(SLVT_CAP_PCT)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement

@@ -419,6 +419,74 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# REACH AFTER LEGALIZATION
+# Only the 1.25 GHz grade measures again: its lane columns are fuller, and in its fourth layout the legalizer
+# moved a cluster 9 um from its point, which left lane 0's logic 22.6 um from it. Each full cluster is then
+# measured where its cells stand, and a cluster goes to the allowed point nearest the farthest logic cell
+# until every cell is within the aim, each new one legalized with the rest locked.
+proc spare_legalized {name} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach inst [$::spare_block getInsts] {
+        if {[string match ${name}_* [$inst getName]]} {
+            lassign [$inst getLocation] left bottom
+            set x [expr {$x + [spare_um $left]}]
+            set y [expr {$y + [spare_um $bottom]}]
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+if {[info exists ::env(SPARE_REACH_LEGALIZED)]} {
+    set legalized [dict create]
+    foreach centre $::spare_centres {
+        dict set legalized [lindex $centre 0] [spare_legalized [lindex $centre 0]]
+    }
+    set moved 0
+    for {set round 0} {$round < 20} {incr round} {
+        set worst 0.0
+        set worst_cell {}
+        foreach cell $cells {
+            lassign $cell x y
+            set best inf
+            dict for {name point} $legalized {
+                set best [expr {min($best, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+            }
+            if {$best > $worst} {
+                set worst $best
+                set worst_cell $cell
+            }
+        }
+        if {$worst <= $::spare_reach} {
+            break
+        }
+        set name [format "spare_r%02d" $moved]
+        lassign [spare_nearest {*}$worst_cell] px py
+        spare_add_centre $name $px $py
+        set new [spare_cluster $name $::spare_full $px $py core_clk]
+        global_connect
+        set locked {}
+        foreach inst [$::spare_block getInsts] {
+            if {[lsearch -exact $new $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        dict set legalized $name [spare_legalized $name]
+        incr moved
+        utl::info FLW 1011 [format "spares: %s added at (%.1f, %.1f) for the cell at (%.1f, %.1f), %.1f um from the legalized clusters" \
+            $name {*}[dict get $legalized $name] {*}$worst_cell $worst]
+    }
+    utl::info FLW 1012 [format "spares: %d clusters added after legalization; farthest logic cell %.1f um from a legalized full cluster" \
+        $moved $worst]
+    check_placement -verbose
+}
+
 foreach inst [$::spare_block getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
         utl::error FLW 1010 "spares: [$inst getName] is [$inst getPlacementStatus]"

@@ -183,3 +183,32 @@ proc vt_recover {setup_margin hold_margin} {
         [dict get $back R] [dict get $back L] $kept $slvt $total [expr {100.0 * $slvt / $total}] \
         [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+
+# SYNCHRONIZERS
+# Both stages of every two-flop synchronizer and every register of a reset synchronizer. At SS an RVT scan
+# flop resolves with a time constant of about 21.5 ps and an LVT one with about 12 ps, which at 1.25 GHz
+# takes a synchronizer of the FIFO pointers from hours of MTBF to far beyond the life of the part.
+proc vt_synchronizers {flavour} {
+    set moved 0
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {\.u_[a-z_]*sync[a-z_0-9]*\.(meta|q)(\[[0-9]+\])?\$_DFF_[A-Z0-9]+_$} $name]
+                && ![regexp {^u_[a-z_]*rst_sync[0-9]*\.chain\[[0-9]+\]\$_DFF_[A-Z0-9]+_$} $name]} {
+            continue
+        }
+        set master [$inst getMaster]
+        if {[vt_flavour $master] eq $flavour} {
+            incr kept
+            continue
+        }
+        set twin [vt_twin $master $flavour]
+        if {$twin eq "NULL"} {
+            utl::error FLW 1103 "synchronizers: no $flavour twin of [$master getName] for $name"
+        }
+        $inst swapMaster $twin
+        incr moved
+    }
+    utl::info FLW 1104 "synchronizers: $moved registers moved to $flavour, $kept already $flavour"
+    return [expr {$moved + $kept}]
+}

@@ -338,6 +338,8 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 6
 	$(MAKE) --no-print-directory change-src
 	signoff run signoff/$(TOP)_lane_tracked.toml --only design,bench -j 6 --out build/eco/ci_signoff
+	$(MAKE) --no-print-directory grade-design
+	signoff run signoff/$(TOP)_1250.toml --only design,bench -j 6 --out build/grade1250/ci_signoff
 
 ci-flow: versions place equivalence early check-floorplan check-floorplan-test
 

@@ -2,8 +2,8 @@
 # The grade is the same flow with GRADE=1250 (see the Makefile) in build/grade1250: release 1.4's function
 # from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
 # build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
-.PHONY: grade-design grade-layout grade-measure grade-checks grade-handoff-compare grade-synchronizers \
-    grade-acceptance grade-signoff
+.PHONY: grade-design grade-layout grade-measure grade-classes grade-class-run grade-checks grade-handoff-compare \
+    grade-synchronizers grade-bench-slots grade-acceptance grade-signoff
 
 GRADE_DIR := build/grade1250
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -47,6 +47,25 @@ grade-measure: $(CHANGE_VIEWS)/$(TOP)_fast.spef
 	    done; \
 	done
 
+# The grade's own routed database by the same classes, with its views' parasitics.
+grade-classes:
+	mkdir -p $(GRADE_MEASURE)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        $(GRADE_MAKE) --no-print-directory -s grade-class-run CLASS_MODE=$$mode CLASS_CORNER=$$corner || exit 1; \
+	    done; \
+	done
+
+grade-class-run:
+	$(FLOW) WORK_HOME=$(CURDIR)/$(GRADE_MEASURE)/flow run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl \
+	    RUN_LOG_NAME_STEM=classes_grade_$(CLASS_MODE)_$(CLASS_CORNER) CHECK_CORNER=$(CLASS_CORNER) CHECK_MODE=$(CLASS_MODE) \
+	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_$(CLASS_MODE).sdc \
+	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_$(CLASS_CORNER).spef \
+	    CHECK_REPORT=$(CURDIR)/$(GRADE_MEASURE)/grade_$(CLASS_MODE)_$(CLASS_CORNER).rpt \
+	    > $(GRADE_MEASURE)/grade_$(CLASS_MODE)_$(CLASS_CORNER).log 2>&1 \
+	    || { tail -5 $(GRADE_MEASURE)/grade_$(CLASS_MODE)_$(CLASS_CORNER).log; exit 1; }
+	grep -E "^$(CLASS_MODE) $(CLASS_CORNER) (setup|hold):" $(GRADE_MEASURE)/grade_$(CLASS_MODE)_$(CLASS_CORNER).rpt
+
 # CHECKS
 # The grade's hand-off and layout reports (clock trees and lane capture skew at SS and FF, SLVT share,
 # spares, region density), scan shift through every chain of its routed netlist, the four-state run on its
@@ -54,7 +73,7 @@ grade-measure: $(CHANGE_VIEWS)/$(TOP)_fast.spef
 # proved equal to the patched RTL.
 grade-checks: grade-design
 	$(GRADE_MAKE) layout-handoff scan-sim xcheck check-release-outline equivalence-routed grade-synchronizers
-	$(MAKE) --no-print-directory grade-handoff-compare
+	$(MAKE) --no-print-directory grade-handoff-compare grade-bench-slots grade-classes
 
 # The grade keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
 # obstructions, and every other view is new.
@@ -79,6 +98,33 @@ grade-synchronizers:
 	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/sync_slack.rpt \
 	    > $(CHECKS_DIR)/sync_slack.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_slack.log; exit 1; }
 	grep -E "^(synchronizers|SYNC)" $(CHECKS_DIR)/sync_slack.rpt
+
+# BENCH AT THE GRADE'S PERIODS
+# The patched bench places some reads in a given core cycle through ring header slots, which it takes to come
+# every 9 core cycles: two ring periods at 0.889 ns. At 0.8 ns they come every 10, so run fifo_flags of the
+# locked copy finds no slot and fails in sign-off. This copy takes the spacing from the grade's periods, and
+# run fifo_flags must pass with it. The locked copy's failure is checked here too, so that the copy is seen
+# to be what makes the difference.
+GRADE_SLOTS_DIR := $(GRADE_DIR)/bench_slots
+GRADE_SLOT_CYCLES := $(shell echo $$((2 * $(call grade_period,ring_clk,1250) / $(call grade_period,core_clk,1250))))
+GRADE_PERIOD_NS := $(shell echo "$(call grade_period,core_clk,1250)" | awk '{print $$1 / 1000}')
+grade-bench-slots: $(CHANGE_DESIGN)
+	rm -rf $(GRADE_SLOTS_DIR)/src && mkdir -p $(GRADE_SLOTS_DIR)/src
+	cp -r $(CHANGE_SRC)/tb $(GRADE_SLOTS_DIR)/src/
+	sed -i 's/^  localparam int SLOT_CYCLES = 9;$$/  localparam int SLOT_CYCLES = $(GRADE_SLOT_CYCLES);/' \
+	    $(GRADE_SLOTS_DIR)/src/tb/saury_ttd_tb.sv
+	test "$$(diff $(CHANGE_SRC)/tb/saury_ttd_tb.sv $(GRADE_SLOTS_DIR)/src/tb/saury_ttd_tb.sv | grep -c '^>')" = 1
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(GRADE_SLOTS_DIR) BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
+	    BENCH_SOURCES="$(call change_bench_sources,$(CHANGE_SRC)/rtl,$(addprefix $(GRADE_SLOTS_DIR)/src/,$(shell cat tb/files.f)))"
+	$(GRADE_SLOTS_DIR)/obj/bench +test=fifo_flags +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_SLOTS_DIR)/fifo_flags.log 2>&1 \
+	    || { grep "BENCH FAIL" $(GRADE_SLOTS_DIR)/fifo_flags.log; exit 1; }
+	test "$$(grep -v '^- ' $(GRADE_SLOTS_DIR)/fifo_flags.log | tail -1)" = "BENCH PASS"
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(GRADE_SLOTS_DIR)/locked BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
+	    BENCH_SOURCES="$(call change_bench_sources,$(CHANGE_SRC)/rtl,$(CHANGE_BENCH_FILES))"
+	if $(GRADE_SLOTS_DIR)/locked/obj/bench +test=fifo_flags +period_ns=$(GRADE_PERIOD_NS) \
+	    > $(GRADE_SLOTS_DIR)/fifo_flags_locked.log 2>&1; then echo "the locked copy passed fifo_flags at the grade's period"; exit 1; fi
+	grep -m 1 "BENCH FAIL: no header slot" $(GRADE_SLOTS_DIR)/fifo_flags_locked.log
+	echo "grade-bench-slots: fifo_flags passes at $(GRADE_PERIOD_NS) ns with slots every $(GRADE_SLOT_CYCLES) cycles and fails with the locked 9"
 
 grade-acceptance:
 	$(MAKE) --no-print-directory acceptance HANDOFF=$(GRADE_HANDOFF) ACCEPT_DIR=$(ACCEPT_DIR)/grade1250

@@ -77,6 +77,9 @@ proc path_class {path} {
     if {$start_clock ne $end_clock} {
         return "crossing bounds"
     }
+    if {[string match */SI $end_name]} {
+        return "scan links"
+    }
     set end_master [cell_master $end]
     if {[string match ICG* $end_master]} {
         return [expr {[string match *u_ram_gate* $end_name] ? "RAM-gate enables" : "unit clock-gate enables"}]
@@ -92,9 +95,6 @@ proc path_class {path} {
     }
     if {[string match u_lane*.u_rx_fifo.* $start_name] || [string match u_lane*.u_rx_fifo.* $end_name]} {
         return "FIFO read side"
-    }
-    if {[string match */SI $end_name]} {
-        return "scan links"
     }
     if {[string match u_lane*.u_weight_mul.* $end_name]} {
         return "weight multipliers"

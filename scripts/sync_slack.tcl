@@ -37,7 +37,7 @@ if {[llength $pairs] == 0} {
 
 # REPORT
 set lines [list "Synchronizer second stages at $corner, parasitics $::env(CHECK_SPEF)" ""]
-lappend lines [format "%-52s %-9s %-5s %9s %9s" "first stage" clock edge period_ps slack_ps]
+lappend lines [format "%-52s %-9s %-5s %9s %9s  %s" "first stage" clock edge period_ps slack_ps "cells (first, second)"]
 set worst inf
 set failed 0
 foreach pair [lsort -index 0 $pairs] {
@@ -53,8 +53,9 @@ foreach pair [lsort -index 0 $pairs] {
     set edge [expr {[string match SDFL* [get_property [get_cells $second] ref_name]] ? "fall" : "rise"}]
     set slack [get_property $path slack]
     set worst [expr {min($worst, $slack)}]
-    lappend lines [format "%-52s %-9s %-5s %9.1f %9.1f" $first [get_name $clock] $edge \
-        [get_property $clock period] $slack]
+    lappend lines [format "%-52s %-9s %-5s %9.1f %9.1f  %s %s" $first [get_name $clock] $edge \
+        [get_property $clock period] $slack [get_property [get_cells $first] ref_name] \
+        [get_property [get_cells $second] ref_name]]
 }
 lappend lines "" [format "synchronizers: %d, least slack to resolve %.1f ps at %s" [llength $pairs] $worst $corner]
 set verdict [expr {$failed == 0 && $worst >= 0 ? "PASS" : "FAIL"}]

@@ -1,0 +1,400 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+from types import SimpleNamespace
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+DEFAULT_CELLS = ["SDFHx1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_L", "SDFLx1_ASAP7_75t_R"]
+
+# STIMULUS (seconds)
+RAMP = 20e-12                  # 0 to 100 %, so 16 ps from 10 to 90 %
+FIRST_EDGE = 20e-12            # loads the old value
+RETURN_EDGE = 120e-12
+CAPTURE_EDGE = 220e-12
+STOP = CAPTURE_EDGE + 600e-12
+NOMINAL_OFFSET = -80e-12
+BRACKET = (-60e-12, 30e-12)
+LOAD_CAPACITANCE = "1f"
+
+# Bisection stops far below the smallest offset of the sweep, so the balance point adds no error to it.
+BISECTION_WIDTH = 1e-20
+SWEEP_OFFSETS = [10 ** (-11 - step / 5) for step in range(36)]
+FIT_RANGES = [(2, 10), (6, 10)]  # excess delay in units of tau
+MINIMUM_POINTS = 5
+
+FAILURE = re.compile(r"timestep too small|solution failed|simulation\(s\) aborted|could not be simulated"
+                     r"|unknown subckt|incomplete or empty netlist|could not find|cannot open", re.I)
+NOISE = re.compile(r"Reference value|unrecognized parameter|^Warning: Model issue|^\s+\.model ")
+
+
+class CharacterizationError(Exception):
+    pass
+
+
+# CELL NETLISTS
+
+def library_flavor(cell):
+    match = re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
+    if not match:
+        raise CharacterizationError(f"{cell}: not an ASAP7 7.5-track cell name")
+    return match.group(1)
+
+
+def clock_edge(cell):
+    match = re.match(r"^S?DFF?([HL])", cell)
+    if not match:
+        raise CharacterizationError(f"{cell}: not a flip-flop with a high or low clock (DFFH, DFFL, SDFH, SDFL)")
+    return "rise" if match.group(1) == "H" else "fall"
+
+
+# The kit's netlists use M devices with W, but ngspice binds the OSDI BSIM-CMG model only to N devices,
+# which take the fin count alone. The needed subcircuits are rewritten into the build folder for that.
+def write_cells(pdk, cell, folder):
+    flavor = library_flavor(cell)
+    source = pdk / "netlist" / f"asap7sc7p5t_28_{flavor}.sp"
+    if not source.is_file():
+        raise CharacterizationError(f"{source}: cell netlist missing")
+    inverter = f"INVx1_ASAP7_75t_{flavor}"
+    wanted = {cell, inverter}
+
+    lines = []
+    for line in source.read_text().splitlines():
+        if line.startswith("+") and lines:
+            lines[-1] += " " + line[1:]
+        else:
+            lines.append(line)
+
+    kept = []
+    pins = {}
+    keep = False
+    for line in lines:
+        words = line.split()
+        if words and words[0].lower() == ".subckt":
+            name = words[1]
+            keep = name in wanted or any(name.startswith(f"PM_{base}%") for base in wanted)
+            if name in wanted:
+                pins[name] = words[2:]
+        if keep:
+            line = re.sub(r"\s\$\S*", "", line)
+            if re.match(r"^M\w*\s", line):
+                line = "N" + re.sub(r"\sW=\S+", "", line)
+            kept.append(line)
+        if words and words[0].lower() == ".ends":
+            keep = False
+
+    for name in (cell, inverter):
+        if name not in pins:
+            raise CharacterizationError(f"{name}: no such subcircuit in {source}")
+    folder.mkdir(parents=True)
+    path = folder / f"cells_{cell}.sp"
+    path.write_text(f"* {cell} and {inverter} from {source}\n" + "\n".join(kept) + "\n")
+    return path, pins[cell], inverter
+
+
+# DECKS
+
+def waveform(points):
+    return " ".join(f"{time_point:.17g} {value:.6g}" for time_point, value in points)
+
+
+def step(level_before, level_after, center):
+    return [(0, level_before), (center - RAMP / 2, level_before), (center + RAMP / 2, level_after)]
+
+
+def flop_connections(pins):
+    nets = {"VSS": "vss", "VDD": "vdd", "CLK": "clk", "D": "d", "SE": "vss", "SI": "vss", "QN": "out", "Q": "out"}
+    unknown = [pin for pin in pins if pin not in nets]
+    if unknown or "D" not in pins or "CLK" not in pins:
+        raise CharacterizationError(f"unexpected flop pins {' '.join(pins)}")
+    return " ".join(nets[pin] for pin in pins)
+
+
+# Every deck sets one thread, because the idle OpenMP thread of ngspice otherwise spins on a second core.
+# KLU is chosen because SPARSE took about five times the Newton iterations on these extracted cells.
+def write_deck(path, setup, data_edge, offset):
+    vdd = setup.vdd
+    active, idle = (vdd, 0.0) if setup.clock_edge == "rise" else (0.0, vdd)
+    clock = [(0, idle)]
+    for center, level in ((FIRST_EDGE, active), (RETURN_EDGE, idle), (CAPTURE_EDGE, active)):
+        clock += [(center - RAMP / 2, clock[-1][1]), (center + RAMP / 2, level)]
+    old, new = (0.0, vdd) if data_edge == "rise" else (vdd, 0.0)
+    data = step(old, new, CAPTURE_EDGE + offset)
+
+    path.write_text(f"""* metastability of {setup.cell}, D {data_edge} at {offset:.17g} s from the capturing edge
+.control
+set num_threads=1
+pre_osdi {setup.osdi}
+.endc
+.include {setup.model}
+.include {setup.cells.name}
+.temp {setup.temperature}
+.options klu reltol={setup.reltol:g}
+
+vdd vdd 0 {vdd}
+vss vss 0 0
+vclk clk 0 pwl({waveform(clock)})
+vd d 0 pwl({waveform(data)})
+
+xflop {flop_connections(setup.pins)} {setup.cell}
+xload vss vdd out load {setup.inverter}
+cload out 0 {LOAD_CAPACITANCE}
+
+.tran 0.1p {STOP:.6g} 0 {setup.max_step:.6g}
+.control
+run
+wrdata {path.with_suffix('.wave').name} v(out)
+.endc
+.end
+""")
+
+
+# RUNS
+
+def simulate(setup, name, data_edge, offset):
+    deck = setup.folder / f"{name}.sp"
+    write_deck(deck, setup, data_edge, offset)
+    wave = deck.with_suffix(".wave")
+    wave.unlink(missing_ok=True)
+    result = subprocess.run(["ngspice", "-b", deck.name], cwd=setup.folder, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    log = "\n".join(line for line in output.splitlines() if not NOISE.search(line))
+    deck.with_suffix(".log").write_text(log + "\n")
+
+    failure = FAILURE.search(output)
+    if result.returncode != 0 or failure or not wave.is_file():
+        reason = failure.group(0) if failure else f"exit code {result.returncode}"
+        raise CharacterizationError(f"{deck}: ngspice run failed ({reason})")
+    samples = [tuple(float(value) for value in line.split()[:2]) for line in wave.read_text().splitlines() if line.strip()]
+    if not samples or samples[-1][0] < STOP * (1 - 1e-6):
+        raise CharacterizationError(f"{deck}: transient stopped before {STOP:.3g} s")
+    return clock_to_output(samples, setup, data_edge)
+
+
+# The output falls on a rising D where it is QN. The last crossing of half supply is taken, because a
+# metastable master can make the output wander before it settles.
+def clock_to_output(samples, setup, data_edge):
+    half = setup.vdd / 2
+    falling = (data_edge == "rise") == setup.inverting
+    final = samples[-1][1]
+    captured = final < half if falling else final > half
+    resolved = abs(final - half) > 0.4 * setup.vdd
+    crossing = None
+    for (time_before, value_before), (time_after, value_after) in zip(samples, samples[1:]):
+        if time_after <= CAPTURE_EDGE or value_after == value_before:
+            continue
+        if (value_before - half) * (value_after - half) <= 0:
+            crossing = time_before + (half - value_before) * (time_after - time_before) / (value_after - value_before)
+    delay = crossing - CAPTURE_EDGE if captured and crossing is not None else None
+    return captured, resolved, delay
+
+
+# CHARACTERIZATION
+
+def characterize(setup, data_edge, pool):
+    run = lambda name, offset: pool.submit(simulate, setup, f"{data_edge}_{name}", data_edge, offset)
+    record = {"cell": setup.cell, "data_edge": data_edge}
+
+    # nominal and bracket
+    futures = [run(name, offset) for name, offset in
+               (("nominal", NOMINAL_OFFSET), ("early", BRACKET[0]), ("late", BRACKET[1]))]
+    nominal, early, late = (future.result() for future in futures)
+    if not nominal[0] or nominal[2] is None:
+        raise CharacterizationError(f"{setup.cell} D {data_edge}: nominal run did not capture")
+    if not early[0] or late[0]:
+        raise CharacterizationError(f"{setup.cell} D {data_edge}: no balance point between "
+                                    f"{BRACKET[0] * 1e12:.0f} and {BRACKET[1] * 1e12:.0f} ps")
+    record["nominal"] = nominal[2]
+
+    # balance point
+    captured_offset, missed_offset = BRACKET
+    iterations = 0
+    while missed_offset - captured_offset > BISECTION_WIDTH:
+        middle = (captured_offset + missed_offset) / 2
+        captured, _, _ = run(f"bisect_{iterations:02d}", middle).result()
+        if captured:
+            captured_offset = middle
+        else:
+            missed_offset = middle
+        iterations += 1
+    balance = (captured_offset + missed_offset) / 2
+    record.update(balance=balance, iterations=iterations, width=missed_offset - captured_offset)
+
+    # sweep on the capturing side
+    futures = [(distance, run(f"sweep_{index:02d}", balance - distance))
+               for index, distance in enumerate(SWEEP_OFFSETS)]
+    points = []
+    for distance, future in futures:
+        captured, resolved, delay = future.result()
+        if captured and resolved and delay is not None:
+            points.append((distance, delay))
+    record.update(points=points, sweep=len(futures))
+
+    # The first range is the usual one. The second keeps to the deep end, where the local slope
+    # has settled, and gives the tau to use for MTBF.
+    label = f"{setup.cell} D {data_edge}"
+    growing = [point for point in points if point[1] > 1.2 * record["nominal"]]
+    if len(growing) < MINIMUM_POINTS:
+        raise CharacterizationError(f"{label}: {len(growing)} points above the nominal delay, {MINIMUM_POINTS} needed")
+    guess = -least_squares(growing)[0]
+    record["fits"] = [fit(points, record["nominal"], FIT_RANGES[0], guess, label)]
+    record["fits"].append(fit(points, record["nominal"], FIT_RANGES[1], record["fits"][0]["tau"], label))
+    return record
+
+
+def least_squares(points):
+    xs = [math.log(distance) for distance, _ in points]
+    ys = [delay for _, delay in points]
+    count = len(points)
+    mean_x = sum(xs) / count
+    mean_y = sum(ys) / count
+    sxx = sum((x - mean_x) ** 2 for x in xs)
+    sxy = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys))
+    slope = sxy / sxx
+    intercept = mean_y - slope * mean_x
+    residuals = [y - intercept - slope * x for x, y in zip(xs, ys)]
+    syy = sum((y - mean_y) ** 2 for y in ys)
+    return slope, intercept, residuals, 1 - sum(r * r for r in residuals) / syy
+
+
+# t_cq = A - tau ln(distance). The window is two-sided around the balance point, so
+# T0 = 2 exp((A - t_cq,nominal) / tau) and MTBF = exp(t_r / tau) / (T0 f_clock f_data),
+# with t_r the time allowed beyond the nominal clock-to-output delay.
+def fit(points, nominal, excess_range, tau, label):
+    low, high = excess_range
+    selected = []
+    for _ in range(10):
+        chosen = [point for point in points if low * tau <= point[1] - nominal <= high * tau]
+        if chosen == selected or len(chosen) < MINIMUM_POINTS:
+            selected = chosen
+            break
+        selected = chosen
+        tau = -least_squares(selected)[0]
+    if len(selected) < MINIMUM_POINTS:
+        raise CharacterizationError(f"{label}: {len(selected)} points between {low} and {high} tau "
+                                    f"above the nominal delay, {MINIMUM_POINTS} needed")
+    slope, intercept, residuals, r_squared = least_squares(selected)
+    tau = -slope
+    if tau <= 0:
+        raise CharacterizationError(f"{label}: delay does not grow towards the balance point")
+    return {
+        "tau": tau,
+        "window": 2 * math.exp((intercept - nominal) / tau),
+        "fitted": len(selected),
+        "r_squared": r_squared,
+        "rms": math.sqrt(sum(r * r for r in residuals) / len(residuals)),
+        "worst": max(abs(r) for r in residuals),
+        "distances": (min(p[0] for p in selected), max(p[0] for p in selected)),
+        "excess": (min(p[1] for p in selected) - nominal, max(p[1] for p in selected) - nominal),
+    }
+
+
+# REPORT
+
+def report(records, path, elapsed):
+    lines = [f"{'cell':<20} {'D':<4} {'fit':>5} {'tau':>6} {'T0':>6} {'points':>6} {'R2':>7} {'rms':>5} "
+             f"{'worst':>5} {'excess':>10} {'offset from balance':>19}",
+             f"{'':<20} {'':<4} {'tau':>5} {'ps':>6} {'ps':>6} {'':>6} {'':>7} {'ps':>5} {'ps':>5} "
+             f"{'ps':>10} {'s':>19}"]
+    for record in records:
+        for excess_range, result in zip(FIT_RANGES, record["fits"]):
+            lines.append(
+                f"{record['cell']:<20} {record['data_edge']:<4} {excess_range[0]:>2}-{excess_range[1]:<2} "
+                f"{result['tau'] * 1e12:6.2f} {result['window'] * 1e12:6.2f} {result['fitted']:6d} "
+                f"{result['r_squared']:7.5f} {result['rms'] * 1e12:5.2f} {result['worst'] * 1e12:5.2f} "
+                f"{result['excess'][0] * 1e12:4.0f} to {result['excess'][1] * 1e12:3.0f} "
+                f"{result['distances'][0]:8.1e} to {result['distances'][1]:7.1e}")
+    lines += ["",
+              f"{'cell':<20} {'D':<4} {'t_cq nominal':>12} {'balance':>10} {'bisection':>9} {'bracket':>8} "
+              f"{'resolved':>8}",
+              f"{'':<20} {'':<4} {'ps':>12} {'ps':>10} {'steps':>9} {'s':>8} {'points':>8}"]
+    for record in records:
+        lines.append(f"{record['cell']:<20} {record['data_edge']:<4} {record['nominal'] * 1e12:12.1f} "
+                     f"{record['balance'] * 1e12:10.4f} {record['iterations']:9d} {record['width']:8.1e} "
+                     f"{len(record['points']):>4}/{record['sweep']:<3}")
+    lines.append(f"elapsed {elapsed:.0f} s")
+    text = "\n".join(lines)
+    path.write_text(text + "\n")
+    print(text)
+
+    with open(path.with_name("points.csv"), "w") as points:
+        points.write("cell,data_edge,offset_from_balance_s,clock_to_output_s\n")
+        for record in records:
+            for distance, delay in record["points"]:
+                points.write(f"{record['cell']},{record['data_edge']},{distance:.6e},{delay:.6e}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Metastability tau and T0 of ASAP7 flip-flops with ngspice.")
+    parser.add_argument("--cells", nargs="+", default=DEFAULT_CELLS)
+    parser.add_argument("--corner", default="SS", choices=["SS", "TT", "FF"])
+    parser.add_argument("--vdd", type=float, default=0.63)
+    parser.add_argument("--temperature", type=float, default=100)
+    parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5), metavar="1..4")
+    parser.add_argument("--reltol", type=float, default=1e-3)
+    parser.add_argument("--max-step", type=float, default=1e-12, help="transient step limit in seconds")
+    parser.add_argument("--folder", type=Path, default=REPOSITORY / "build" / "grade1250" / "metastability")
+    arguments = parser.parse_args()
+
+    if shutil.which("ngspice") is None:
+        raise CharacterizationError("ngspice not found on PATH")
+    if "PDK_ROOT" not in os.environ:
+        raise CharacterizationError("PDK_ROOT is not set")
+    pdk = Path(os.environ["PDK_ROOT"]) / "asap7"
+    model = pdk / "models" / "ngspice" / f"7nm_{arguments.corner}.pm"
+    osdi = pdk / "models" / "osdi" / "bsimcmg.osdi"
+    for required in (model, osdi):
+        if not required.is_file():
+            raise CharacterizationError(f"{required}: missing")
+
+    # one folder per cell
+    setups = []
+    for cell in arguments.cells:
+        edge = clock_edge(cell)
+        folder = arguments.folder / cell
+        shutil.rmtree(folder, ignore_errors=True)
+        cells, pins, inverter = write_cells(pdk, cell, folder)
+        setups.append(SimpleNamespace(
+            cell=cell, clock_edge=edge, folder=folder, cells=cells, pins=pins, inverter=inverter,
+            inverting="QN" in pins, model=model, osdi=osdi, vdd=arguments.vdd,
+            temperature=arguments.temperature, reltol=arguments.reltol, max_step=arguments.max_step))
+
+    # Chains wait on the pool in their own threads, so at most --jobs ngspice runs at a time.
+    start = time.time()
+    records = {}
+    errors = []
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        def chain(setup, data_edge):
+            try:
+                records[(setup.cell, data_edge)] = characterize(setup, data_edge, pool)
+            except CharacterizationError as error:
+                errors.append(str(error))
+            except Exception as error:
+                errors.append(f"{setup.cell} D {data_edge}: {error!r}")
+        threads = [threading.Thread(target=chain, args=(setup, data_edge))
+                   for setup in setups for data_edge in ("rise", "fall")]
+        for thread in threads:
+            thread.start()
+        for thread in threads:
+            thread.join()
+    if errors:
+        raise CharacterizationError("\n".join(errors))
+
+    ordered = [records[(setup.cell, data_edge)] for setup in setups for data_edge in ("rise", "fall")]
+    report(ordered, arguments.folder / "summary.txt", time.time() - start)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CharacterizationError as error:
+        print(f"metastability: {error}", file=sys.stderr)
+        sys.exit(1)

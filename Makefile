@@ -10,6 +10,7 @@ include tools/tools.mk
 # under database names of its own: the patched RTL, the grade's periods in the constraints' environment and
 # SLVT cells loaded for the flow's swaps. The default is the 1.125 GHz grade of releases 1.3 and 1.4.
 GRADE ?= 1125
+GRADE_1125_PERIODS := core_clk=888.889 rx_clk=1777.778 ring_clk=4000
 GRADE_1250_PERIODS := core_clk=800 rx_clk=1600 ring_clk=4000
 grade_period = $(patsubst $(1)=%,%,$(filter $(1)=%,$(GRADE_$(2)_PERIODS)))
 ifeq ($(GRADE),1125)
@@ -323,8 +324,13 @@ equivalence: $(RESULTS)/3_place.odb
 	    NETLIST_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/netlist.log
 	$(call equivalence,$(TOP),$(RTL),$(EQUIV_DIR),$(CLOCKS),$(THREADS),$(SYNTH_DIR)/stages)
 
-# The routed netlist of the ECO variant, which is handed off, against the RTL.
+# The routed netlist of the ECO variant, which is handed off, against the RTL. The 1.25 GHz grade's netlist
+# may hold SLVT cells, so its proof reads their libraries too; the setting is private, so that nothing this
+# target builds first is synthesized with them.
 EQUIV_ROUTED_DIR := $(BUILD)/equivalence_routed
+ifeq ($(GRADE),1250)
+equivalence-routed: private SYNTH_VT += SLVT
+endif
 equivalence-routed: $(ECO_RESULTS)/6_final.def
 	rm -rf $(EQUIV_ROUTED_DIR) && mkdir -p $(EQUIV_ROUTED_DIR)/in
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/netlist.tcl RUN_LOG_NAME_STEM=netlist_routed \

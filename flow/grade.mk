@@ -3,7 +3,7 @@
 # from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
 # build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
 .PHONY: grade-design grade-layout grade-measure grade-classes grade-class-run grade-checks grade-handoff-compare \
-    grade-synchronizers grade-bench-slots grade-acceptance grade-signoff
+    grade-synchronizers grade-bench-slots grade-acceptance grade-signoff grade-picture metastability
 
 GRADE_DIR := build/grade1250
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -76,11 +76,17 @@ grade-checks: grade-design
 	$(MAKE) --no-print-directory grade-handoff-compare grade-bench-slots grade-classes
 
 # The grade keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
-# obstructions, and every other view is new.
+# obstructions, but for the SLVT implant layers that its SLVT cells bring, which are listed; every other view
+# is new. A copy with one pin moved must fail the comparison.
 grade-handoff-compare:
 	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make handoff-base writes release 1.3's hand-off"; exit 1; }
 	test -d $(GRADE_HANDOFF) || { echo "no $(GRADE_HANDOFF)"; exit 1; }
-	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef
+	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef --listed SLVTN,SLVTP
+	mkdir -p $(GRADE_DIR)/tests
+	tclsh tests/cases/lef_pin_moved.tcl $(GRADE_HANDOFF)/$(TOP).lef $(GRADE_DIR)/tests/pin_moved.lef "beam_data[5]" 0.48
+	if python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(GRADE_DIR)/tests/pin_moved.lef --listed SLVTN,SLVTP \
+	    > $(GRADE_DIR)/tests/pin_moved.log; then echo "the comparison passed a pin moved beside the listed layers"; exit 1; fi
+	grep -x "FAIL: pin beam_data\[5\] differs" $(GRADE_DIR)/tests/pin_moved.log
 	cmp $(HANDOFF_BASE)/$(TOP)_pin_order.txt $(GRADE_HANDOFF)/$(TOP)_pin_order.txt
 	echo "$(TOP)_pin_order.txt: the same as release 1.3's"
 	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(GRADE_HANDOFF))) \
@@ -91,13 +97,31 @@ grade-handoff-compare:
 
 # The second stage of every synchronizer at SS with the views' parasitics: the slack that is left to resolve
 # a metastable first stage.
-grade-synchronizers:
+grade-synchronizers: $(METASTABILITY)
 	mkdir -p $(CHECKS_DIR)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack CHECK_CORNER=slow \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
 	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/sync_slack.rpt \
 	    > $(CHECKS_DIR)/sync_slack.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_slack.log; exit 1; }
 	grep -E "^(synchronizers|SYNC)" $(CHECKS_DIR)/sync_slack.rpt
+	python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt $(call grade_period,rx_clk,$(GRADE)) $(METASTABILITY) \
+	    --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/mtbf.rpt
+
+# METASTABILITY
+# Tau and T0 of the synchronizers' scan flops at SS in SPICE, in RVT and LVT, four runs at once.
+METASTABILITY_DIR := build/metastability
+METASTABILITY := $(METASTABILITY_DIR)/rising/summary.txt $(METASTABILITY_DIR)/falling/summary.txt
+metastability: $(METASTABILITY)
+$(METASTABILITY_DIR)/rising/summary.txt: scripts/metastability.py
+	mkdir -p $(METASTABILITY_DIR)
+	python3 scripts/metastability.py --cells SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L --jobs 4 \
+	    --folder $(@D) \
+	    > $(METASTABILITY_DIR)/rising.log 2>&1 || { tail -5 $(METASTABILITY_DIR)/rising.log; exit 1; }
+$(METASTABILITY_DIR)/falling/summary.txt: scripts/metastability.py
+	mkdir -p $(METASTABILITY_DIR)
+	python3 scripts/metastability.py --cells SDFLx1_ASAP7_75t_R SDFLx1_ASAP7_75t_L SDFLx3_ASAP7_75t_L --jobs 4 \
+	    --folder $(@D) > $(METASTABILITY_DIR)/falling.log 2>&1 || { tail -5 $(METASTABILITY_DIR)/falling.log; exit 1; }
 
 # BENCH AT THE GRADE'S PERIODS
 # The patched bench places some reads in a given core cycle through ring header slots, which it takes to come
@@ -125,6 +149,13 @@ grade-bench-slots: $(CHANGE_DESIGN)
 	    > $(GRADE_SLOTS_DIR)/fifo_flags_locked.log 2>&1; then echo "the locked copy passed fifo_flags at the grade's period"; exit 1; fi
 	grep -m 1 "BENCH FAIL: no header slot" $(GRADE_SLOTS_DIR)/fifo_flags_locked.log
 	echo "grade-bench-slots: fifo_flags passes at $(GRADE_PERIOD_NS) ns with slots every $(GRADE_SLOT_CYCLES) cycles and fails with the locked 9"
+
+# LAYOUT PICTURE
+# doc/layout_1250.png is committed; this draws it again from the grade's final DEF.
+grade-picture: $(GRADE_RESULTS)/6_final.def
+	python3 scripts/layout_image.py $< doc/layout_1250.png 720 \
+	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
 
 grade-acceptance:
 	$(MAKE) --no-print-directory acceptance HANDOFF=$(GRADE_HANDOFF) ACCEPT_DIR=$(ACCEPT_DIR)/grade1250

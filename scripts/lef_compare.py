@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Compare two abstracts of one block by content: the macro's class, size and site, and every pin and
-obstruction as a set of shapes, so that the order in which a writer lists them does not count.
+obstruction as a set of shapes, so that the order in which a writer lists them does not count. Obstruction
+shapes on the layers given with --listed (for example the threshold-voltage implants that a new cell flavour
+brings) are printed where they differ but do not fail the comparison.
 
-    python3 scripts/lef_compare.py OLD.lef NEW.lef
+    python3 scripts/lef_compare.py OLD.lef NEW.lef [--listed LAYER,LAYER]
 """
 import re
 import sys
@@ -68,9 +70,14 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    listed = set()
+    if len(arguments) == 4 and arguments[2] == "--listed":
+        listed = set(arguments[3].split(","))
+        arguments = arguments[:2]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    old, new = (read(path) for path in sys.argv[1:])
+    old, new = (read(path) for path in arguments)
     faults = []
     if old[0] != new[0]:
         faults.append(f"macro header differs: {sorted(set(old[0]) ^ set(new[0]))[:4]}")
@@ -79,8 +86,12 @@ def main():
             faults.append(f"pin {name} is in one abstract only")
         elif old[1][name] != new[1][name]:
             faults.append(f"pin {name} differs")
-    if old[2] != new[2]:
-        faults.append(f"obstructions differ: {len(old[2])} and {len(new[2])} shapes")
+    for shape in sorted(set(old[2]) ^ set(new[2])):
+        side = "old" if shape in old[2] else "new"
+        if shape[0] in listed:
+            print(f"LISTED: obstruction on {shape[0]} {' '.join(shape[1])} in the {side} abstract only")
+        else:
+            faults.append(f"obstruction on {shape[0]} {' '.join(shape[1])} in the {side} abstract only")
     for fault in faults:
         print(f"FAIL: {fault}")
     shapes = sum(len(pin["shapes"]) for pin in new[1].values())

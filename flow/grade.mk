@@ -3,7 +3,8 @@
 # from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
 # build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
 .PHONY: grade-design grade-layout grade-measure grade-classes grade-class-run grade-checks grade-handoff-compare \
-    grade-synchronizers grade-bench-slots grade-acceptance grade-signoff grade-picture metastability
+    grade-synchronizers grade-synchronizers-test grade-bench-slots grade-acceptance grade-signoff grade-picture \
+    metastability
 
 GRADE_DIR := build/grade1250
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -72,7 +73,8 @@ grade-class-run:
 # synthesized netlist, its die, pins, macros and grid against release 1.0's record, and its routed netlist
 # proved equal to the patched RTL.
 grade-checks: grade-design
-	$(GRADE_MAKE) layout-handoff scan-sim xcheck check-release-outline equivalence-routed grade-synchronizers
+	$(GRADE_MAKE) layout-handoff scan-sim xcheck check-release-outline equivalence-routed grade-synchronizers \
+	    grade-synchronizers-test
 	$(MAKE) --no-print-directory grade-handoff-compare grade-bench-slots grade-classes
 
 # The grade keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
@@ -107,6 +109,21 @@ grade-synchronizers: $(METASTABILITY)
 	python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt $(call grade_period,rx_clk,$(GRADE)) $(METASTABILITY) \
 	    --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
 	tail -1 $(CHECKS_DIR)/mtbf.rpt
+
+# Two bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left, and
+# the MTBF without the falling-edge flops' characterization. Each must fail, for that reason.
+grade-synchronizers-test: $(METASTABILITY)
+	mkdir -p $(CHECKS_DIR)/tests
+	if CORE_CLK_PERIOD=150 $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack_bad \
+	    CHECK_CORNER=slow CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
+	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/tests/sync_slack_150.rpt \
+	    > $(CHECKS_DIR)/tests/sync_slack_150.log 2>&1; then echo "the slack report passed a 150 ps core clock"; exit 1; fi
+	grep -E "^synchronizers: [0-9]+, least slack to resolve -[0-9.]+ ps at slow$$" $(CHECKS_DIR)/tests/sync_slack_150.rpt
+	grep -x "SYNC SLACK FAIL" $(CHECKS_DIR)/tests/sync_slack_150.rpt
+	if python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt $(call grade_period,rx_clk,$(GRADE)) \
+	    $(METASTABILITY_DIR)/rising/summary.txt > $(CHECKS_DIR)/tests/mtbf_rising_only.log 2>&1; then \
+	    echo "the MTBF passed without the falling-edge flops' tau"; exit 1; fi
+	grep -E "^mtbf: no tau for .*u_sync_toggle.*SDFL" $(CHECKS_DIR)/tests/mtbf_rising_only.log
 
 # METASTABILITY
 # Tau and T0 of the synchronizers' scan flops at SS in SPICE, in RVT and LVT, four runs at once.

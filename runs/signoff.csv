@@ -18,6 +18,26 @@ saury_ttd,setup_slack_ns,0.025339
 saury_ttd,synth_cells,63310
 saury_ttd,timed_endpoints,54827
 saury_ttd,wire_length_um,413626
+saury_ttd-1250,bench_beam_rate_pct,100
+saury_ttd-1250,bench_cycles,61694
+saury_ttd-1250,bench_lane_tracked_checks,12
+saury_ttd-1250,bench_latency_cycles,19
+saury_ttd-1250,bench_traffic_end_ns,32572
+saury_ttd-1250,bench_traffic_start_ns,1141
+saury_ttd-1250,bench_update_interval_cycles,4096
+saury_ttd-1250,cell_area_um2,11170.8
+saury_ttd-1250,core_area_um2,25716.8
+saury_ttd-1250,die_area_um2,27200.4
+saury_ttd-1250,excepted_endpoints,1062
+saury_ttd-1250,exceptions,18
+saury_ttd-1250,hold_slack_ns,0.009818
+saury_ttd-1250,max_delays_ns,16.4
+saury_ttd-1250,period_ns,0.8
+saury_ttd-1250,power_mw,72.4005
+saury_ttd-1250,setup_slack_ns,0.007455
+saury_ttd-1250,synth_cells,65799
+saury_ttd-1250,timed_endpoints,54843
+saury_ttd-1250,wire_length_um,432093
 saury_ttd-lane_tracked,bench_beam_rate_pct,100
 saury_ttd-lane_tracked,bench_cycles,61619
 saury_ttd-lane_tracked,bench_lane_tracked_checks,12

@@ -587,3 +587,136 @@ R14-5. Rows R14-6 to R14-9 are faults that the build of the change showed.
        obstructions, and found the same; pin order and constraints are the
        same files.
      - ``make change-handoff-compare``
+
+Release 1.5: the 1.25 GHz grade
+-------------------------------
+
+The plan for a 1.25 GHz grade of the block with release 1.4's function, pins
+and outline (specification, section The 1.25 GHz grade) was reviewed by
+reading and arithmetic, with the requirements, the whole plan, the locked
+limits and the built design of release 1.4. These held: the locked periods
+are longest values, so 0.8 and 1.6 ns pass them; the absolute converter
+budget is tighter than the converter's own window at 625 MHz (211 ps of setup
+at the pin against 300 ps); the weight multipliers go from +25.3 ps to about
+-64 ps at 0.8 ns, which is the closure the plan sets out; the port, crossing,
+reset, RAM-gate and strobe paths keep positive slack less 88.9 ps; hold is
+checked on the same edge and does not move with the period; the falling
+sampler's two stages keep a full period and only their path to rising-edge
+logic gets half; insertion, skew and lane capture skew do not depend on the
+period; latency, throughput and the update interval are counted in cycles;
+the IR drop stays near 0.6%; the die stays under the locked 27,300 um2; the
+locked bench takes its period from the design description's first clock and
+derives the rx clocks from it. The review's findings are rows G1 and G2. Rows
+G3 to G10 are faults that the build of the grade showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Built from ``rtl/``, the grade has release 1.3's function and reads
+       ``ID`` 0x5A77_0100. Software written for release 1.4 reads
+       ``STATUS`` bits 21:18 after every commit and sees 0000, "no lane took
+       part", on every update. Taken later in metal, the edit list's worst
+       path (+41.2 ps at 888.9 ps) would be about -47.7 ps at 800 ps.
+     - medium
+     - The grade is synthesized from the patched copy of the RTL that make
+       writes for release 1.4 (``rtl/`` untouched), reads ``ID``
+       0x5A77_0101, and is judged by the patched bench, which is locked
+       beside the locked testbench.
+     - the grade's sign-off: ``equiv`` and ``rtl`` against the patched RTL,
+       the bench's ``lane_tracked_checks`` goals, ``lock``
+   * - G2
+     - A power goal of 70 x 1.25 / 1.125 = 77.8 mW scales the 27 mW that
+       sign-off adds for the macros at any clock rate, so a grade at 77.5 mW
+       would pass while its scalable part costs 40.4 pJ a cycle against 38.2
+       pJ at the 70 mW bar.
+     - low
+     - The goal is 27 + 43 x 1.25 / 1.125 = 74.8 mW. The frequency-scaled
+       macro figures serve only as an IR-drop sensitivity in the
+       specification.
+     - the goal on ``power_mw`` in the grade's configuration
+   * - G3
+     - The locked bench copy places its reads in a commit's cycle through
+       ring header slots, which it takes to come every 9 core cycles: two
+       ring periods at 0.889 ns. At 0.8 ns they come every 10, so run
+       ``fifo_flags`` finds no slot ("no header slot for a read in cycle
+       75114") and fails with 5 errors on the grade. Coverage and the
+       mutants start from that run and stop, and the gate-level runs of
+       ``fifo_flags`` fail the same way.
+     - medium
+     - None in the design, and the bench copy is locked. The five items are
+       pending rows of the grade's sign-off. A copy of the bench with the
+       spacing taken from the grade's periods (10) passes ``fifo_flags`` on
+       the patched RTL at 0.8 ns, and the locked copy fails it on the same
+       build. Coverage and the mutants of the same RTL and bench are
+       measured in full by release 1.4's sign-off at 0.889 ns.
+     - ``make grade-bench-slots``; sign-off ``bench`` of the grade (pending)
+   * - G4
+     - The flow's repair after placement sets no list of barred cells, so
+       with SLVT loaded it took SLVT freely: 6,153 cells (8.9%) after
+       placement in the grade's first layout, on paths that met as well as
+       on failing ones.
+     - low
+     - The grade sets the flow's barred cells, SLVT among them, ahead of
+       that repair. SLVT enters only through the swaps on failing paths.
+     - the grade's SLVT report after each layout
+   * - G5
+     - The first layout stopped at fill: the legalizer wants fill of an
+       SLVT cell's own implant beside it, and the fill list had none.
+     - low
+     - Fill takes every threshold voltage of the grade.
+     - the grade's flow
+   * - G6
+     - Placed freely, the four lane reset synchronizers went 80 um north
+       into the tracking section, and each lane's write-side tree grew a
+       branch to them (201.8 ps insertion on ``rx_clk0``, 137 ps in release
+       1.3). The capture flops then stood up to 114.5 ps from their clock's
+       mean arrival at SS, against a limit of 5% of 1.6 ns (80 ps).
+     - high
+     - Each lane's reset synchronizer is a member of the lane's column.
+     - sign-off ``clocks`` (port skew) of the grade; the grade's clock report
+   * - G7
+     - With the synchronizers in their columns, one gcell edge in the
+       tracking section stood one track over the global route's 10% reserve
+       (with free tracks), and the detailed route's entry check stopped the
+       run.
+     - low
+     - The grade keeps a 5% reserve on M2 to M4. Every layer is under 30%
+       used.
+     - the entry check of the grade's detailed route; sign-off ``routing``
+       and ``drc``
+   * - G8
+     - The legalizer moved a spare cluster in lane 0's fuller column 9 um
+       from its point, which left a buffer 22.56 um from the nearest
+       complete cluster, over the 20 um rule.
+     - medium
+     - In the grade the spare step measures every logic cell again against
+       the clusters where their cells stand, and adds a cluster at the
+       allowed point nearest the farthest cell until all are within 17 um
+       (two were added).
+     - the grade's spare report
+   * - G9
+     - The synchronizers are RVT scan flops, whose time constant at SS is
+       21.5 ps (measured in SPICE), against 12.2 ps for LVT. With release
+       1.4's layout at 1.25 GHz, the least MTBF of a synchronizer of a FIFO
+       pointer or word toggle would be 0.004 years. At 1.125 GHz, in
+       releases 1.3 and 1.4, it is 0.3 years.
+     - high
+     - Every register of a synchronizer is LVT in the grade. Releases 1.3
+       and 1.4 keep RVT, since a threshold voltage is a base layer: listed
+       as open for them.
+     - ``make grade-synchronizers`` (second-stage slack and MTBF on the
+       routed layout); ``make metastability`` inputs
+   * - G10
+     - The stage hashes of the clock tree, routing and ECO did not cover the
+       flow's settings file, so a changed margin there would not have rerun
+       them.
+     - low
+     - The hashes cover the settings file and the swap procedures too.
+     - the Makefile's stage stamps

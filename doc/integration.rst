@@ -10,6 +10,12 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
+Release 1.5 is a second speed grade of the block at 1.25 GHz (section The
+1.25 GHz grade below). It has release 1.4's function and registers, and
+release 1.3's die, pins, pin order, macro places and supply straps, so it
+drops into the same place of the top. Its layout is its own, and so are all
+of its views but the pin order.
+
 Release 1.4 is a change of function made in metal and vias alone on release
 1.3's layout (section Release 1.4 below). ``STATUS`` gains bits 21:18
 (``lane_tracked``) and ``ID`` reads 0x5A77_0101, its bits 7:0 being the
@@ -313,3 +319,67 @@ and drop are estimates. The release runs r30 and r31 rebuilt this layout
 from a clean clone of commit 482ed69 (tag v1.3) and gave SIGNOFF PASS with
 the same figures, the second with the release bars. The top-level owner has
 not yet accepted the views.
+
+The 1.25 GHz grade
+------------------
+
+The grade runs ``core_clk`` at 0.800 ns and ``rx_clkN`` at 1.600 ns, with
+``ring_clk`` and scan shift as before (*Saury-TTD interface*, section The
+1.25 GHz grade). ``make GRADE=1250 final`` builds it and ``make
+grade-checks`` writes its hand-off folder ``build/handoff/saury_ttd_1250/``,
+with the files of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - Against release 1.3's and 1.4's
+   * - ``saury_ttd.lef``
+     - the same pins, shapes and routing obstructions, checked by ``make
+       grade-handoff-compare``; it adds whole-die obstructions on the SLVT
+       implant layers SLVTN and SLVTP, since the grade holds SLVT cells and
+       fill, which the top's implant rules must allow at the block
+   * - ``saury_ttd_pin_order.txt``
+     - the same file
+   * - ``saury_ttd_func.sdc``
+     - the grade's periods, crossing and reset bounds of one period, and the
+       scan ports' 20% of their chain's period; the converter, beam, strobe
+       and ring budgets are the same
+   * - ``saury_ttd_shift.sdc``
+     - the same constraints, written from the grade's layout
+   * - GDS, netlist, SPEF at SS and FF, the four timing models, the lane
+       capture skew report
+     - the grade's own, from its layout, each model written in a session of
+       its own corner and mode
+
+The converter window is tighter than the converter needs. The grade keeps
+the absolute input delay of 588.9 ps maximum and 300 ps minimum against each
+``rx_clkN`` edge, so each bit must be valid 211.1 ps before every edge and
+300 ps after it at the pins. At 625 MHz the converter gives 300 ps either
+side, so 88.9 ps of its window before each edge is left to the top's routing
+and the converter's own skew. Inside the block the lane capture skew is at
+most 2.9 ps at SS and 2.5 ps at FF.
+
+Power on the workload is 72.40 mW at 0.8 ns (typical corner), against 66.4
+mW for release 1.4 at 0.889 ns, and the static drop at the M7 pins is 0.87%
+with the locked macro figures, so at least 1.13% of the 2% is left to the
+top. The grade's 96 synchronizer registers are LVT, which gives its
+synchronizers an MTBF of about 1e8 years together at SS, where the RVT
+synchronizers of releases 1.3 and 1.4 have 0.08 years at 1.125 GHz (*Saury-TTD
+specification*, section The 1.25 GHz grade).
+
+Our own acceptance trial (``make grade-acceptance``) passes on the grade's
+folder: the abstract against the pin order, the outline against the GDS, and
+all 60 port groups timed through each model and flat at SS and FF in both
+modes. As before, the models read up to 19 ps more slack than flat timing at
+``frame_strobe`` and ``scan_in`` at SS.
+
+The grade's sign-off (run r39) ends SIGNOFF OPEN. Timing, power, the drop,
+routing, DRC, LVS, equivalence and the frozen pins, pin order and outline
+pass. The locked bench copy's run ``fifo_flags`` assumes ring header slots 9
+core cycles apart, as at 0.889 ns, and fails at 0.8 ns, so sign-off's bench,
+coverage, mutants and two gate-level runs are open items; with the spacing
+of the grade's periods the run passes. The top-level owner has not yet
+accepted the grade's views.
+

@@ -217,6 +217,48 @@ around the falling edge the later (odd) one. The capture forms the word
 the spread, over the 16 bits of a lane and both edges, of the data pin-to-D
 delay less the clock pin-to-CK delay.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.5 is a speed grade of the block with release 1.4's function,
+registers, pins and outline. Only the clocks and the DDR window at the pins
+differ, as below. Every other figure of this document holds for both grades.
+``ID`` reads 0x5A77_0101 on both, because it names the function and the
+register map, not the clock plan: software tells the grades apart by the
+chip's own clock plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 1.125 GHz grade (releases 1.3, 1.4)
+     - 1.25 GHz grade (release 1.5)
+   * - ``core_clk``
+     - 1.125 GHz, 0.888889 ns
+     - 1.25 GHz, 0.800 ns
+   * - ``rx_clkN``
+     - 562.5 MHz, 1.777778 ns
+     - 625 MHz, 1.600 ns
+   * - ``ring_clk``
+     - 250 MHz, 4.0 ns
+     - 250 MHz, 4.0 ns
+   * - every clock in scan shift
+     - 100 MHz
+     - 100 MHz
+   * - data valid before and after each ``rx_clkN`` edge, at the pin
+     - 300 ps, 300 ps
+     - 211.1 ps, 300 ps
+   * - input delay against each edge (minimum / maximum)
+     - 0.300 ns / 0.589 ns
+     - 0.300 ns / 0.589 ns
+
+The grade keeps the converter budget of the 1.125 GHz grade in absolute
+terms. At 625 MHz the converter's own window, 300 ps either side of each
+edge, would allow up to 500 ps of input delay. The grade is built to 588.9
+ps, so it samples correctly with data valid only 211.1 ps before each edge,
+which the converter exceeds. The beam, strobe and ring budgets are the same
+on both grades.
+
 Register ring
 -------------
 

@@ -1671,6 +1671,230 @@ fit's domain keeps 2 free spare flops in each of clusters f01, g11 and fit.
   whose ``[frozen]`` section keeps base_layers, pins, pin_order and outline
   against release 1.3's routed design.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.5 is a speed grade of the block for a receive ASIC whose PLL runs at
+1.25 GHz with 1.25 GS/s converters. It has release 1.4's function (the RTL of
+record with ``eco/rtl.patch``, ``ID`` 0x5A77_0101), release 1.3's die, pins,
+pin order, macro places and grid, and it is judged by the patched bench,
+which is locked beside the locked testbench. The 1.125 GHz grade of releases
+1.3 and 1.4 stays as it is, and make rebuilds it unchanged.
+
+**Clocks and budgets.** The grade's clocks and uncertainties are below. The
+derates (5% on cells and nets, 10% on the macros) and every port budget but
+the converter window are those of the 1.125 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Note
+   * - ``core_clk``
+     - 0.800 ns (1.25 GHz)
+     - 30 / 8 ps
+     -
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.600 ns (625 MHz)
+     - 40 / 8 ps
+     - two samples a period, one a core cycle, as at 1.125 GHz
+   * - ``ring_clk``
+     - 4.0 ns
+     - 100 / 8 ps
+     - unchanged
+   * - every clock in scan shift
+     - 10 ns
+     - as in functional mode
+     - unchanged
+
+**Converter window.** The converter budget is absolute: an input delay of
+588.9 ps maximum and 300 ps minimum against both edges, as at 1.125 GHz. At
+625 MHz the half period is 800 ps, and the converter's own window, 300 ps
+either side of each edge, would give 500 ps maximum. The grade therefore
+meets a window that opens 211.1 ps before each edge instead of 300 ps. With
+the relations of section DDR capture window, a capture flop meets timing
+when s lies between -232 ps and +111 ps, a range of 343 ps, and the measured
+s is -34.8 to -31.5 ps at SS and -19.7 to -17.1 ps at FF.
+
+**Constraints from the periods.** The functional constraints take the three
+periods in ps from the environment (``CORE_CLK_PERIOD``, ``RX_CLK_PERIOD``,
+``RING_CLK_PERIOD``): make sets them for ``GRADE=1250``, and sign-off's mode
+variables set them in the grade's configuration. Without them the file is the
+1.125 GHz grade's. Every bound that follows from a period is computed from
+them: the crossing bounds at one core period, the reset bounds at one period
+of each domain's clock, and the scan ports' 20% of their chain's period. The
+written SDC of release 1.3's database is the same file before and after this
+change, and release 1.3's and 1.4's final DEFs rebuild byte for byte. Shift
+mode takes its 10 ns from one variable of its own.
+
+**Measurement.** Release 1.4's routed database, timed with the grade's
+constraints and its views' parasitics, misses setup at SS by 71.1 ps, with
+-16.6 ns of total negative slack over 612 of 27,632 ends (*Saury-TTD run
+records*, run r37). Hold, FF setup and shift mode all pass. The classes that
+fail are the weight multipliers (-71.1 ps, 208 ends), the Farrow adder trees
+(-71.0 ps, 169), the channelizer (-54.4 ps), the fit (-51.0 ps), csr's answer
+select (-47.7 ps), the correlator (-35.8 ps) and the beam adder's pair sums
+(-26.9 ps). Ports (+59.9 ps), the falling sampler's half-cycle paths (+37.7
+ps), the FIFO read side (+51.7 ps), the RAM-gate enables (+80.2 ps), the macro
+inputs (+92.8 ps), the crossing bounds (+352.9 ps) and the reset bounds
+(+545.1 ps) keep their slack, as the design review expected. Each step below
+is for the failing classes, and each moved all of them, since all are
+arithmetic logic synthesized for the old period.
+
+**Flow of the grade.** The grade is the same flow with ``GRADE=1250``, in a
+build folder of its own (build/grade1250) and under database names of its own
+(``saury_ttd_1250``). What differs:
+
+- Synthesis takes the patched RTL at 0.8 ns with the same RVT and LVT
+  libraries (65,799 cells by sign-off's count, against 65,537 at 0.889 ns).
+- SLVT is loaded but barred from the repair. The repair after placement sets
+  the barred cells itself, since the flow's step does not (design review,
+  G4).
+- SLVT enters by swap only: the cells of every path still under 15 ps after
+  the placement's repair, under 5 ps after the tree's, and under 0 ps in the
+  ECO. After routing, the ECO gives every SLVT cell back to RVT, else LVT,
+  wherever the paths through it keep 5 ps of setup and 3 ps of hold, and
+  paths that the later swaps left short get SLVT again.
+- Every register of a synchronizer is LVT (below).
+- Each lane's reset synchronizer belongs to its lane column (G6), the global
+  route keeps a 5% reserve on M2 to M4 (G7), and the spare step measures its
+  reach again on the legalized clusters (G8).
+- The hold repair keeps the 8 ps uncertainty and the flow's 10 ps margin.
+
+**Closure.** The repair after placement met the estimate with LVT alone, by
+swapping 22,334 cells between RVT and LVT. After the tree 12 ends were under
+5 ps, and 168 cells of their paths went to SLVT. The routed database had
+23.7 ps of setup at SS before the ECO, and the leakage recovery gave 87 of
+the SLVT cells back, which left 10 SLVT cells and 6.3 ps in the ECO's own
+timing. The layouts that led there are in run r38. Sign-off (run r39) reads
++7.5 ps of setup at SS, on the beam adder's final sum (``east_low_i`` to
+``beam_data[12]``), and +9.8 ps of hold at FF. By class on the final layout
+the Farrow adder trees have +6.3 ps, the weight multipliers +7.0 ps, the beam
+adder +8.8 ps, the fit +28.4 ps, the channelizer +38.4 ps and csr +70.3 ps in
+our own session, which reads a few ps less than sign-off.
+
+**Threshold voltages.** Of 72,376 placed cells 74.2% are RVT, 25.8% LVT and
+0.01% (10 cells) SLVT, against the plan of at most 15% and the limit of 25%.
+Clock cells and the 96 synchronizer registers are LVT. The leakage at the
+typical corner is given with the power below.
+
+**Clock trees.** ``core_clk`` has 260.9 ps of insertion and 56.7 ps of skew
+at SS with the SRAM clock pins and the 134 spare flops counted (registers
+alone 250.1 ps and 45.9 ps), and 159.7 ps and 38.2 ps at FF. The lane write
+sides have 137 ps at SS as in release 1.3, and the lane capture skew is at
+most 2.9 ps at SS and 2.5 ps at FF.
+
+**Synchronizers.** A metastable first stage has the setup slack of its path
+to the second stage to resolve. The time constant tau and the window T0 of
+the synchronizers' scan flops were measured in SPICE at SS, 0.63 V, 100 C
+(``make metastability``, fit over 6 to 10 tau of excess delay): 21.5 ps and
+6.7 ps for the RVT SDFHx1, 12.2 ps and 3.9 ps for the LVT one, 12.1 ps and
+6.0 ps for the LVT SDFLx1, 13.1 ps and 4.8 ps for the LVT SDFLx3. With RVT
+flops, release 1.4's layout at 1.25 GHz would give the FIFO pointer
+synchronizers an MTBF of 0.004 years each, so every synchronizer register of
+the grade is LVT. MTBF = exp(t_r / tau) / (T0 f_clock f_data), with t_r the
+slack at SS and f_data the changes a second: rx/2 to rx/8 for the Gray bits
+(4-bit reflected count, one word an rx cycle) and the rx rate for the word
+toggle. A level that changes on events gets the probability of a failure at
+each change, T0 f_clock exp(-t_r / tau).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 14 10 12 22
+
+   * - First stage (least slack of the group)
+     - Count
+     - Cell
+     - Clock
+     - t_r (ps)
+     - MTBF, or failure a change
+   * - ``u_sync_gray.meta[0]`` (Gray bit 0, rx/2)
+     - 4
+     - SDFHx1, LVT
+     - 800 ps
+     - 636.9
+     - 1.2e9 years
+   * - ``u_sync_gray.meta[1]`` (rx/4)
+     - 4
+     - SDFHx1, LVT
+     - 800 ps
+     - 615.8
+     - 4.1e8 years
+   * - ``u_sync_gray.meta[2]``, ``[3]`` (rx/8)
+     - 8
+     - SDFHx1, LVT
+     - 800 ps
+     - 639.5
+     - 5.8e9 years
+   * - ``u_sync_toggle.meta`` (word toggle, rx, falling edge)
+     - 4
+     - SDFLx1, LVT
+     - 800 ps
+     - 633.2
+     - 3.9e8 years
+   * - ``u_sync_run``, ``u_sync_rx_rst`` (levels)
+     - 8
+     - SDFHx1, LVT
+     - 800 ps
+     - 636.6
+     - 8.9e-26 a change
+   * - ``u_sync_core_rst`` (core reset into each lane)
+     - 4
+     - SDFHx2, LVT
+     - 1,600 ps
+     - 1,424.9
+     - 5.1e-52 a change
+   * - csr ``u_req_sync``, ``u_drop_sync`` (ring request, drop flag)
+     - 2
+     - SDFHx1, LVT
+     - 800 ps
+     - 649.3
+     - 3.1e-26 a change
+   * - ring node ``u_ack_sync``, ``u_core_ready_sync``
+     - 2
+     - SDFHx1, SDFHx2, LVT
+     - 4,000 ps
+     - 3,730.7
+     - 4.4e-131 a change
+
+The 20 synchronizers of a stream together have an MTBF of 1.0e8 years at SS
+(``make grade-synchronizers``, layout of run r39).
+
+The reset synchronizers' first registers (DFFASRHQNx1) release through
+three more stages. Their recovery metastability was not measured, and they
+are listed without a figure. The 1.125 GHz grade of releases 1.3 and 1.4 has
+RVT synchronizers: its least MTBF is 0.3 years (``u_lane3`` word toggle, 676.5
+ps of slack), and its 20 synchronizers of a stream together have 0.08 years
+at SS. That stays open for those releases, since a threshold voltage is a
+base layer.
+
+**Power and IR drop.** Sign-off gives 72.40 mW on the workload at the
+typical corner and 0.8 ns (run r39), against the grade's goal of 74.8 mW:
+macros 37.23 mW (27 mW of it the fixed figure), sequential 18.16 mW,
+combinational 11.73 mW, clock tree 5.28 mW, leakage 1.96 mW. Without the
+fixed 27 mW that is 36.3 pJ a cycle, against 35.0 pJ in release 1.4 and
+38.2 pJ at release 1.2's bar. The static drop is 0.87% (6.1 mV) on the worse
+rail with the locked macro figures. Those figures are the 1.125 GHz mission's;
+scaled by frequency (2.22 and 1.67 mW, 3.0 mW more in all) the drop would
+grow with the current to about 0.90%, an estimate by proportion and not a
+run. The 0.55% of release 1.4 is that release's drop, not a margin of the
+grade.
+
+**What was not run.** Sign-off's bench, coverage, mutants and gate-level runs
+of the grade stop on the locked bench's ``fifo_flags``, whose ring slot
+spacing holds only at 0.889 ns (design review, G3). Those items are open
+rows; ``make grade-bench-slots`` shows the run passing with the spacing of
+the grade's periods, and release 1.4's sign-off measures coverage and mutants
+of the same RTL and bench. The grade's own equivalence run (``make
+GRADE=1250 equivalence-routed``) proves the routed netlist equal to the
+patched RTL, as sign-off's ``equiv`` and ``rtl`` do. The comparison at the
+pins against release 1.4 and the pin trace against release 1.1 were not run
+on the grade, since its function is release 1.4's RTL, which those runs
+already cover.
+
 Targets and how they are measured
 ---------------------------------
 
@@ -1733,6 +1957,15 @@ Targets and how they are measured
        RTL and bench, frozen base layers, pins, pin order and outline),
        ``make change-pin-compare``, ``make change-xcheck``, ``make
        change-scan-sim`` and the clock and lane skew reports on the variant
+   * - release 1.5: release 1.4's function at ``core_clk`` 0.800 ns and
+       ``rx_clkN`` 1.600 ns on release 1.3's pins, pin order and outline, at
+       most 74.8 mW on the workload, every target above met, and every
+       synchronizer's MTBF at SS given
+     - ``signoff`` with ``signoff/saury_ttd_1250.toml`` (goals on the periods
+       and the power, frozen pins, pin order and outline), ``make
+       grade-checks`` (the layout reports, scan, four-state runs, outline,
+       equivalence, synchronizer slack and MTBF, abstract against release
+       1.3's)
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 

@@ -49,3 +49,6 @@ r33,2026-12-21,2d35f82,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run sign
 r34,2026-12-21,07af3c3,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml --record on the same variant: SIGNOFF PASS 30 passed in 1897 s; frozen cells added removed resized moved 0; nets rerouted 58; power 66.40 mW; IR 0.55%; clock slew 33.6 ps; bench_min_lane_tracked_checks 7
 r35,2026-12-21,eec2de2,signoff,25.3,0.0,,,8.0,0,0,69855,10675.8,release 1.4: .ci/run (893 s) and make signoff in a fresh clone beside the lock with an empty home: release 1.3's layout rebuilt (final DEF equal to r28's) SIGNOFF PASS 30 with record, then the change (final DEF equal to r34's) SIGNOFF PASS 31 with lock and record; 5187 s; hand-off GDS equal to the working build's; see r35_release_1_4.rst
 r36,2026-12-21,eec2de2,release,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run signoff/saury_ttd_lane_tracked.toml --release on the same clone: SIGNOFF PASS 31 passed in 1537 s; make acceptance and acceptance-test passed on the clone's hand-off folder
+r37,2026-12-21,61b3b91,measure,-71.1,-16576.3,,,8.3,,,69855,10675.8,release 1.4's routed database timed with the 1.25 GHz grade's clocks and the views' parasitics (make grade-measure): 612 of 27632 ends fail at SS; weight multipliers -71.1 ps and Farrow adders -71.0 ps worst; ports crossings reset bounds RAM-gate enables and hold pass; see r37_grade_1250.rst
+r38,2026-12-21,05d8032,signoff,10.2,0.0,,,9.6,0,0,72238,11176.0,grade layout 2 (synthesis at 0.8 ns; SLVT barred from the repair; recovery margin 3 ps): signoff FAIL 25 passed; port skew 114.5 ps on rx_clk0 (lane reset synchronizers placed in the tracking section); fifo_flags of the locked bench fails at 0.8 ns (ring slot spacing); 72.48 mW; layouts 1 to 5 in r37_grade_1250.rst
+r39,2026-12-21,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,grade layout 6 (commit bf86cb6: reset synchronizers in lane columns; 5% reserve M2-M4; spares measured after legalization; LVT synchronizers) signoff --record: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the locked bench's fifo_flags; 72.40 mW; IR 0.87%; SLVT 10 cells; see r37_grade_1250.rst

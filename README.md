@@ -6,13 +6,18 @@ core_clk (1.125 GHz), each lane is steered by an integer delay, a Farrow fractio
 weight, and a beam adder drives the modem with one 12-bit I/Q sample per cycle. A tracking path
 snapshots the lanes and the beam, channelizes them into 64 bins, correlates every lane against the beam
 and fits a new delay and phase for each lane every 4,096 cycles. It is built flat in ASAP7 with 15 SRAM
-macros and signed off at SS, 0.63 V, 100 C.
+macros and signed off at SS, 0.63 V, 100 C. Release 1.5 is a second grade of the same block at 1.25 GHz
+(core_clk 0.800 ns), with release 1.4's function on the same pins and outline.
 
 ![Placement of the routed block of release 1.4: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, spare cells in black with a black square round each of the 75 spare clusters, and the 26 spares that release 1.4's change took in red, with a red square round their 7 clusters](doc/layout.png)
 
 ## Targets and results
 
-Release 1.4 is release 1.3's layout with one change of function made in metal and vias alone: STATUS bits
+Release 1.5 is the 1.25 GHz grade: release 1.4's function built by the same flow with `GRADE=1250` at
+core_clk 0.800 ns and rx_clk 1.600 ns, on release 1.3's pins, pin order and outline. Its figures come from
+sign-off run r39 (`signoff run signoff/saury_ttd_1250.toml --record`, recorded at commit 97399be, on the
+layout that commit bf86cb6 builds) and the project's own checks on that layout (`make grade-checks`,
+commits bf86cb6 to 97399be, which did not change it). Release 1.4 is release 1.3's layout with one change of function made in metal and vias alone: STATUS bits
 21:18 (lane_tracked) and ID 0x5A77_0101. Its figures come from sign-off run r34 (`signoff run
 signoff/saury_ttd_lane_tracked.toml --record` at commit 07af3c3 on the variant that the edit list of
 commit 96b63c1 made) and the project's own checks on the same variant (`make change-checks`, commits
@@ -20,35 +25,36 @@ commit 96b63c1 made) and the project's own checks on the same variant (`make cha
 commit a26a4b9, its layout rebuilt unchanged by every later commit) stand beside them; those of releases
 1.0 to 1.2 are in the run records. SS is 0.63 V and 100 C, FF the fast corner.
 
-| target | limit | release 1.4 | run | release 1.3 | measured by |
-|---|---|---|---|---|---|
-| core_clk at SS, 5% OCV, extracted | 0.889 ns | setup slack +25.3 ps (SS), hold slack +8.0 ps (FF), both modes | r34 | +25.3 ps, +8.1 ps | sign-off slack |
-| paths through the change | | setup +41.2 ps (SS), hold +32.1 ps (FF) through every touched net, no hold buffer | layout of r34 | | make change-timing |
-| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | r34 | as limited | sign-off sdc |
-| power on the workload, typical corner | 70 mW | 66.4 mW | r34 | 66.4 mW | sign-off power |
-| core_clk insertion, SRAM clock pins and spare flops counted | 350 ps | 261 ps at SS (registers alone 250 ps) | layout of r34 | 261 ps (250 ps) | scripts/clock_report.tcl |
-| core_clk skew, SRAM clock pins and spare flops counted | 80 ps | 49 ps at SS (registers alone 38.5 ps) | layout of r34 | 49 ps (38.6 ps) | scripts/clock_report.tcl |
-| clock slew at a register | 60 ps | 33.6 ps | r34 | 33.6 ps | sign-off clocks |
-| lane capture skew, every lane | 60 ps at SS and FF | at most 2.1 ps (SS), 1.6 ps (FF), the report identical to release 1.3's | layout of r34 | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
-| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r34 | 19 cycles | bench FIGURE latency_cycles |
-| beam throughput | one sample a cycle | 100% | r34 | 100% | bench FIGURE beam_rate_pct |
-| steering update | every 4,096 cycles | 4,096 cycles | r34 | 4,096 cycles | bench FIGURE update_interval_cycles |
-| SLVT share | 25% of cells | 0% (release 1.3's cells, by the frozen check; the report run once on the variant by hand) | layout of r34 | 0% | scripts/slvt_share.tcl |
-| static IR drop | 2% a rail | 0.55% (3.8 mV), the worse rail | r34 | 0.55%, 0.51% | sign-off ir |
-| die area, pins, macros and grid | 27,300 um2, pin order | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r34, layout of r34 | same | sign-off goals, make change-outline |
-| base layers of release 1.3 | kept exactly | frozen base_layers, pins, pin_order and outline pass; cells added, removed, resized, moved 0 | r34 | | sign-off frozen |
-| nets rerouted | the change's | 55 touched nets and 3 untouched nets beside them; no clock net, strap or cell moved | layout of r34 | | make change-layout (metal_compare.py) |
-| spares used and left | | 26 used (4 SDFHx1, 22 gates in 7 clusters); 1,110 left, 60 of 67 full clusters and all 8 small ones complete; farthest logic cell 32.27 um from a complete full cluster, 17.03 um from one placed whole | layout of r34 | 1,136 free, 17.03 um | make change-spare-report |
-| outputs at every pin | those of release 1.3, but ring answers to STATUS bits 21:18 and ID bit 0 | so in all 12 runs, on the changed RTL and on the variant's netlist: 158 answers differ, 134 to ID reads in bit 0, 23 to STATUS reads in bits 21:18, one write to ID echoed; no other difference | commit 8170396 | | make change-pin-compare |
-| the locked bench on the change | fails on the ID | 48 errors in 12 runs, every one on the ID; reset_core stops at its limit of 30 | commit 8170396 | | make change-locked-bench |
-| bench of the change | every STATUS read checks the field | 4 runs compare it, 7 to 37 reads a run; all 12 runs pass | r34 | | sign-off bench, FIGURE lane_tracked_checks |
-| scan | the 16 chains of release 1.3 | the same chains traced; shift passes through all 16; the 4 field flops are off the chains (4 of 13,264 flops) | layout of r34 | 16 chains | make change-scan-sim |
-| four-state run on the routed netlist | outputs and the 4 new flops known after core reset | passes; a copy of the edit list with one reset term left off fails it on that flop | layout of r34 | not run on the routed netlist | make change-xcheck, change-xcheck-test |
-| size | about 50,000 cells | 65,537 synthesized (the patched RTL, resynthesized), 69,855 placed, as release 1.3 | r34 | 63,310, 69,855 | sign-off size and placement |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r34 | clean | sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches of the patched RTL | r34 | 100%, 99.8% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 on the patched RTL; the same five survivors, none on the new lines | r34 | same | sign-off mutants |
-| equivalence | routed netlist equal to the RTL | equal to the patched RTL and to its synthesis | r34 | equal | sign-off equiv and rtl |
+| target | limit | release 1.5 (1.25 GHz) | run | release 1.4 | run | release 1.3 | measured by |
+|---|---|---|---|---|---|---|---|
+| core_clk at SS, 5% OCV, extracted | 0.889 ns; grade 0.800 ns | setup +7.5 ps (SS), hold +9.8 ps (FF), both modes | r39 | setup slack +25.3 ps (SS), hold slack +8.0 ps (FF), both modes | r34 | +25.3 ps, +8.1 ps | sign-off slack |
+| paths through the change |  | built into the synthesis, no metal edit | - | setup +41.2 ps (SS), hold +32.1 ps (FF) through every touched net, no hold buffer | layout of r34 |  | make change-timing |
+| uncertainty (setup / hold) | 30, 40, 100 / 8 ps | as limited | r39 | as limited | r34 | as limited | sign-off sdc |
+| power on the workload, typical corner | 70 mW; grade 74.8 mW | 72.40 mW at 0.8 ns | r39 | 66.4 mW | r34 | 66.4 mW | sign-off power |
+| core_clk insertion, SRAM clock pins and spare flops counted | 350 ps | 261 ps at SS (registers alone 250 ps) | layout of r39 | 261 ps at SS (registers alone 250 ps) | layout of r34 | 261 ps (250 ps) | scripts/clock_report.tcl |
+| core_clk skew, SRAM clock pins and spare flops counted | 80 ps | 56.7 ps at SS (registers alone 45.9 ps) | layout of r39 | 49 ps at SS (registers alone 38.5 ps) | layout of r34 | 49 ps (38.6 ps) | scripts/clock_report.tcl |
+| clock slew at a register | 60 ps | 34.5 ps | r39 | 33.6 ps | r34 | 33.6 ps | sign-off clocks |
+| lane capture skew, every lane | 60 ps at SS and FF | at most 2.9 ps (SS), 2.5 ps (FF) | layout of r39 | at most 2.1 ps (SS), 1.6 ps (FF), the report identical to release 1.3's | layout of r34 | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
+| latency, rx edge to beam pin | 21 cycles | 19 cycles at every lane and phase | r39 | 19 cycles at every lane and phase | r34 | 19 cycles | bench FIGURE latency_cycles |
+| beam throughput | one sample a cycle | 100% | r39 | 100% | r34 | 100% | bench FIGURE beam_rate_pct |
+| steering update | every 4,096 cycles | 4,096 cycles | r39 | 4,096 cycles | r34 | 4,096 cycles | bench FIGURE update_interval_cycles |
+| SLVT share | 25% of cells | 0.01% (10 of 72,376 cells); LVT 25.8% | layout of r39 | 0% (release 1.3's cells, by the frozen check; the report run once on the variant by hand) | layout of r34 | 0% | scripts/slvt_share.tcl |
+| static IR drop | 2% a rail | 0.87% (6.1 mV), the worse rail | r39 | 0.55% (3.8 mV), the worse rail | r34 | 0.55%, 0.51% | sign-off ir |
+| die area, pins, macros and grid | 27,300 um2, pin order | as release 1.3; the abstract adds whole-die SLVT implant obstructions | r39, layout of r39 | 27,200 um2 (228.96 x 118.80 um), pins, macros and grid as release 1.0 | r34, layout of r34 | same | sign-off goals, make change-outline |
+| base layers of release 1.3 | kept exactly; grade: pins, pin order, outline | frozen pins, pin_order and outline pass | r39 | frozen base_layers, pins, pin_order and outline pass; cells added, removed, resized, moved 0 | r34 |  | sign-off frozen |
+| nets rerouted | the change's | - | - | 55 touched nets and 3 untouched nets beside them; no clock net, strap or cell moved | layout of r34 |  | make change-layout (metal_compare.py) |
+| spares used and left |  | 1,152 spares in 76 clusters, none used; farthest logic cell 16.70 um from a complete full cluster | layout of r39 | 26 used (4 SDFHx1, 22 gates in 7 clusters); 1,110 left, 60 of 67 full clusters and all 8 small ones complete; farthest logic cell 32.27 um from a complete full cluster, 17.03 um from one placed whole | layout of r34 | 1,136 free, 17.03 um | make change-spare-report |
+| outputs at every pin | those of release 1.3, but ring answers to STATUS bits 21:18 and ID bit 0 | not compared (the function is release 1.4's RTL) | - | so in all 12 runs, on the changed RTL and on the variant's netlist: 158 answers differ, 134 to ID reads in bit 0, 23 to STATUS reads in bits 21:18, one write to ID echoed; no other difference | commit 8170396 |  | make change-pin-compare |
+| the locked bench on the change | fails on the ID | - | - | 48 errors in 12 runs, every one on the ID; reset_core stops at its limit of 30 | commit 8170396 |  | make change-locked-bench |
+| bench of the change | every STATUS read checks the field | 11 of 12 runs pass; fifo_flags fails on the locked bench's ring slot spacing (open), passes with the grade's | r39, grade-bench-slots | 4 runs compare it, 7 to 37 reads a run; all 12 runs pass | r34 |  | sign-off bench, FIGURE lane_tracked_checks |
+| scan | the 16 chains of release 1.3 | 16 chains traced, shift passes through all 16 | layout of r39 | the same chains traced; shift passes through all 16; the 4 field flops are off the chains (4 of 13,264 flops) | layout of r34 | 16 chains | make change-scan-sim |
+| four-state run on the routed netlist | outputs and the 4 new flops known after core reset | RTL and synthesized netlist pass (routed netlist not run) | layout of r39 | passes; a copy of the edit list with one reset term left off fails it on that flop | layout of r34 | not run on the routed netlist | make change-xcheck, change-xcheck-test |
+| size | about 50,000 cells | 65,799 synthesized, 72,376 placed | r39 | 65,537 synthesized (the patched RTL, resynthesized), 69,855 placed, as release 1.3 | r34 | 63,310, 69,855 | sign-off size and placement |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r39 | 0 router markers, DRC and LVS pass | r34 | clean | sign-off |
+| coverage | 90% lines and branches | open: stops on fifo_flags; release 1.4's figures hold for the same RTL and bench | r39 | 100% lines, 99.8% branches of the patched RTL | r34 | 100%, 99.8% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | open: stops on fifo_flags; as coverage | r39 | 28 of 30, 17 of 20 on the patched RTL; the same five survivors, none on the new lines | r34 | same | sign-off mutants |
+| equivalence | routed netlist equal to the RTL | equal to the patched RTL and to its synthesis; our own eqcheck equal | r39, layout of r39 | equal to the patched RTL and to its synthesis | r34 | equal | sign-off equiv and rtl |
+| synchronizer MTBF at SS, streams together | | 1.0e8 years (LVT) | layout of r39 | 0.08 years (RVT) | layout of r34 | 0.08 years | make grade-synchronizers |
 
 The core is 224.64 x 114.48 um. The macros' views are typical-only, so power, drop and the timing of paths
 through the macros are estimates. The power groups (mW, typical corner, sign-off's report):
@@ -64,6 +70,13 @@ through the macros are estimates. The power groups (mW, typical corner, sign-off
 Release 1.4 adds 0.002 mW to release 1.3's total (66.396 against 66.394 mW).
 
 ## What is closed and what is open
+
+Release 1.5, the 1.25 GHz grade, is closed in timing: setup +7.5 ps at SS and hold +9.8 ps at FF in both
+modes, 72.40 mW against its goal of 74.8 mW, and every other target of the table. Its sign-off run r39 ends
+SIGNOFF OPEN, not PASS, so the grade is not signed off: the locked bench copy's run fifo_flags assumes ring
+header slots 9 core cycles apart, as at 0.889 ns, and fails at 0.8 ns, where they are 10 apart. Sign-off's
+bench, coverage, mutants and the gate-level runs of fifo_flags stop on it, and the five items stand in
+signoff/pending. The bench is locked; section Release 1.5 gives what stands in for those items.
 
 Release 1.4 makes STATUS.lane_tracked and the metal revision in metal and vias alone on release 1.3's
 routed database, with 26 of its spares. The RTL in rtl/, the locked testbench and the flow are those of
@@ -114,7 +127,63 @@ Still open, and written down in the documents:
   that change no output; the locked testbench's known weaknesses stand. The release 1.3 notes below give
   each in full.
 
-## Changes since release 1.3
+## Changes in release 1.5
+
+Release 1.5 adds the 1.25 GHz grade beside the 1.125 GHz grade of releases 1.3 and 1.4, which make still
+rebuilds byte for byte (final DEFs equal to runs r28 and r34).
+
+- The functional constraints take the periods from the environment and compute every bound from them;
+  without it they read as before. signoff/saury_ttd_1250.toml sets them through its modes' variables, and
+  the modes of the 1.125 GHz grade moved to signoff/saury_ttd_modes.toml.
+- `make GRADE=1250 ...` runs the same flow for the grade in build/grade1250: the patched RTL synthesized at
+  0.8 ns, SLVT loaded but barred from the repair and swapped in only on failing paths (flow/vt_swap.tcl)
+  with leakage recovery after routing, every synchronizer register LVT, the lane reset synchronizers in
+  their lane columns, a 5% routing reserve on M2 to M4, and the spare reach measured again after
+  legalization. Each of these is set for the grade alone in flow/config.mk.
+- New checks: the path classes of a routed database (`make grade-measure`, `grade-classes`), the
+  synchronizers' second-stage slack and MTBF from SPICE-measured tau and T0 (`make grade-synchronizers`,
+  `make metastability`), the bench with the grade's ring slot spacing (`make grade-bench-slots`), the
+  grade's abstract against release 1.3's (`make grade-handoff-compare`).
+- The design review has a section for the grade (G1 to G10), the specification a section The 1.25 GHz
+  grade, and the interface and integration notes the grade's clocks and views.
+
+## Release 1.5
+
+Release 1.5 is the 1.25 GHz grade of the block: release 1.4's function (the patched RTL, ID 0x5A77_0101) at
+core_clk 0.800 ns and rx_clk 1.600 ns, on release 1.3's die, pins, pin order, macro places and grid, built by
+the same flow with `GRADE=1250` in build/grade1250 and signed off with signoff/saury_ttd_1250.toml
+(saury_ttd-1250). Its figures come from sign-off run r39 (recorded at commit 97399be, layout of commit
+bf86cb6) and the project's checks on the same layout (`make grade-checks`); runs/r37_grade_1250.rst holds the measurement of release
+1.4 at the grade's clocks (r37) and the six layouts that led to it (r38). The release runs are in
+runs/r40_release_1_5.rst. doc/layout_1250.png shows the grade's placement.
+
+What is closed: setup and hold at SS and FF in both modes with the grade's clocks (+7.5 ps setup at SS,
++9.8 ps hold at FF), every port budget, clock slew, electrical limits, crossings and exceptions, 72.40 mW
+on the workload against the goal of 74.8 mW, IR drop 0.87%, routing, DRC and LVS, equivalence of the routed
+netlist with the patched RTL (sign-off's `equiv` and `rtl`, and our own eqcheck run), the frozen pins, pin
+order and outline of release 1.3, insertion and skew of every clock tree, lane capture skew, 0.01% SLVT,
+spares within 16.7 um of every logic cell, scan shift through all 16 chains, the four-state runs, die,
+pins, macros and grid against release 1.0, and an MTBF of 1.0e8 years for the synchronizers together at SS.
+
+What is open:
+
+- The locked bench copy fails its run fifo_flags at 0.8 ns: its reads in a commit's cycle assume ring
+  header slots 9 core cycles apart, which holds at 0.889 ns only (10 apart at 0.8 ns). Sign-off's bench,
+  coverage, mutants and the gate-level runs of fifo_flags on both netlists stop on that run, so the grade's
+  sign-off is SIGNOFF OPEN with those five items in signoff/pending. The bench file is locked, so we list it
+  and go on. `make grade-bench-slots` runs the same bench with the spacing of the grade's periods, which
+  passes on the patched RTL; the other 11 runs pass on the RTL and both netlists in sign-off; coverage and
+  the mutants of the same RTL and bench are measured in full by release 1.4's sign-off at 0.889 ns.
+- The grade's abstract adds whole-die obstructions on the SLVT implant layers (SLVTN, SLVTP), since it holds
+  SLVT cells and fill. Pins, shapes, routing obstructions and pin order are release 1.3's.
+- The synchronizers of releases 1.3 and 1.4 are RVT: at 1.125 GHz and SS their least MTBF is 0.3 years,
+  0.08 years together. The grade's are LVT. A threshold voltage is a base layer, so the two earlier
+  releases keep theirs; this is listed for their users.
+- The reset synchronizers' recovery metastability is not characterized; they release through four stages.
+- Everything open for releases 1.3 and 1.4 stands for the grade too, but for the change's own items
+  (metal-only change, spares used by it, its pin comparison).
+
+## Changes in release 1.4
 
 Release 1.4 changes function in metal alone on the layout of release 1.3.
 
@@ -312,8 +381,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/saury_ttd.toml --only lock,design,bench,coverage,mutants` and the change's
-bench (`make change-src`, then `signoff run signoff/saury_ttd_lane_tracked.toml --only design,bench`), then the flow
+It runs `signoff run signoff/saury_ttd.toml --only lock,design,bench,coverage,mutants`, the change's
+bench (`make change-src`, then `signoff run signoff/saury_ttd_lane_tracked.toml --only design,bench`) and the
+grade's (`signoff run signoff/saury_ttd_1250.toml --only design,bench`, open on fifo_flags), then the flow
 through placement (synthesis, floorplan, placement with setup repair, checked for unconstrained ends,
 constraints that match nothing, illegal macros and unconnected supplies), the equivalence check of the
 placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan
@@ -321,15 +391,17 @@ check with its bad-input tests.
 
 `make` builds every result from the committed files: synthesis, floorplan, placement, clock trees,
 routing and the scripted ECO of release 1.3's layout with its checks and hand-off folder, then release
-1.4's metal-only change on it with its own checks and the hand-off folder. `make signoff` adds both
-full sign-off runs, release 1.3's and the change's. Results go to `build/`, which the repository does not
-hold.
+1.4's metal-only change on it with its own checks and the hand-off folder, then the 1.25 GHz grade of
+release 1.5 with its checks and hand-off folder. `make signoff` adds the three full sign-off runs, release
+1.3's, the change's and the grade's. Results go to `build/`, which the repository does not hold.
 
 | target | what it does |
 |---|---|
 | `make handoff` | build/handoff/saury_ttd, release 1.4's: GDS without date stamps, LEF, netlist, SPEF for SS and FF, a Liberty model for each mode (func, shift) and corner (SS, FF), SDC for func and shift written flat, the pin order and the lane capture skew report; `make handoff-base` writes release 1.3's to build/handoff/saury_ttd_base |
 | `make change-layout`, `change-checks`, `change-signoff` | release 1.4's change: eco/lane_tracked.edits through the metal-only stage on release 1.3's routed database (build/metal/lane_tracked), its views and checks (timing of the touched nets, equivalence, scan, outline, clock and lane skew against release 1.3, spare report, four-state run, pin comparison, the locked bench on the ID, hand-off against release 1.3), and its sign-off with signoff/saury_ttd_lane_tracked.toml into build/eco/signoff |
 | `make change-src`, `change-synth`, `change-bench` | the patched RTL and benches in build/eco/src and build/eco/pin, the patched RTL's synthesis, the patched bench's twelve runs |
+| `make GRADE=1250 final`, `make grade-checks`, `grade-signoff` | the 1.25 GHz grade: its layout in build/grade1250 by the same flow, its checks (layout reports, scan, four-state runs, outline, equivalence, synchronizer slack and MTBF with two bad inputs, abstract against release 1.3's, the bench at the grade's ring slot spacing, path classes) and its hand-off folder build/handoff/saury_ttd_1250, and its sign-off with signoff/saury_ttd_1250.toml into build/grade1250/signoff |
+| `make grade-measure`, `metastability`, `grade-picture` | release 1.4's routed database timed with the grade's clocks by path class; tau and T0 of the synchronizer flops in SPICE; doc/layout_1250.png |
 | `make acceptance`, `acceptance-test` | the top-level owner's trial of the hand-off folder from the folder and the kit alone, and its two bad inputs |
 | `make layout-checks`, `region-report` | clock insertion and skew with each SRAM pin against its launching registers at SS and FF, lane capture skew, SLVT share, hold buffers at the macro inputs and use of the channels between macros, density of each region |
 | `make check-release-outline`, `check-release-outline-test` | die, LEF pins, macro places and power grid against release 1.0, and three bad inputs |
@@ -345,7 +417,8 @@ hold.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), the
 OpenROAD flow scripts with the ASAP7 platform, Yosys (which the flow's first step runs), Verilator,
-KLayout and its Python module, Python 3 with NumPy, Tcl (tclsh) and GNU time. The synthesis,
+KLayout and its Python module, Python 3 with NumPy, Tcl (tclsh), GNU time and ngspice with the kit's
+OSDI model. The synthesis,
 place-and-route, simulation and equivalence tools and their settings are described in
 [tools/README.rst](tools/README.rst).
 

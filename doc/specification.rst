@@ -1769,7 +1769,8 @@ swapping 22,334 cells between RVT and LVT. After the tree 12 ends were under
 5 ps, and 168 cells of their paths went to SLVT. The routed database had
 23.7 ps of setup at SS before the ECO, and the leakage recovery gave 87 of
 the SLVT cells back, which left 10 SLVT cells and 6.3 ps in the ECO's own
-timing. The layouts that led there are in run r38. Sign-off (run r39) reads
+timing. No useful skew was needed, and the tree builder's own balance
+stands. The layouts that led there are in run r38. Sign-off (run r39) reads
 +7.5 ps of setup at SS, on the beam adder's final sum (``east_low_i`` to
 ``beam_data[12]``), and +9.8 ps of hold at FF. By class on the final layout
 the Farrow adder trees have +6.3 ps, the weight multipliers +7.0 ps, the beam
@@ -1860,8 +1861,9 @@ each change, T0 f_clock exp(-t_r / tau).
      - 3,730.7
      - 4.4e-131 a change
 
-The 20 synchronizers of a stream together have an MTBF of 1.0e8 years at SS
-(``make grade-synchronizers``, layout of run r39).
+Each row gives the least t_r of its group. The 20 synchronizers of a stream
+together have an MTBF of 1.0e8 years at SS (``make grade-synchronizers``,
+layout of run r39), and the record of run r39 lists every synchronizer.
 
 The reset synchronizers' first registers (DFFASRHQNx1) release through
 three more stages. Their recovery metastability was not measured, and they

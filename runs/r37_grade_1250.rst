@@ -253,6 +253,109 @@ MTBF, each with its bad input; the abstract against release 1.3's (the SLVT impl
 ``fifo_flags`` with the grade's slot spacing; and the acceptance trial on the grade's hand-off folder
 (``make grade-acceptance``, ACCEPTANCE PASS).
 
+Excerpts of the layout reports of layout 6 (build/grade1250/backend/checks). Clock trees at SS, then the
+first rows at FF::
+
+    clock       group        sinks  insertion_ps  skew_ps  result
+    core_clk    registers    11999         250.1     45.9  PASS
+    core_clk    spare flops    134         250.2   (34.3)  PASS
+    core_clk    SRAMs           21         260.9   (44.3)  PASS
+    core_clk    no spares    12020         260.9     56.7  PASS
+    core_clk    all sinks    12154         260.9     56.7  PASS
+    ring_clk    registers       79         125.2      6.0  PASS
+    ring_clk    spare flops      2         125.2    (0.0)  PASS
+    rx_clk0     capture         32          68.5      7.0  PASS
+    rx_clk0     FIFO side      273         137.1      5.5  PASS
+    rx_clk0     spare flops      2         136.1    (1.2)  PASS
+    rx_clk1     capture         32          67.8      6.7  PASS
+    rx_clk1     FIFO side      273         137.4      4.0  PASS
+    rx_clk1     spare flops      2         136.4    (0.2)  PASS
+    rx_clk2     capture         32          67.9      6.1  PASS
+    rx_clk2     FIFO side      273         136.7      3.9  PASS
+    rx_clk2     spare flops      2         135.8    (0.1)  PASS
+    rx_clk3     capture         32          68.3      7.4  PASS
+    rx_clk3     FIFO side      273         137.8      3.0  PASS
+    rx_clk3     spare flops      2         137.3    (0.2)  PASS
+
+    clock       group        sinks  insertion_ps  skew_ps  result
+    core_clk    registers    11999         150.4     26.6  PASS
+    core_clk    spare flops    134         151.0   (26.0)  PASS
+    core_clk    SRAMs           21         158.7   (37.1)  PASS
+    core_clk    no spares    12020         158.7     37.1  PASS
+    core_clk    all sinks    12154         158.7     37.1  PASS
+
+Lane capture skew::
+
+    lane  corner   flops    min_ps    max_ps spread_ps  result
+    0     SS          32     -34.4     -31.9       2.5  PASS
+    1     SS          32     -34.1     -31.2       2.9  PASS
+    2     SS          32     -34.1     -32.5       1.6  PASS
+    3     SS          32     -34.3     -31.4       2.9  PASS
+    0     FF          32     -19.3     -17.2       2.1  PASS
+    1     FF          32     -19.1     -17.0       2.1  PASS
+    2     FF          32     -18.9     -18.0       0.9  PASS
+    3     FF          32     -19.4     -16.9       2.5  PASS
+    lane capture skew at SS and FF against 60 ps: PASS
+
+Threshold voltages::
+
+    flavour    cells   share
+    RVT       53694  74.19%
+    LVT       18672  25.80%
+    SLVT         10   0.01%
+    SLVT share 0.01% of 72376 placed cells against 25%: PASS
+
+Every synchronizer of layout 6 at SS (``make grade-synchronizers``, build/grade1250/checks/mtbf.rpt): the
+first stage, its cell, the capturing clock's period, the slack to the second stage (t_r), the cell's tau and
+T0, the data's changes a second and the MTBF, or the probability of a failure at each change of a level::
+
+    first stage                                          cell                  period     t_r    tau    T0    f_data   MTBF or failure a change
+                                                                                   ps      ps     ps    ps       MHz
+    u_core_rst_sync.chain[0]$_DFF_PN0_                   DFFASRHQNx1_ASAP7_75t_L   800.0   665.3  not judged: released through three more stages, recovery metastability not measured
+    u_csr.u_drop_sync.meta$_DFF_P_                       SDFHx1_ASAP7_75t_L     800.0   649.3  12.16  3.86    events           3.1e-26 a change
+    u_csr.u_req_sync.meta$_DFF_P_                        SDFHx1_ASAP7_75t_L     800.0   654.5  12.16  3.86    events           2.0e-26 a change
+    u_lane0.u_rx_fifo.u_sync_core_rst.meta$_DFF_P_       SDFHx1_ASAP7_75t_L    1600.0  1441.9  12.16  3.86    events           7.7e-55 a change
+    u_lane0.u_rx_fifo.u_sync_gray.meta[0]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   636.9  12.16  3.86     312.5             1.17e+09 years
+    u_lane0.u_rx_fifo.u_sync_gray.meta[1]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   651.5  12.16  3.86     156.2             7.80e+09 years
+    u_lane0.u_rx_fifo.u_sync_gray.meta[2]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   639.5  12.16  3.86      78.1             5.81e+09 years
+    u_lane0.u_rx_fifo.u_sync_gray.meta[3]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   645.6  12.16  3.86      78.1             9.60e+09 years
+    u_lane0.u_rx_fifo.u_sync_run.meta$_DFF_P_            SDFHx1_ASAP7_75t_L     800.0   636.6  12.16  3.86    events           8.9e-26 a change
+    u_lane0.u_rx_fifo.u_sync_rx_rst.meta$_DFF_P_         SDFHx1_ASAP7_75t_L     800.0   640.1  12.16  3.86    events           6.6e-26 a change
+    u_lane0.u_rx_fifo.u_sync_toggle.meta$_DFF_N_         SDFLx1_ASAP7_75t_L     800.0   656.8  12.08  6.02     625.0             2.76e+09 years
+    u_lane1.u_rx_fifo.u_sync_core_rst.meta$_DFF_P_       SDFHx1_ASAP7_75t_L    1600.0  1453.0  12.16  3.86    events           3.1e-55 a change
+    u_lane1.u_rx_fifo.u_sync_gray.meta[0]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   657.1  12.16  3.86     312.5             6.18e+09 years
+    u_lane1.u_rx_fifo.u_sync_gray.meta[1]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   655.2  12.16  3.86     156.2             1.06e+10 years
+    u_lane1.u_rx_fifo.u_sync_gray.meta[2]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   658.9  12.16  3.86      78.1             2.87e+10 years
+    u_lane1.u_rx_fifo.u_sync_gray.meta[3]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   657.5  12.16  3.86      78.1             2.55e+10 years
+    u_lane1.u_rx_fifo.u_sync_run.meta$_DFF_P_            SDFHx1_ASAP7_75t_L     800.0   653.4  12.16  3.86    events           2.2e-26 a change
+    u_lane1.u_rx_fifo.u_sync_rx_rst.meta$_DFF_P_         SDFHx1_ASAP7_75t_L     800.0   650.4  12.16  3.86    events           2.8e-26 a change
+    u_lane1.u_rx_fifo.u_sync_toggle.meta$_DFF_N_         SDFLx1_ASAP7_75t_L     800.0   633.2  12.08  6.02     625.0             3.92e+08 years
+    u_lane2.u_rx_fifo.u_sync_core_rst.meta$_DFF_P_       SDFHx2_ASAP7_75t_L    1600.0  1424.9  12.73  3.32    events           5.1e-52 a change
+    u_lane2.u_rx_fifo.u_sync_gray.meta[0]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   657.1  12.16  3.86     312.5             6.18e+09 years
+    u_lane2.u_rx_fifo.u_sync_gray.meta[1]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   655.8  12.16  3.86     156.2             1.11e+10 years
+    u_lane2.u_rx_fifo.u_sync_gray.meta[2]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   655.1  12.16  3.86      78.1             2.10e+10 years
+    u_lane2.u_rx_fifo.u_sync_gray.meta[3]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   656.4  12.16  3.86      78.1             2.33e+10 years
+    u_lane2.u_rx_fifo.u_sync_run.meta$_DFF_P_            SDFHx1_ASAP7_75t_L     800.0   639.4  12.16  3.86    events           7.0e-26 a change
+    u_lane2.u_rx_fifo.u_sync_rx_rst.meta$_DFF_P_         SDFHx1_ASAP7_75t_L     800.0   653.4  12.16  3.86    events           2.2e-26 a change
+    u_lane2.u_rx_fifo.u_sync_toggle.meta$_DFF_N_         SDFLx1_ASAP7_75t_L     800.0   661.8  12.08  6.02     625.0             4.18e+09 years
+    u_lane3.u_rx_fifo.u_sync_core_rst.meta$_DFF_P_       SDFHx1_ASAP7_75t_L    1600.0  1452.8  12.16  3.86    events           3.1e-55 a change
+    u_lane3.u_rx_fifo.u_sync_gray.meta[0]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   646.6  12.16  3.86     312.5             2.61e+09 years
+    u_lane3.u_rx_fifo.u_sync_gray.meta[1]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   615.8  12.16  3.86     156.2             4.14e+08 years
+    u_lane3.u_rx_fifo.u_sync_gray.meta[2]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   644.4  12.16  3.86      78.1             8.70e+09 years
+    u_lane3.u_rx_fifo.u_sync_gray.meta[3]$_DFF_P_        SDFHx1_ASAP7_75t_L     800.0   650.5  12.16  3.86      78.1             1.44e+10 years
+    u_lane3.u_rx_fifo.u_sync_run.meta$_DFF_P_            SDFHx1_ASAP7_75t_L     800.0   658.6  12.16  3.86    events           1.5e-26 a change
+    u_lane3.u_rx_fifo.u_sync_rx_rst.meta$_DFF_P_         SDFHx1_ASAP7_75t_L     800.0   659.7  12.16  3.86    events           1.3e-26 a change
+    u_lane3.u_rx_fifo.u_sync_toggle.meta$_DFF_N_         SDFLx1_ASAP7_75t_L     800.0   638.7  12.08  6.02     625.0             6.18e+08 years
+    u_ring_node.u_ack_sync.meta$_DFF_P_                  SDFHx1_ASAP7_75t_L    4000.0  3767.3  12.16  3.86    events          2.7e-138 a change
+    u_ring_node.u_core_ready_sync.meta$_DFF_P_           SDFHx2_ASAP7_75t_L    4000.0  3730.7  12.73  3.32    events          4.4e-131 a change
+    u_ring_rst_sync.chain[0]$_DFF_PN0_                   DFFASRHQNx1_ASAP7_75t_L  4000.0  3799.1  not judged: released through three more stages, recovery metastability not measured
+    u_rx_rst_sync0.chain[0]$_DFF_PN0_                    DFFASRHQNx1_ASAP7_75t_L  1600.0  1459.5  not judged: released through three more stages, recovery metastability not measured
+    u_rx_rst_sync1.chain[0]$_DFF_PN0_                    DFFASRHQNx1_ASAP7_75t_L  1600.0  1458.9  not judged: released through three more stages, recovery metastability not measured
+    u_rx_rst_sync2.chain[0]$_DFF_PN0_                    DFFASRHQNx1_ASAP7_75t_L  1600.0  1459.1  not judged: released through three more stages, recovery metastability not measured
+    u_rx_rst_sync3.chain[0]$_DFF_PN0_                    DFFASRHQNx1_ASAP7_75t_L  1600.0  1459.8  not judged: released through three more stages, recovery metastability not measured
+    
+    synchronizers of a stream: 20, least MTBF 3.92e+08 years; without a measured tau: 0
+
 By class on layout 6 (``make grade-classes``, our session, SS)::
 
     func slow setup: worst 6.3 ps, total negative 0.0 ps, 0 failing of 27636 ends

@@ -52,3 +52,5 @@ r36,2026-12-21,eec2de2,release,25.3,0.0,,,8.0,0,0,69855,10675.8,signoff run sign
 r37,2026-12-21,61b3b91,measure,-71.1,-16576.3,,,8.3,,,69855,10675.8,release 1.4's routed database timed with the 1.25 GHz grade's clocks and the views' parasitics (make grade-measure): 612 of 27632 ends fail at SS; weight multipliers -71.1 ps and Farrow adders -71.0 ps worst; ports crossings reset bounds RAM-gate enables and hold pass; see r37_grade_1250.rst
 r38,2026-12-21,05d8032,signoff,10.2,0.0,,,9.6,0,0,72238,11176.0,grade layout 2 (synthesis at 0.8 ns; SLVT barred from the repair; recovery margin 3 ps): signoff FAIL 25 passed; port skew 114.5 ps on rx_clk0 (lane reset synchronizers placed in the tracking section); fifo_flags of the locked bench fails at 0.8 ns (ring slot spacing); 72.48 mW; layouts 1 to 5 in r37_grade_1250.rst
 r39,2026-12-21,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,grade layout 6 (commit bf86cb6: reset synchronizers in lane columns; 5% reserve M2-M4; spares measured after legalization; LVT synchronizers) signoff --record: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the locked bench's fifo_flags; 72.40 mW; IR 0.87%; SLVT 10 cells; see r37_grade_1250.rst
+r40,2026-12-22,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.5: .ci/run (1006 s) and make signoff in fresh clones beside the lock with an empty home: SIGNOFF PASS saury_ttd 30 and saury_ttd-lane_tracked 31 (final DEFs equal to r28 and r34) and SIGNOFF OPEN saury_ttd-1250 27 passed (final DEF equal to r39's) in 8339 s; see r40_release_1_5.rst
+r41,2026-12-22,97399be,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF FAIL 27 passed; bench coverage mutants gatesim fail on the locked bench's fifo_flags at 0.8 ns; record 22 of 22; acceptance passed on all three hand-off folders

@@ -154,8 +154,18 @@ core_clk 0.800 ns and rx_clk 1.600 ns, on release 1.3's die, pins, pin order, ma
 the same flow with `GRADE=1250` in build/grade1250 and signed off with signoff/saury_ttd_1250.toml
 (saury_ttd-1250). Its figures come from sign-off run r39 (recorded at commit 97399be, layout of commit
 bf86cb6) and the project's checks on the same layout (`make grade-checks`); runs/r37_grade_1250.rst holds the measurement of release
-1.4 at the grade's clocks (r37) and the six layouts that led to it (r38). The release runs are in
-runs/r40_release_1_5.rst. doc/layout_1250.png shows the grade's placement.
+1.4 at the grade's clocks (r37) and the six layouts that led to it (r38). doc/layout_1250.png shows the
+grade's placement.
+
+The release runs were made in fresh clones of commit 97399be beside the lock, with an empty home folder
+(runs/r40_release_1_5.rst): `.ci/run` passed in 1,006 s; `make signoff` (run r40, 8,339 s) gave SIGNOFF PASS
+on release 1.3's layout (30 checks) and on release 1.4's change (31 checks), both final DEFs those of runs
+r28 and r34, and SIGNOFF OPEN on the grade (27 checks passed, record among them; bench, coverage, mutants and
+gatesim open), its final DEF that of run r39; `signoff run signoff/saury_ttd_1250.toml --release` (run r41)
+gave SIGNOFF FAIL on the same four checks, since the release bars allow no open item. `make acceptance`
+passed on all three hand-off folders, and `make acceptance-test` and `make checks-test` passed. The hand-off
+GDS files of the clone and of the working build are the same files. Later commits change only documents.
+`make grade-checks` writes the grade's hand-off folder, build/handoff/saury_ttd_1250.
 
 What is closed: setup and hold at SS and FF in both modes with the grade's clocks (+7.5 ps setup at SS,
 +9.8 ps hold at FF), every port budget, clock slew, electrical limits, crossings and exceptions, 72.40 mW

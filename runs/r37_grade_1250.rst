@@ -247,7 +247,7 @@ signoff/pending, all on the locked bench's ``fifo_flags``.
 The project's checks on layout 6 (``make grade-checks``): the clock report (above) and at FF 159.7 ps and
 38.2 ps; lane capture skew at most 2.9 ps at SS and 2.5 ps at FF; SLVT 0.01%; the spare report (1,152
 spares in 76 clusters, farthest logic cell 16.70 um); scan shift through all 16 chains; the four-state runs
-of the RTL and the synthesized netlist; die, pins, macros and grid against release 1.0; our own eqcheck of
+of the RTL and the synthesized netlist; die, pins, macros and grid against release 1.0; our own equivalence check of
 the routed netlist against the patched RTL (equivalent, 40 s); the synchronizer slack (least 615.8 ps) and
 MTBF, each with its bad input; the abstract against release 1.3's (the SLVT implant obstructions listed);
 ``fifo_flags`` with the grade's slot spacing; and the acceptance trial on the grade's hand-off folder

@@ -53,7 +53,7 @@ commit a26a4b9, its layout rebuilt unchanged by every later commit) stand beside
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | r39 | 0 router markers, DRC and LVS pass | r34 | clean | sign-off |
 | coverage | 90% lines and branches | open: stops on fifo_flags; release 1.4's figures hold for the same RTL and bench | r39 | 100% lines, 99.8% branches of the patched RTL | r34 | 100%, 99.8% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | open: stops on fifo_flags; as coverage | r39 | 28 of 30, 17 of 20 on the patched RTL; the same five survivors, none on the new lines | r34 | same | sign-off mutants |
-| equivalence | routed netlist equal to the RTL | equal to the patched RTL and to its synthesis; our own eqcheck equal | r39, layout of r39 | equal to the patched RTL and to its synthesis | r34 | equal | sign-off equiv and rtl |
+| equivalence | routed netlist equal to the RTL | equal to the patched RTL and to its synthesis; our own equivalence check equal | r39, layout of r39 | equal to the patched RTL and to its synthesis | r34 | equal | sign-off equiv and rtl |
 | synchronizer MTBF at SS, streams together | | 1.0e8 years (LVT) | layout of r39 | 0.08 years (RVT) | layout of r34 | 0.08 years | make grade-synchronizers |
 
 The core is 224.64 x 114.48 um. The macros' views are typical-only, so power, drop and the timing of paths
@@ -170,7 +170,7 @@ GDS files of the clone and of the working build are the same files. Later commit
 What is closed: setup and hold at SS and FF in both modes with the grade's clocks (+7.5 ps setup at SS,
 +9.8 ps hold at FF), every port budget, clock slew, electrical limits, crossings and exceptions, 72.40 mW
 on the workload against the goal of 74.8 mW, IR drop 0.87%, routing, DRC and LVS, equivalence of the routed
-netlist with the patched RTL (sign-off's `equiv` and `rtl`, and our own eqcheck run), the frozen pins, pin
+netlist with the patched RTL (sign-off's `equiv` and `rtl`, and our own equivalence check), the frozen pins, pin
 order and outline of release 1.3, insertion and skew of every clock tree, lane capture skew, 0.01% SLVT,
 spares within 16.7 um of every logic cell, scan shift through all 16 chains, the four-state runs, die,
 pins, macros and grid against release 1.0, and an MTBF of 1.0e8 years for the synchronizers together at SS.

@@ -551,7 +551,7 @@
        check_beam($sformatf("while lane %0d is held", lane), window_start, cycle - 2, words, 4'b1111);
        window_start = cycle;
        clear_status();
-@@ -3229,6 +3718,298 @@
+@@ -3229,6 +3718,309 @@
      end
    endtask
  
@@ -594,8 +594,19 @@
 +  // READ IN THE CYCLE OF A COMMIT
 +  // A register read returns the registers of one core cycle, a fixed number of cycles after the ring falling
 +  // edge that drives its header, for headers at one phase against core_clk. Those edges come every second
-+  // ring cycle, nine core cycles apart at the bench's periods.
-+  localparam int SLOT_CYCLES = 9;
++  // ring cycle: the nearest whole number of core periods to two ring periods, 9 at 0.888889 ns and 10 at
++  // 0.8 ns. Where that number is more than 1 ps from two ring periods, the slots drift against core_clk and
++  // the bench stops.
++  function automatic int slot_cycles();
++    int cycles;
++    cycles = $rtoi(2.0 * ring_period / core_period + 0.5);
++    if (cycles * core_period - 2.0 * ring_period > 0.001 || 2.0 * ring_period - cycles * core_period > 0.001) begin
++      $error("BENCH FAIL: two ring periods of %0.6f ns are no whole number of core periods of %0.6f ns (%0d make %0.6f ns)",
++             ring_period, core_period, cycles, cycles * core_period);
++      $finish;
++    end
++    return cycles;
++  endfunction
 +  longint read_lag = -1;
 +  longint slot_reference = 0;
 +
@@ -678,7 +689,7 @@
 +      fail("bench reached the lead-in too late to place a restart");
 +    end
 +    sampled = model_sched_cycle + (4065 - model_sched) + 2;
-+    while ((sampled + 32 + FIT_DONE - 1 + offset - read_lag - slot_reference) % SLOT_CYCLES != 0) begin
++    while ((sampled + 32 + FIT_DONE - 1 + offset - read_lag - slot_reference) % slot_cycles() != 0) begin
 +      sampled++;
 +    end
 +    strobe_at(sampled);
@@ -831,7 +842,7 @@
 +    assert_core_reset();
 +    wait_until_cycle(core_reset_cycle + core_reset_cycles());
 +    release_at = cycle + 2;
-+    while ((release_at + RESET_EDGES + CAPTURE_LEAD + FIT_DONE - 1 - read_lag - slot_reference) % SLOT_CYCLES != 0) begin
++    while ((release_at + RESET_EDGES + CAPTURE_LEAD + FIT_DONE - 1 - read_lag - slot_reference) % slot_cycles() != 0) begin
 +      release_at++;
 +    end
 +    wait_until_cycle(release_at);
@@ -850,7 +861,7 @@
  
    // MAIN
    initial begin : main
-@@ -3282,11 +4063,22 @@
+@@ -3282,11 +4074,22 @@
        "track": test_track();
        "ring_csr": test_ring_csr();
        "phase_sweep": test_phase_sweep();

@@ -20,15 +20,30 @@ GRADE_TAG :=
 else ifeq ($(GRADE),1250)
 BUILD := build/grade1250
 NICKNAME := $(TOP)_1250
-export CORE_CLK_PERIOD := $(call grade_period,core_clk,1250)
-export RX_CLK_PERIOD := $(call grade_period,rx_clk,1250)
-export RING_CLK_PERIOD := $(call grade_period,ring_clk,1250)
-GRADE_TAG := grade $(GRADE) $(CORE_CLK_PERIOD) $(RX_CLK_PERIOD) $(RING_CLK_PERIOD)
+GRADE_TAG := grade $(GRADE) $(foreach clock,core_clk rx_clk ring_clk,$(call grade_period,$(clock),1250))
 else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 
-.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff picture signoff early check-floorplan \
+# CLOCK RATE
+# RATE sets the periods that every timing step reads, apart from the build folder. RATE=1125 on the
+# 1.25 GHz layout's build (GRADE=1250) writes and checks its views at 1.125 GHz in a folder of its own.
+# The layout's stages run at their build's own rate alone, and stop rather than rebuild at another.
+RATE ?= $(GRADE)
+ifeq ($(filter 1125 1250,$(RATE)),)
+$(error RATE is 1125 or 1250, not $(RATE))
+endif
+export CORE_CLK_PERIOD := $(call grade_period,core_clk,$(RATE))
+export RX_CLK_PERIOD := $(call grade_period,rx_clk,$(RATE))
+export RING_CLK_PERIOD := $(call grade_period,ring_clk,$(RATE))
+ifeq ($(RATE),$(GRADE))
+RATE_BUILD := $(BUILD)
+else
+RATE_BUILD := $(BUILD)/rate$(RATE)
+endif
+rate_guard = $(if $(filter-out $(GRADE),$(RATE)),$(error RATE=$(RATE) differs from GRADE=$(GRADE): the layout is built at its grade's rate))
+
+.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff rate-handoff picture signoff early check-floorplan \
     check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
 BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
@@ -69,6 +84,7 @@ $(eval $(call hash_rule,synth,$(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,
 
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
+	$(rate_guard)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(TOP),$(RTL),sdc/saury_ttd_flow.sdc,$(SYNTH_DIR),$(THREADS))
 	grep -E "FLOW-040|cells|registers|area" $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/synth.log | head -8
@@ -78,8 +94,11 @@ $(NETLIST): $(STAMPS)/synth.hash
 PNR_WORK := $(CURDIR)/$(BUILD)/pnr
 RESULTS := $(PNR_WORK)/results/asap7/$(NICKNAME)/base
 LOGS := $(PNR_WORK)/logs/asap7/$(NICKNAME)/base
+VIEWS := $(RATE_BUILD)/backend/views
+LAYOUT_CHECKS := $(RATE_BUILD)/backend/checks
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(PNR_WORK) NUM_CORES=$(THREADS) GRADE=$(GRADE) DESIGN_NICKNAME=$(NICKNAME) GRADE_BUILD=$(CURDIR)/$(BUILD)
+    WORK_HOME=$(PNR_WORK) NUM_CORES=$(THREADS) GRADE=$(GRADE) DESIGN_NICKNAME=$(NICKNAME) GRADE_BUILD=$(CURDIR)/$(BUILD) \
+    VIEWS_DIR=$(CURDIR)/$(VIEWS) CHECKS_DIR=$(CURDIR)/$(LAYOUT_CHECKS)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/rc.tcl flow/floorplan.tcl flow/pins.tcl \
     flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
@@ -89,6 +108,7 @@ $(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl f
 
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
+	$(rate_guard)
 	rm -rf $(PNR_WORK)
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def \
@@ -99,6 +119,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.def
 # free sites: the placed database is the repaired one with its spares, and the clock tree starts from it.
 place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.def: $(STAMPS)/place.hash
+	$(rate_guard)
 	$(FLOW) do-place do-3_6_place_repair_timing
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_7_place_spares \
 	    SPARE_INPUT=$(RESULTS)/3_6_place_repair_timing.odb SPARE_OUTPUT=$(RESULTS)/3_place.odb
@@ -122,11 +143,13 @@ ECO_RESULTS := $(PNR_WORK)/results/asap7/$(NICKNAME)/eco
 
 route: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/route.hash
+	$(rate_guard)
 	$(FLOW) do-4_1_cts do-4_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-finish do-gds
 
 final: $(ECO_RESULTS)/6_final.def
 $(ECO_RESULTS)/6_final.def: $(STAMPS)/eco.hash
+	$(rate_guard)
 	$(FLOW) eco
 	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_final_def \
 	    ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@
@@ -140,8 +163,8 @@ layout-checks: views region-report spare-report
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast CHECK_CORNER=fast \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
 	    CHECK_SPEF="slow $(CURDIR)/$(VIEWS)/$(TOP)_slow.spef fast $(CURDIR)/$(VIEWS)/$(TOP)_fast.spef" \
-	    CHECK_REPORT=$(CURDIR)/$(BUILD)/backend/checks/clock_tree_fast.rpt > /dev/null
-	python3 scripts/macro_channels.py $(ECO_RESULTS)/6_final.def --lef $(PIN_LEFS) > $(BUILD)/backend/checks/macro_channels.rpt
+	    CHECK_REPORT=$(CURDIR)/$(LAYOUT_CHECKS)/clock_tree_fast.rpt > /dev/null
+	python3 scripts/macro_channels.py $(ECO_RESULTS)/6_final.def --lef $(PIN_LEFS) > $(LAYOUT_CHECKS)/macro_channels.rpt
 
 # HAND-OFF
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the
@@ -149,36 +172,63 @@ layout-checks: views region-report spare-report
 # for the top-level owner. The GDS goes without the date stamps of its headers, so that a rebuild from one
 # commit gives the same file. Release 1.4's hand-off is the metal-only change's (make handoff, in
 # eco/eco.mk); release 1.3's layout, which the change is made on, gets its own (make handoff-base).
+# Release 1.6's base layers serve both clock rates: their folder holds the views of the layout once, and a
+# subfolder for each rate its timing models and constraints (make base-handoff, in flow/grade.mk).
 HANDOFF ?= build/handoff/$(TOP)
 ifeq ($(GRADE),1125)
 HANDOFF_BASE ?= build/handoff/$(TOP)_base
 else
-HANDOFF_BASE ?= build/handoff/$(NICKNAME)
+HANDOFF_BASE ?= build/handoff/$(TOP)_1_6
 endif
-VIEWS := $(BUILD)/backend/views
 models = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/$(TOP)_$(mode)_$(corner).lib))
 
-# $(call handoff_folder,views folder,routed database,lane skew report,hand-off folder)
-define handoff_folder
-rm -rf $(4) && mkdir -p $(4)
-python3 scripts/gds_dates.py $(1)/$(TOP).gds $(4)/$(TOP).gds
-cp $(1)/$(TOP).lef $(1)/$(TOP).v $(4)/
-cp $(call models,$(1)) $(1)/$(TOP)_slow.spef $(1)/$(TOP)_fast.spef $(4)/
+# $(call handoff_layout,views folder,lane skew report,hand-off folder)
+define handoff_layout
+rm -rf $(3) && mkdir -p $(3)
+python3 scripts/gds_dates.py $(1)/$(TOP).gds $(3)/$(TOP).gds
+cp $(1)/$(TOP).lef $(1)/$(TOP).v $(1)/$(TOP)_slow.spef $(1)/$(TOP)_fast.spef $(3)/
+cp flow/pin_order.txt $(3)/$(TOP)_pin_order.txt
+cp $(2) $(3)/$(TOP)_lane_capture_skew.rpt
+endef
+
+# $(call handoff_timing,views folder,routed database,folder): the models and constraints of one clock rate
+define handoff_timing
+mkdir -p $(3)
+cp $(call models,$(1)) $(3)/
 for mode in func shift; do \
     $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
         SDC_DESIGN=$(abspath $(2)) SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
-        SDC_OUT=$(abspath $(4))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
+        SDC_OUT=$(abspath $(3))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
 done
-if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(4)/$(TOP)_*.sdc; then \
+if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(3)/$(TOP)_*.sdc; then \
     echo "the hand-off SDC still calls the sign-off helpers"; exit 1; fi
-cp flow/pin_order.txt $(4)/$(TOP)_pin_order.txt
-cp $(3) $(4)/$(TOP)_lane_capture_skew.rpt
+endef
+
+# $(call handoff_folder,views folder,routed database,lane skew report,hand-off folder)
+define handoff_folder
+$(call handoff_layout,$(1),$(3),$(4))
+$(call handoff_timing,$(1),$(2),$(4))
 ls $(4)
 endef
 
 handoff-base: layout-handoff
+ifeq ($(GRADE),1125)
 layout-handoff: layout-checks
-	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(BUILD)/backend/checks/lane_skew.rpt,$(HANDOFF_BASE))
+	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(LAYOUT_CHECKS)/lane_skew.rpt,$(HANDOFF_BASE))
+else
+layout-handoff: layout-checks
+	$(rate_guard)
+	$(call handoff_layout,$(VIEWS),$(LAYOUT_CHECKS)/lane_skew.rpt,$(HANDOFF_BASE))
+	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE))
+	ls $(HANDOFF_BASE) $(HANDOFF_BASE)/rate_$(RATE)
+endif
+
+# The models and constraints of the layout at one more clock rate, beside those of its own.
+rate-handoff: layout-checks
+	test -s $(HANDOFF_BASE)/$(TOP).lef || { echo "no $(HANDOFF_BASE): make layout-handoff writes it"; exit 1; }
+	rm -rf $(HANDOFF_BASE)/rate_$(RATE)
+	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE))
+	ls $(HANDOFF_BASE)/rate_$(RATE)
 
 # ACCEPTANCE
 # The top-level owner's trial of a hand-off folder, from that folder and the installed kit alone: the
@@ -188,6 +238,7 @@ layout-handoff: layout-checks
 # flow's choice of them.
 .PHONY: acceptance acceptance-test
 ACCEPT_DIR ?= build/acceptance
+HANDOFF_TIMING ?= $(HANDOFF)
 KIT := $(FLOW_HOME)/platforms/asap7
 ACCEPT_VT ?= RVT LVT SLVT
 kit_groups = AO_$(2)_$(1)_nldm_211120.lib.gz INVBUF_$(2)_$(1)_nldm_220122.lib.gz OA_$(2)_$(1)_nldm_211120.lib.gz \
@@ -197,7 +248,8 @@ kit_libs = $(foreach vt,$(ACCEPT_VT),$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,$(
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 PYTHON_EXE ?= python3
 
-# $(call acceptance,hand-off folder,work folder): every part runs, and the trial fails if one of them does.
+# $(call acceptance,hand-off folder,work folder,models folder): every part runs, and the trial fails if one of
+# them does. The models and constraints of a clock rate may stand in a subfolder of their own.
 define acceptance
 test -d $(1) || { echo "no hand-off folder $(1)"; exit 1; }
 rm -rf $(2) && mkdir -p $(2)/timing
@@ -215,7 +267,7 @@ for corner in slow fast; do \
     for mode in func shift; do \
         for view in flat model; do \
             log=$(2)/timing_$${view}_$${mode}_$$corner.log; \
-            ACCEPT_LIBS="$$libs" ACCEPT_HANDOFF=$(1) ACCEPT_TOP=$(TOP) ACCEPT_CORNER=$$corner \
+            ACCEPT_LIBS="$$libs" ACCEPT_HANDOFF=$(1) ACCEPT_TIMING=$(3) ACCEPT_TOP=$(TOP) ACCEPT_CORNER=$$corner \
             ACCEPT_MODE=$$mode ACCEPT_VIEW=$$view ACCEPT_WORK=$(2)/timing $(ROUTER) scripts/acceptance_timing.tcl \
                 > $$log 2>&1 || { tail -3 $$log; status=1; }; \
         done; \
@@ -227,7 +279,7 @@ exit $$status
 endef
 
 acceptance:
-	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial)
+	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial,$(HANDOFF_TIMING))
 
 # Two bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
 # moved 3 um east past its neighbours, and a functional SS model with the clock-to-output tables of

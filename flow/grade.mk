@@ -3,18 +3,19 @@
 # from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
 # build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
 .PHONY: grade-design grade-layout grade-measure grade-classes grade-class-run grade-checks grade-handoff-compare \
-    grade-synchronizers grade-synchronizers-test grade-bench-slots grade-acceptance grade-signoff grade-picture \
-    metastability
+    grade-synchronizers grade-synchronizers-test bench-slots grade-acceptance grade-signoff grade-picture \
+    metastability metastability-recovery handoff-periods handoff-periods-test rate-checks rate-signoff
 
 GRADE_DIR := build/grade1250
 GRADE_DESIGN := $(GRADE_DIR)/design.json
-GRADE_HANDOFF := build/handoff/$(TOP)_1250
+GRADE_HANDOFF := build/handoff/$(TOP)_1_6
 GRADE_RESULTS := $(GRADE_DIR)/pnr/results/asap7/$(TOP)_1250/eco
 GRADE_VIEWS := $(GRADE_DIR)/backend/views
 GRADE_CHECKS := $(GRADE_DIR)/backend/checks
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250 THREADS=$(THREADS)
 GRADE_ENV := CORE_CLK_PERIOD=$(call grade_period,core_clk,1250) RX_CLK_PERIOD=$(call grade_period,rx_clk,1250) \
     RING_CLK_PERIOD=$(call grade_period,ring_clk,1250)
+rate_periods = $(foreach clock,core_clk rx_clk ring_clk,$(call grade_period,$(clock),$(1)))
 
 # DESIGN DESCRIPTION
 # The patched RTL and bench of release 1.4 with the grade's clocks, so that the bench runs at 0.8 ns and the
@@ -68,16 +69,21 @@ grade-class-run:
 	grep -E "^$(CLASS_MODE) $(CLASS_CORNER) (setup|hold):" $(GRADE_MEASURE)/grade_$(CLASS_MODE)_$(CLASS_CORNER).rpt
 
 # CHECKS
-# The grade's hand-off and layout reports (clock trees and lane capture skew at SS and FF, SLVT share,
+# The base's hand-off and layout reports (clock trees and lane capture skew at SS and FF, SLVT share,
 # spares, region density), scan shift through every chain of its routed netlist, the four-state run on its
 # synthesized netlist, its die, pins, macros and grid against release 1.0's record, and its routed netlist
-# proved equal to the patched RTL.
+# proved equal to the patched RTL; then the timing models, constraints, reports and synchronizers at
+# 1.125 GHz, which the same layout serves too.
 grade-checks: grade-design
 	$(GRADE_MAKE) layout-handoff scan-sim xcheck check-release-outline equivalence-routed grade-synchronizers \
 	    grade-synchronizers-test
-	$(MAKE) --no-print-directory grade-handoff-compare grade-bench-slots grade-classes
+	$(GRADE_MAKE) RATE=1125 rate-checks
+	$(MAKE) --no-print-directory grade-handoff-compare handoff-periods handoff-periods-test bench-slots grade-classes
 
-# The grade keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
+rate-checks:
+	$(MAKE) --no-print-directory rate-handoff scan-sim grade-synchronizers
+
+# The base keeps release 1.3's abstract and pin order: its LEF must hold the same pins, shapes and
 # obstructions, but for the SLVT implant layers that its SLVT cells bring, which are listed; every other view
 # is new. A copy with one pin moved must fail the comparison.
 grade-handoff-compare:
@@ -91,11 +97,34 @@ grade-handoff-compare:
 	grep -x "FAIL: pin beam_data\[5\] differs" $(GRADE_DIR)/tests/pin_moved.log
 	cmp $(HANDOFF_BASE)/$(TOP)_pin_order.txt $(GRADE_HANDOFF)/$(TOP)_pin_order.txt
 	echo "$(TOP)_pin_order.txt: the same as release 1.3's"
-	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(GRADE_HANDOFF))) \
-	    $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_lane_capture_skew.rpt; do \
-	    if cmp -s $(HANDOFF_BASE)/$$file $(GRADE_HANDOFF)/$$file; then echo "$$file: the same as release 1.3's"; \
-	    else echo "$$file: the grade's own"; fi; \
+	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(TOP)_lane_capture_skew.rpt \
+	    $(foreach rate,1250 1125,$(addprefix rate_$(rate)/,$(notdir $(call models,$(GRADE_HANDOFF))) $(TOP)_func.sdc $(TOP)_shift.sdc)); do \
+	    base=$$(basename $$file); \
+	    if cmp -s $(HANDOFF_BASE)/$$base $(GRADE_HANDOFF)/$$file; then echo "$$file: the same as release 1.3's"; \
+	    else echo "$$file: the base's own"; fi; \
 	done
+	test -s $(GRADE_HANDOFF)/rate_1250/$(TOP)_func_slow.lib && test -s $(GRADE_HANDOFF)/rate_1125/$(TOP)_func_slow.lib
+	for file in $(notdir $(call models,$(GRADE_HANDOFF))) $(TOP)_func.sdc $(TOP)_shift.sdc; do \
+	    if cmp -s $(GRADE_HANDOFF)/rate_1250/$$file $(GRADE_HANDOFF)/rate_1125/$$file; then echo "$$file: the same at both rates"; \
+	    else echo "$$file: differs between the rates"; fi; \
+	done
+	cmp $(GRADE_DIR)/backend/checks/lane_skew.rpt $(GRADE_DIR)/rate1125/backend/checks/lane_skew.rpt
+	echo "lane_skew.rpt: the same at both rates"
+
+# Each rate's constraints must carry its own periods, and those of the other rate must fail the check.
+handoff-periods:
+	python3 scripts/sdc_periods.py $(GRADE_HANDOFF)/rate_1250 $(call rate_periods,1250) | tail -1
+	python3 scripts/sdc_periods.py $(GRADE_HANDOFF)/rate_1125 $(call rate_periods,1125) | tail -1
+
+handoff-periods-test:
+	mkdir -p $(GRADE_DIR)/tests
+	if python3 scripts/sdc_periods.py $(GRADE_HANDOFF)/rate_1250 $(call rate_periods,1125) \
+	    > $(GRADE_DIR)/tests/periods_1250_as_1125.log; then echo "the 1.25 GHz constraints passed as 1.125 GHz"; exit 1; fi
+	grep -x "FAIL: saury_ttd_func.sdc gives core_clk 800 ps, not 888.889" $(GRADE_DIR)/tests/periods_1250_as_1125.log
+	if python3 scripts/sdc_periods.py $(GRADE_HANDOFF)/rate_1125 $(call rate_periods,1250) \
+	    > $(GRADE_DIR)/tests/periods_1125_as_1250.log; then echo "the 1.125 GHz constraints passed as 1.25 GHz"; exit 1; fi
+	grep -x "FAIL: saury_ttd_func.sdc gives rx_clk3 1777.78 ps, not 1600" $(GRADE_DIR)/tests/periods_1125_as_1250.log
+	echo "handoff-periods-test: each rate's constraints fail as the other's"
 
 # The second stage of every synchronizer at SS with the views' parasitics: the slack that is left to resolve
 # a metastable first stage.
@@ -106,12 +135,13 @@ grade-synchronizers: $(METASTABILITY)
 	    CHECK_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_slow.spef CHECK_REPORT=$(CURDIR)/$(CHECKS_DIR)/sync_slack.rpt \
 	    > $(CHECKS_DIR)/sync_slack.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_slack.log; exit 1; }
 	grep -E "^(synchronizers|SYNC)" $(CHECKS_DIR)/sync_slack.rpt
-	python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt $(call grade_period,rx_clk,$(GRADE)) $(METASTABILITY) \
-	    --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
-	tail -1 $(CHECKS_DIR)/mtbf.rpt
+	python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt --periods $(call rate_periods,$(RATE)) $(METASTABILITY) \
+	    $(MTBF_RECOVERY) --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
+	tail -5 $(CHECKS_DIR)/mtbf.rpt
 
-# Two bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left, and
-# the MTBF without the falling-edge flops' characterization. Each must fail, for that reason.
+# Three bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left;
+# the MTBF without the falling-edge flops' characterization; and release 1.3's layout at 1.125 GHz, whose
+# RVT synchronizers miss the block's target. Each must fail, for that reason.
 grade-synchronizers-test: $(METASTABILITY)
 	mkdir -p $(CHECKS_DIR)/tests
 	if CORE_CLK_PERIOD=150 $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack_bad \
@@ -120,15 +150,20 @@ grade-synchronizers-test: $(METASTABILITY)
 	    > $(CHECKS_DIR)/tests/sync_slack_150.log 2>&1; then echo "the slack report passed a 150 ps core clock"; exit 1; fi
 	grep -E "^synchronizers: [0-9]+, least slack to resolve -[0-9.]+ ps at slow$$" $(CHECKS_DIR)/tests/sync_slack_150.rpt
 	grep -x "SYNC SLACK FAIL" $(CHECKS_DIR)/tests/sync_slack_150.rpt
-	if python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt $(call grade_period,rx_clk,$(GRADE)) \
-	    $(METASTABILITY_DIR)/rising/summary.txt > $(CHECKS_DIR)/tests/mtbf_rising_only.log 2>&1; then \
+	if python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt --periods $(call rate_periods,$(RATE)) \
+	    $(METASTABILITY_DIR)/rising/summary.txt $(MTBF_RECOVERY) > $(CHECKS_DIR)/tests/mtbf_rising_only.log 2>&1; then \
 	    echo "the MTBF passed without the falling-edge flops' tau"; exit 1; fi
 	grep -E "^mtbf: no tau for .*u_sync_toggle.*SDFL" $(CHECKS_DIR)/tests/mtbf_rising_only.log
+	if $(MAKE) --no-print-directory GRADE=1125 RATE=1125 grade-synchronizers > $(CHECKS_DIR)/tests/mtbf_release_1_3.log 2>&1; then \
+	    echo "the MTBF of release 1.3's RVT synchronizers passed"; exit 1; fi
+	grep -E "^block: [0-9.e+-]+ years against a target of 1000 years$$" build/checks/mtbf.rpt
+	grep -x "MTBF FAIL" build/checks/mtbf.rpt
 
 # METASTABILITY
 # Tau and T0 of the synchronizers' scan flops at SS in SPICE, in RVT and LVT, four runs at once.
 METASTABILITY_DIR := build/metastability
 METASTABILITY := $(METASTABILITY_DIR)/rising/summary.txt $(METASTABILITY_DIR)/falling/summary.txt
+MTBF_RECOVERY :=
 metastability: $(METASTABILITY)
 $(METASTABILITY_DIR)/rising/summary.txt: scripts/metastability.py
 	mkdir -p $(METASTABILITY_DIR)
@@ -140,32 +175,37 @@ $(METASTABILITY_DIR)/falling/summary.txt: scripts/metastability.py
 	python3 scripts/metastability.py --cells SDFLx1_ASAP7_75t_R SDFLx1_ASAP7_75t_L SDFLx3_ASAP7_75t_L --jobs 4 \
 	    --folder $(@D) > $(METASTABILITY_DIR)/falling.log 2>&1 || { tail -5 $(METASTABILITY_DIR)/falling.log; exit 1; }
 
-# BENCH AT THE GRADE'S PERIODS
-# The patched bench places some reads in a given core cycle through ring header slots, which it takes to come
-# every 9 core cycles: two ring periods at 0.889 ns. At 0.8 ns they come every 10, so run fifo_flags of the
-# locked copy finds no slot and fails in sign-off. This copy takes the spacing from the grade's periods, and
-# run fifo_flags must pass with it. The locked copy's failure is checked here too, so that the copy is seen
-# to be what makes the difference.
-GRADE_SLOTS_DIR := $(GRADE_DIR)/bench_slots
-GRADE_SLOT_CYCLES := $(shell echo $$((2 * $(call grade_period,ring_clk,1250) / $(call grade_period,core_clk,1250))))
-GRADE_PERIOD_NS := $(shell echo "$(call grade_period,core_clk,1250)" | awk '{print $$1 / 1000}')
-grade-bench-slots: $(CHANGE_DESIGN)
-	rm -rf $(GRADE_SLOTS_DIR)/src && mkdir -p $(GRADE_SLOTS_DIR)/src
-	cp -r $(CHANGE_SRC)/tb $(GRADE_SLOTS_DIR)/src/
-	sed -i 's/^  localparam int SLOT_CYCLES = 9;$$/  localparam int SLOT_CYCLES = $(GRADE_SLOT_CYCLES);/' \
-	    $(GRADE_SLOTS_DIR)/src/tb/saury_ttd_tb.sv
-	test "$$(diff $(CHANGE_SRC)/tb/saury_ttd_tb.sv $(GRADE_SLOTS_DIR)/src/tb/saury_ttd_tb.sv | grep -c '^>')" = 1
-	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(GRADE_SLOTS_DIR) BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
-	    BENCH_SOURCES="$(call change_bench_sources,$(CHANGE_SRC)/rtl,$(addprefix $(GRADE_SLOTS_DIR)/src/,$(shell cat tb/files.f)))"
-	$(GRADE_SLOTS_DIR)/obj/bench +test=fifo_flags +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_SLOTS_DIR)/fifo_flags.log 2>&1 \
-	    || { grep "BENCH FAIL" $(GRADE_SLOTS_DIR)/fifo_flags.log; exit 1; }
-	test "$$(grep -v '^- ' $(GRADE_SLOTS_DIR)/fifo_flags.log | tail -1)" = "BENCH PASS"
-	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(GRADE_SLOTS_DIR)/locked BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
+# The reset synchronizers' first register released near its clock edge, D and SETN high. The run stops on
+# both cells: their output passes half supply while the master is still metastable, so the clock-to-output
+# delay gives no tau, and the releases stay out of the MTBF.
+metastability-recovery:
+	mkdir -p $(METASTABILITY_DIR)
+	python3 scripts/metastability.py --recovery --cells DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_R --jobs 4 \
+	    --folder $(METASTABILITY_DIR)/recovery > $(METASTABILITY_DIR)/recovery.log 2>&1 \
+	    || { tail -3 $(METASTABILITY_DIR)/recovery.log; exit 1; }
+
+# BENCH SLOT SPACING
+# The patched bench places some reads in a given core cycle through ring header slots, which come every two
+# ring periods: 9 core cycles at 0.888889 ns and 10 at 0.8 ns. Run fifo_flags must pass at both periods, and
+# at 0.85 ns, where two ring periods are 9.41 core periods, the bench must stop with its spacing error.
+BENCH_SLOTS_DIR := $(CHANGE_DIR)/bench_slots
+bench-slots: $(CHANGE_DESIGN)
+	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_SLOTS_DIR) BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
 	    BENCH_SOURCES="$(call change_bench_sources,$(CHANGE_SRC)/rtl,$(CHANGE_BENCH_FILES))"
-	if $(GRADE_SLOTS_DIR)/locked/obj/bench +test=fifo_flags +period_ns=$(GRADE_PERIOD_NS) \
-	    > $(GRADE_SLOTS_DIR)/fifo_flags_locked.log 2>&1; then echo "the locked copy passed fifo_flags at the grade's period"; exit 1; fi
-	grep -m 1 "BENCH FAIL: no header slot" $(GRADE_SLOTS_DIR)/fifo_flags_locked.log
-	echo "grade-bench-slots: fifo_flags passes at $(GRADE_PERIOD_NS) ns with slots every $(GRADE_SLOT_CYCLES) cycles and fails with the locked 9"
+	for period in 0.888889 0.8; do \
+	    log=$(BENCH_SLOTS_DIR)/fifo_flags_$$period.log; \
+	    $(BENCH_SLOTS_DIR)/obj/bench +test=fifo_flags +period_ns=$$period > $$log 2>&1; \
+	    if grep -q "BENCH FAIL" $$log || [ "$$(grep -v '^- ' $$log | grep -v '^FIGURE' | tail -1)" != "BENCH PASS" ]; then \
+	        grep -m 3 "BENCH FAIL" $$log; echo "fifo_flags failed at $$period ns"; exit 1; fi; \
+	    echo "fifo_flags passes at $$period ns"; \
+	done
+	if $(BENCH_SLOTS_DIR)/obj/bench +test=fifo_flags +period_ns=0.85 > $(BENCH_SLOTS_DIR)/fifo_flags_0.85.log 2>&1 \
+	    && ! grep -q "BENCH FAIL" $(BENCH_SLOTS_DIR)/fifo_flags_0.85.log; then \
+	    echo "the bench ran fifo_flags at 0.85 ns"; exit 1; fi
+	grep -m 1 "BENCH FAIL: two ring periods of 4.000000 ns are no whole number of core periods of 0.850000 ns (9 make 7.650000 ns)" \
+	    $(BENCH_SLOTS_DIR)/fifo_flags_0.85.log
+	test "$$(grep -c 'BENCH FAIL' $(BENCH_SLOTS_DIR)/fifo_flags_0.85.log)" = 1
+	echo "bench-slots: fifo_flags passes at 0.888889 and 0.8 ns and stops on its slot spacing at 0.85 ns"
 
 # LAYOUT PICTURE
 # doc/layout_1250.png is committed; this draws it again from the grade's final DEF.
@@ -174,9 +214,18 @@ grade-picture: $(GRADE_RESULTS)/6_final.def
 	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
 
+# The top-level owner's trial at each clock rate, on the layout's files and that rate's models.
 grade-acceptance:
-	$(MAKE) --no-print-directory acceptance HANDOFF=$(GRADE_HANDOFF) ACCEPT_DIR=$(ACCEPT_DIR)/grade1250
+	for rate in 1250 1125; do \
+	    $(MAKE) --no-print-directory acceptance HANDOFF=$(GRADE_HANDOFF) HANDOFF_TIMING=$(GRADE_HANDOFF)/rate_$$rate \
+	        ACCEPT_DIR=$(ACCEPT_DIR)/base_$$rate || exit 1; \
+	done
 
 # SIGN-OFF
+# The base at 1.25 GHz, and the same files at 1.125 GHz under a name of their own.
 grade-signoff: grade-checks
 	signoff run signoff/$(TOP)_1250.toml --out $(GRADE_DIR)/signoff
+	$(MAKE) --no-print-directory rate-signoff
+
+rate-signoff:
+	signoff run signoff/$(TOP)_1250_at_1125.toml --out $(GRADE_DIR)/rate1125/signoff

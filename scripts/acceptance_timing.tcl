@@ -1,5 +1,6 @@
 # HAND-OFF FILES
 set handoff $::env(ACCEPT_HANDOFF)
+set timing $::env(ACCEPT_TIMING)
 set name $::env(ACCEPT_TOP)
 set corner $::env(ACCEPT_CORNER)
 set mode $::env(ACCEPT_MODE)
@@ -18,7 +19,7 @@ foreach lib $::env(ACCEPT_LIBS) {
 
 # CONSTRAINTS
 # The hand-off SDC must read on its own: plain SDC commands, nothing sourced and no helper procs.
-set sdc_file $handoff/${name}_$mode.sdc
+set sdc_file $timing/${name}_$mode.sdc
 set channel [open $sdc_file]
 set text [read $channel]
 close $channel
@@ -74,7 +75,7 @@ if {$view eq "flat"} {
     }
     close $channel
 } else {
-    set lib_file $handoff/${name}_${mode}_$corner.lib
+    set lib_file $timing/${name}_${mode}_$corner.lib
     read_liberty $lib_file
     set cell [get_lib_cells -quiet ${name}_${mode}_$corner/$name]
     if {[llength $cell] != 1} {

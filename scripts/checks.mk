@@ -3,7 +3,7 @@
 
 # NETLIST CHECKS
 # The routed netlist and database are the ECO variant's, which is the one handed off.
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(RATE_BUILD)/checks
 ROUTED_DIR ?= $(PNR_WORK)/results/asap7/$(NICKNAME)/eco
 ROUTED_NETLIST := $(ROUTED_DIR)/6_final.v
 ROUTED_DB := $(ROUTED_DIR)/6_final.odb
@@ -74,7 +74,7 @@ xcheck: xcheck-rtl $(NETLIST)
 # of each in SPARE_CHANGES (NAME=PATH ...). A variant is read from its own folder, with its own change:
 #
 #   make spare-report-variant SPARE_VARIANT=build/metal/NAME
-SPARE_REPORT := $(BUILD)/backend/checks/spare_report.rpt
+SPARE_REPORT := $(LAYOUT_CHECKS)/spare_report.rpt
 SPARE_CHANGES ?=
 SPARE_LINES := "^(spares take|[0-9]+ of [0-9]+ spares in use|[0-9]+ spares? (is|are) in use, so|farthest logic cell|SPARE REPORT)"
 

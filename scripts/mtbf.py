@@ -1,58 +1,85 @@
 #!/usr/bin/env python3
-"""MTBF of every synchronizer from the layout's slack and the flops' measured tau and T0.
+"""MTBF of every synchronizer and of the block from the layout's slack and the flops' measured tau and T0.
 
-    python3 scripts/mtbf.py SYNC_SLACK.rpt RX_PERIOD_PS METASTABILITY_SUMMARY.txt ... [--out REPORT]
+    python3 scripts/mtbf.py SYNC_SLACK.rpt --periods CORE RX RING METASTABILITY_SUMMARY.txt ...
+        [--recovery RECOVERY_SUMMARY.txt] [--target-years 1000] [--out REPORT]
 
 The resolution time is the setup slack of the path from the first stage to the second at SS, which
 already leaves out the uncertainty and the derates. For each first stage the cell's 6 to 10 tau fit is
-taken, with the larger tau and T0 of its two data edges. A two-flop synchronizer of a continuous stream
-gets an MTBF, MTBF = exp(t_r / tau) / (T0 f_clock f_data); one of a level that changes on events (a reset,
-a run flag, a four-phase handshake) gets the probability of a failure at each change, T0 f_clock
-exp(-t_r / tau). A reset synchronizer's first register is listed unjudged: it resolves through three more
-stages, and its cell's recovery metastability is not measured.
+taken, with the larger tau and T0 of its edges. A first stage fails at a rate of
+T0 f_clock f_change exp(-t_r / tau), where f_change bounds how often its input changes: the count of a
+stream, or for a level the clock of the register that drives it (see change_rate). The block's rate is the
+sum, and its MTBF must reach the target.
 """
 import argparse
 import math
 import re
 import sys
 
+SECONDS_A_YEAR = 3.156e7
 
-def read_tau(paths):
+# Least time between two releases of a reset pin, in ps: one period of the domain clock, and 12 ns for the
+# core reset, which the interface asks to be held for three ring_clk periods.
+CORE_RESET_LEAST_PS = 12000.0
+
+
+def read_tau(paths, label):
     cells = {}
-    lines = [line for path in paths for line in open(path)]
-    for line in lines:
-        fields = line.split()
-        if len(fields) >= 5 and fields[2] == "6-10" and re.match(r"\w+_ASAP7_75t_\w+$", fields[0]):
-            tau, t0 = float(fields[3]), float(fields[4])
-            old = cells.get(fields[0], (0.0, 0.0))
-            cells[fields[0]] = (max(old[0], tau), max(old[1], t0))
+    for path in paths:
+        for line in open(path):
+            fields = line.split()
+            if len(fields) >= 5 and fields[2] == "6-10" and re.match(r"\w+_ASAP7_75t_\w+$", fields[0]):
+                tau, t0 = float(fields[3]), float(fields[4])
+                old = cells.get(fields[0], (0.0, 0.0))
+                cells[fields[0]] = (max(old[0], tau), max(old[1], t0))
     if not cells:
-        sys.exit(f"mtbf: no 6-10 tau fit in {' '.join(paths)}")
+        sys.exit(f"mtbf: no 6-10 tau fit in the {label} {' '.join(paths)}")
     return cells
 
 
-def data_rate(name, rx_hz):
-    """Changes per second at the first stage, or None for a level that changes on events."""
+def change_rate(name, periods):
+    """Bound on the changes a second at a first stage's input, and how it is argued."""
+    core, rx, ring = (1e12 / periods[key] for key in ("core", "rx", "ring"))
     gray = re.search(r"u_sync_gray\.meta\[([0-3])\]", name)
     if gray:
-        bit = int(gray.group(1))
         # A 4-bit reflected Gray count of one word per rx cycle: bit k changes every 2^(k+1) words, the
         # top bit every 8.
-        return rx_hz / 2 ** min(bit + 1, 3)
+        bit = int(gray.group(1))
+        return rx / 2 ** min(bit + 1, 3), "stream"
     if "u_sync_toggle.meta" in name:
-        return rx_hz
-    return None
+        return rx, "stream"
+    # Each level is a register's output, so it changes at most once a cycle of the register's clock.
+    levels = [
+        (r"^u_csr\.u_req_sync\.", ring, "ring_clk"),
+        (r"^u_csr\.u_drop_sync\.", ring, "ring_clk"),
+        (r"^u_ring_node\.u_ack_sync\.", core, "core_clk"),
+        (r"^u_ring_node\.u_core_ready_sync\.", core, "core_clk"),
+        (r"^u_lane[0-3]\.u_rx_fifo\.u_sync_core_rst\.", core, "core_clk"),
+        (r"^u_lane[0-3]\.u_rx_fifo\.u_sync_run\.", rx, "rx_clk"),
+        (r"^u_lane[0-3]\.u_rx_fifo\.u_sync_rx_rst\.", rx, "rx_clk"),
+        (r"^u_core_rst_sync\.chain\[0\]", 1e12 / max(periods["core"], CORE_RESET_LEAST_PS), "release"),
+        (r"^u_rx_rst_sync[0-3]\.chain\[0\]", rx, "release"),
+        (r"^u_ring_rst_sync\.chain\[0\]", ring, "release"),
+    ]
+    for pattern, rate, source in levels:
+        if re.search(pattern, name):
+            return rate, source
+    return None, None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("slack")
-    parser.add_argument("rx_period_ps", type=float)
+    parser.add_argument("--periods", nargs=3, type=float, required=True, metavar=("CORE", "RX", "RING"),
+                        help="clock periods in ps")
     parser.add_argument("summaries", nargs="+")
+    parser.add_argument("--recovery", nargs="+", default=[])
+    parser.add_argument("--target-years", type=float, default=1000.0)
     parser.add_argument("--out")
     arguments = parser.parse_args()
-    cells = read_tau(arguments.summaries)
-    rx_hz = 1e12 / arguments.rx_period_ps
+    periods = dict(zip(("core", "rx", "ring"), arguments.periods))
+    cells = read_tau(arguments.summaries, "data characterization")
+    recovery = read_tau(arguments.recovery, "recovery characterization") if arguments.recovery else {}
 
     rows = []
     pattern = re.compile(r"^(\S+)\s+(\S+)\s+(rise|fall)\s+([\d.]+)\s+(-?[\d.]+)\s+(\S+)\s+(\S+)$")
@@ -63,48 +90,65 @@ def main():
     if not rows:
         sys.exit(f"mtbf: no synchronizer lines in {arguments.slack}")
 
-    lines = [f"{'first stage':52s} {'cell':20s} {'period':>7s} {'t_r':>7s} {'tau':>6s} {'T0':>5s} "
-             f"{'f_data':>9s} {'MTBF or failure a change':>26s}",
-             f"{'':52s} {'':20s} {'ps':>7s} {'ps':>7s} {'ps':>6s} {'ps':>5s} {'MHz':>9s}"]
+    lines = [f"Clock periods {periods['core']:g}, {periods['rx']:g} and {periods['ring']:g} ps "
+             "(core_clk, rx_clk, ring_clk)", "",
+             f"{'first stage':52s} {'cell':24s} {'period':>7s} {'t_r':>7s} {'tau':>6s} {'T0':>5s} "
+             f"{'changes':>9s} {'bound':>8s} {'MTBF':>10s}",
+             f"{'':52s} {'':24s} {'ps':>7s} {'ps':>7s} {'ps':>6s} {'ps':>5s} {'MHz':>9s} {'':8s} {'years':>10s}"]
+    errors = []
     unjudged = []
-    worst_years = math.inf
+    total_rate = 0.0
+    stream_rate = 0.0
+    least = {}
     for name, clock, edge, period, slack, first, second in rows:
         period, slack = float(period), float(slack)
-        if first.startswith("DFFASRHQN"):
-            lines.append(f"{name:52s} {first:20s} {period:7.1f} {slack:7.1f}  not judged: released through three "
-                         "more stages, recovery metastability not measured")
-            continue
-        if first not in cells:
-            unjudged.append(f"{name} ({first})")
-            lines.append(f"{name:52s} {first:20s} {period:7.1f} {slack:7.1f}  no tau measured for this cell")
-            continue
-        tau, t0 = cells[first]
-        clock_hz = 1e12 / period
-        exponent = slack / tau
-        rate = data_rate(name, rx_hz)
+        rate, source = change_rate(name, periods)
         if rate is None:
-            probability = t0 * 1e-12 * clock_hz * math.exp(-exponent)
-            verdict = f"{probability:.1e} a change"
-            rate_text = "events"
-        else:
-            seconds = math.exp(exponent) / (t0 * 1e-12 * clock_hz * rate)
-            years = seconds / 3.156e7
-            worst_years = min(worst_years, years)
-            verdict = f"{years:.2e} years"
-            rate_text = f"{rate / 1e6:.1f}"
-        lines.append(f"{name:52s} {first:20s} {period:7.1f} {slack:7.1f} {tau:6.2f} {t0:5.2f} {rate_text:>9s} "
-                     f"{verdict:>26s}")
-    streams = sum(1 for row in rows if data_rate(row[0], rx_hz) is not None)
+            errors.append(f"no change rate for {name}")
+            lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  no change rate known")
+            continue
+        table = recovery if source == "release" else cells
+        if first not in table:
+            if source == "release" and not arguments.recovery:
+                unjudged.append(name)
+                lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  not judged: no recovery tau "
+                             "of the cell")
+            else:
+                errors.append(f"no tau for {name} ({first})")
+                lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  no tau measured for this cell")
+            continue
+        tau, t0 = table[first]
+        failures = t0 * 1e-12 * (1e12 / period) * rate * math.exp(-slack / tau)
+        total_rate += failures
+        if source == "stream":
+            stream_rate += failures
+        years = math.inf if failures == 0 else 1 / failures / SECONDS_A_YEAR
+        kind = "stream" if source == "stream" else "level"
+        least[kind] = min(least.get(kind, math.inf), years)
+        lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f} {tau:6.2f} {t0:5.2f} "
+                     f"{rate / 1e6:9.2f} {source:>8s} {years:10.2e}")
+
+    streams = sum(1 for row in rows if change_rate(row[0], periods)[1] == "stream")
+    total_years = math.inf if total_rate == 0 else 1 / total_rate / SECONDS_A_YEAR
     lines.append("")
-    lines.append(f"synchronizers of a stream: {streams}, least MTBF {worst_years:.2e} years; "
-                 f"without a measured tau: {len(unjudged)}")
+    lines.append(f"synchronizers: {len(rows)}, of a stream {streams}, least MTBF of a stream "
+                 f"{least.get('stream', math.inf):.2e} years, of a level {least.get('level', math.inf):.2e} years")
+    if unjudged:
+        lines.append(f"reset releases not judged: {len(unjudged)}")
+    if stream_rate > 0:
+        lines.append(f"stream synchronizers together: {1 / stream_rate / SECONDS_A_YEAR:.2e} years")
+    verdict = "PASS" if not errors and total_years >= arguments.target_years else "FAIL"
+    lines.append(f"block: {total_years:.2e} years against a target of {arguments.target_years:g} years")
+    lines.append(f"MTBF {verdict}")
     text = "\n".join(lines)
     print(text)
     if arguments.out:
         with open(arguments.out, "w") as channel:
             channel.write(text + "\n")
-    if unjudged:
-        sys.exit("mtbf: no tau for " + ", ".join(unjudged))
+    if errors:
+        sys.exit("mtbf: " + ", ".join(errors))
+    if verdict != "PASS":
+        sys.exit(f"mtbf: the block's {total_years:.2e} years miss the target of {arguments.target_years:g}")
 
 
 if __name__ == "__main__":

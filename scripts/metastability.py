@@ -23,6 +23,9 @@ CAPTURE_EDGE = 220e-12
 STOP = CAPTURE_EDGE + 600e-12
 NOMINAL_OFFSET = -80e-12
 BRACKET = (-60e-12, 30e-12)
+# A release is still captured about 20 ps after the clock edge (the Liberty recovery time is negative),
+# so this bracket reaches further on the late side.
+RECOVERY_BRACKET = (-60e-12, 100e-12)
 LOAD_CAPACITANCE = "1f"
 
 # Bisection stops far below the smallest offset of the sweep, so the balance point adds no error to it.
@@ -30,6 +33,7 @@ BISECTION_WIDTH = 1e-20
 SWEEP_OFFSETS = [10 ** (-11 - step / 5) for step in range(36)]
 FIT_RANGES = [(2, 10), (6, 10)]  # excess delay in units of tau
 MINIMUM_POINTS = 5
+MINIMUM_R_SQUARED = 0.99
 
 FAILURE = re.compile(r"timestep too small|solution failed|simulation\(s\) aborted|could not be simulated"
                      r"|unknown subckt|incomplete or empty netlist|could not find|cannot open", re.I)
@@ -50,9 +54,10 @@ def library_flavor(cell):
 
 
 def clock_edge(cell):
-    match = re.match(r"^S?DFF?([HL])", cell)
+    match = re.match(r"^(?:S?DFF?|DFFASR)([HL])", cell)
     if not match:
-        raise CharacterizationError(f"{cell}: not a flip-flop with a high or low clock (DFFH, DFFL, SDFH, SDFL)")
+        raise CharacterizationError(f"{cell}: not a flip-flop with a high or low clock "
+                                    f"(DFFH, DFFL, SDFH, SDFL, DFFASRH)")
     return "rise" if match.group(1) == "H" else "fall"
 
 
@@ -110,11 +115,15 @@ def step(level_before, level_after, center):
     return [(0, level_before), (center - RAMP / 2, level_before), (center + RAMP / 2, level_after)]
 
 
-def flop_connections(pins):
+# For recovery D and SETN are tied high, as in the first stage of a reset synchronizer.
+def flop_connections(pins, recovery=False):
     nets = {"VSS": "vss", "VDD": "vdd", "CLK": "clk", "D": "d", "SE": "vss", "SI": "vss", "QN": "out", "Q": "out"}
+    if recovery:
+        nets.update(D="vdd", SETN="vdd", RESETN="resetn")
     unknown = [pin for pin in pins if pin not in nets]
     if unknown or "D" not in pins or "CLK" not in pins:
-        raise CharacterizationError(f"unexpected flop pins {' '.join(pins)}")
+        hint = " (RESETN is driven only with --recovery)" if "RESETN" in unknown else ""
+        raise CharacterizationError(f"unexpected flop pins {' '.join(pins)}{hint}")
     return " ".join(nets[pin] for pin in pins)
 
 
@@ -126,10 +135,15 @@ def write_deck(path, setup, data_edge, offset):
     clock = [(0, idle)]
     for center, level in ((FIRST_EDGE, active), (RETURN_EDGE, idle), (CAPTURE_EDGE, active)):
         clock += [(center - RAMP / 2, clock[-1][1]), (center + RAMP / 2, level)]
-    old, new = (0.0, vdd) if data_edge == "rise" else (vdd, 0.0)
-    data = step(old, new, CAPTURE_EDGE + offset)
+    if data_edge == "release":
+        title = f"recovery of {setup.cell}, RESETN release at {offset:.17g} s from the capturing edge"
+        source = f"vresetn resetn 0 pwl({waveform(step(0.0, vdd, CAPTURE_EDGE + offset))})"
+    else:
+        old, new = (0.0, vdd) if data_edge == "rise" else (vdd, 0.0)
+        title = f"metastability of {setup.cell}, D {data_edge} at {offset:.17g} s from the capturing edge"
+        source = f"vd d 0 pwl({waveform(step(old, new, CAPTURE_EDGE + offset))})"
 
-    path.write_text(f"""* metastability of {setup.cell}, D {data_edge} at {offset:.17g} s from the capturing edge
+    path.write_text(f"""* {title}
 .control
 set num_threads=1
 pre_osdi {setup.osdi}
@@ -142,9 +156,9 @@ pre_osdi {setup.osdi}
 vdd vdd 0 {vdd}
 vss vss 0 0
 vclk clk 0 pwl({waveform(clock)})
-vd d 0 pwl({waveform(data)})
+{source}
 
-xflop {flop_connections(setup.pins)} {setup.cell}
+xflop {flop_connections(setup.pins, data_edge == "release")} {setup.cell}
 xload vss vdd out load {setup.inverter}
 cload out 0 {LOAD_CAPACITANCE}
 
@@ -176,14 +190,32 @@ def simulate(setup, name, data_edge, offset):
     samples = [tuple(float(value) for value in line.split()[:2]) for line in wave.read_text().splitlines() if line.strip()]
     if not samples or samples[-1][0] < STOP * (1 - 1e-6):
         raise CharacterizationError(f"{deck}: transient stopped before {STOP:.3g} s")
+    if data_edge == "release":
+        check_reset(samples, setup, deck)
     return clock_to_output(samples, setup, data_edge)
 
 
-# The output falls on a rising D where it is QN. The last crossing of half supply is taken, because a
-# metastable master can make the output wander before it settles.
+# Up to the capturing edge the output must show the reset value, whatever the release time, or the
+# RESETN polarity or the tie-offs are not those of the cell.
+def check_reset(samples, setup, deck):
+    level = [value for time_point, value in samples if time_point <= CAPTURE_EDGE - RAMP / 2][-1]
+    pin = "QN" if setup.inverting else "Q"
+    expected = setup.vdd if setup.inverting else 0.0
+    if abs(level - expected) > 0.1 * setup.vdd:
+        raise CharacterizationError(f"{deck}: {pin} is at {level:.3f} V before the capturing edge, not at its "
+                                    f"reset level of {expected:g} V, so RESETN held low does not reset the flop")
+
+
+# The output falls on a rising D where it is QN, and a release captures D = 1 like a rising D.
+def output_falls(setup, data_edge):
+    return (data_edge in ("rise", "release")) == setup.inverting
+
+
+# The last crossing of half supply is taken, because a metastable master can make the output wander
+# before it settles. The extreme is the furthest the output goes towards the captured value.
 def clock_to_output(samples, setup, data_edge):
     half = setup.vdd / 2
-    falling = (data_edge == "rise") == setup.inverting
+    falling = output_falls(setup, data_edge)
     final = samples[-1][1]
     captured = final < half if falling else final > half
     resolved = abs(final - half) > 0.4 * setup.vdd
@@ -194,56 +226,80 @@ def clock_to_output(samples, setup, data_edge):
         if (value_before - half) * (value_after - half) <= 0:
             crossing = time_before + (half - value_before) * (time_after - time_before) / (value_after - value_before)
     delay = crossing - CAPTURE_EDGE if captured and crossing is not None else None
-    return captured, resolved, delay
+    after = [value for time_point, value in samples if time_point > CAPTURE_EDGE]
+    extreme = min(after) if falling else max(after)
+    return captured, resolved, delay, extreme
 
 
 # CHARACTERIZATION
 
+def describe(setup, data_edge):
+    return f"{setup.cell} RESETN release" if data_edge == "release" else f"{setup.cell} D {data_edge}"
+
+
 def characterize(setup, data_edge, pool):
     run = lambda name, offset: pool.submit(simulate, setup, f"{data_edge}_{name}", data_edge, offset)
     record = {"cell": setup.cell, "data_edge": data_edge}
+    label = describe(setup, data_edge)
+    bracket = RECOVERY_BRACKET if data_edge == "release" else BRACKET
 
     # nominal and bracket
     futures = [run(name, offset) for name, offset in
-               (("nominal", NOMINAL_OFFSET), ("early", BRACKET[0]), ("late", BRACKET[1]))]
+               (("nominal", NOMINAL_OFFSET), ("early", bracket[0]), ("late", bracket[1]))]
     nominal, early, late = (future.result() for future in futures)
     if not nominal[0] or nominal[2] is None:
-        raise CharacterizationError(f"{setup.cell} D {data_edge}: nominal run did not capture")
+        raise CharacterizationError(f"{label}: nominal run at {NOMINAL_OFFSET * 1e12:.0f} ps did not capture")
     if not early[0] or late[0]:
-        raise CharacterizationError(f"{setup.cell} D {data_edge}: no balance point between "
-                                    f"{BRACKET[0] * 1e12:.0f} and {BRACKET[1] * 1e12:.0f} ps")
+        outcome = lambda result: "captured" if result[0] else "not captured"
+        raise CharacterizationError(f"{label}: no balance point between {bracket[0] * 1e12:.0f} ps "
+                                    f"({outcome(early)}) and {bracket[1] * 1e12:.0f} ps ({outcome(late)})")
     record["nominal"] = nominal[2]
 
     # balance point
-    captured_offset, missed_offset = BRACKET
+    captured_offset, missed_offset = bracket
     iterations = 0
+    misses = []
     while missed_offset - captured_offset > BISECTION_WIDTH:
         middle = (captured_offset + missed_offset) / 2
-        captured, _, _ = run(f"bisect_{iterations:02d}", middle).result()
+        captured, _, _, extreme = run(f"bisect_{iterations:02d}", middle).result()
         if captured:
             captured_offset = middle
         else:
             missed_offset = middle
+            misses.append((middle, extreme))
         iterations += 1
     balance = (captured_offset + missed_offset) / 2
     record.update(balance=balance, iterations=iterations, width=missed_offset - captured_offset)
+
+    # The delay follows the resolution of the master only where the output holds its old value while
+    # the master is metastable. A miss whose output passed half supply and came back shows that it does not.
+    half = setup.vdd / 2
+    falling = output_falls(setup, data_edge)
+    runts = [(offset, extreme) for offset, extreme in misses if (extreme < half if falling else extreme > half)]
+    if runts:
+        offset, extreme = min(runts, key=lambda runt: runt[0])
+        pin = "QN" if setup.inverting else "Q"
+        raise CharacterizationError(
+            f"{label}: {pin} reaches {extreme:.3f} V and returns on the missed side, {offset - balance:.1e} s from "
+            f"the balance point at {balance * 1e12:.4f} ps, so it passes half supply while the master is still "
+            f"metastable and its clock-to-output delay does not measure the resolution")
 
     # sweep on the capturing side
     futures = [(distance, run(f"sweep_{index:02d}", balance - distance))
                for index, distance in enumerate(SWEEP_OFFSETS)]
     points = []
     for distance, future in futures:
-        captured, resolved, delay = future.result()
+        captured, resolved, delay, _ = future.result()
         if captured and resolved and delay is not None:
             points.append((distance, delay))
     record.update(points=points, sweep=len(futures))
 
     # The first range is the usual one. The second keeps to the deep end, where the local slope
     # has settled, and gives the tau to use for MTBF.
-    label = f"{setup.cell} D {data_edge}"
     growing = [point for point in points if point[1] > 1.2 * record["nominal"]]
     if len(growing) < MINIMUM_POINTS:
-        raise CharacterizationError(f"{label}: {len(growing)} points above the nominal delay, {MINIMUM_POINTS} needed")
+        raise CharacterizationError(f"{label}: no metastable growth, {len(growing)} resolved points above "
+                                    f"1.2 times the nominal delay and {MINIMUM_POINTS} needed")
     guess = -least_squares(growing)[0]
     record["fits"] = [fit(points, record["nominal"], FIT_RANGES[0], guess, label)]
     record["fits"].append(fit(points, record["nominal"], FIT_RANGES[1], record["fits"][0]["tau"], label))
@@ -285,6 +341,10 @@ def fit(points, nominal, excess_range, tau, label):
     tau = -slope
     if tau <= 0:
         raise CharacterizationError(f"{label}: delay does not grow towards the balance point")
+    if r_squared < MINIMUM_R_SQUARED:
+        raise CharacterizationError(f"{label}: delay is not linear in the log of the offset between {low} and "
+                                    f"{high} tau (R2 {r_squared:.4f}, {MINIMUM_R_SQUARED} needed), so the "
+                                    f"growth is not exponential")
     return {
         "tau": tau,
         "window": 2 * math.exp((intercept - nominal) / tau),
@@ -299,25 +359,29 @@ def fit(points, nominal, excess_range, tau, label):
 
 # REPORT
 
-def report(records, path, elapsed):
-    lines = [f"{'cell':<20} {'D':<4} {'fit':>5} {'tau':>6} {'T0':>6} {'points':>6} {'R2':>7} {'rms':>5} "
-             f"{'worst':>5} {'excess':>10} {'offset from balance':>19}",
-             f"{'':<20} {'':<4} {'tau':>5} {'ps':>6} {'ps':>6} {'':>6} {'':>7} {'ps':>5} {'ps':>5} "
+def report(records, path, elapsed, edge_header):
+    cell_width = max([20] + [len(record["cell"]) for record in records])
+    width = max([4, len(edge_header)] + [len(record["data_edge"]) for record in records])
+    lines = [f"{'cell':<{cell_width}} {edge_header:<{width}} {'fit':>5} {'tau':>6} {'T0':>6} {'points':>6} {'R2':>7} "
+             f"{'rms':>5} {'worst':>5} {'excess':>10} {'offset from balance':>19}",
+             f"{'':<{cell_width}} {'':<{width}} {'tau':>5} {'ps':>6} {'ps':>6} {'':>6} {'':>7} {'ps':>5} {'ps':>5} "
              f"{'ps':>10} {'s':>19}"]
     for record in records:
         for excess_range, result in zip(FIT_RANGES, record["fits"]):
             lines.append(
-                f"{record['cell']:<20} {record['data_edge']:<4} {excess_range[0]:>2}-{excess_range[1]:<2} "
+                f"{record['cell']:<{cell_width}} {record['data_edge']:<{width}} "
+                f"{excess_range[0]:>2}-{excess_range[1]:<2} "
                 f"{result['tau'] * 1e12:6.2f} {result['window'] * 1e12:6.2f} {result['fitted']:6d} "
                 f"{result['r_squared']:7.5f} {result['rms'] * 1e12:5.2f} {result['worst'] * 1e12:5.2f} "
                 f"{result['excess'][0] * 1e12:4.0f} to {result['excess'][1] * 1e12:3.0f} "
                 f"{result['distances'][0]:8.1e} to {result['distances'][1]:7.1e}")
     lines += ["",
-              f"{'cell':<20} {'D':<4} {'t_cq nominal':>12} {'balance':>10} {'bisection':>9} {'bracket':>8} "
-              f"{'resolved':>8}",
-              f"{'':<20} {'':<4} {'ps':>12} {'ps':>10} {'steps':>9} {'s':>8} {'points':>8}"]
+              f"{'cell':<{cell_width}} {edge_header:<{width}} {'t_cq nominal':>12} {'balance':>10} {'bisection':>9} "
+              f"{'bracket':>8} {'resolved':>8}",
+              f"{'':<{cell_width}} {'':<{width}} {'ps':>12} {'ps':>10} {'steps':>9} {'s':>8} {'points':>8}"]
     for record in records:
-        lines.append(f"{record['cell']:<20} {record['data_edge']:<4} {record['nominal'] * 1e12:12.1f} "
+        lines.append(f"{record['cell']:<{cell_width}} {record['data_edge']:<{width}} "
+                     f"{record['nominal'] * 1e12:12.1f} "
                      f"{record['balance'] * 1e12:10.4f} {record['iterations']:9d} {record['width']:8.1e} "
                      f"{len(record['points']):>4}/{record['sweep']:<3}")
     lines.append(f"elapsed {elapsed:.0f} s")
@@ -335,6 +399,8 @@ def report(records, path, elapsed):
 def main():
     parser = argparse.ArgumentParser(description="Metastability tau and T0 of ASAP7 flip-flops with ngspice.")
     parser.add_argument("--cells", nargs="+", default=DEFAULT_CELLS)
+    parser.add_argument("--recovery", action="store_true",
+                        help="release RESETN against the capturing edge with D and SETN high")
     parser.add_argument("--corner", default="SS", choices=["SS", "TT", "FF"])
     parser.add_argument("--vdd", type=float, default=0.63)
     parser.add_argument("--temperature", type=float, default=100)
@@ -362,12 +428,24 @@ def main():
         folder = arguments.folder / cell
         shutil.rmtree(folder, ignore_errors=True)
         cells, pins, inverter = write_cells(pdk, cell, folder)
+        if arguments.recovery and "RESETN" not in pins:
+            raise CharacterizationError(f"{cell}: no RESETN pin (pins {' '.join(pins)}), so there is no reset "
+                                        f"release to characterize")
+        try:
+            flop_connections(pins, arguments.recovery)
+        except CharacterizationError as error:
+            raise CharacterizationError(f"{cell}: {error}") from None
         setups.append(SimpleNamespace(
             cell=cell, clock_edge=edge, folder=folder, cells=cells, pins=pins, inverter=inverter,
             inverting="QN" in pins, model=model, osdi=osdi, vdd=arguments.vdd,
             temperature=arguments.temperature, reltol=arguments.reltol, max_step=arguments.max_step))
 
+    # A failed run must not leave the figures of an earlier one behind.
+    for name in ("summary.txt", "points.csv"):
+        (arguments.folder / name).unlink(missing_ok=True)
+
     # Chains wait on the pool in their own threads, so at most --jobs ngspice runs at a time.
+    edges = ("release",) if arguments.recovery else ("rise", "fall")
     start = time.time()
     records = {}
     errors = []
@@ -378,9 +456,9 @@ def main():
             except CharacterizationError as error:
                 errors.append(str(error))
             except Exception as error:
-                errors.append(f"{setup.cell} D {data_edge}: {error!r}")
+                errors.append(f"{describe(setup, data_edge)}: {error!r}")
         threads = [threading.Thread(target=chain, args=(setup, data_edge))
-                   for setup in setups for data_edge in ("rise", "fall")]
+                   for setup in setups for data_edge in edges]
         for thread in threads:
             thread.start()
         for thread in threads:
@@ -388,8 +466,9 @@ def main():
     if errors:
         raise CharacterizationError("\n".join(errors))
 
-    ordered = [records[(setup.cell, data_edge)] for setup in setups for data_edge in ("rise", "fall")]
-    report(ordered, arguments.folder / "summary.txt", time.time() - start)
+    ordered = [records[(setup.cell, data_edge)] for setup in setups for data_edge in edges]
+    edge_header = "RESETN" if arguments.recovery else "D"
+    report(ordered, arguments.folder / "summary.txt", time.time() - start, edge_header)
 
 
 if __name__ == "__main__":

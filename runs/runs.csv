@@ -54,3 +54,5 @@ r38,2026-12-21,05d8032,signoff,10.2,0.0,,,9.6,0,0,72238,11176.0,grade layout 2 (
 r39,2026-12-21,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,grade layout 6 (commit bf86cb6: reset synchronizers in lane columns; 5% reserve M2-M4; spares measured after legalization; LVT synchronizers) signoff --record: SIGNOFF OPEN 26 passed; bench coverage mutants gatesim open on the locked bench's fifo_flags; 72.40 mW; IR 0.87%; SLVT 10 cells; see r37_grade_1250.rst
 r40,2026-12-22,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.5: .ci/run (1006 s) and make signoff in fresh clones beside the lock with an empty home: SIGNOFF PASS saury_ttd 30 and saury_ttd-lane_tracked 31 (final DEFs equal to r28 and r34) and SIGNOFF OPEN saury_ttd-1250 27 passed (final DEF equal to r39's) in 8339 s; see r40_release_1_5.rst
 r41,2026-12-22,97399be,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF FAIL 27 passed; bench coverage mutants gatesim fail on the locked bench's fifo_flags at 0.8 ns; record 22 of 22; acceptance passed on all three hand-off folders
+r42,2026-12-22,4c19030,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.6 base at 1.25 GHz (release 1.5's layout unchanged; bench slot spacing from the periods; pending emptied) signoff --record: SIGNOFF PASS saury_ttd-1250 30 passed; 72.40 mW; IR 0.87%; coverage 100/99.8; mutants 28 of 30 and 17 of 20; figures equal to r39's; see r42_release_1_6.rst
+r43,2026-12-22,4c19030,signoff,78.7,0.0,,,9.8,0,0,72376,11170.8,release 1.6 base at 1.125 GHz (signoff/saury_ttd_1250_at_1125.toml: modes set 888.889/1777.778/4000 ps; goals on the periods and 70 mW) signoff --record: SIGNOFF PASS saury_ttd-1250_at_1125 30 passed; 68.06 mW; IR 0.79%; see r42_release_1_6.rst

@@ -720,3 +720,98 @@ G3 to G10 are faults that the build of the grade showed.
      - low
      - The hashes cover the settings file and the swap procedures too.
      - the Makefile's stage stamps
+
+Release 1.6: one base layer set for both clock rates
+----------------------------------------------------
+
+The plan to make release 1.5's base layers the one base of both clock rates
+(specification, section Release 1.6) was reviewed by reading and arithmetic,
+with the requirements, the whole plan, the locked limits and the built design
+of release 1.5. These held: power at 1.125 GHz of about 68.1 mW against the
+70 mW goal (72.40 mW less the 27 mW of fixed macro power and 1.96 mW of
+leakage, the rest scaled by 1.125/1.25, both added back); the RVT word
+toggle's MTBF of 0.35 years at 1.125 GHz; about 7.6e11 years for the same
+toggle in LVT, which gains 88.9 ps of resolution time; no timing bound is
+tighter at 1.125 GHz than at 1.25 GHz (the converter window, hold on the same
+edge, the crossing, reset and scan-port bounds, the rx port skew limit and
+the half-cycle paths); insertion, skew and lane capture skew do not depend on
+the period; the locked periods are longest values; the name
+``saury_ttd-1250_at_1125`` includes the locked limits, and the grade's
+pending rows did not cover it. The findings are rows B1 to B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Sign-off runs the bench with ``+period_ns=0.888889`` and the ring at
+       4.0 ns, and 8.0 / 0.888889 is 8.99999887. A bench that stops unless
+       two ring periods are a whole number of core periods would stop
+       ``fifo_flags`` in release 1.4's sign-off and in the new 1.125 GHz one,
+       and with it bench, coverage, mutants and two gate-level runs.
+     - high
+     - The patched bench takes the header slot spacing as the nearest whole
+       number of core periods to two ring periods, and stops only where that
+       is more than 1 ps off. It is the one change to ``eco/bench.patch``.
+     - ``make bench-slots`` (passes at 0.888889 ns with 9 and at 0.8 ns
+       with 10, stops at 0.85 ns); the sign-offs of release 1.4, of the base
+       at both rates (runs r42 to r46)
+   * - B2
+     - ``make acceptance`` reads the pin order from the folder, and the
+       models and SDC under names without a rate. One folder holding both
+       rates would judge one rate twice, or one rate's models with the
+       other's SDC. A 1.125 GHz top built on release 1.4 took 1.45% of the
+       2% drop for its own grid, which the base's drop cuts, unsaid.
+     - high
+     - The base's folder holds the GDS, LEF, netlist, SPEF, pin order and
+       lane capture skew report once, and ``rate_1250/`` and ``rate_1125/``
+       each the four models and both SDC under acceptance's names. The
+       trial reads the models and SDC from a folder of their own. The
+       integration notes give the base's power and drop at 1.125 GHz against
+       release 1.4's.
+     - ``make grade-acceptance`` on each rate; the integration notes
+   * - B3
+     - The base's build exists with ``GRADE=1250`` alone and exports 800,
+       1,600 and 4,000 ps. A configuration with the 1.125 GHz modes and no
+       variables, with goals on power and the bench alone, would time at
+       0.8 ns and pass under the 1.125 GHz name. The views, the clock, lane
+       skew and MTBF reports made from that build would be 1.25 GHz ones
+       too.
+     - medium
+     - Both modes of ``saury_ttd-1250_at_1125`` set 888.889, 1,777.778 and
+       4,000 ps; goals hold ``period_ns`` at least 0.8888 and each rx period
+       at least 1.7777. ``RATE`` sets the periods apart from the build
+       folder, and the layout's stages refuse another rate. Each rate's
+       hand-off SDC is checked for its periods.
+     - the goals of run r43; ``make handoff-periods``, and
+       ``handoff-periods-test``, where each rate's SDC fails as the other's
+   * - B4
+     - Release 1.4's parts (RVT synchronizers) and release 1.6's (LVT) both
+       read ``ID`` 0x5A77_0101, and a later metal change on either base
+       would read 0x5A77_0102 on two mask sets.
+     - medium
+     - ``ID`` names the function level and register map, so the same
+       function reads the same value on either base, and a metal change
+       that adds function raises ``metal_revision`` on both. The mask set is
+       told by the chip's own revision identifier, which the integration
+       notes ask the top-level owner to raise with release 1.6's base
+       layers. Changing ``ID`` would need a metal change and a new sign-off
+       at both rates for no function.
+     - the interface, section Registers; the integration notes
+   * - B5
+     - Each lane has five stream synchronizers, so the 20 are the block's.
+       The level synchronizers were given a failure probability a change,
+       which cannot be added to an MTBF without a change rate, and the total
+       covered the 20 streams alone.
+     - low
+     - Every level enters the block's total with a bounding change rate:
+       the clock of the register that drives it, at most one change a cycle,
+       and for a reset release one a domain period (12 ns for the core
+       reset). The script prints the block's total against 1,000 years.
+     - ``make grade-synchronizers`` at each rate; its bad inputs, release
+       1.3's layout among them

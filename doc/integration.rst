@@ -10,6 +10,10 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
+Release 1.6 makes the base layers of release 1.5 the one base of the block
+at both clock rates, and new designs at either rate take them (section
+Release 1.6 below). The views of each rate come from the same layout.
+
 Release 1.5 is a second speed grade of the block at 1.25 GHz (section The
 1.25 GHz grade below). It has release 1.4's function and registers, and
 release 1.3's die, pins, pin order, macro places and supply straps, so it
@@ -320,14 +324,87 @@ from a clean clone of commit 482ed69 (tag v1.3) and gave SIGNOFF PASS with
 the same figures, the second with the release bars. The top-level owner has
 not yet accepted the views.
 
+Release 1.6
+-----------
+
+New designs at either clock rate take release 1.6's base layers, the layout
+of release 1.5. The synchronizers of releases 1.3 and 1.4 are RVT, and at
+1.125 GHz and SS they give the block's synchronizers together an MTBF of
+0.03 years (0.08 years for the 20 stream synchronizers, 0.3 years for the
+worst). The base's are LVT: about 1e11 years for the block at 1.125 GHz and
+6e7 years at 1.25 GHz (*Saury-TTD specification*, section Release 1.6). A
+threshold voltage is a base layer, so releases 1.3 and 1.4 keep theirs and
+stay buildable for the chips that already use them.
+
+``make grade-checks`` writes the base's folder
+``build/handoff/saury_ttd_1_6/``. It holds the views of the layout once and a
+subfolder for each clock rate with the views that depend on the periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Notes
+   * - ``saury_ttd.gds``, ``saury_ttd.lef``, ``saury_ttd.v``
+     - the layout without date stamps, the abstract and the netlist, for both
+       rates
+   * - ``saury_ttd_slow.spef``, ``saury_ttd_fast.spef``
+     - parasitics at SS and FF, for both rates
+   * - ``saury_ttd_pin_order.txt``, ``saury_ttd_lane_capture_skew.rpt``
+     - release 1.3's pin order; the lane capture skew, which is the same
+       report at both rates
+   * - ``rate_1250/``, ``rate_1125/``
+     - ``saury_ttd_func_slow.lib``, ``saury_ttd_func_fast.lib``,
+       ``saury_ttd_shift_slow.lib``, ``saury_ttd_shift_fast.lib`` and
+       ``saury_ttd_func.sdc``, ``saury_ttd_shift.sdc`` of that rate, each
+       model written in a session of its own corner and mode
+
+A top takes the shared files and one subfolder, never models of one rate
+with the SDC of the other. ``make handoff-periods`` checks that each rate's
+SDC carries its own periods, and ``make grade-acceptance`` runs our trial of
+the owner's flow on each rate (``make acceptance HANDOFF=... HANDOFF_TIMING=...``).
+The shift views are the same at both rates, since shift runs at 10 ns.
+
+Against release 1.4, a 1.125 GHz top sees these differences:
+
+- The LEF has release 1.3's pins, shapes, routing obstructions and pin order,
+  and adds whole-die obstructions on the SLVT implant layers SLVTN and
+  SLVTP, since the base holds SLVT cells and fill (``make
+  grade-handoff-compare``).
+- The GDS, netlist, parasitics and timing models are the base's own. The
+  setup slack at SS is +78.7 ps (release 1.4: +25.3 ps) and the hold slack
+  at FF +9.8 ps (+8.0 ps). The ``core_clk`` insertion is 260.9 ps at SS as
+  in release 1.4, the skew 56.7 ps (49 ps), and the lane capture skew at most
+  2.9 ps at SS and 2.5 ps at FF (2.1 and 1.6 ps).
+- Power on the workload is 68.06 mW at the typical corner (66.4 mW), and the
+  static drop at the M7 pins 0.79% on the worse rail (0.55%). The top's own
+  share of the 2% drop shrinks from 1.45% to 1.21%.
+- The SDC of the 1.125 GHz rate has release 1.4's clocks, bounds and port
+  delays line for line. Only the reference pins of the port delays (the
+  registers at the mean clock arrival of each port group) and the list of
+  libraries in its header differ, since they follow the layout.
+
+``ID`` reads 0x5A77_0101 on both sets of base layers, because it names the
+function level and the register map (*Saury-TTD interface*, section The 1.25
+GHz grade), and a later metal change that adds function raises
+``metal_revision`` on both. It does not tell release 1.4's parts from release
+1.6's. We ask the top-level owner to raise the chip's own revision identifier
+with release 1.6's base layers, since that is how test and software tell the
+parts with RVT synchronizers from those with LVT ones.
+
+The base is SIGNOFF PASS at both rates (runs r42 and r43), also with the
+release bars (runs r45 and r46). The top-level owner has not yet accepted its
+views.
+
 The 1.25 GHz grade
 ------------------
 
 The grade runs ``core_clk`` at 0.800 ns and ``rx_clkN`` at 1.600 ns, with
 ``ring_clk`` and scan shift as before (*Saury-TTD interface*, section The
 1.25 GHz grade). ``make GRADE=1250 final`` builds it and ``make
-grade-checks`` writes its hand-off folder ``build/handoff/saury_ttd_1250/``,
-with the files of the table above.
+grade-checks`` writes its hand-off folder, which release 1.6 splits by
+clock rate (section Release 1.6 below).
 
 .. list-table::
    :header-rows: 1

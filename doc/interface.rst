@@ -223,16 +223,23 @@ The 1.25 GHz grade
 Release 1.5 is a speed grade of the block with release 1.4's function,
 registers, pins and outline. Only the clocks and the DDR window at the pins
 differ, as below. Every other figure of this document holds for both grades.
-``ID`` reads 0x5A77_0101 on both, because it names the function and the
-register map, not the clock plan: software tells the grades apart by the
-chip's own clock plan.
+From release 1.6 on, the base layers of release 1.5 serve both clock rates,
+and a 1.125 GHz chip takes them with views timed at 1.125 GHz.
+
+``ID`` names the function level and the register map, not the clock plan or
+the mask set. The same function reads the same ``ID`` on either set of base
+layers: 0x5A77_0101 on release 1.4's layers (RVT synchronizers) and on
+release 1.6's (LVT synchronizers). A later metal change that adds function
+raises ``metal_revision`` on both. Test and software tell the mask sets apart
+by the chip's own revision identifier, which the top level raises with
+release 1.6's base layers, and the clock rates by the chip's own clock plan.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - 1.125 GHz grade (releases 1.3, 1.4)
-     - 1.25 GHz grade (release 1.5)
+     - 1.125 GHz (releases 1.3, 1.4; release 1.6's base)
+     - 1.25 GHz (release 1.5; release 1.6's base)
    * - ``core_clk``
      - 1.125 GHz, 0.888889 ns
      - 1.25 GHz, 0.800 ns
@@ -470,12 +477,14 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
    * - ``ID``
      - 31:8
      - ``block``
-     - 0x5A77_01, the block and its interface
+     - 0x5A77_01, the block, its function level and register map
    * -
      - 7:0
      - ``metal_revision``
-     - 0x00 on the layers of release 1.3, 0x01 on release 1.4. A change made
-       in metal alone raises it.
+     - 0x00 on the layers of release 1.3, 0x01 on release 1.4 and on the
+       base layers of releases 1.5 and 1.6. A change of function made in
+       metal alone raises it, on every set of base layers that takes the
+       change. It does not tell the mask sets apart.
    * - ``CTRL``
      - 0
      - ``track_en``

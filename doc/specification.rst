@@ -1866,8 +1866,9 @@ together have an MTBF of 1.0e8 years at SS (``make grade-synchronizers``,
 layout of run r39), and the record of run r39 lists every synchronizer.
 
 The reset synchronizers' first registers (DFFASRHQNx1) release through
-three more stages. Their recovery metastability was not measured, and they
-are listed without a figure. The 1.125 GHz grade of releases 1.3 and 1.4 has
+three more stages. Their recovery metastability could not be characterized
+(section Release 1.6: one base for both clock rates), and they are listed
+without a figure. The 1.125 GHz grade of releases 1.3 and 1.4 has
 RVT synchronizers: its least MTBF is 0.3 years (``u_lane3`` word toggle, 676.5
 ps of slack), and its 20 synchronizers of a stream together have 0.08 years
 at SS. That stays open for those releases, since a threshold voltage is a
@@ -1887,15 +1888,183 @@ grade.
 
 **What was not run.** Sign-off's bench, coverage, mutants and gate-level runs
 of the grade stop on the locked bench's ``fifo_flags``, whose ring slot
-spacing holds only at 0.889 ns (design review, G3). Those items are open
-rows; ``make grade-bench-slots`` shows the run passing with the spacing of
-the grade's periods, and release 1.4's sign-off measures coverage and mutants
-of the same RTL and bench. The grade's own equivalence run (``make
-GRADE=1250 equivalence-routed``) proves the routed netlist equal to the
+spacing holds only at 0.889 ns (design review, G3). They were open rows at
+release 1.5, and release 1.6 closes them by taking the spacing from the
+periods (section Release 1.6: one base for both clock rates). The grade's
+own equivalence run (``make GRADE=1250 equivalence-routed``) proves the routed netlist equal to the
 patched RTL, as sign-off's ``equiv`` and ``rtl`` do. The comparison at the
 pins against release 1.4 and the pin trace against release 1.1 were not run
 on the grade, since its function is release 1.4's RTL, which those runs
 already cover.
+
+Release 1.6: one base for both clock rates
+------------------------------------------
+
+Release 1.6 makes the base layers of release 1.5 the one base of the block
+at both clock rates. The same layout (release 1.4's function, every
+synchronizer register LVT, all 1,152 spares free) is signed off at 1.25 GHz
+and again at 1.125 GHz, and a chip at either rate takes it with the views of
+its own rate. No layout was made for this release and the RTL did not
+change.
+
+**Reason.** The synchronizers of releases 1.3 and 1.4 are RVT scan flops
+(SDFHx1 and SDFLx1, tau 21.5 ps and T0 6.7 ps at SS). At 1.125 GHz their
+least MTBF at SS is 0.3 years (the word toggle of lane 3), and the block's
+20 stream synchronizers, five in each lane, have 0.08 years together. With
+the level synchronizers counted as below, the block has 0.03 years. A
+terminal that runs for years cannot ship that, and a threshold voltage is a
+base layer, so no metal change can mend it. Releases 1.3 and 1.4 stay
+buildable and signed off as they are, with these figures.
+
+**Decision.** Release 1.5's layout becomes the base of both rates. At 1.125
+GHz no bound is tighter than at 1.25 GHz: the periods are longer, the
+converter window is the mission's 300 ps where the grade met 211 ps, the
+beam, strobe, ring and shift budgets are absolute, hold is checked on the
+same edge, and the half-cycle, crossing and reset bounds grow with the
+period. The runs below show it. The alternative was a new 1.125 GHz layout
+with LVT synchronizers. We did not take it, because it adds a third set of
+base layers for no function, where one layout signed off at both rates
+serves both terminals from one wafer. The cost of the one base is power at
+1.125 GHz, which is measured below.
+
+**Clock rate in the flow.** ``RATE`` sets the periods that every timing step
+reads, apart from the build folder. ``make GRADE=1250 RATE=1125 ...`` writes
+the base's views, clock and lane skew reports and synchronizer report at
+1.125 GHz in ``build/grade1250/rate1125``, and the layout's own stages stop
+rather than rebuild at a rate other than their build's. Sign-off of the
+1.125 GHz rate (``saury_ttd-1250_at_1125``) sets the three periods in both
+of its modes and holds ``period_ns`` to at least 0.8888 ns and each rx period
+to at least 1.7777 ns, so that a run timed at the 1.25 GHz clocks fails
+under that name. Each rate's hand-off SDC is checked for its own periods.
+
+**Bench.** The patched bench takes the ring header slot spacing from the
+periods it runs at, as the nearest whole number of core periods to two ring
+periods, and stops where that number is more than 1 ps away. 8.0 / 0.888889
+is 8.99999887, so an exact test would stop release 1.4's own run. Run
+``fifo_flags`` passes at 0.888889 ns (9 cycles) and at 0.8 ns (10 cycles),
+and the bench stops at 0.85 ns (``make bench-slots``). That is the one change
+to ``eco/bench.patch``.
+
+**Sign-off at both rates.** Both rates are signed off on the same files
+(synthesis, DEF and GDS of release 1.5). Runs r42 (``saury_ttd-1250``) and r43
+(``saury_ttd-1250_at_1125``) at commit 4c19030 each gave SIGNOFF PASS with 30
+checks passed, and the release runs r44 to r46 repeated them in a fresh
+clone of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - 1.25 GHz (r42)
+     - 1.125 GHz (r43)
+   * - ``core_clk`` and ``rx_clkN`` periods
+     - 0.800 and 1.600 ns
+     - 0.8889 and 1.7778 ns
+   * - setup at SS, hold at FF, both modes
+     - +7.5 ps, +9.8 ps
+     - +78.7 ps, +9.8 ps
+   * - worst rx port skew against its limit
+     - 62.8 ps of 80 ps
+     - 62.8 ps of 88.9 ps
+   * - power on the workload (typical corner)
+     - 72.40 mW (goal 74.8 mW)
+     - 68.06 mW (goal 70 mW)
+   * - static IR drop, worse rail
+     - 0.87% (6.1 mV)
+     - 0.79% (5.5 mV)
+   * - clock slew at a register
+     - 34.5 ps
+     - 34.5 ps
+   * - latency, throughput, update interval (bench)
+     - 19 cycles, 100%, 4,096 cycles
+     - 19 cycles, 100%, 4,096 cycles
+   * - coverage, lines and branches
+     - 100%, 99.8%
+     - 100%, 99.8%
+   * - mutants caught, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Hold, the clock arrivals and the port skew are the same figures at both
+rates, since they do not depend on the period. The tree-based figures of the
+project's own reports are the same files at both rates (``make
+grade-checks``): ``core_clk`` insertion 260.9 ps and skew 56.7 ps at SS with
+the SRAM clock pins and the 134 spare flops counted (registers alone 250.1 ps
+and 45.9 ps), lane capture skew at most 2.9 ps at SS and 2.5 ps at FF, 10
+SLVT cells (0.01%), every logic cell within 16.70 um of a complete spare
+cluster, and the shift through all 16 chains. Sign-off holds the port skew to
+5% of its clock's period, so 80 ps at 1.25 GHz and 88.9 ps at 1.125 GHz.
+
+**Synchronizer MTBF.** A first stage fails at a rate of T0 f_clock f_change
+exp(-t_r / tau), with t_r its second stage's setup slack at SS and tau and T0
+those of section The 1.25 GHz grade. The block's rate is the sum over every
+synchronizer, and its MTBF must be at least 1,000 years at each rate. The
+Gray bits change at rx/2 to rx/8 and the word toggle at the rx rate. A level
+has no count, so it enters with a bound: it is a register's output and
+changes at most once a cycle of that register's clock. The ring request and
+drop flag thus count at 250 MHz, the ack and the core reset into the ring
+node and the lanes at the core rate, and the lanes' run flag and rx reset
+into the core at the rx rate. The protocols allow far fewer changes (a ring
+request needs four ring_clk periods at least), so the bound is loose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - At SS, 100 C (``make grade-synchronizers``)
+     - 1.25 GHz
+     - 1.125 GHz
+     - releases 1.3 and 1.4 at 1.125 GHz
+   * - least MTBF of a stream synchronizer
+     - 3.9e8 years (word toggle, lane 1)
+     - 7.6e11 years (Gray bit 1, lane 3)
+     - 0.30 years (word toggle, lane 3)
+   * - least MTBF of a level synchronizer
+     - 5.7e8 years (run flag, lane 0)
+     - 1.1e12 years (run flag, lane 0)
+     - 0.085 years (ring request in csr)
+   * - the 20 stream synchronizers together
+     - 1.0e8 years
+     - 1.9e11 years
+     - 0.085 years
+   * - the block, every synchronizer but the reset releases
+     - 6.0e7 years
+     - 1.1e11 years
+     - 0.028 years
+   * - against the target of 1,000 years
+     - pass
+     - pass
+     - fail
+
+The reset synchronizers' first registers (DFFASRHQNx1) are released through
+three more stages. Their recovery was swept in SPICE like the data edge
+(``make metastability-recovery``: RESETN released against the capturing
+edge, D and SETN high), but the cell cannot be characterized from its
+output. Its master latch stays metastable just above half supply (0.335 V
+in LVT), and the output inverter switches below that level, so QN passes
+half supply while the master is still undecided and its delay gives no
+exponential. The nominal recovery delay is 72.2 ps (LVT) and 101.6 ps (RVT)
+and the balance points lie 23.6 ps and 32.3 ps after the clock edge, in
+agreement with the kit's Liberty. A look at the node before the output
+inverter gave a slope of about 14 to 15 ps in LVT, which we take as a hint
+and not a figure. The releases stay out of the total, and this is listed.
+
+**Power and drop at 1.125 GHz.** Sign-off gives 68.06 mW on the workload at 0.889
+ns (run r43), against 66.4 mW for release 1.4 and the goal of 70 mW, which
+the review's estimate of 68.1 mW foresaw. Macros take 36.39 mW (27 mW of it
+the fixed figure), sequential cells 16.35 mW, combinational cells 10.56 mW,
+the clock tree 4.76 mW and leakage 1.96 mW. Most of the 1.7 mW over release
+1.4 is combinational (10.56 against 9.2 mW): the 0.8 ns closure left more
+cells (72,376 placed against 69,855) and a quarter of them LVT. The static
+drop is 0.79% (5.5 mV) on the worse rail, against 0.55% for release 1.4, so a
+1.125 GHz top built on the base has 1.21% of the 2% for its own grid and
+bumps, 0.24% less than on release 1.4.
+
+**What was not run.** The comparison at the pins and the pin trace were not
+run on the base, since its function is release 1.4's RTL, which those runs
+cover. The four-state run covers the RTL and the synthesized netlist, not
+the routed one. The reset synchronizers' recovery has no MTBF, as above.
 
 Targets and how they are measured
 ---------------------------------
@@ -1968,6 +2137,15 @@ Targets and how they are measured
        grade-checks`` (the layout reports, scan, four-state runs, outline,
        equivalence, synchronizer slack and MTBF, abstract against release
        1.3's)
+   * - release 1.6: release 1.5's layout signed off at 1.25 GHz and at
+       1.125 GHz with the release bars, at most 70 mW on the workload at
+       1.125 GHz, and an MTBF of at least 1,000 years for the block's
+       synchronizers together at each rate
+     - ``signoff`` with ``signoff/saury_ttd_1250.toml`` and
+       ``signoff/saury_ttd_1250_at_1125.toml`` (goals on the periods, so a run
+       at the wrong rate fails), ``make grade-checks`` at both rates
+       (``scripts/mtbf.py``, ``scripts/sdc_periods.py``), ``make
+       grade-acceptance`` on each rate's views
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 

@@ -56,3 +56,6 @@ r40,2026-12-22,97399be,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.5: .ci/
 r41,2026-12-22,97399be,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF FAIL 27 passed; bench coverage mutants gatesim fail on the locked bench's fifo_flags at 0.8 ns; record 22 of 22; acceptance passed on all three hand-off folders
 r42,2026-12-22,4c19030,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.6 base at 1.25 GHz (release 1.5's layout unchanged; bench slot spacing from the periods; pending emptied) signoff --record: SIGNOFF PASS saury_ttd-1250 30 passed; 72.40 mW; IR 0.87%; coverage 100/99.8; mutants 28 of 30 and 17 of 20; figures equal to r39's; see r42_release_1_6.rst
 r43,2026-12-22,4c19030,signoff,78.7,0.0,,,9.8,0,0,72376,11170.8,release 1.6 base at 1.125 GHz (signoff/saury_ttd_1250_at_1125.toml: modes set 888.889/1777.778/4000 ps; goals on the periods and 70 mW) signoff --record: SIGNOFF PASS saury_ttd-1250_at_1125 30 passed; 68.06 mW; IR 0.79%; see r42_release_1_6.rst
+r44,2026-12-22,2ff7850,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.6: .ci/run (1105 s) and make signoff in fresh clones with an empty home: SIGNOFF PASS saury_ttd 30 and saury_ttd-lane_tracked 31 and saury_ttd-1250 31 and saury_ttd-1250_at_1125 31 in 8735 s; final DEFs equal to r28 r34 and r39; see r42_release_1_6.rst
+r45,2026-12-22,2ff7850,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF PASS 31 passed; record 22 of 22
+r46,2026-12-22,2ff7850,release,78.7,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; record 22 of 22; 68.06 mW; acceptance passed on the base at both rates and on releases 1.3 and 1.4

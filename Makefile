@@ -25,6 +25,22 @@ else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 
+# OUTLINE
+# OUTLINE=compact lays the 1.25 GHz grade's synthesized netlist, release 1.6's, out again in release 2.0's
+# smaller outline with the same scripts (flow/config.mk holds its settings), in a build folder and under
+# database names of its own. It reads the grade's netlist and never synthesizes one of its own. With OUTLINE
+# unset, no stage's inputs change.
+OUTLINE ?=
+ifeq ($(OUTLINE),compact)
+ifneq ($(GRADE),1250)
+$(error OUTLINE=compact lays out the 1.25 GHz grade's netlist: give GRADE=1250, not $(GRADE))
+endif
+BUILD := build/compact
+NICKNAME := $(TOP)_compact
+else ifneq ($(OUTLINE),)
+$(error OUTLINE is compact or unset, not $(OUTLINE))
+endif
+
 # CLOCK RATE
 # RATE sets the periods that every timing step reads, apart from the build folder. RATE=1125 on the
 # 1.25 GHz layout's build (GRADE=1250) writes and checks its views at 1.125 GHz in a folder of its own.
@@ -47,7 +63,7 @@ rate_guard = $(if $(filter-out $(GRADE),$(RATE)),$(error RATE=$(RATE) differs fr
     check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
 BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
-all: $(BASE_CHECKS) change-checks grade-checks
+all: $(BASE_CHECKS) change-checks grade-checks compact-checks
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
@@ -82,12 +98,21 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>/dev/null)
 $(eval $(call hash_rule,synth,$(RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT)$(if $(GRADE_TAG), $(GRADE_TAG))))
 
+ifeq ($(OUTLINE),)
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
 	$(rate_guard)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(TOP),$(RTL),sdc/saury_ttd_flow.sdc,$(SYNTH_DIR),$(THREADS))
 	grep -E "FLOW-040|cells|registers|area" $(SYNTH_DIR)/results.txt $(SYNTH_DIR)/synth.log | head -8
+else
+# Another outline takes the grade's netlist, which the grade's own call brings up to date.
+SYNTH_DIR := build/grade1250/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+synth: $(NETLIST)
+$(NETLIST): FORCE
+	$(MAKE) --no-print-directory GRADE=1250 OUTLINE= RATE=1250 THREADS=$(THREADS) synth
+endif
 
 # LAYOUT
 # The layout flow reads flow/config.mk. Its results stay under build/pnr, one database for each step.
@@ -98,18 +123,18 @@ VIEWS := $(RATE_BUILD)/backend/views
 LAYOUT_CHECKS := $(RATE_BUILD)/backend/checks
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(PNR_WORK) NUM_CORES=$(THREADS) GRADE=$(GRADE) DESIGN_NICKNAME=$(NICKNAME) GRADE_BUILD=$(CURDIR)/$(BUILD) \
-    VIEWS_DIR=$(CURDIR)/$(VIEWS) CHECKS_DIR=$(CURDIR)/$(LAYOUT_CHECKS)
+    VIEWS_DIR=$(CURDIR)/$(VIEWS) CHECKS_DIR=$(CURDIR)/$(LAYOUT_CHECKS) OUTLINE=$(OUTLINE) SYNTH_NETLIST=$(CURDIR)/$(NETLIST)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/rc.tcl flow/floorplan.tcl flow/pins.tcl \
     flow/pin_order.txt flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
-$(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)$(if $(GRADE_TAG), $(GRADE_TAG))))
+$(eval $(call hash_rule,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(THREADS)$(if $(GRADE_TAG), $(GRADE_TAG))$(if $(OUTLINE), outline $(OUTLINE))))
 $(eval $(call hash_rule,place,$(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
     flow/config.mk flow/rc.tcl flow/dont_use.tcl flow/place_slvt.tcl flow/vt_swap.tcl,$(PNR_VERSION) $(THREADS)))
 
 floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan.hash
 	$(rate_guard)
-	rm -rf $(PNR_WORK)
+	rm -rf $(PNR_WORK) $(STAMPS)/place.hash $(STAMPS)/route.hash $(STAMPS)/eco.hash
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_floorplan_def \
 	    ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$@
@@ -158,6 +183,10 @@ $(ECO_RESULTS)/6_final.def: $(STAMPS)/eco.hash
 views: $(ECO_RESULTS)/6_final.def
 	$(FLOW) views
 
+# Checks that read the views' parasitics without the hand-off name this file.
+$(VIEWS)/$(TOP)_slow.spef: $(ECO_RESULTS)/6_final.def
+	$(FLOW) views
+
 layout-checks: views region-report spare-report
 	$(FLOW) clock_report lane_skew slvt_share
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast CHECK_CORNER=fast \
@@ -177,6 +206,8 @@ layout-checks: views region-report spare-report
 HANDOFF ?= build/handoff/$(TOP)
 ifeq ($(GRADE),1125)
 HANDOFF_BASE ?= build/handoff/$(TOP)_base
+else ifeq ($(OUTLINE),compact)
+HANDOFF_BASE ?= build/handoff/$(TOP)_2_0
 else
 HANDOFF_BASE ?= build/handoff/$(TOP)_1_6
 endif
@@ -309,13 +340,88 @@ acceptance-test:
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, the sign-off command and the project's own checks.
-# Both are signed off, one after the other: release 1.3's layout and the change made on it, which is
-# release 1.4 and the hand-off.
-signoff: $(BASE_CHECKS)
-	signoff run signoff/$(TOP).toml
-	$(MAKE) --no-print-directory change-signoff THREADS=$(THREADS)
-	$(MAKE) --no-print-directory grade-signoff THREADS=$(THREADS)
+# Everything from a clean checkout to GDS and the project's own checks, then six sign-off runs: release 1.3's
+# layout, release 1.4's metal-only change on it, release 1.6's base at both clock rates and release 2.0's
+# compact derivative at both rates. Every layout stage runs at THREADS=8, the count in the content stamps of
+# the recorded layouts, since another count lays releases 1.3 and 1.6 out anew and the record's tolerance
+# would hide it. The layouts and checks come first; the runs then go side by side, SIGNOFF_JOBS at a time
+# with SIGNOFF_CORES each, settings that no stamp holds. Last, the final DEFs of releases 1.3, 1.4 and 1.6
+# are compared by hash with those of runs r28, r34 and r39.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_RUNS := signoff-release-1.3 signoff-release-1.4 signoff-base-1250 signoff-base-1125 signoff-compact-1250 \
+    signoff-compact-1125
+.PHONY: signoff-runs $(SIGNOFF_RUNS) release-defs release-defs-test
+ifneq ($(filter signoff signoff-layouts,$(MAKECMDGOALS)),)
+ifneq ($(THREADS),8)
+$(error make signoff lays out at THREADS=8, the count of the recorded layouts, not $(THREADS))
+endif
+endif
+
+signoff: signoff-layouts
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs
+	$(MAKE) --no-print-directory release-defs release-defs-test
+
+signoff-layouts: $(BASE_CHECKS) change-checks grade-checks compact-checks
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+# $(call signoff_run,configuration,folder,log name)
+define signoff_run
+mkdir -p $(SIGNOFF_LOGS)
+signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$(3).log 2>&1 \
+    || { tail -25 $(SIGNOFF_LOGS)/$(3).log; exit 1; }
+echo "$(3): $$(tail -1 $(SIGNOFF_LOGS)/$(3).log)"
+endef
+
+signoff-release-1.3:
+	$(call signoff_run,$(TOP),build/signoff/$(TOP),release_1_3)
+signoff-release-1.4:
+	$(call signoff_run,$(TOP)_lane_tracked,$(CHANGE_SIGNOFF),release_1_4)
+signoff-base-1250:
+	$(call signoff_run,$(TOP)_1250,$(GRADE_DIR)/signoff,base_1250)
+signoff-base-1125:
+	$(call signoff_run,$(TOP)_1250_at_1125,$(GRADE_DIR)/rate1125/signoff,base_1125)
+signoff-compact-1250:
+	$(call signoff_run,$(TOP)_compact,$(COMPACT_DIR)/signoff,compact_1250)
+signoff-compact-1125:
+	$(call signoff_run,$(TOP)_compact_at_1125,$(COMPACT_DIR)/rate1125/signoff,compact_1125)
+
+# RECORDED LAYOUTS
+# The final DEFs of the releases that rebuild byte for byte, with the sha256 of the run that recorded each.
+RELEASE_DEFS := build/pnr/results/asap7/$(TOP)/eco/6_final.def=r28=f27161441586e97659b2400d3a55f41c326f2f59c96a61980dede3d78d669587 \
+    build/metal/lane_tracked/results/asap7/$(TOP)/metal/6_final.def=r34=12a37bd049bd2504e674d1fac89098bd9048251e40593fc96f2974f39372f9fb \
+    build/grade1250/pnr/results/asap7/$(TOP)_1250/eco/6_final.def=r39=c691927b706a7a7a6aa8467ac7e757a714e799bc7724b27a69922a7c4e71548c
+
+# $(call compare_defs,file=run=sha256 ...)
+define compare_defs
+status=0; \
+for entry in $(1); do \
+    file=$${entry%%=*}; run=$$(echo $$entry | cut -d= -f2); recorded=$${entry##*=}; \
+    if [ ! -s $$file ]; then echo "FAIL: no $$file"; status=1; continue; fi; \
+    found=$$(sha256sum $$file | cut -c1-64); \
+    if [ "$$found" = "$$recorded" ]; then echo "$$file: sha256 $${found%%????????????????????????????????????????????????????????} as run $$run's"; \
+    else echo "FAIL: $$file has sha256 $$found, run $$run recorded $$recorded"; status=1; fi; \
+done; \
+if [ $$status = 0 ]; then echo "RELEASE DEFS PASS"; else echo "RELEASE DEFS FAIL"; fi; exit $$status
+endef
+
+release-defs:
+	@$(call compare_defs,$(RELEASE_DEFS))
+
+# A copy of release 1.3's final DEF with one via moved by one database unit must fail, alone of the three.
+RELEASE_DEFS_TEST := build/release/tests
+release-defs-test:
+	rm -rf $(RELEASE_DEFS_TEST) && mkdir -p $(RELEASE_DEFS_TEST)
+	awk 'done == 0 && /^ *NEW M[0-9] / && / \( [0-9]+ [0-9]+ \) / { sub(/\( [0-9]+ /, "&1"); done = 1 } { print }' \
+	    $(firstword $(subst =, ,$(firstword $(RELEASE_DEFS)))) > $(RELEASE_DEFS_TEST)/6_final.def
+	if $(MAKE) --no-print-directory -s release-defs \
+	    RELEASE_DEFS="$(RELEASE_DEFS_TEST)/6_final.def=$(subst $(firstword $(subst =, ,$(firstword $(RELEASE_DEFS))))=,,$(firstword $(RELEASE_DEFS))) $(wordlist 2,3,$(RELEASE_DEFS))" \
+	    > $(RELEASE_DEFS_TEST)/compare.log 2>&1; then echo "the comparison passed a changed DEF"; exit 1; fi
+	grep -E "^FAIL: $(RELEASE_DEFS_TEST)/6_final.def has sha256 [0-9a-f]{64}, run r28 recorded f2716144" $(RELEASE_DEFS_TEST)/compare.log
+	test "$$(grep -c '^FAIL' $(RELEASE_DEFS_TEST)/compare.log)" = 1
+	echo "release-defs-test: the comparison failed on the changed copy of release 1.3's DEF alone"
 
 # CHECKS
 # Sign-off's early run holds the placed design's constraints and taps to the limits in every mode.
@@ -417,5 +523,6 @@ include eco/xcheck.mk
 include eco/bench.mk
 include eco/pins.mk
 include flow/grade.mk
+include flow/compact.mk
 include tb/Makefile.inc
 include tb/activity.mk

@@ -9,7 +9,8 @@ export PLATFORM = asap7
 # The netlist comes from the project's own synthesis step, so the flow only reads it.
 # GRADE_BUILD is the build folder of the speed grade that make builds.
 GRADE_BUILD ?= $(PROJECT_DIR)/build
-export SYNTH_NETLIST_FILES = $(GRADE_BUILD)/synth/saury_ttd.v
+SYNTH_NETLIST ?= $(GRADE_BUILD)/synth/saury_ttd.v
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/sdc/saury_ttd_flow.sdc
 export ASAP7_USE_VT = RVT LVT
 
@@ -31,6 +32,22 @@ export CORE_AREA = 2.16 2.16 226.8 116.64
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PRE_PDN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export FLOORPLAN_UTILIZATION = 54
+
+# COMPACT OUTLINE
+# Release 2.0 lays the 1.25 GHz grade's netlist out in the same width and 48 steps of depth, not 53: its
+# cells and macros, 14,080 um2 at the floorplan (release 1.6's check_outline), fill 60.5% of that core, the
+# whole step nearest 60%. The macro row, lane slots and south pins stand where they stand in release 1.6;
+# the north edge moves 10.80 um south. The tracking section's three regions are sized together at one
+# density, since sizing the fit and the channelizer first at 0.65 leaves the correlator too little room.
+ifeq ($(OUTLINE),compact)
+export DIE_AREA = 0 0 228.96 108
+export CORE_AREA = 2.16 2.16 226.8 105.84
+export FLOORPLAN_UTILIZATION = 60
+export TRACKING_REGIONS = together
+export RAM_GATES_AT_TAP = u_tracker.u_correlator.*
+export CHANNEL_BLOCKAGES = soft
+endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rc.tcl

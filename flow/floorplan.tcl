@@ -21,6 +21,9 @@ set halo 2.0
 set channel_256x32 7.02
 set channel_64x64 10.26
 set lane_density 0.60
+# Between two lane columns at least 4 um stay free for the beam adder's pair stages, the clock tree's leaf
+# buffers and repair; a lane whose column would leave less goes denser instead.
+set lane_gap 4.0
 set tracking_density 0.65
 
 # Macros are found by the end of their path, since the units sit at different depths of the hierarchy.
@@ -153,7 +156,7 @@ foreach lane {0 1 2 3} {
     place_north $block u_steer_table$lane.u_ram.u_macro [expr {$left + $channel_256x32}] R0 $core_top $halo
 
     # Each column holds its lane's FIFO, delay line, Farrow filter and weight multiplier at the lane
-    # density, but no wider than its slot. The 1.25 GHz grade keeps the lane's reset synchronizer there
+    # density, but no wider than its slot less the free gap. The 1.25 GHz grade keeps the lane's reset synchronizer there
     # too: placed freely in its first layout, all four went 80 um north into the tracking section, and each
     # write-side tree grew to reach them, until the capture flops stood up to 115 ps from their clock's mean
     # arrival against a limit of 5% of 1.6 ns.
@@ -162,7 +165,7 @@ foreach lane {0 1 2 3} {
         set lane_patterns [list u_lane$lane.* u_rx_rst_sync$lane.* - u_lane$lane.u_rx_capture.*]
     }
     set area [unit_area $block $lane_patterns]
-    set width [expr {min($slot, $area / ($band_top - $band_bottom) / $lane_density)}]
+    set width [expr {min($slot - $lane_gap, $area / ($band_top - $band_bottom) / $lane_density)}]
     set column_left [on_sites [expr {$middle - $width / 2.0}]]
     set column_right [on_sites [expr {$middle + $width / 2.0}]]
     make_region $block lane$lane [list [list $column_left $band_bottom $column_right $band_top]] $lane_patterns
@@ -170,6 +173,41 @@ foreach lane {0 1 2 3} {
     # The capture flops sit in the south band right above the lane's pins.
     set capture [list [on_sites [expr {$middle - 10.0}]] $core_bottom [on_sites [expr {$middle + 10.0}]] $band_bottom]
     make_region $block capture$lane [list $capture] [list u_lane$lane.u_rx_capture.*]
+}
+
+# CHANNEL BLOCKAGES
+# With CHANNEL_BLOCKAGES=soft, global placement keeps logic out of the channels between the north band's
+# macros, and flow/global_place.tcl drops the blockages once it is done, so repair and hold buffers may use
+# them. In the compact outline the placer filled the channel east of the beam snapshot with beam adder,
+# control and tracking cells, and their nets over the snapshot, where M6 is the one horizontal layer,
+# left its gcells at the channel's mouth one track over capacity in three layouts.
+if {[info exists ::env(CHANNEL_BLOCKAGES)] && $::env(CHANNEL_BLOCKAGES) eq "soft"} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set macros [lsort -integer -index 0 $macros]
+    set margin [expr {round($halo * $dbu)}]
+    set channels {}
+    foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+        lappend channels [list [lindex $left 2] [expr {max([lindex $left 1], [lindex $right 1])}] [lindex $right 0]]
+    }
+    lappend channels [list [lindex $macros end 2] [lindex $macros end 1] [$core xMax]]
+    set count 0
+    foreach channel $channels {
+        lassign $channel channel_left channel_bottom channel_right
+        set gap [expr {($channel_right - $channel_left) / double($dbu)}]
+        if {$gap > 5.0 && $gap < 12.0} {
+            set blockage [odb::dbBlockage_create $block [expr {$channel_left + $margin}] $channel_bottom \
+                [expr {$channel_right - ($channel_right == [$core xMax] ? 0 : $margin)}] [$core yMax]]
+            $blockage setSoft
+            incr count
+        }
+    }
+    utl::info FLW 906 "floorplan: $count channels between macros blocked for global placement"
 }
 
 # TRACKING GUIDES
@@ -192,21 +230,57 @@ make_region $block beam_output [list [list $beam_left $core_bottom $core_right $
     {u_beam_adder.east_* u_beam_adder.beam_data* u_beam_adder.beam_valid* u_beam_adder.valid_stage*}
 
 set fit_area [unit_area $block {u_tracker.u_fit.*}]
-set fit_top [on_sites [expr {$core_bottom + $fit_area / $tracking_density / $section_width}]]
-make_region $block fit [list [list $section_left $beam_top $core_right $fit_top] \
-    [list $section_left $core_bottom $beam_left $beam_top]] {u_tracker.u_fit.*}
-
 set gap [list $section_left $band_top [expr {$tracking_left - $halo}] $core_top]
 set gap_area [expr {([lindex $gap 2] - [lindex $gap 0]) * $north_band}]
 set channelizer_area [unit_area $block {u_tracker.u_channelizer.*}]
-set channelizer_width [expr {($channelizer_area / $tracking_density - $gap_area) / ($band_top - $fit_top)}]
-set channelizer_right [on_sites [expr {$section_left + $channelizer_width}]]
-make_region $block channelizer [list [list $section_left $fit_top $channelizer_right $band_top] $gap] \
-    {u_tracker.u_channelizer.*}
-
 set correlator_top [expr {$core_top - $regfile_height - $halo}]
-make_region $block correlator [list [list $channelizer_right $fit_top $core_right $correlator_top]] \
-    {u_tracker.u_correlator.*}
+if {[info exists ::env(TRACKING_REGIONS)] && $::env(TRACKING_REGIONS) eq "together"} {
+    # The three regions share the section's room at one density. The fit takes rows from the south and
+    # the correlator a box under the full width of its four RAMs, up to their halos; the channelizer takes
+    # the rest: west of the correlator's RAMs and under the correlator, the free part of the north band,
+    # and the strip under its own two buffers. Sizing the fit and the channelizer first at a fixed density
+    # left the correlator too little room once the section was shallower. Sized by width instead, the
+    # correlator stood under two of its RAMs alone, its tree had one level, and the RAM gates, tapped from
+    # its root, clocked the RAMs 45 to 67 ps after the registers that launch into them. Left free, the
+    # strip under the channelizer's buffers drew the control registers, whose nets then crossed the beam
+    # snapshot on M6, the one horizontal layer over it, and left one gcell over capacity there.
+    set correlator_area [unit_area $block {u_tracker.u_correlator.*}]
+    set cells [expr {$fit_area + $channelizer_area + $correlator_area}]
+    set correlator_left [expr {[[[find_macro $block u_acc_ram0.u_macro] getBBox] xMin] / double($dbu) - $halo}]
+    set buffers_left [expr {[[[find_macro $block u_snapshot4.u_ram.u_macro] getBBox] xMax] / double($dbu) + $halo}]
+    set buffers [list $buffers_left $band_top $correlator_left $correlator_top]
+    set corner [expr {($beam_left - $section_left) * ($beam_top - $core_bottom)}]
+    set strip [expr {($core_right - $buffers_left) * ($correlator_top - $band_top)}]
+    set room [expr {$section_width * ($band_top - $beam_top) + $corner + $gap_area + $strip}]
+    set tracking_density [expr {$cells / $room}]
+    set fit_top [on_sites [expr {$beam_top + ($fit_area / $tracking_density - $corner) / $section_width}]]
+    set correlator_bottom [on_sites [expr {$correlator_top - $correlator_area / $tracking_density \
+        / ($core_right - $correlator_left)}]]
+    if {$correlator_bottom < $fit_top} {
+        utl::error FLW 904 [format "floorplan: the correlator's region would reach into the fit's (%.2f < %.2f um)" \
+            $correlator_bottom $fit_top]
+    }
+    utl::info FLW 905 [format "tracking regions sized together at %.1f%% of %.1f um2 for %.1f um2 of cells" \
+        [expr {100.0 * $tracking_density}] $room $cells]
+    make_region $block fit [list [list $section_left $beam_top $core_right $fit_top] \
+        [list $section_left $core_bottom $beam_left $beam_top]] {u_tracker.u_fit.*}
+    make_region $block channelizer [list [list $section_left $fit_top $correlator_left $band_top] \
+        [list $correlator_left $fit_top $core_right $correlator_bottom] $gap $buffers] {u_tracker.u_channelizer.*}
+    make_region $block correlator [list [list $correlator_left $correlator_bottom $core_right $correlator_top]] \
+        {u_tracker.u_correlator.*}
+} else {
+    set fit_top [on_sites [expr {$core_bottom + $fit_area / $tracking_density / $section_width}]]
+    make_region $block fit [list [list $section_left $beam_top $core_right $fit_top] \
+        [list $section_left $core_bottom $beam_left $beam_top]] {u_tracker.u_fit.*}
+
+    set channelizer_width [expr {($channelizer_area / $tracking_density - $gap_area) / ($band_top - $fit_top)}]
+    set channelizer_right [on_sites [expr {$section_left + $channelizer_width}]]
+    make_region $block channelizer [list [list $section_left $fit_top $channelizer_right $band_top] $gap] \
+        {u_tracker.u_channelizer.*}
+
+    make_region $block correlator [list [list $channelizer_right $fit_top $core_right $correlator_top]] \
+        {u_tracker.u_correlator.*}
+}
 
 # PINS
 source [file join [file dirname [info script]] pins.tcl]

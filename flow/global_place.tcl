@@ -9,5 +9,11 @@ foreach name {fit channelizer correlator} {
     odb::dbRegion_destroy $region
 }
 
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -128,7 +128,7 @@ handoff-periods-test:
 
 # The second stage of every synchronizer at SS with the views' parasitics: the slack that is left to resolve
 # a metastable first stage.
-grade-synchronizers: $(METASTABILITY)
+grade-synchronizers: $(METASTABILITY) $(VIEWS)/$(TOP)_slow.spef
 	mkdir -p $(CHECKS_DIR)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack CHECK_CORNER=slow \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
@@ -141,7 +141,8 @@ grade-synchronizers: $(METASTABILITY)
 
 # Three bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left;
 # the MTBF without the falling-edge flops' characterization; and release 1.3's layout at 1.125 GHz, whose
-# RVT synchronizers miss the block's target. Each must fail, for that reason.
+# RVT synchronizers miss the block's target. Each must fail, for that reason. The last builds release 1.3's
+# layout and views where they are missing, through grade-synchronizers' own prerequisites.
 grade-synchronizers-test: $(METASTABILITY)
 	mkdir -p $(CHECKS_DIR)/tests
 	if CORE_CLK_PERIOD=150 $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack_bad \

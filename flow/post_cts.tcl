@@ -46,6 +46,7 @@ foreach entry $::ram_gates {
 
     set tap $parent
     set best_distance inf
+    set tap_buffer NULL
     foreach leaf [tree_leaves $parent] {
         set driver [$leaf getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -56,9 +57,31 @@ foreach entry $::ram_gates {
         if {$distance < $best_distance} {
             set tap [[[$driver getInst] findITerm A] getNet]
             set best_distance $distance
+            set tap_buffer [$driver getInst]
         }
     }
     [$gate findITerm CLK] connect $tap
+
+    # A gate that matches RAM_GATES_AT_TAP stands beside the leaf buffer whose input it takes, and drives
+    # the wire to its pin. In the compact outline the correlator's registers fit under one level of its
+    # tree, whose root net then reached the gates beside the pins 30 to 50 um away, and the RAMs were
+    # clocked 35 to 54 ps after the registers that launch into them. The lanes' RAMs, whose pins stand
+    # higher over their leaves, came 30 to 55 ps late the other way, so they keep their gates at the pins.
+    set at_tap 0
+    if {[info exists ::env(RAM_GATES_AT_TAP)]} {
+        foreach pattern $::env(RAM_GATES_AT_TAP) {
+            if {[string match $pattern $gate_name]} {
+                set at_tap 1
+            }
+        }
+    }
+    if {$at_tap && $tap_buffer ne "NULL"} {
+        lassign [$tap_buffer getLocation] x y
+        $gate setLocation [expr {$x + [[$tap_buffer getMaster] getWidth]}] $y
+        $gate setPlacementStatus PLACED
+        utl::info FLW 945 "clock tree: $gate_name tapped from [$tap getName] beside [$tap_buffer getName]"
+        continue
+    }
 
     # The pins face west or east, and the halo keeps rows one halo away from the macro.
     set macro [$pin getInst]

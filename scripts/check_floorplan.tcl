@@ -32,8 +32,8 @@ proc microns {value} {
 }
 
 # UTILIZATION
-# At the floorplan (CHECK_STAGE floorplan) the synthesized cells and the macros fill 54% of the core, which
-# is about twice as wide as deep.
+# At the floorplan (CHECK_STAGE floorplan) the synthesized cells and the macros fill FLOORPLAN_UTILIZATION
+# percent of the core (54, or 60 in the compact outline), which is about twice as wide as deep.
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -44,8 +44,9 @@ if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
     puts [format "utilization at floorplan: %.2f%% of a %.2f x %.2f um core" $utilization \
         [microns [$core dx]] [microns [$core dy]]]
     # One step of 2.16 um in the width moves the utilization by about one point.
-    if {abs($utilization - 54.0) > 0.5} {
-        fail [format "utilization %.2f%% is not within half a point of 54%%" $utilization]
+    set target [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? double($::env(FLOORPLAN_UTILIZATION)) : 54.0}]
+    if {abs($utilization - $target) > 0.5} {
+        fail [format "utilization %.2f%% is not within half a point of %.0f%%" $utilization $target]
     }
     if {abs(double([$core dx]) / [$core dy] - 2.0) > 0.2} {
         fail "the core is not about twice as wide as deep"

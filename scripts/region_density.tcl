@@ -1,9 +1,12 @@
 # Density of each region of the floorplan and of the tracking section, and the routing congestion of the
-# global route, for the placed or routed database CHECK_DB. A region over DENSITY_LIMIT fails.
+# global route, for the placed or routed database CHECK_DB. A region over DENSITY_LIMIT fails, and the
+# tracking section over TRACKING_LIMIT (DENSITY_LIMIT unless given). Without GRT_LOG the report is of a
+# placement that has no global route yet, and says so.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set limit [expr {[info exists ::env(DENSITY_LIMIT)] ? $::env(DENSITY_LIMIT) : 0.85}]
+set tracking_limit [expr {[info exists ::env(TRACKING_LIMIT)] ? $::env(TRACKING_LIMIT) : $limit}]
 
 # ZONES
 # Each region of the floorplan, and the tracking section east of the last lane column, below the macros.
@@ -49,29 +52,36 @@ foreach zone $zones {
     }
     set area [expr {($right - $left) * ($top - $bottom) / $dbu / $dbu}]
     set density [expr {$used / $area}]
-    set verdict [expr {$density > $limit ? "FAIL" : "ok"}]
+    set bar [expr {$name eq "tracking" ? $tracking_limit : $limit}]
+    set verdict [expr {$density > $bar ? "FAIL" : "ok"}]
     puts [format "%-12s %9.1f %9.1f %7.1f%% %s" $name $area $used [expr {100.0 * $density}] $verdict]
-    if {$density > $limit} {
+    if {$density > $bar} {
         incr faults
     }
 }
+puts [format "bars: %.0f%% for each region, %.0f%% for the tracking section" [expr {100.0 * $limit}] \
+    [expr {100.0 * $tracking_limit}]]
 
 # CONGESTION
 # The global route's own table of resources and use by layer, copied from its log.
-set log [open $::env(GRT_LOG)]
-set lines [split [read $log] \n]
-close $log
-set start [lsearch -regexp $lines {Layer\s+Resource\s+Demand}]
-if {$start < 0} {
-    puts "FAIL: no congestion table in $::env(GRT_LOG)"
-    exit 1
-}
-foreach line [lrange $lines [expr {$start - 1}] [expr {$start + 12}]] {
-    puts $line
+if {![info exists ::env(GRT_LOG)] || $::env(GRT_LOG) eq ""} {
+    puts "congestion: none in this report, which is of a placement before global route"
+} else {
+    set log [open $::env(GRT_LOG)]
+    set lines [split [read $log] \n]
+    close $log
+    set start [lsearch -regexp $lines {Layer\s+Resource\s+Demand}]
+    if {$start < 0} {
+        puts "FAIL: no congestion table in $::env(GRT_LOG)"
+        exit 1
+    }
+    foreach line [lrange $lines [expr {$start - 1}] [expr {$start + 12}]] {
+        puts $line
+    }
 }
 
 if {$faults} {
-    puts "REGION DENSITY FAIL: $faults zones over [expr {100.0 * $limit}]%"
+    puts "REGION DENSITY FAIL: $faults zones over their bars"
     exit 1
 }
-puts "REGION DENSITY PASS: every zone at most [expr {100.0 * $limit}]%"
+puts "REGION DENSITY PASS: every zone within its bar"

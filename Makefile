@@ -347,8 +347,8 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # would hide it. The layouts and checks come first; the runs then go side by side, SIGNOFF_JOBS at a time
 # with SIGNOFF_CORES each, settings that no stamp holds. Last, the final DEFs of releases 1.3, 1.4 and 1.6
 # are compared by hash with those of runs r28, r34 and r39.
-SIGNOFF_JOBS ?= 2
-SIGNOFF_CORES ?= 7
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_RUNS := signoff-release-1.3 signoff-release-1.4 signoff-base-1250 signoff-base-1125 signoff-compact-1250 \
     signoff-compact-1125
@@ -410,7 +410,7 @@ endef
 release-defs:
 	@$(call compare_defs,$(RELEASE_DEFS))
 
-# A copy of release 1.3's final DEF with one via moved by one database unit must fail, alone of the three.
+# A copy of release 1.3's final DEF with one point of one wire moved must fail, and alone of the three.
 RELEASE_DEFS_TEST := build/release/tests
 release-defs-test:
 	rm -rf $(RELEASE_DEFS_TEST) && mkdir -p $(RELEASE_DEFS_TEST)

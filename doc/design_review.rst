@@ -815,3 +815,89 @@ pending rows did not cover it. The findings are rows B1 to B5.
        reset). The script prints the block's total against 1,000 years.
      - ``make grade-synchronizers`` at each rate; its bad inputs, release
        1.3's layout among them
+
+Release 2.0: a compact derivative
+---------------------------------
+
+The plan for release 2.0 (specification, section Release 2.0) was reviewed
+by reading and arithmetic, with the requirements, the whole plan, the locked
+limits and the built design of release 1.6. These held: the macro row of
+207.28 um; the outline and die arithmetic; the standard-cell area outside
+macros, halos and capture strips (about 18,400 um2 falling to 16,000 um2,
+so 61% rising to 70% on average); the pin counts (94 south, 60 north) and
+that no groups overlap; the lane columns at 0.60 stay inside their slots;
+the capture strips and rx trees carry over, and so does the lane capture
+skew; the beam output guide keeps its local geometry; the M7 straps still
+cross every macro; an IR drop of about 0.96%; the period goals and the
+explicit 1.125 GHz periods; ``[frozen]`` ports and pin order against release
+1.6 can pass with the pins' shapes and the outline left out; both names
+include the locked limits; the spare count follows the cluster grid and no
+script holds 1,152. The findings are rows C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tracking macros stand flush with the east core edge. At a core
+       of 211.68 um they start at 117.504 um, 6.39 um east of lane 3's
+       steering table (which ends at 111.112 um, where the base has
+       19.35 um). The spare script and report count every gap of 5 to 12 um
+       as a channel, find nine, and the place stage stops. The north band's
+       logic strip between halos would also shrink from 4.4 um to 2.38 um.
+     - high
+     - The width stays the base's 224.64 um core and the saving comes from
+       the depth alone: 48 steps, a core of 224.64 x 103.68 um and a die of
+       228.96 x 108.00 um. The macro row, its channels, the lane slots and
+       all 94 south pins stand where they stand in release 1.6.
+     - the derivative's place stage (eight channels, run r51); ``make
+       compact-handoff-compare`` (south pins equal, and a copy with a south
+       pin moved fails)
+   * - C2
+     - The tracking section, not the die's average, sets the density. The
+       region report measured its zone at 64% in run r17. At the plan's
+       first outline of 211.68 x 110.16 um it comes to about 77% to 86%
+       with release 1.6's cells, over the report's 85%. Sized fit and
+       channelizer first at 0.65, with the correlator from what is left,
+       the correlator's box gets about 268 um2 for about 562 um2 of cells.
+     - high
+     - The width is kept (C1), so the section loses 15% of its depth like
+       the lanes. Its bar is 80% at global placement, a stated target. The
+       fit, channelizer and correlator regions are sized together at one
+       density from the room that the section has. The lane columns keep
+       0.60 and at least 4 um between them. Where 48 steps cannot be met,
+       the core takes 49 and the 60% is a listed miss.
+     - ``make compact-placement-density`` (tracking 69.5% at global
+       placement, and the same report fails at a bar of 70%); the global
+       route without overflow (run r51)
+   * - C3
+     - ``THREADS`` is in the content stamps of the floorplan, place, route
+       and ECO stages and becomes the flow's core count. ``make signoff
+       THREADS=4``, to run sign-offs side by side, lays releases 1.3 and 1.6
+       out again, and release 1.4's change then runs on a new database, as
+       in run r40. The record check's 2% tolerance still passes, so the
+       byte-for-byte claim fails unseen.
+     - medium
+     - ``make signoff`` stops unless ``THREADS`` is 8, builds every layout
+       and its checks first, and then runs the six sign-offs side by side
+       under ``SIGNOFF_JOBS`` and ``SIGNOFF_CORES``, which no stamp holds.
+       After them, ``make release-defs`` compares the final DEFs of
+       releases 1.3, 1.4 and 1.6 by hash with those of runs r28, r34 and
+       r39. No check writes into another layout's build folder.
+     - ``make release-defs`` and ``release-defs-test`` (a copy of release
+       1.3's DEF with one point of one wire moved fails) in the release run
+   * - C4
+     - The power goals of the plan (72.4 and 68.1 mW) are at or below the
+       base's own figures (72.4005 and 68.058 mW in the record). A goal of
+       72.4 fails the base's own layout, and at 1.125 GHz the margin is
+       0.04 mW, where two layouts of one netlist differed by 0.08 mW.
+     - medium
+     - The goals are the base's figure and 1% (73.1 and 68.7 mW), the 1%
+       being the spread between layouts of one netlist. The README gives
+       the difference from the base.
+     - the goals in both of the derivative's sign-offs (runs r52, r53)

@@ -69,6 +69,32 @@ if {[info exists ::env(SLVT_ECO_MARGIN)]} {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# PORT BUFFERS
+# Every input port drives buffers, delay cells or inverters alone. Power recovery after the global route
+# can take a port's buffers off: in the compact outline it left scan_in[8] on a synchronizer's scan input,
+# which sign-off fails. Such a port gets a buffer of its own beside it, ahead of the hold repair.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        lassign [$bterm getFirstPinLocation] found x y
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+        utl::info FLW 993 "ECO: [$bterm getName] drove logic directly and gets a buffer"
+        incr port_buffers
+    }
+}
+utl::info FLW 994 "ECO: $port_buffers input ports buffered"
 # Only the 1.25 GHz grade sets the margin: paths that the repair left short get SLVT cells ahead of the hold
 # repair.
 if {[info exists ::env(SLVT_ECO_MARGIN)]} {

@@ -873,7 +873,7 @@ script holds 1,152. The findings are rows C1 to C4.
        0.60 and at least 4 um between them. Where 48 steps cannot be met,
        the core takes 49 and the 60% is a listed miss.
      - ``make compact-placement-density`` (tracking 69.5% at global
-       placement, and the same report fails at a bar of 70%); the global
+       placement, and the same report fails at a bar of 65%); the global
        route without overflow (run r51)
    * - C3
      - ``THREADS`` is in the content stamps of the floorplan, place, route

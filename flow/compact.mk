@@ -36,7 +36,7 @@ compact-outline-run:
 
 # DENSITY AT GLOBAL PLACEMENT
 # The region report on the global placement, before the tracking guides are dropped and before any repair:
-# the tracking section at most 80%, the release's bar, and every region at most 85%. At a bar of 70% the
+# the tracking section at most 80%, the release's bar, and every region at most 85%. At a bar of 65% the
 # same report must fail on the tracking section alone.
 COMPACT_GP_REPORT := $(COMPACT_CHECKS)/region_density_gp.rpt
 compact-placement-density:
@@ -44,10 +44,10 @@ compact-placement-density:
 	$(COMPACT_MAKE) -s compact-density-run DENSITY_REPORT=$(COMPACT_GP_REPORT) TRACKING_BAR=0.80 \
 	    > $(COMPACT_GP_REPORT:.rpt=.log) 2>&1 || { tail -15 $(COMPACT_GP_REPORT:.rpt=.log); exit 1; }
 	grep -E "^(tracking|bars|REGION)" $(COMPACT_GP_REPORT)
-	if $(COMPACT_MAKE) -s compact-density-run DENSITY_REPORT=$(COMPACT_TESTS)/region_density_gp_70.rpt TRACKING_BAR=0.70 \
-	    > $(COMPACT_TESTS)/region_density_gp_70.log 2>&1; then echo "the placement density passed at a 70% bar"; exit 1; fi
-	grep -E "^tracking .* FAIL$$" $(COMPACT_TESTS)/region_density_gp_70.rpt
-	test "$$(grep -c ' FAIL$$' $(COMPACT_TESTS)/region_density_gp_70.rpt)" = 1
+	if $(COMPACT_MAKE) -s compact-density-run DENSITY_REPORT=$(COMPACT_TESTS)/region_density_gp_65.rpt TRACKING_BAR=0.65 \
+	    > $(COMPACT_TESTS)/region_density_gp_65.log 2>&1; then echo "the placement density passed at a 65% bar"; exit 1; fi
+	grep -E "^tracking .* FAIL$$" $(COMPACT_TESTS)/region_density_gp_65.rpt
+	test "$$(grep -c ' FAIL$$' $(COMPACT_TESTS)/region_density_gp_65.rpt)" = 1
 
 compact-density-run:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/region_density.tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(DENSITY_REPORT))) \

@@ -58,6 +58,46 @@ saury_ttd-1250_at_1125,setup_slack_ns,0.078705
 saury_ttd-1250_at_1125,synth_cells,65799
 saury_ttd-1250_at_1125,timed_endpoints,54843
 saury_ttd-1250_at_1125,wire_length_um,432093
+saury_ttd-compact,bench_beam_rate_pct,100
+saury_ttd-compact,bench_cycles,61694
+saury_ttd-compact,bench_lane_tracked_checks,12
+saury_ttd-compact,bench_latency_cycles,19
+saury_ttd-compact,bench_traffic_end_ns,32572
+saury_ttd-compact,bench_traffic_start_ns,1141
+saury_ttd-compact,bench_update_interval_cycles,4096
+saury_ttd-compact,cell_area_um2,11218.9
+saury_ttd-compact,core_area_um2,23290.7
+saury_ttd-compact,die_area_um2,24727.7
+saury_ttd-compact,excepted_endpoints,1062
+saury_ttd-compact,exceptions,18
+saury_ttd-compact,hold_slack_ns,0.008937
+saury_ttd-compact,max_delays_ns,16.4
+saury_ttd-compact,period_ns,0.8
+saury_ttd-compact,power_mw,72.7612
+saury_ttd-compact,setup_slack_ns,0.023589
+saury_ttd-compact,synth_cells,65799
+saury_ttd-compact,timed_endpoints,54843
+saury_ttd-compact,wire_length_um,396265
+saury_ttd-compact_at_1125,bench_beam_rate_pct,100
+saury_ttd-compact_at_1125,bench_cycles,61619
+saury_ttd-compact_at_1125,bench_lane_tracked_checks,12
+saury_ttd-compact_at_1125,bench_latency_cycles,19
+saury_ttd-compact_at_1125,bench_traffic_end_ns,36194
+saury_ttd-compact_at_1125,bench_traffic_start_ns,1241
+saury_ttd-compact_at_1125,bench_update_interval_cycles,4096
+saury_ttd-compact_at_1125,cell_area_um2,11218.9
+saury_ttd-compact_at_1125,core_area_um2,23290.7
+saury_ttd-compact_at_1125,die_area_um2,24727.7
+saury_ttd-compact_at_1125,excepted_endpoints,1062
+saury_ttd-compact_at_1125,exceptions,18
+saury_ttd-compact_at_1125,hold_slack_ns,0.008937
+saury_ttd-compact_at_1125,max_delays_ns,16.6667
+saury_ttd-compact_at_1125,period_ns,0.888889
+saury_ttd-compact_at_1125,power_mw,68.3786
+saury_ttd-compact_at_1125,setup_slack_ns,0.074479
+saury_ttd-compact_at_1125,synth_cells,65799
+saury_ttd-compact_at_1125,timed_endpoints,54843
+saury_ttd-compact_at_1125,wire_length_um,396265
 saury_ttd-lane_tracked,bench_beam_rate_pct,100
 saury_ttd-lane_tracked,bench_cycles,61619
 saury_ttd-lane_tracked,bench_lane_tracked_checks,12

@@ -13,6 +13,11 @@ GRADE_RESULTS := $(GRADE_DIR)/pnr/results/asap7/$(TOP)_1250/eco
 GRADE_VIEWS := $(GRADE_DIR)/backend/views
 GRADE_CHECKS := $(GRADE_DIR)/backend/checks
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250 THREADS=$(THREADS)
+# The SPICE characterization's summaries, set here because the synchronizer rules below name them as
+# prerequisites, which make expands as it reads each rule.
+METASTABILITY_DIR := build/metastability
+METASTABILITY := $(METASTABILITY_DIR)/rising/summary.txt $(METASTABILITY_DIR)/falling/summary.txt
+MTBF_RECOVERY :=
 GRADE_ENV := CORE_CLK_PERIOD=$(call grade_period,core_clk,1250) RX_CLK_PERIOD=$(call grade_period,rx_clk,1250) \
     RING_CLK_PERIOD=$(call grade_period,ring_clk,1250)
 rate_periods = $(foreach clock,core_clk rx_clk ring_clk,$(call grade_period,$(clock),$(1)))
@@ -162,9 +167,6 @@ grade-synchronizers-test: $(METASTABILITY)
 
 # METASTABILITY
 # Tau and T0 of the synchronizers' scan flops at SS in SPICE, in RVT and LVT, four runs at once.
-METASTABILITY_DIR := build/metastability
-METASTABILITY := $(METASTABILITY_DIR)/rising/summary.txt $(METASTABILITY_DIR)/falling/summary.txt
-MTBF_RECOVERY :=
 metastability: $(METASTABILITY)
 $(METASTABILITY_DIR)/rising/summary.txt: scripts/metastability.py
 	mkdir -p $(METASTABILITY_DIR)

@@ -526,3 +526,7 @@ include flow/grade.mk
 include flow/compact.mk
 include tb/Makefile.inc
 include tb/activity.mk
+
+# Each sign-off reads its synthesized netlist. Release 1.4's is the patched RTL's own synthesis, which no
+# check of signoff-layouts needs, so it is named here, below eco/eco.mk, which sets its path.
+signoff-layouts signoff-release-1.4: $(CHANGE_NETLIST) $(CHANGE_DESIGN)

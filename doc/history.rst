@@ -6,9 +6,50 @@ first: what changed in it, and how it was built and signed off. The current
 release is described in the README and in *Saury-TTD specification*.
 
 SS is 0.63 V and 100 C, and FF is the fast corner. The core is 224.64 x
-114.48 um. The macros' views are typical-only, so power, static drop and the
+114.48 um (103.68 um deep in release 2.0). The macros' views are typical-only, so power, static drop and the
 timing of paths through the macros are estimates. The figures of releases
 1.0 to 1.2 are in their run records.
+
+Release 2.0
+-----------
+
+Release 2.0 is a compact derivative: release 1.6's synthesized netlist laid
+out again by the same scripts in a die of 228.96 x 108.00 um, 10.80 um
+shallower than release 1.6's and 9.1% smaller, signed off at 1.25 GHz
+(``saury_ttd-compact``) and at 1.125 GHz (``saury_ttd-compact_at_1125``). It is
+not a drop-in: the outline and the north pins move, and the south edge is
+release 1.6's pin for pin. Release 1.6 stays the drop-in product, and the
+final DEFs of releases 1.3, 1.4 and 1.6 rebuild byte for byte. *Saury-TTD
+specification*, section Release 2.0, gives the reason and the figures.
+
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``OUTLINE=compact`` selects the derivative's outline and settings, with its
+  own build folder (build/compact) and database names, apart from ``GRADE``
+  and ``RATE``; it takes the netlist of build/grade1250/synth as it is.
+- The floorplan script sizes the fit, channelizer and correlator regions
+  together at one density from the tracking section's room, keeps at least
+  4 um between lane columns, and can put soft blockages over the north
+  band's channels for global placement; the clock tree stage can place the
+  correlator's RAM gates beside their tap.
+- The ECO stage puts a buffer beside an input port that drives logic
+  directly, ahead of the hold repair (``scan_in[8]`` in the derivative).
+- New checks: the floorplan check's target from the layout's utilization
+  setting, the region report at global placement, a congestion map after
+  global route, the abstract compared with release 1.6's outside the
+  outline (``scripts/lef_compare.py --outline``), and the hashes of the
+  recorded final DEFs after ``make signoff``.
+- ``make signoff`` lays everything out at ``THREADS=8`` first and then runs
+  six sign-offs, three at a time. ``make grade-checks`` now declares release
+  1.3's layout and views, which its MTBF bad input reads, and the SPICE
+  summaries, which a fresh build had lacked.
+- The design review has rows C1 to C4.
+
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+@SIGNOFF@
 
 Release 1.6
 -----------

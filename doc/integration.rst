@@ -10,6 +10,11 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
+Release 2.0 is a compact derivative of release 1.6 in a die 10.80 um
+shallower (section Release 2.0 below). It is placed as a new abstract: its
+south edge is release 1.6's pin for pin, its north pins move with the edge.
+Release 1.6 stays the drop-in product.
+
 Release 1.6 makes the base layers of release 1.5 the one base of the block
 at both clock rates, and new designs at either rate take them (section
 Release 1.6 below). The views of each rate come from the same layout.
@@ -396,6 +401,62 @@ parts with RVT synchronizers from those with LVT ones.
 The base is SIGNOFF PASS at both rates (runs r42 and r43), also with the
 release bars (runs r45 and r46). The top-level owner has not yet accepted its
 views.
+
+Release 2.0
+-----------
+
+Release 2.0 is a compact derivative of release 1.6: the same synthesized
+netlist, function and LVT synchronizers, laid out again in a die of
+228.96 x 108.00 um (24,727.7 um2, 9.1% less than 228.96 x 118.80 um). It is
+placed as a new abstract, not as a drop-in for releases 1.3 to 1.6, which
+keep their outline and stay the drop-in product.
+
+- **Outline.** The width is release 1.6's, and the die is 10.80 um
+  shallower. The core is 224.64 x 103.68 um at an offset of 2.16 um.
+- **South edge.** The 94 south pins (converter lanes, beam output, modem
+  side) are release 1.6's pin for pin: the same names, places, layer and
+  shapes, so the converters and the modem route stay where they are.
+- **North edge.** The 60 north pins (ring, ``core_clk``, control and scan)
+  keep their order, layer, shapes and their places along the edge, and move
+  10.80 um south with it.
+- **Pin order and ports.** ``saury_ttd_pin_order.txt`` is release 1.6's. The
+  ports and the interface are unchanged (*Saury-TTD interface*); ``ID``
+  reads 0x5A77_0101, the function level.
+
+``make compact-checks`` writes ``build/handoff/saury_ttd_2_0/``, laid out as
+release 1.6's folder: the GDS without date stamps, the LEF, the netlist, the
+SPEF at SS and FF, the pin order and the lane capture skew report once, and
+``rate_1250/`` and ``rate_1125/`` with the models of each mode and corner and
+both SDCs. ``make compact-handoff-compare`` compares the LEF and the pin order
+with release 1.6's, listing the outline, the obstructions, the supply straps
+and the north pins' places as the differences, and ``make compact-acceptance``
+runs our trial of the owner's flow on each rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the typical corner (sign-off)
+     - 1.25 GHz
+     - 1.125 GHz
+   * - power on the workload
+     - 72.76 mW (release 1.6: 72.40 mW)
+     - 68.38 mW (release 1.6: 68.06 mW)
+   * - static IR drop at the M7 pins, worse rail
+     - @IR1250@
+     - @IR1125@
+   * - share of the 2% drop left to the top
+     - @TOP1250@
+     - @TOP1125@
+
+The power figures are from runs r52 and r53 and were repeated within the
+record's 2% by the release runs; the drop is from the release runs r55 and
+r56.
+
+As for release 1.6, ``ID`` does not tell the derivative's parts from release
+1.6's, since both hold the same function. We ask the top-level owner to raise
+the chip's own revision identifier with the derivative, so that test and
+software can tell the compact parts apart.
 
 The 1.25 GHz grade
 ------------------

@@ -2066,6 +2066,181 @@ run on the base, since its function is release 1.4's RTL, which those runs
 cover. The four-state run covers the RTL and the synthesized netlist, not
 the routed one. The reset synchronizers' recovery has no MTBF, as above.
 
+Release 2.0: a compact derivative
+---------------------------------
+
+Release 2.0 lays release 1.6's synthesized netlist out again in a smaller
+outline: the same function (release 1.4's, ``ID`` 0x5A77_0101), the same
+files from synthesis, every synchronizer register LVT, in a core of the same
+width and 10.80 um less depth. The die is 228.96 x 108.00 um, 24,727.7 um2,
+9.1% less than release 1.6's 27,200 um2. It is signed off at 1.25 GHz and at
+1.125 GHz. It is not a drop-in: the outline and the north pins move, while the
+south edge is release 1.6's pin for pin. Release 1.6 stays the drop-in product
+and rebuilds byte for byte, as do releases 1.3 and 1.4.
+
+**Reason.** The block stands four times on the receive ASIC, and release
+1.6's core is mostly air: 54% at the floorplan and 61% routed with the macros
+counted, with open rows between the lane columns and in the tracking section.
+A cost-reduced terminal wants the same function in less area.
+
+**The outline from the netlist.** Release 1.6's synthesized cells and macros
+fill 14,080 um2 at the floorplan (54.75% of its 224.64 x 114.48 um core, from
+the floorplan check on the base). The whole depth step of 2.16 um nearest 60%
+of that is 48 steps: a core of 224.64 x 103.68 um gives 60.45%, where 47
+steps give 61.7% and 49 steps 59.2%. The floorplan check holds the derivative
+to 60% within half a point and to its aspect, and fails on the base's
+floorplan for its 54.75% (``make compact-floorplan-test``).
+
+**Why the width stays.** The macro row (four lane slots of 27.74 um, then the
+tracking section's macros and channels) and the south pin groups follow the
+data flow. A narrower core would take all of its width from the tracking
+section, the densest part, and at a 211.68 um core it would open a 6.39 um
+gap between lane 3's steering table and the beam snapshot, which the spare
+and channel scripts count as a channel. With the width kept, the macro row,
+its channels and halos, the lane slots and every one of the 94 south pins
+stand where they stand in release 1.6. The north edge and its 60 pins move
+10.80 um south with the edge, each group keeping its place along it. All of
+these come from the same query-based scripts; ``OUTLINE=compact`` sets the die
+and core and the settings below, and no coordinate of the base is a constant
+in them.
+
+**Regions and densities.** Below the macro row every lane slot and the
+tracking section lose 10.80 of their 72.48 um of depth.
+
+- The fit, channelizer and correlator regions are sized together from the
+  room that the tracking section has, at one density: 5,445.9 um2 of cells
+  in 8,562.9 um2 (63.6%), the fit 4,258.0 um2, the channelizer 3,184.5 um2
+  and the correlator 1,120.4 um2 (52.74 x 21.25 um). The correlator's box
+  stands under its four RAMs, from the west halo of the first accumulator
+  RAM, and the channelizer takes the rest, the gap and the strip under the
+  partial-sum and bin RAMs. Sized one after the other, at 0.65 for the fit
+  and the channelizer, the correlator would get what is left, which at this
+  depth is too little.
+- The lane regions keep their density of 0.60 as long as 4 um stay free
+  between columns for the beam adder's pair stages, the clock tree's leaf
+  buffers and repair. At this depth the gap binds: each lane region is
+  23.76 x 59.52 um in its 27.74 um slot, and its density rises instead.
+- The spare clusters follow the same grid and reach rules, so their count
+  follows the grid: 992 cells in 66 clusters, 1.28% of the standard-cell
+  area.
+
+At global placement the region report gives the tracking section 69.5%
+against its bar of 80%, and every lane about 68% against 85% (``make
+compact-placement-density``, which also fails at a 65% bar for the tracking
+section alone).
+
+**What the congestion map and the paths showed.** Each idea was judged at
+placement and global route before any detailed routing (runs r47 to r51).
+
+- r47: with the correlator's box sized from the width left to it (26.84 um
+  wide), global route overflowed by one M6 track at (137.94, 70.68) um, over
+  the beam snapshot. The correlator's tree was one level deep, so the clock
+  tree tapped its accumulator RAMs' gates from the root, and the RAMs came
+  45 to 67 ps late: ``core_clk`` skew was 84.4 ps at SS, over 80 ps.
+- r48: the correlator's box under its RAMs took the skew to 66.8 ps, but the
+  gates were still tapped from the root, and M6 still overflowed at
+  (137.94, 68.97) um: the register block's cells had moved from (89, 46) um in
+  the base to (138, 69) um, into the strip under the partial-sum and bin
+  RAMs.
+- r49: the strip given to the channelizer moved the overflow to
+  (137.94, 74.10) um, where the beam adder, register block and tracking
+  control cells filled the channel east of the fourth snapshot RAM.
+- r50: soft blockages over the eight channels of the north band during
+  global placement, lifted before detailed placement, kept the channels
+  clear, and every RAM gate was placed beside its tap's leaf buffer: no
+  overflow (0.3% of the die over 100%), +14.5 ps setup and +9.3 ps hold
+  after routing, but with every RAM gate at its tap the clock report's
+  margin at the lanes' snapshot RAMs fell to -57 ps.
+- r51: the gates beside their tap for the correlator's RAMs alone: no
+  overflow (tightest area 115%, 0.2% of the die over 100%), +19.5 ps setup
+  placed and routed at SS, +9.1 ps hold at FF, no SLVT cell. The ECO stage's
+  power recovery had then left ``scan_in[8]`` driving a synchronizer's scan
+  input directly, so the ECO stage now puts a buffer beside any input port
+  that drives logic, ahead of the hold repair (releases 1.3 and 1.6 have no
+  such port and do not change).
+
+The congestion map after global route (``make compact-congestion``) has its
+worst layer M3 at 94% and no gcell over 100%.
+
+**Figures at both rates.** Sign-off figures are from runs r52 and r53
+(``signoff --record``, commit 06bc863) and the release runs r54 to r56 (commit
+ca6c4f4); the project's own reports are from ``make compact-checks`` in run
+r54. The base's are from runs r42, r43 and ``make grade-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - base, 1.25 GHz
+     - derivative, 1.25 GHz
+     - base, 1.125 GHz
+     - derivative, 1.125 GHz
+   * - die area
+     - 27,200 um2
+     - 24,727.7 um2
+     - 27,200 um2
+     - 24,727.7 um2
+   * - setup at SS, hold at FF
+     - +7.5, +9.8 ps
+     - +23.6, +8.9 ps
+     - +78.7, +9.8 ps
+     - +74.5, +8.9 ps
+   * - power on the workload (typical corner)
+     - 72.40 mW
+     - 72.76 mW (goal 73.1)
+     - 68.06 mW
+     - 68.38 mW (goal 68.7)
+   * - static IR drop, worse rail
+     - 0.87%
+     - @IR1250@
+     - 0.79%
+     - @IR1125@
+   * - wire length
+     - 432,093 um
+     - 396,265 um
+     - 432,093 um
+     - 396,265 um
+   * - placed cell area
+     - 11,170.8 um2
+     - 11,218.9 um2
+     - 11,170.8 um2
+     - 11,218.9 um2
+   * - latency, throughput, update interval (bench)
+     - 19, 100%, 4,096
+     - 19, 100%, 4,096
+     - 19, 100%, 4,096
+     - 19, 100%, 4,096
+
+The derivative's own reports, which do not depend on the period: ``core_clk`` insertion
+272.4 ps and skew 64.3 ps at SS with the SRAM clock pins and the 114 spare
+flops counted (registers alone 253.4 ps and 45.3 ps; the base 260.9 and 56.7
+ps), lane capture skew at most 2.7 ps at SS and 1.9 ps at FF (the base 2.9
+and 2.5 ps), no SLVT cell among 72,558 placed cells (the base 10 of 72,376),
+992 spares free with every logic cell within 16.96 um of a complete cluster
+(the base 1,152 and 16.70 um), the shift through all 16 chains, and the
+routed netlist proved equal to the patched RTL. The region report on the
+routed layout gives the lanes 70.1% to 70.8% and the tracking section 72.0%
+of 7,134.4 um2 (the base 68.5% to 69.1% and 65.5% of 8,501.0 um2), and the
+placed design fills 68% of the core with the macros counted (the base 62%).
+The synchronizers' least slack to resolve at SS is 606.1 ps at 1.25 GHz and
+695.0 ps at 1.125 GHz, which gives the block an MTBF of 2.3e7 years and
+4.5e10 years against 1,000 years (the base 6.0e7 and 1.1e11 years); the
+least for one synchronizer is 4.2e7 years (a stream synchronizer) at
+1.25 GHz. Every figure of this paragraph is from ``make compact-checks`` in
+run r54; the clock, skew, spare and density figures equal run r51's.
+
+**What was not run.** The four-state run was not repeated on the derivative:
+it covers the RTL and the synthesized netlist, which are the base's. The
+comparison at the pins and the pin trace were not run, since the function is
+release 1.4's and the routed netlist is proved equal to the patched RTL. The
+congestion map counts each layer's raw tracks, without the routing reserve
+or the blockages, so its percentages are a guide to where, not a bar. The
+snapshot RAMs are clocked 31 to 51 ps after the earliest register that
+launches into them (the steering tables 10 to 20 ps), which the sign-off's
+hold timing covers, but which leaves the first snapshot RAM with the least
+margin of the clock report.
+
 Targets and how they are measured
 ---------------------------------
 
@@ -2146,6 +2321,18 @@ Targets and how they are measured
        at the wrong rate fails), ``make grade-checks`` at both rates
        (``scripts/mtbf.py``, ``scripts/sdc_periods.py``), ``make
        grade-acceptance`` on each rate's views
+   * - release 2.0: release 1.6's netlist in a die of 228.96 x 108.00 um
+       (at most 24,800 um2, 60% at the floorplan within half a point),
+       release 1.6's south pins, pin order and ports, the tracking section
+       at most 80% at global placement, signed off at 1.25 GHz and at
+       1.125 GHz with at most 73.1 mW and 68.7 mW, and every target above
+       met at each rate
+     - ``signoff`` with ``signoff/saury_ttd_compact.toml`` and
+       ``signoff/saury_ttd_compact_at_1125.toml`` (goals on the periods, die
+       and power, frozen ports and pin order), ``make compact-checks``
+       (floorplan, placement density, layout reports, scan, equivalence,
+       MTBF at both rates, abstract against release 1.6's), ``make
+       compact-acceptance``
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 

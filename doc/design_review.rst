@@ -888,9 +888,13 @@ script holds 1,152. The findings are rows C1 to C4.
        under ``SIGNOFF_JOBS`` and ``SIGNOFF_CORES``, which no stamp holds.
        After them, ``make release-defs`` compares the final DEFs of
        releases 1.3, 1.4 and 1.6 by hash with those of runs r28, r34 and
-       r39. No check writes into another layout's build folder.
+       r39. No check writes into another layout's build folder. The release
+       run in a fresh clone found two undeclared inputs, now declared: the
+       SPICE summaries of the MTBF step and release 1.4's synthesized
+       netlist (commits ca6c4f4 and f1a1b87).
      - ``make release-defs`` and ``release-defs-test`` (a copy of release
        1.3's DEF with one point of one wire moved fails) in the release run
+       (run r54; see its record for which parts ran)
    * - C4
      - The power goals of the plan (72.4 and 68.1 mW) are at or below the
        base's own figures (72.4005 and 68.058 mW in the record). A goal of

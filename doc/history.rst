@@ -49,7 +49,19 @@ Changes in release 2.0
 Sign-off of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-@SIGNOFF@
+Release 2.0's configurations were signed off in the working build at
+commit 06bc863 with ``--record`` (runs r52 and r53), whose figures are in
+runs/signoff.csv. The release runs were made in a fresh clone of commit
+e0d4cde with an empty home folder (run record r47): ``.ci/run`` passed in
+788 s; ``make signoff`` stopped twice on an input that its rules did not
+declare (the MTBF step's SPICE summaries and release 1.4's netlist), fixed
+in commits ca6c4f4 and f1a1b87 and run again in the same clone. Its layouts
+and checks passed, release 1.3's sign-off gave SIGNOFF PASS and the final
+DEFs of releases 1.3, 1.4 and 1.6 equal those of runs r28, r34 and r39.
+``--release`` gave SIGNOFF PASS with 31 checks passed on the derivative at
+1.25 GHz (r55) and at 1.125 GHz (r56), and ``make compact-acceptance`` passed
+at both rates. The base's and release 1.4's sign-offs in that run are
+listed in run record r47 with what was and was not repeated.
 
 Release 1.6
 -----------

@@ -443,11 +443,11 @@ runs our trial of the owner's flow on each rate.
      - 72.76 mW (release 1.6: 72.40 mW)
      - 68.38 mW (release 1.6: 68.06 mW)
    * - static IR drop at the M7 pins, worse rail
-     - @IR1250@
-     - @IR1125@
+     - 0.55% (3.9 mV)
+     - 0.52% (3.6 mV)
    * - share of the 2% drop left to the top
-     - @TOP1250@
-     - @TOP1125@
+     - 1.45%
+     - 1.48%
 
 The power figures are from runs r52 and r53 and were repeated within the
 record's 2% by the release runs; the drop is from the release runs r55 and

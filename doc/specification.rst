@@ -2193,9 +2193,9 @@ r54. The base's are from runs r42, r43 and ``make grade-checks``.
      - 68.38 mW (goal 68.7)
    * - static IR drop, worse rail
      - 0.87%
-     - @IR1250@
+     - 0.55% (3.9 mV)
      - 0.79%
-     - @IR1125@
+     - 0.52% (3.6 mV)
    * - wire length
      - 432,093 um
      - 396,265 um

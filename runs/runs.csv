@@ -59,3 +59,13 @@ r43,2026-12-22,4c19030,signoff,78.7,0.0,,,9.8,0,0,72376,11170.8,release 1.6 base
 r44,2026-12-22,2ff7850,signoff,7.5,0.0,,,9.8,0,0,72376,11170.8,release 1.6: .ci/run (1105 s) and make signoff in fresh clones with an empty home: SIGNOFF PASS saury_ttd 30 and saury_ttd-lane_tracked 31 and saury_ttd-1250 31 and saury_ttd-1250_at_1125 31 in 8735 s; final DEFs equal to r28 r34 and r39; see r42_release_1_6.rst
 r45,2026-12-22,2ff7850,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF PASS 31 passed; record 22 of 22
 r46,2026-12-22,2ff7850,release,78.7,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; record 22 of 22; 68.06 mW; acceptance passed on the base at both rates and on releases 1.3 and 1.4
+r47,2026-12-22,bd8fdee,global route,,,,,,1,,,,release 2.0 attempt 1 (working tree): tracking regions at one density; correlator box from the width left (26.84 um); M6 overflow at (137.94 70.68) over the beam snapshot; correlator RAM gates on the root net; core_clk skew 84.4 ps; see r47_release_2_0.rst
+r48,2026-12-22,bd8fdee,global route,,,,,,1,,,,release 2.0 attempt 2: correlator box under its RAMs; skew 66.8 ps; M6 overflow at (137.94 68.97) with the register block's cells in the strip under the partial-sum and bin RAMs
+r49,2026-12-22,bd8fdee,global route,,,,,,1,,,,release 2.0 attempt 3: the strip to the channelizer (tracking 63.6%); M6 overflow at (137.94 74.10) in the channel east of the fourth snapshot RAM
+r50,2026-12-22,bd8fdee,route,14.5,0.0,,,9.3,0,,,,release 2.0 attempt 4: soft blockages over the north band's channels during global placement; every RAM gate beside its tap; no overflow; snapshot RAM clock margin down to -57 ps
+r51,2026-12-22,bd8fdee,route,19.5,0.0,,,9.1,0,0,72558,11218.9,release 2.0 attempt 5 (settings committed as e03ff77): only the correlator's RAM gates beside their tap; no overflow (tightest 115%); 0 SLVT; then the ECO stage with the port buffer (06bc863) on scan_in[8]
+r52,2026-12-22,06bc863,signoff,23.6,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact.toml --record: figures in signoff.csv (72.76 mW; die 24727.7 um2); the verdict was lost with the machine; see r47_release_2_0.rst
+r53,2026-12-22,06bc863,signoff,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact_at_1125.toml --record: figures in signoff.csv (68.38 mW); the verdict was lost with the machine
+r54,2026-12-22,ca6c4f4,signoff,23.6,0.0,,,8.9,0,0,72558,11218.9,release 2.0 release run in a fresh clone of e0d4cde (.ci/run 788 s) brought to ca6c4f4 and f1a1b87: make signoff layouts and checks passed (compact-checks among them); release 1.3 SIGNOFF PASS 30; final DEFs equal to r28 r34 r39; base and release 1.4 sign-offs see r47_release_2_0.rst
+r55,2026-12-22,ca6c4f4,release,23.6,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact.toml --release on the same clone: SIGNOFF PASS 31 passed; 72.76 mW; IR 0.55%; record within 2% of r52
+r56,2026-12-22,ca6c4f4,release,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; 68.38 mW; IR 0.52%; make compact-acceptance passed at both rates

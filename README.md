@@ -8,49 +8,60 @@ the beam, channelizes them into 64 bins, correlates every lane against the beam 
 phase for each lane every 4,096 cycles. It is built flat in ASAP7 with 15 SRAM macros and signed off at SS,
 0.63 V, 100 C.
 
-Release 1.6 is one set of base layers for both clock rates of the chip: the layout of release 1.5 (release
-1.4's function, ID 0x5A77_0101, every synchronizer register LVT, all 1,152 spares free), signed off at
-1.25 GHz and again at 1.125 GHz, with a set of timing views for each rate. New designs at either rate take
-these base layers, because the RVT synchronizers of releases 1.3 and 1.4 give the block an MTBF of 0.03
-years at 1.125 GHz. Releases 1.3 and 1.4 stay buildable and signed off as they were.
+Release 2.0 is a compact derivative: release 1.6's synthesized netlist (release 1.4's function, ID
+0x5A77_0101, every synchronizer register LVT) laid out again by the same scripts in a die of 228.96 x
+108.00 um, 10.80 um shallower and 9.1% smaller, signed off at 1.25 GHz and at 1.125 GHz. It is placed as a new
+abstract: the south edge is release 1.6's pin for pin, and the north pins move 10.80 um south with the edge.
+Release 1.6 stays the drop-in product: one set of base layers for both clock rates, the layout of release
+1.5, signed off at 1.25 GHz and at 1.125 GHz. Releases 1.3 and 1.4 stay buildable and signed off as they
+were; their RVT synchronizers give the block an MTBF of 0.03 years at 1.125 GHz.
 
-![Placement of the base: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, and the spare cells in black with a black square round each of the 76 spare clusters](doc/layout_1250.png)
+![Placement of the derivative: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, and the spare cells in black](doc/layout_compact.png)
 
 ## Targets and results
 
-The base's figures come from sign-off runs r42 (`signoff/saury_ttd_1250.toml`, saury_ttd-1250) and r43
+Release 2.0's figures come from sign-off runs r52 (`signoff/saury_ttd_compact.toml`, saury_ttd-compact) and
+r53 (`signoff/saury_ttd_compact_at_1125.toml`, saury_ttd-compact_at_1125) with `--record` at commit 06bc863,
+from the release runs r55 and r56 (`--release`) and from `make compact-checks` in run r54, in a fresh clone of
+commit e0d4cde brought to ca6c4f4 (run record r47_release_2_0.rst). The base's figures come from sign-off runs r42 (`signoff/saury_ttd_1250.toml`, saury_ttd-1250) and r43
 (`signoff/saury_ttd_1250_at_1125.toml`, saury_ttd-1250_at_1125), both with `--record` at commit 4c19030 on the
 layout of release 1.5 (commit bf86cb6, rebuilt unchanged since), and from `make grade-checks` at the same
 commit. The release runs r44 to r46, in a fresh clone of commit 2ff7850, gave the same figures. Releases
 1.3 and 1.4 are runs r28 and r34. SS is 0.63 V and 100 C, FF the fast corner.
 
-| target | limit | base, 1.25 GHz | base, 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz) | measured by |
-|---|---|---|---|---|---|
-| core_clk period | 0.889 ns; the rates' own | 0.800 ns (r42) | 0.8889 ns (r43) | 0.8889 ns | sign-off goals |
-| setup at SS, hold at FF, both modes, 5% OCV | 0 ps | +7.5 ps, +9.8 ps (r42) | +78.7 ps, +9.8 ps (r43) | +25.3 ps, +8.0 ps (r34) | sign-off slack |
-| power on the workload, typical corner | 70 mW; 74.8 mW at 1.25 GHz | 72.40 mW (r42) | 68.06 mW (r43) | 66.4 mW (r34) | sign-off power |
-| static IR drop, worse rail | 2% | 0.87% (r42) | 0.79% (r43) | 0.55% (r34) | sign-off ir |
-| core_clk insertion and skew, SRAM pins and spares counted | 350 ps, 80 ps at SS | 260.9 ps, 56.7 ps | the same report | 261 ps, 49 ps | scripts/clock_report.tcl |
-| clock slew at a register | 60 ps | 34.5 ps (r42) | 34.5 ps (r43) | 33.6 ps (r34) | sign-off clocks |
-| lane capture skew, every lane | 60 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | the same report | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
-| latency, rx edge to beam pin | 21 cycles | 19 cycles (r42) | 19 cycles (r43) | 19 cycles (r34) | bench figure |
-| beam throughput, steering update | one sample a cycle, 4,096 cycles | 100%, 4,096 (r42) | 100%, 4,096 (r43) | 100%, 4,096 (r34) | bench figures |
-| synchronizer MTBF at SS, the block's together | 1,000 years | 6.0e7 years | 1.1e11 years | 0.028 years (fails) | scripts/mtbf.py |
-| SLVT share | 25% of cells | 0.01% (10 of 72,376), LVT 25.8% | the same cells | 0% | scripts/slvt_share.tcl |
-| die, pins, pin order, outline | 27,300 um2, release 1.3's | 27,200 um2, frozen against release 1.3 (r42, r43) | the same | 27,200 um2 | sign-off frozen, goals |
-| size | about 50,000 cells | 65,799 synthesized, 72,376 placed | the same | 65,537, 69,855 | sign-off size, placement |
-| DRC, LVS, routing | clean | clean, 0 router markers (r42) | clean (r43) | clean (r34) | sign-off |
-| coverage, lines and branches | 90% | 100%, 99.8% (r42) | 100%, 99.8% (r43) | 100%, 99.8% (r34) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (r42) | 28 of 30, 17 of 20 (r43) | 28 of 30, 17 of 20 (r34) | sign-off mutants |
-| equivalence, routed netlist to RTL | proved | patched RTL, sign-off and our own check | the same netlist | proved (r34) | sign-off equiv, rtl |
-| scan shift | the 16 chains | all 16 | all 16 | all 16 | make scan-sim |
-| spares | every logic cell within 20 um of a cluster | 1,152 free, 16.70 um | the same | 1,110 free after 1.4's change, 32.27 um | make spare-report |
+| target | limit | base, 1.25 GHz | base, 1.125 GHz | release 2.0, 1.25 / 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz) | measured by |
+|---|---|---|---|---|---|---|
+| core_clk period | 0.889 ns; the rates' own | 0.800 ns (r42) | 0.8889 ns (r43) | 0.800 / 0.8889 ns (r52, r53) | 0.8889 ns | sign-off goals |
+| setup at SS, hold at FF, both modes, 5% OCV | 0 ps | +7.5 ps, +9.8 ps (r42) | +78.7 ps, +9.8 ps (r43) | +23.6 / +74.5 ps, +8.9 ps (r52, r53) | +25.3 ps, +8.0 ps (r34) | sign-off slack |
+| power on the workload, typical corner | 70 mW; 74.8 mW at 1.25 GHz | 72.40 mW (r42) | 68.06 mW (r43) | 72.76 / 68.38 mW, goals 73.1 / 68.7 (r52, r53) | 66.4 mW (r34) | sign-off power |
+| static IR drop, worse rail | 2% | 0.87% (r42) | 0.79% (r43) | 0.55% / 0.52% (r55, r56) | 0.55% (r34) | sign-off ir |
+| core_clk insertion and skew, SRAM pins and spares counted | 350 ps, 80 ps at SS | 260.9 ps, 56.7 ps | the same report | 272.4 ps, 64.3 ps (r54) | 261 ps, 49 ps | scripts/clock_report.tcl |
+| clock slew at a register | 60 ps | 34.5 ps (r42) | 34.5 ps (r43) | 33.2 ps (r55, r56) | 33.6 ps (r34) | sign-off clocks |
+| lane capture skew, every lane | 60 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | the same report | 2.7 ps (SS), 1.9 ps (FF) (r54) | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
+| latency, rx edge to beam pin | 21 cycles | 19 cycles (r42) | 19 cycles (r43) | 19 cycles (r52, r53) | 19 cycles (r34) | bench figure |
+| beam throughput, steering update | one sample a cycle, 4,096 cycles | 100%, 4,096 (r42) | 100%, 4,096 (r43) | 100%, 4,096 (r52, r53) | 100%, 4,096 (r34) | bench figures |
+| synchronizer MTBF at SS, the block's together | 1,000 years | 6.0e7 years | 1.1e11 years | 2.3e7 / 4.5e10 years (r54) | 0.028 years (fails) | scripts/mtbf.py |
+| SLVT share | 25% of cells | 0.01% (10 of 72,376), LVT 25.8% | the same cells | 0% (0 of 72,558), LVT 26.7% | 0% | scripts/slvt_share.tcl |
+| die, pins, pin order, outline | 27,300 um2, release 1.3's | 27,200 um2, frozen against release 1.3 (r42, r43) | the same | 24,727.7 um2 (goal 24,800), release 1.6's south pins and pin order (r52, r53) | 27,200 um2 | sign-off frozen, goals |
+| size | about 50,000 cells | 65,799 synthesized, 72,376 placed | the same | 65,799 synthesized, 72,558 placed | 65,537, 69,855 | sign-off size, placement |
+| DRC, LVS, routing | clean | clean, 0 router markers (r42) | clean (r43) | clean, 0 DRC (r55, r56) | clean (r34) | sign-off |
+| coverage, lines and branches | 90% | 100%, 99.8% (r42) | 100%, 99.8% (r43) | 100%, 99.8% (r55, r56) | 100%, 99.8% (r34) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (r42) | 28 of 30, 17 of 20 (r43) | 28 of 30, 17 of 20 (r55, r56) | 28 of 30, 17 of 20 (r34) | sign-off mutants |
+| equivalence, routed netlist to RTL | proved | patched RTL, sign-off and our own check | the same netlist | patched RTL, sign-off and our own check (r54) | proved (r34) | sign-off equiv, rtl |
+| scan shift | the 16 chains | all 16 | all 16 | all 16 (r54) | all 16 | make scan-sim |
+| spares | every logic cell within 20 um of a cluster | 1,152 free, 16.70 um | the same | 992 free in 66 clusters, 16.96 um (r54) | 1,110 free after 1.4's change, 32.27 um | make spare-report |
 
 ## What is closed and what is open
 
-Closed: the base is SIGNOFF PASS at 1.25 GHz (r42, 30 checks) and at 1.125 GHz (r43, 30 checks), and
-with `--release` at both (r45, r46). Every target of the table is met at both rates, the synchronizers'
-MTBF among them. Releases 1.3 and 1.4 are SIGNOFF PASS as before (r44). signoff/pending is empty.
+Closed: release 2.0, the derivative, is SIGNOFF PASS with `--release` at 1.25 GHz (r55, 31 checks) and at
+1.125 GHz (r56, 31 checks) in a fresh clone of commit e0d4cde brought to ca6c4f4, with the figures of r52 and
+r53 within the record's 2%; `make compact-checks` and `make compact-acceptance` pass at both rates, and every
+target of the table is met. Its die is 24,727.7 um2 against the goal of 24,800 um2, at 60.45% at the
+floorplan, with no global-route overflow (run r51). The base is SIGNOFF PASS at 1.25 GHz (r42) and at
+1.125 GHz (r43), and with `--release` at both (r45, r46). Releases 1.3 and 1.4 are SIGNOFF PASS as before
+(r44); in release 2.0's run release 1.3 passed again and the final DEFs of releases 1.3, 1.4 and 1.6 equal
+those of r28, r34 and r39. signoff/pending is empty.
+In that run the sign-offs of the base at both rates and of release 1.4 were not completed (run record r47).
 
 Open, and written down in the documents:
 
@@ -63,6 +74,10 @@ Open, and written down in the documents:
   routing obstructions and pin order are release 1.3's.
 - The comparison at the pins and the pin trace were not run on the base (its function is release 1.4's
   RTL, which they cover), and the four-state run covers the RTL and the synthesized netlist only.
+- Release 2.0: the four-state run, the comparison at the pins and the pin trace were not run on it (its
+  RTL and synthesized netlist are the base's); its snapshot RAMs are clocked 31 to 51 ps after the earliest
+  register that launches into them, the least margin of its clock report; the congestion map counts raw
+  tracks, without the routing reserve or blockages.
 - The top-level owner has not yet accepted the views; our own run of the owner's trial passes at both
   rates.
 - From earlier releases: the size is above the planned 50,000 cells; the macros' views are typical-only,
@@ -83,12 +98,17 @@ release 1.4's change and of the base at 1.25 GHz, then the flow through placemen
 check of the placed netlist, `signoff run --early` and the floorplan and scan checks with their bad inputs.
 
 `make` builds every result from the committed files into `build/`: release 1.3's layout with its checks,
-release 1.4's metal-only change on it, and the base (`GRADE=1250`) with its checks at both rates.
-`make signoff` adds the four full sign-off runs (release 1.3, release 1.4, the base at 1.25 and at
-1.125 GHz), in about two and a half hours (8,735 s in run r44).
+release 1.4's metal-only change on it, the base (`GRADE=1250`) with its checks at both rates, and release
+2.0's derivative (`OUTLINE=compact`, build/compact) with its checks. `make signoff THREADS=8` lays all of them
+out first, then runs six sign-offs three at a time (release 1.3, release 1.4, the base and the derivative at
+each rate), then compares the final DEFs of releases 1.3, 1.4 and 1.6 by hash with runs r28, r34 and r39.
 
 | target | what it does |
 |---|---|
+| `make GRADE=1250 OUTLINE=compact final` | the derivative's layout in build/compact |
+| `make compact-checks` | the derivative's checks at both rates: floorplan and its bad input, density at global placement, views, clock and lane skew, scan, equivalence, MTBF, abstract against release 1.6's; its hand-off build/handoff/saury_ttd_2_0 |
+| `make compact-signoff`, `compact-rate-signoff`, `compact-acceptance` | sign-off of the derivative at 1.25 and at 1.125 GHz; the owner's trial at each rate |
+| `make compact-picture`, `compact-congestion` | doc/layout_compact.png; the congestion map after global route, doc/congestion_compact.png |
 | `make GRADE=1250 final` | the base's layout in build/grade1250 |
 | `make grade-checks` | the base's checks at 1.25 GHz, then at 1.125 GHz (`GRADE=1250 RATE=1125`): views, clock and lane skew, scan shift, synchronizer MTBF, SDC periods, abstract against release 1.3's, bench slot spacing; its hand-off build/handoff/saury_ttd_1_6 |
 | `make grade-signoff`, `rate-signoff` | sign-off of the base at 1.25 GHz, and at 1.125 GHz |

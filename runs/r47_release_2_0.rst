@@ -95,7 +95,7 @@ Results of r54 to r56:
      - SIGNOFF PASS saury_ttd, 30 passed, record 21 of 21
    * - the base's sign-off at 1.25 GHz (r54)
      - the first run was killed by the kernel for memory when r55 and r56 had been started beside the three
-       sign-offs of ``make signoff``; run again by ``make signoff-base-1250`` beside r55 and r56 alone: not finished when this record was written
+       sign-offs of ``make signoff``; run again by ``make signoff-base-1250`` beside r55 and r56 alone: SIGNOFF PASS saury_ttd-1250, 31 passed
    * - release 1.4's sign-off (r54)
      - SIGNOFF FAIL on gatesim, size, equiv and record: no file build/eco/synth/saury_ttd.v, since the
        restructured rule no longer built release 1.4's netlist; after commit f1a1b87, run again by ``make

@@ -413,10 +413,11 @@ keep their outline and stay the drop-in product.
 
 - **Outline.** The width is release 1.6's, and the die is 10.80 um
   shallower. The core is 224.64 x 103.68 um at an offset of 2.16 um.
-- **South edge.** The 94 south pins (converter lanes, beam output, modem
-  side) are release 1.6's pin for pin: the same names, places, layer and
+- **South edge.** The 94 south pins (the four converter lanes and the modem
+  group) are release 1.6's pin for pin: the same names, places, layer and
   shapes, so the converters and the modem route stay where they are.
-- **North edge.** The 60 north pins (ring, ``core_clk``, control and scan)
+- **North edge.** The 60 north pins (the ring group, ``core_clk`` and the
+  control group with the resets and scan)
   keep their order, layer, shapes and their places along the edge, and move
   10.80 um south with it.
 - **Pin order and ports.** ``saury_ttd_pin_order.txt`` is release 1.6's. The

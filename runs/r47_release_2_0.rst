@@ -99,10 +99,11 @@ Results of r54 to r56:
    * - release 1.4's sign-off (r54)
      - SIGNOFF FAIL on gatesim, size, equiv and record: no file build/eco/synth/saury_ttd.v, since the
        restructured rule no longer built release 1.4's netlist; after commit f1a1b87, run again by ``make
-       signoff-release-1.4``: not finished when this record was written
+       signoff-release-1.4``: SIGNOFF PASS saury_ttd-lane_tracked, 31 passed
    * - the base's sign-off at 1.125 GHz and the derivative's two sign-offs of ``make signoff``
-     - not started: make stopped after the two failures above. The derivative's configurations ran with
-       ``--release`` (r55, r56) instead; the base's at 1.125 GHz was not repeated in this release
+     - not started by ``make signoff``, which stopped after the two failures above. The base's ran by
+       ``make signoff-base-1125`` beside release 1.4's: not finished when this record was written. The derivative's configurations ran with
+       ``--release`` (r55, r56) instead
    * - ``make release-defs``, ``release-defs-test`` (run by their targets after ``make signoff`` stopped)
      - RELEASE DEFS PASS: the final DEFs of releases 1.3, 1.4 and 1.6 have the sha256 of runs r28, r34 and
        r39; the copy with one point of one wire moved fails on its hash alone

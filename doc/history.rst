@@ -60,7 +60,7 @@ and checks passed, release 1.3's sign-off gave SIGNOFF PASS and the final
 DEFs of releases 1.3, 1.4 and 1.6 equal those of runs r28, r34 and r39.
 ``--release`` gave SIGNOFF PASS with 31 checks passed on the derivative at
 1.25 GHz (r55) and at 1.125 GHz (r56), and ``make compact-acceptance`` passed
-at both rates. Release 1.4's sign-off and the base's at 1.25 GHz gave
+at both rates. Release 1.4's sign-off and the base's at both rates gave
 SIGNOFF PASS again by their own targets after the fixes; run record r47
 lists what was and was not repeated.
 

@@ -102,7 +102,7 @@ Results of r54 to r56:
        signoff-release-1.4``: SIGNOFF PASS saury_ttd-lane_tracked, 31 passed
    * - the base's sign-off at 1.125 GHz and the derivative's two sign-offs of ``make signoff``
      - not started by ``make signoff``, which stopped after the two failures above. The base's ran by
-       ``make signoff-base-1125`` beside release 1.4's: not finished when this record was written. The derivative's configurations ran with
+       ``make signoff-base-1125`` beside release 1.4's: SIGNOFF PASS saury_ttd-1250_at_1125, 31 passed. The derivative's configurations ran with
        ``--release`` (r55, r56) instead
    * - ``make release-defs``, ``release-defs-test`` (run by their targets after ``make signoff`` stopped)
      - RELEASE DEFS PASS: the final DEFs of releases 1.3, 1.4 and 1.6 have the sha256 of runs r28, r34 and

@@ -61,9 +61,8 @@ floorplan, with no global-route overflow (run r51). The base is SIGNOFF PASS at 
 1.125 GHz (r43), and with `--release` at both (r45, r46). Releases 1.3 and 1.4 are SIGNOFF PASS as before
 (r44); in release 2.0's run release 1.3 passed again and the final DEFs of releases 1.3, 1.4 and 1.6 equal
 those of r28, r34 and r39. signoff/pending is empty.
-In that run, after the two fixes, release 1.4 and the base at 1.25 GHz are SIGNOFF PASS again by their own
-targets; the base's sign-off at 1.125 GHz and `make signoff` end to end in one clone are not repeated (run
-record r47).
+In that run, after the two fixes, release 1.4 and the base at both rates are SIGNOFF PASS again by their own
+targets; `make signoff` end to end in one clone without a stop was not repeated (run record r47).
 
 Open, and written down in the documents:
 

@@ -5,6 +5,7 @@ set name $::env(ACCEPT_TOP)
 set corner $::env(ACCEPT_CORNER)
 set mode $::env(ACCEPT_MODE)
 set view $::env(ACCEPT_VIEW)
+set source $::env(ACCEPT_SDC)
 set work $::env(ACCEPT_WORK)
 file mkdir $work
 
@@ -18,8 +19,17 @@ foreach lib $::env(ACCEPT_LIBS) {
 }
 
 # CONSTRAINTS
-# The hand-off SDC must read on its own: plain SDC commands, nothing sourced and no helper procs.
-set sdc_file $timing/${name}_$mode.sdc
+# Either SDC must read on its own: plain SDC commands, nothing sourced and no helper procs.
+if {$source eq "block"} {
+    set sdc_file $timing/${name}_$mode.sdc
+} elseif {$source eq "top"} {
+    set sdc_file $timing/${name}_${mode}_${corner}_top.sdc
+} else {
+    fail "no SDC $source: block or top"
+}
+if {$view eq "model" && $source ne "top"} {
+    fail "the model is timed under the top-level SDC alone"
+}
 set channel [open $sdc_file]
 set text [read $channel]
 close $channel
@@ -39,41 +49,14 @@ foreach line [split [string map [list \\\n " "] $text] \n] {
     lappend lines $line
 }
 
-# PORT GROUPS
-# Each group is a query for find_timing_paths; the lanes are split by the clock edge that launches them.
-set groups {}
-foreach lane {0 1 2 3} {
-    dict set groups "rx_data$lane rise" [list -rise_from rx_clk$lane -through "rx_data$lane*"]
-    dict set groups "rx_data$lane fall" [list -fall_from rx_clk$lane -through "rx_data$lane*"]
-}
-dict set groups "beam" {-to {beam_data* beam_valid}}
-dict set groups "frame_strobe" {-from frame_strobe}
-dict set groups "ring_in" {-from ring_in_*}
-dict set groups "ring_out" {-to ring_out_*}
-dict set groups "scan_in" {-from scan_in*}
-dict set groups "scan_out" {-to scan_out*}
-dict set groups "resets" {-from {core_rst_n rx_rst_n* ring_rst_n}}
-
 # DESIGN
+# The flat netlist is timed under the block's hand-off SDC or under the top-level SDC, and the model only
+# under the top-level SDC, in a top of its own.
 if {$view eq "flat"} {
     read_verilog $handoff/$name.v
     link_design $name
     read_sdc $sdc_file
     read_spef $handoff/${name}_$corner.spef
-
-    # Clock arrival at each reference register, early and late, for the model session.
-    set spread {}
-    set channel [open $work/reference_${mode}_$corner.txt w]
-    foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
-        regexp {\{([^\}]*)\}} $pin -> pin
-        with_output_to_variable arrivals {report_arrival -digits 4 [get_pins $pin]}
-        if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $arrivals -> first last]} {
-            fail "no rising clock arrival at $pin"
-        }
-        puts $channel [list $pin $first $last]
-        dict set spread $pin [expr {($last - $first) / 2.0}]
-    }
-    close $channel
 } else {
     set lib_file $timing/${name}_${mode}_$corner.lib
     read_liberty $lib_file
@@ -83,7 +66,7 @@ if {$view eq "flat"} {
     }
 
     # A model cannot be linked as a design of its own, so a top holds one instance of it, each bus or
-    # bit wired to a port of the same name, and the hand-off SDC finds its ports unchanged.
+    # bit wired to a port of the same name, and the SDC finds its ports unchanged.
     set widths {}
     set directions {}
     set ports [$cell liberty_port_iterator]
@@ -100,7 +83,7 @@ if {$view eq "flat"} {
         }
         dict set directions $base [get_property $port direction]
     }
-    set channel [open $work/${name}_top.v w]
+    set channel [open $work/${name}_top_${mode}_$corner.v w]
     puts $channel "module ${name}_top ([join [dict keys $widths] {, }]);"
     dict for {base high} $widths {
         set range [expr {$high >= 0 ? "\[$high:0\] " : ""}]
@@ -110,75 +93,66 @@ if {$view eq "flat"} {
     puts $channel "  $name u_block ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
-    read_verilog $work/${name}_top.v
+    read_verilog $work/${name}_top_${mode}_$corner.v
     link_design ${name}_top
+    read_sdc $sdc_file
+}
 
-    # The model has no inner pins. A port delay that counts from a reference register counts instead
-    # from the midpoint of that register's early and late clock arrival in the flat timing, which moves
-    # an input's data later and an output's required time earlier.
-    set reference {}
-    set channel [open $work/reference_${mode}_$corner.txt]
-    while {[gets $channel line] >= 0} {
-        lassign $line pin first last
-        dict set reference $pin [expr {($first + $last) / 2.0}]
-    }
-    close $channel
-    set channel [open $work/model_${mode}_$corner.sdc w]
+# REFERENCE REGISTERS
+# Under the block SDC, the half spread between early and late clock arrival at each port's reference
+# register, which the top-level SDC, counting from the mean, gives back. The clock reconvergence credit
+# of each port's worst path is written beside its slack.
+set half {}
+if {$view eq "flat" && $source eq "block"} {
     foreach line $lines {
-        if {[regexp {^(set_(?:in|out)put_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line \
-                -> command delay head pin tail]} {
-            if {![dict exists $reference $pin]} {
-                fail "no flat clock arrival at reference pin $pin"
+        if {[regexp {^set_(?:in|out)put_delay .*-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]} \
+                $line -> pin port]} {
+            with_output_to_variable arrivals {report_arrival -digits 4 [get_pins $pin]}
+            if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $arrivals -> early late]} {
+                fail "no rising clock arrival at $pin"
             }
-            set shift [expr {$command eq "set_input_delay" ? 1 : -1}]
-            set delay [expr {$delay + $shift * [dict get $reference $pin]}]
-            set line [format "%s %.4f %s%s" $command $delay $head $tail]
+            foreach bit [get_ports $port] {
+                dict set half [get_full_name $bit] [format %.2f [expr {($late - $early) / 2.0}]]
+            }
         }
-        puts $channel $line
     }
-    close $channel
-    read_sdc $work/model_${mode}_$corner.sdc
 }
 
 # SLACKS
-# Worst setup and hold slack of each group ("-" where it has no path). The flat session adds the
-# largest half spread between early and late clock arrival of the group's reference registers.
-set referenced {}
-foreach line $lines {
-    if {[regexp {^set_(?:in|out)put_delay .*-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]} \
-            $line -> pin port]} {
-        dict set referenced $port $pin
+# Worst setup and hold slack through each data port ("-" where it has no path).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+        lappend clock_ports [get_full_name $pin]
     }
 }
-
-set channel [open $work/${view}_${mode}_$corner.txt w]
-dict for {group query} $groups {
-    set options {}
-    foreach {option value} $query {
-        lappend options $option [expr {$option in {-rise_from -fall_from} ? [get_clocks $value] : [get_ports $value]}]
-    }
-    set row [list $group]
-    foreach side {max min} {
-        set worst "-"
-        foreach end [find_timing_paths {*}$options -path_delay $side -group_path_count 1] {
-            set slack [get_property $end slack]
-            if {$worst eq "-" || $slack < $worst} {
-                set worst $slack
-            }
+set channel [open $work/${view}_${source}_${mode}_$corner.txt w]
+foreach direction {input output} {
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach port [lsort -dictionary [lmap object [all_${direction}s] {get_full_name $object}]] {
+        if {$port in $clock_ports} {
+            continue
         }
-        lappend row [expr {$worst eq "-" ? "-" : [format %.2f $worst]}]
-    }
-    if {$view eq "flat"} {
-        set half 0.0
-        foreach port [get_ports [lindex $query end]] {
-            set port [get_full_name $port]
-            if {[dict exists $referenced $port]} {
-                set half [expr {max($half, [dict get $spread [dict get $referenced $port]])}]
+        set row [list $port]
+        set credits {}
+        foreach side {max min} {
+            set worst "-"
+            set credit 0.0
+            foreach end [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "-" || $slack < $worst} {
+                    set worst $slack
+                    set credit [expr {abs([$end check_crpr]) * 1e12}]
+                }
             }
+            lappend row [expr {$worst eq "-" ? "-" : [format %.2f $worst]}]
+            lappend credits [format %.2f $credit]
         }
-        lappend row [format %.2f $half]
+        if {$view eq "flat" && $source eq "block"} {
+            lappend row [expr {[dict exists $half $port] ? [dict get $half $port] : "-"}] {*}$credits
+        }
+        puts $channel $row
     }
-    puts $channel $row
 }
 close $channel
-puts "timing $view $mode $corner done"
+puts "timing $view $source $mode $corner done"

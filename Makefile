@@ -222,7 +222,9 @@ cp flow/pin_order.txt $(3)/$(TOP)_pin_order.txt
 cp $(2) $(3)/$(TOP)_lane_capture_skew.rpt
 endef
 
-# $(call handoff_timing,views folder,routed database,folder): the models and constraints of one clock rate
+# $(call handoff_timing,views folder,routed database,folder,hand-off folder): the models and constraints of one
+# clock rate, and for each mode and corner the constraints in the top's terms, which scripts/top_sdc.tcl
+# writes from the hand-off folder's netlist and parasitics
 define handoff_timing
 mkdir -p $(3)
 cp $(call models,$(1)) $(3)/
@@ -230,15 +232,25 @@ for mode in func shift; do \
     $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl RUN_LOG_NAME_STEM=write_sdc_$$mode \
         SDC_DESIGN=$(abspath $(2)) SDC_IN=$(CURDIR)/sdc/$(TOP)_$$mode.sdc \
         SDC_OUT=$(abspath $(3))/$(TOP)_$$mode.sdc > /dev/null || exit 1; \
+    for corner in slow fast; do \
+        if [ $$corner = slow ]; then libs="$(call kit_libs,SS)"; else libs="$(call kit_libs,FF)"; fi; \
+        TOP_SDC_NAME=$(TOP) TOP_SDC_LIBS="$$libs" TOP_SDC_NETLIST=$(4)/$(TOP).v TOP_SDC_SPEF=$(4)/$(TOP)_$$corner.spef \
+        TOP_SDC_BLOCK=$(3)/$(TOP)_$$mode.sdc TOP_SDC_CORNER=$$corner TOP_SDC_OUT=$(3)/$(TOP)_$${mode}_$${corner}_top.sdc \
+            $(ACCEPT_ROUTER) scripts/top_sdc.tcl > $(3)/top_sdc_$${mode}_$$corner.log 2>&1 \
+            || { tail -3 $(3)/top_sdc_$${mode}_$$corner.log; exit 1; }; \
+        tail -1 $(3)/top_sdc_$${mode}_$$corner.log; rm $(3)/top_sdc_$${mode}_$$corner.log; \
+    done; \
 done
 if grep -n -E "^\s*source\b|mean_clock_arrival|at_mean_arrival" $(3)/$(TOP)_*.sdc; then \
     echo "the hand-off SDC still calls the sign-off helpers"; exit 1; fi
+if grep -n -E "reference_pin|get_pins|get_cells|get_nets" $(3)/$(TOP)_*_top.sdc; then \
+    echo "the top-level SDC names a pin, cell or net inside the block"; exit 1; fi
 endef
 
 # $(call handoff_folder,views folder,routed database,lane skew report,hand-off folder)
 define handoff_folder
 $(call handoff_layout,$(1),$(3),$(4))
-$(call handoff_timing,$(1),$(2),$(4))
+$(call handoff_timing,$(1),$(2),$(4),$(4))
 ls $(4)
 endef
 
@@ -250,7 +262,7 @@ else
 layout-handoff: layout-checks
 	$(rate_guard)
 	$(call handoff_layout,$(VIEWS),$(LAYOUT_CHECKS)/lane_skew.rpt,$(HANDOFF_BASE))
-	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE))
+	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE),$(HANDOFF_BASE))
 	ls $(HANDOFF_BASE) $(HANDOFF_BASE)/rate_$(RATE)
 endif
 
@@ -258,7 +270,7 @@ endif
 rate-handoff: layout-checks
 	test -s $(HANDOFF_BASE)/$(TOP).lef || { echo "no $(HANDOFF_BASE): make layout-handoff writes it"; exit 1; }
 	rm -rf $(HANDOFF_BASE)/rate_$(RATE)
-	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE))
+	$(call handoff_timing,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(HANDOFF_BASE)/rate_$(RATE),$(HANDOFF_BASE))
 	ls $(HANDOFF_BASE)/rate_$(RATE)
 
 # ACCEPTANCE
@@ -267,7 +279,7 @@ rate-handoff: layout-checks
 # group timed through each model and flat at both corners in both modes. It reads HANDOFF as it stands
 # and builds nothing. Every threshold voltage of the kit is read, so the trial does not depend on the
 # flow's choice of them.
-.PHONY: acceptance acceptance-test
+.PHONY: acceptance acceptance-test acceptance-all
 ACCEPT_DIR ?= build/acceptance
 HANDOFF_TIMING ?= $(HANDOFF)
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -277,6 +289,9 @@ kit_groups = AO_$(2)_$(1)_nldm_211120.lib.gz INVBUF_$(2)_$(1)_nldm_220122.lib.gz
 kit_libs = $(foreach vt,$(ACCEPT_VT),$(addprefix $(KIT)/lib/NLDM/asap7sc7p5t_,$(call kit_groups,$(1),$(vt)))) \
     $(KIT)/lib/NLDM/fakeram7_256x32.lib $(KIT)/lib/NLDM/fakeregfile_64x64.lib
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+# The twelve timing sessions of a trial run ACCEPT_JOBS at a time, two threads each.
+ACCEPT_JOBS ?= 4
+ACCEPT_ROUTER = $(PNR_EXE) -exit -no_init -threads 2
 PYTHON_EXE ?= python3
 
 # $(call acceptance,hand-off folder,work folder,models folder): every part runs, and the trial fails if one of
@@ -296,44 +311,92 @@ cat $(2)/gds.log; \
 for corner in slow fast; do \
     if [ $$corner = slow ]; then libs="$(call kit_libs,SS)"; else libs="$(call kit_libs,FF)"; fi; \
     for mode in func shift; do \
-        for view in flat model; do \
-            log=$(2)/timing_$${view}_$${mode}_$$corner.log; \
-            ACCEPT_LIBS="$$libs" ACCEPT_HANDOFF=$(1) ACCEPT_TIMING=$(3) ACCEPT_TOP=$(TOP) ACCEPT_CORNER=$$corner \
-            ACCEPT_MODE=$$mode ACCEPT_VIEW=$$view ACCEPT_WORK=$(2)/timing $(ROUTER) scripts/acceptance_timing.tcl \
-                > $$log 2>&1 || { tail -3 $$log; status=1; }; \
+        for session in flat:block flat:top model:top; do \
+            view=$${session%:*}; sdc=$${session#*:}; log=$(2)/timing_$${view}_$${sdc}_$${mode}_$$corner.log; \
+            ( ACCEPT_LIBS="$$libs" ACCEPT_HANDOFF=$(1) ACCEPT_TIMING=$(3) ACCEPT_TOP=$(TOP) ACCEPT_CORNER=$$corner \
+                ACCEPT_MODE=$$mode ACCEPT_VIEW=$$view ACCEPT_SDC=$$sdc ACCEPT_WORK=$(2)/timing \
+                $(ACCEPT_ROUTER) scripts/acceptance_timing.tcl > $$log 2>&1 || { tail -3 $$log | cut -c1-300; touch $(2)/timing/failed; } ) & \
+            while [ $$(jobs -rp | wc -l) -ge $(ACCEPT_JOBS) ]; do sleep 1; done; \
         done; \
     done; \
 done; \
+wait; \
+test ! -e $(2)/timing/failed || status=1; \
 tclsh scripts/acceptance_report.tcl $(2)/timing $(2)/timing.rpt || status=1; \
 if [ $$status = 0 ]; then echo "ACCEPTANCE PASS"; else echo "ACCEPTANCE FAIL"; fi; \
 exit $$status
 endef
 
+# The trial counts its running sessions with bash's jobs -r.
+acceptance: SHELL := /bin/bash
 acceptance:
 	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial,$(HANDOFF_TIMING))
 
-# Two bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
-# moved 3 um east past its neighbours, and a functional SS model with the clock-to-output tables of
-# beam_valid scaled by 1.2. The trial must fail on each, and for that reason alone.
+# Four bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
+# moved 3 um east past its neighbours, a functional SS model with the clock-to-output tables of beam_valid
+# scaled by 1.2, and two functional SS top-level SDCs, one with 20 ps more core_clk latency and one with
+# the converter lanes moved by their clock's latency. The trial must fail on each, and for that reason alone:
+# the model check cannot see the SDC faults, which move flat timing and the model alike.
 BAD_DIR = $(ACCEPT_DIR)/bad
+BAD_CASES := pin_moved arc_scaled core_latency lanes_moved
+bad_trial = $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/$(1) HANDOFF_TIMING=$(BAD_DIR)/$(1)/timing \
+    ACCEPT_DIR=$(BAD_DIR)/$(1)_trial > $(BAD_DIR)/$(1).log 2>&1
 acceptance-test:
 	test -d $(HANDOFF) || { echo "no hand-off folder $(HANDOFF)"; exit 1; }
-	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/pin_moved $(BAD_DIR)/arc_scaled
-	for case in pin_moved arc_scaled; do ln -s $(abspath $(HANDOFF))/* $(BAD_DIR)/$$case/; done
-	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/$(TOP)_func_slow.lib
+	test -s $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc || { echo "no top-level SDC in $(HANDOFF_TIMING)"; exit 1; }
+	rm -rf $(BAD_DIR)
+	for case in $(BAD_CASES); do \
+	    mkdir -p $(BAD_DIR)/$$case/timing; \
+	    for file in $(abspath $(HANDOFF))/*; do test -f $$file && ln -s $$file $(BAD_DIR)/$$case/; done; \
+	    ln -s $(abspath $(HANDOFF_TIMING))/$(TOP)_* $(BAD_DIR)/$$case/timing/; \
+	done
+	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
+	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc
 	tclsh tests/cases/lef_pin_moved.tcl $(HANDOFF)/$(TOP).lef $(BAD_DIR)/pin_moved/$(TOP).lef "beam_data[5]" 3.0
-	tclsh tests/cases/model_arc_scaled.tcl $(HANDOFF)/$(TOP)_func_slow.lib $(BAD_DIR)/arc_scaled/$(TOP)_func_slow.lib \
+	tclsh tests/cases/model_arc_scaled.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow.lib $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
 	    beam_valid 1.2
-	if $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/pin_moved ACCEPT_DIR=$(BAD_DIR)/pin_moved_trial \
-	    > $(BAD_DIR)/pin_moved.log 2>&1; then echo "the trial passed a LEF with a pin moved"; exit 1; fi
+	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
+	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc latency core_clk 20
+	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
+	    $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc lanes
+	if $(call bad_trial,pin_moved); then echo "the trial passed a LEF with a pin moved"; exit 1; fi
 	grep "LEF FAIL: beam_data\[6\] (modem) lies at .* not past beam_data\[5\]" $(BAD_DIR)/pin_moved.log
 	grep -q "ACCEPTANCE TIMING PASS" $(BAD_DIR)/pin_moved.log
-	if $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/arc_scaled ACCEPT_DIR=$(BAD_DIR)/arc_scaled_trial \
-	    > $(BAD_DIR)/arc_scaled.log 2>&1; then echo "the trial passed a model with a scaled arc"; exit 1; fi
-	grep -E "^func +slow +beam .* FAIL$$" $(BAD_DIR)/arc_scaled.log
-	test "$$(grep -cE '^(func|shift) +(slow|fast) .* FAIL$$' $(BAD_DIR)/arc_scaled.log)" = 1
+	if $(call bad_trial,arc_scaled); then echo "the trial passed a model with a scaled arc"; exit 1; fi
+	grep -E "^model +func +slow +beam_valid .* FAIL$$" $(BAD_DIR)/arc_scaled.log
+	test "$$(grep -cE '^(sdc|model) .* FAIL$$' $(BAD_DIR)/arc_scaled.log)" = 1
 	grep -q "ACCEPTANCE LEF PASS" $(BAD_DIR)/arc_scaled.log
-	echo "acceptance-test: the trial failed on both bad copies, each for its own fault"
+	grep -q "SDC CHECK PASS" $(BAD_DIR)/arc_scaled.log
+	if $(call bad_trial,core_latency); then echo "the trial passed core_clk latency 20 ps off"; exit 1; fi
+	grep -E "^sdc +func +slow +frame_strobe .* FAIL$$" $(BAD_DIR)/core_latency.log
+	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/core_latency.log | grep -vE \
+	    "^sdc +func +slow +(beam_data\[[0-9]+\]|beam_valid|frame_strobe|scan_(in|out)\[([5-9]|1[0-5])\]) "; then \
+	    echo "the trial failed core_clk latency 20 ps off at a port that it does not move"; exit 1; fi
+	grep -q "MODEL CHECK PASS" $(BAD_DIR)/core_latency.log
+	if $(call bad_trial,lanes_moved); then echo "the trial passed converter lanes moved in functional mode"; exit 1; fi
+	grep -E "^sdc +func +slow +rx_data0\[0\] .* FAIL$$" $(BAD_DIR)/lanes_moved.log
+	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/lanes_moved.log | grep -vE "^sdc +func +slow +rx_data[0-3]\[[0-9]+\] "; then \
+	    echo "the trial failed the moved lanes at another port"; exit 1; fi
+	grep -q "MODEL CHECK PASS" $(BAD_DIR)/lanes_moved.log
+	echo "acceptance-test: the trial failed on all four bad copies, each for its own fault"
+
+# Every hand-off folder at every clock rate: the trial and its bad copies, each in a folder of its own.
+ACCEPT_ALL = release_1_3=build/handoff/$(TOP)_base=build/handoff/$(TOP)_base release_1_4=$(HANDOFF)=$(HANDOFF) \
+    $(foreach rate,1250 1125,base_$(rate)=$(GRADE_HANDOFF)=$(GRADE_HANDOFF)/rate_$(rate) \
+    compact_$(rate)=$(COMPACT_HANDOFF)=$(COMPACT_HANDOFF)/rate_$(rate))
+acceptance-all:
+	@status=0; \
+	for trial in $(ACCEPT_ALL); do \
+	    name=$${trial%%=*}; folder=$$(echo $$trial | cut -d= -f2); timing=$${trial##*=}; \
+	    mkdir -p $(ACCEPT_DIR)/$$name; \
+	    for target in acceptance acceptance-test; do \
+	        $(MAKE) --no-print-directory $$target HANDOFF=$$folder HANDOFF_TIMING=$$timing ACCEPT_DIR=$(ACCEPT_DIR)/$$name \
+	            > $(ACCEPT_DIR)/$$name/$$target.log 2>&1 || status=1; \
+	        echo "$$name $$target: $$(grep -E '^(ACCEPTANCE (PASS|FAIL)|acceptance-test:|the trial)' $(ACCEPT_DIR)/$$name/$$target.log | tail -1)"; \
+	    done; \
+	done; \
+	if [ $$status = 0 ]; then echo "ACCEPTANCE ALL PASS"; else echo "ACCEPTANCE ALL FAIL"; fi; \
+	exit $$status
 
 # LAYOUT PICTURE
 # doc/layout.png is committed; make picture (in eco/eco.mk) draws it again from release 1.4's layout.
@@ -343,56 +406,106 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # Everything from a clean checkout to GDS and the project's own checks, then six sign-off runs: release 1.3's
 # layout, release 1.4's metal-only change on it, release 1.6's base at both clock rates and release 2.0's
 # compact derivative at both rates. Every layout stage runs at THREADS=8, the count in the content stamps of
-# the recorded layouts, since another count lays releases 1.3 and 1.6 out anew and the record's tolerance
-# would hide it. The layouts and checks come first; the runs then go side by side, SIGNOFF_JOBS at a time
-# with SIGNOFF_CORES each, settings that no stamp holds. Last, the final DEFs of releases 1.3, 1.4 and 1.6
-# are compared by hash with those of runs r28, r34 and r39.
+# the recorded layouts, since another count lays the releases out anew and the record's tolerance would hide
+# it. Each layout's checks run in turn and leave a mark when they pass; a sign-off runs only on its own
+# layout's mark, so a failing check stops that layout's sign-offs alone. The runs then go side by side,
+# SIGNOFF_JOBS at a time with SIGNOFF_CORES each, settings that no stamp holds, and every run is let finish.
+# Last, the final DEFs are compared by hash with the recorded ones, whatever the runs gave, and make signoff
+# fails if any part did.
+#
+# Three runs of five cores fit on a machine of 47 GB: in run r54 three fitted and five were killed for memory.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_RUNS := signoff-release-1.3 signoff-release-1.4 signoff-base-1250 signoff-base-1125 signoff-compact-1250 \
     signoff-compact-1125
-.PHONY: signoff-runs $(SIGNOFF_RUNS) release-defs release-defs-test
+SIGNOFF_CHECKS := signoff-checks-1.3 signoff-checks-1.4 signoff-checks-base signoff-checks-compact
+.PHONY: signoff-memory signoff-layouts signoff-runs $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) release-defs release-defs-test
 ifneq ($(filter signoff signoff-layouts,$(MAKECMDGOALS)),)
 ifneq ($(THREADS),8)
 $(error make signoff lays out at THREADS=8, the count of the recorded layouts, not $(THREADS))
 endif
 endif
 
-signoff: signoff-layouts
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs
-	$(MAKE) --no-print-directory release-defs release-defs-test
+signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
+	$(MAKE) --no-print-directory release-defs release-defs-test || status=1; \
+	for mark in $(SIGNOFF_CHECKS); do \
+	    test -e $(SIGNOFF_LOGS)/$$mark.pass || echo "$$mark: FAIL"; done; \
+	for run in $(SIGNOFF_RUNS); do \
+	    echo "$$run: $$(tail -1 $(SIGNOFF_LOGS)/$$run.log 2>/dev/null || echo 'not run')"; done; \
+	if [ $$status = 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
+	exit $$status
 
-signoff-layouts: $(BASE_CHECKS) change-checks grade-checks compact-checks
+# LAYOUTS AND THEIR CHECKS
+# One layout's checks a call, so that make -k goes on to the next layout after a failure.
+signoff-layouts: $(SIGNOFF_CHECKS)
 
+signoff-checks-1.3:
+	rm -f $(SIGNOFF_LOGS)/$@.pass
+	$(MAKE) --no-print-directory $(BASE_CHECKS)
+	mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/$@.pass
+signoff-checks-1.4:
+	rm -f $(SIGNOFF_LOGS)/$@.pass
+	$(MAKE) --no-print-directory change-checks $(CHANGE_NETLIST) $(CHANGE_DESIGN)
+	mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/$@.pass
+signoff-checks-base:
+	rm -f $(SIGNOFF_LOGS)/$@.pass
+	$(MAKE) --no-print-directory grade-checks
+	mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/$@.pass
+signoff-checks-compact:
+	rm -f $(SIGNOFF_LOGS)/$@.pass
+	$(MAKE) --no-print-directory compact-checks
+	mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/$@.pass
+
+# SIGN-OFF RUNS
 signoff-runs: $(SIGNOFF_RUNS)
 
-# $(call signoff_run,configuration,folder,log name)
+# $(call signoff_run,layout's checks,configuration,folder,log name)
 define signoff_run
 mkdir -p $(SIGNOFF_LOGS)
-signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$(3).log 2>&1 \
-    || { tail -25 $(SIGNOFF_LOGS)/$(3).log; exit 1; }
-echo "$(3): $$(tail -1 $(SIGNOFF_LOGS)/$(3).log)"
+test -e $(SIGNOFF_LOGS)/$(1).pass || { echo "$(4): not run, since $(1) did not pass" | tee $(SIGNOFF_LOGS)/$(4).log; exit 1; }
+signoff run signoff/$(2).toml --out $(3) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$(4).log 2>&1 \
+    || { tail -25 $(SIGNOFF_LOGS)/$(4).log; exit 1; }
+echo "$(4): $$(tail -1 $(SIGNOFF_LOGS)/$(4).log)"
 endef
 
 signoff-release-1.3:
-	$(call signoff_run,$(TOP),build/signoff/$(TOP),release_1_3)
+	$(call signoff_run,signoff-checks-1.3,$(TOP),build/signoff/$(TOP),$@)
 signoff-release-1.4:
-	$(call signoff_run,$(TOP)_lane_tracked,$(CHANGE_SIGNOFF),release_1_4)
+	$(call signoff_run,signoff-checks-1.4,$(TOP)_lane_tracked,$(CHANGE_SIGNOFF),$@)
 signoff-base-1250:
-	$(call signoff_run,$(TOP)_1250,$(GRADE_DIR)/signoff,base_1250)
+	$(call signoff_run,signoff-checks-base,$(TOP)_1250,$(GRADE_DIR)/signoff,$@)
 signoff-base-1125:
-	$(call signoff_run,$(TOP)_1250_at_1125,$(GRADE_DIR)/rate1125/signoff,base_1125)
+	$(call signoff_run,signoff-checks-base,$(TOP)_1250_at_1125,$(GRADE_DIR)/rate1125/signoff,$@)
 signoff-compact-1250:
-	$(call signoff_run,$(TOP)_compact,$(COMPACT_DIR)/signoff,compact_1250)
+	$(call signoff_run,signoff-checks-compact,$(TOP)_compact,$(COMPACT_DIR)/signoff,$@)
 signoff-compact-1125:
-	$(call signoff_run,$(TOP)_compact_at_1125,$(COMPACT_DIR)/rate1125/signoff,compact_1125)
+	$(call signoff_run,signoff-checks-compact,$(TOP)_compact_at_1125,$(COMPACT_DIR)/rate1125/signoff,$@)
+
+# MEMORY OF A SIGN-OFF RUN
+# The derivative's configuration at 1.25 GHz, the largest netlist of the six, run alone with the memory of
+# its whole process tree sampled, in a folder of its own.
+SIGNOFF_MEMORY := build/signoff_memory
+signoff-memory:
+	rm -rf $(SIGNOFF_MEMORY) && mkdir -p $(SIGNOFF_MEMORY)
+	python3 scripts/tree_memory.py --out $(SIGNOFF_MEMORY)/tree_memory.rpt -- \
+	    signoff run signoff/$(TOP)_compact.toml --out $(SIGNOFF_MEMORY)/run -j $(SIGNOFF_CORES) > $(SIGNOFF_MEMORY)/signoff.log 2>&1 \
+	    || { tail -5 $(SIGNOFF_MEMORY)/signoff.log; exit 1; }
+	cat $(SIGNOFF_MEMORY)/tree_memory.rpt
 
 # RECORDED LAYOUTS
 # The final DEFs of the releases that rebuild byte for byte, with the sha256 of the run that recorded each.
+# Release 2.0's was recorded from a build of its last commit, 895812e, in a clean clone at THREADS=8 (run
+# r57), since the layout that runs r55 and r56 signed off was built on a machine since replaced, and a hash
+# taken from a later run would compare that run with itself.
 RELEASE_DEFS := build/pnr/results/asap7/$(TOP)/eco/6_final.def=r28=f27161441586e97659b2400d3a55f41c326f2f59c96a61980dede3d78d669587 \
     build/metal/lane_tracked/results/asap7/$(TOP)/metal/6_final.def=r34=12a37bd049bd2504e674d1fac89098bd9048251e40593fc96f2974f39372f9fb \
-    build/grade1250/pnr/results/asap7/$(TOP)_1250/eco/6_final.def=r39=c691927b706a7a7a6aa8467ac7e757a714e799bc7724b27a69922a7c4e71548c
+    build/grade1250/pnr/results/asap7/$(TOP)_1250/eco/6_final.def=r39=c691927b706a7a7a6aa8467ac7e757a714e799bc7724b27a69922a7c4e71548c \
+    build/compact/pnr/results/asap7/$(TOP)_compact/eco/6_final.def=r57=5920ce7d5c11ff496cb0a6435b04e926c8176d31dd818721360c5a66b4578722
 
 # $(call compare_defs,file=run=sha256 ...)
 define compare_defs
@@ -410,17 +523,18 @@ endef
 release-defs:
 	@$(call compare_defs,$(RELEASE_DEFS))
 
-# A copy of release 1.3's final DEF with one point of one wire moved must fail, and alone of the three.
+# A copy of release 1.3's final DEF with one point of one wire moved must fail, and alone of the four.
 RELEASE_DEFS_TEST := build/release/tests
 release-defs-test:
 	rm -rf $(RELEASE_DEFS_TEST) && mkdir -p $(RELEASE_DEFS_TEST)
 	awk 'done == 0 && /^ *NEW M[0-9] / && / \( [0-9]+ [0-9]+ \) / { sub(/\( [0-9]+ /, "&1"); done = 1 } { print }' \
 	    $(firstword $(subst =, ,$(firstword $(RELEASE_DEFS)))) > $(RELEASE_DEFS_TEST)/6_final.def
 	if $(MAKE) --no-print-directory -s release-defs \
-	    RELEASE_DEFS="$(RELEASE_DEFS_TEST)/6_final.def=$(subst $(firstword $(subst =, ,$(firstword $(RELEASE_DEFS))))=,,$(firstword $(RELEASE_DEFS))) $(wordlist 2,3,$(RELEASE_DEFS))" \
+	    RELEASE_DEFS="$(RELEASE_DEFS_TEST)/6_final.def=$(subst $(firstword $(subst =, ,$(firstword $(RELEASE_DEFS))))=,,$(firstword $(RELEASE_DEFS))) $(wordlist 2,4,$(RELEASE_DEFS))" \
 	    > $(RELEASE_DEFS_TEST)/compare.log 2>&1; then echo "the comparison passed a changed DEF"; exit 1; fi
 	grep -E "^FAIL: $(RELEASE_DEFS_TEST)/6_final.def has sha256 [0-9a-f]{64}, run r28 recorded f2716144" $(RELEASE_DEFS_TEST)/compare.log
 	test "$$(grep -c '^FAIL' $(RELEASE_DEFS_TEST)/compare.log)" = 1
+	grep -q "_compact/eco/6_final.def: sha256 5920ce7d as run r57's" $(RELEASE_DEFS_TEST)/compare.log
 	echo "release-defs-test: the comparison failed on the changed copy of release 1.3's DEF alone"
 
 # CHECKS
@@ -526,7 +640,3 @@ include flow/grade.mk
 include flow/compact.mk
 include tb/Makefile.inc
 include tb/activity.mk
-
-# Each sign-off reads its synthesized netlist. Release 1.4's is the patched RTL's own synthesis, which no
-# check of signoff-layouts needs, so it is named here, below eco/eco.mk, which sets its path.
-signoff-layouts signoff-release-1.4: $(CHANGE_NETLIST) $(CHANGE_DESIGN)

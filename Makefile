@@ -332,13 +332,15 @@ acceptance: SHELL := /bin/bash
 acceptance:
 	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial,$(HANDOFF_TIMING))
 
-# Four bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
+# Five bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
 # moved 3 um east past its neighbours, a functional SS model with the clock-to-output tables of beam_valid
-# scaled by 1.2, and two functional SS top-level SDCs, one with 20 ps more core_clk latency and one with
-# the converter lanes moved by their clock's latency. The trial must fail on each, and for that reason alone:
-# the model check cannot see the SDC faults, which move flat timing and the model alike.
+# scaled by 1.2, and three functional SS top-level SDCs, one with 20 ps more core_clk latency, one with the
+# converter lanes moved by their clock's latency, and one that sets the model's cell derate to 1.0. The
+# trial must fail on each, and for that reason alone: the model check cannot see the two latency faults,
+# which move flat timing and the model alike, and the model's clock-to-output arcs, written from underated
+# delays, read too much slack at every output without the derate.
 BAD_DIR = $(ACCEPT_DIR)/bad
-BAD_CASES := pin_moved arc_scaled core_latency lanes_moved
+BAD_CASES := pin_moved arc_scaled core_latency lanes_moved model_underated
 bad_trial = $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/$(1) HANDOFF_TIMING=$(BAD_DIR)/$(1)/timing \
     ACCEPT_DIR=$(BAD_DIR)/$(1)_trial > $(BAD_DIR)/$(1).log 2>&1
 acceptance-test:
@@ -351,7 +353,8 @@ acceptance-test:
 	    ln -s $(abspath $(HANDOFF_TIMING))/$(TOP)_* $(BAD_DIR)/$$case/timing/; \
 	done
 	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
-	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc
+	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc \
+	    $(BAD_DIR)/model_underated/timing/$(TOP)_func_slow_top.sdc
 	tclsh tests/cases/lef_pin_moved.tcl $(HANDOFF)/$(TOP).lef $(BAD_DIR)/pin_moved/$(TOP).lef "beam_data[5]" 3.0
 	tclsh tests/cases/model_arc_scaled.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow.lib $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
 	    beam_valid 1.2
@@ -359,6 +362,8 @@ acceptance-test:
 	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc latency core_clk 20
 	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
 	    $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc lanes
+	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
+	    $(BAD_DIR)/model_underated/timing/$(TOP)_func_slow_top.sdc model $(TOP) 1.0
 	if $(call bad_trial,pin_moved); then echo "the trial passed a LEF with a pin moved"; exit 1; fi
 	grep "LEF FAIL: beam_data\[6\] (modem) lies at .* not past beam_data\[5\]" $(BAD_DIR)/pin_moved.log
 	grep -q "ACCEPTANCE TIMING PASS" $(BAD_DIR)/pin_moved.log
@@ -378,7 +383,12 @@ acceptance-test:
 	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/lanes_moved.log | grep -vE "^sdc +func +slow +rx_data[0-3]\[[0-9]+\] "; then \
 	    echo "the trial failed the moved lanes at another port"; exit 1; fi
 	grep -q "MODEL CHECK PASS" $(BAD_DIR)/lanes_moved.log
-	echo "acceptance-test: the trial failed on all four bad copies, each for its own fault"
+	if $(call bad_trial,model_underated); then echo "the trial passed the model at a derate of 1.0"; exit 1; fi
+	grep -E "^model +func +slow +beam_valid .* FAIL$$" $(BAD_DIR)/model_underated.log
+	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/model_underated.log | grep -vE "^model +func +slow +(beam_data\[[0-9]+\]|beam_valid|ring_out_\w+(\[[0-9]+\])?|scan_out\[[0-9]+\]) "; then \
+	    echo "the trial failed the model at a derate of 1.0 at a port that is no output"; exit 1; fi
+	grep -q "SDC CHECK PASS" $(BAD_DIR)/model_underated.log
+	echo "acceptance-test: the trial failed on all five bad copies, each for its own fault"
 
 # Every hand-off folder at every clock rate: the trial and its bad copies, each in a folder of its own.
 ACCEPT_ALL = release_1_3=build/handoff/$(TOP)_base=build/handoff/$(TOP)_base release_1_4=$(HANDOFF)=$(HANDOFF) \

@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
 lassign $argv source target fault clock delta
+set moved 0
 set channel [open $source]
 set lines [split [read $channel] \n]
 close $channel
@@ -16,7 +17,6 @@ foreach line $lines {
 # "latency CLOCK DELTA" gives every port budget against CLOCK, the resets left out, DELTA ps more
 # latency. "lanes" moves the converter lanes by their lane's latency, as if they counted from a register.
 set out {}
-set moved 0
 foreach line $lines {
     if {[regexp {^(set_(?:in|out)put_delay) ([-0-9.]+) (-clock \[get_clocks \{([^\}]*)\}\] .*\[get_ports \{([^\}]*)\}\])$} \
             $line -> command delay tail port_clock port]} {
@@ -34,6 +34,14 @@ foreach line $lines {
     }
     lappend out $line
 }
+# MODEL DERATE
+# "model CELL FACTOR" sets the cell derate of the block's model to FACTOR, early and late.
+if {$fault eq "model"} {
+    foreach side {early late} {
+        lappend out "set_timing_derate -cell_delay -$side $delta \[get_lib_cells {*/$clock}\]"
+        incr moved
+    }
+}
 if {!$moved} {
     puts stderr "no port delay of $source was moved for $fault"
     exit 1
@@ -41,4 +49,4 @@ if {!$moved} {
 set channel [open $target w]
 puts -nonewline $channel [join $out \n]
 close $channel
-puts "$target: $moved port delays moved ($fault)"
+puts "$target: $moved lines changed ($fault)"

@@ -17,7 +17,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1250 THREADS=$(THREADS)
 # prerequisites, which make expands as it reads each rule.
 METASTABILITY_DIR := build/metastability
 METASTABILITY := $(METASTABILITY_DIR)/rising/summary.txt $(METASTABILITY_DIR)/falling/summary.txt
-MTBF_RECOVERY :=
+MTBF_RECOVERY := $(METASTABILITY_DIR)/recovery/summary.txt
 GRADE_ENV := CORE_CLK_PERIOD=$(call grade_period,core_clk,1250) RX_CLK_PERIOD=$(call grade_period,rx_clk,1250) \
     RING_CLK_PERIOD=$(call grade_period,ring_clk,1250)
 rate_periods = $(foreach clock,core_clk rx_clk ring_clk,$(call grade_period,$(clock),$(1)))
@@ -133,7 +133,7 @@ handoff-periods-test:
 
 # The second stage of every synchronizer at SS with the views' parasitics: the slack that is left to resolve
 # a metastable first stage.
-grade-synchronizers: $(METASTABILITY) $(VIEWS)/$(TOP)_slow.spef
+grade-synchronizers: $(METASTABILITY) $(MTBF_RECOVERY) $(VIEWS)/$(TOP)_slow.spef
 	mkdir -p $(CHECKS_DIR)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack CHECK_CORNER=slow \
 	    CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
@@ -141,14 +141,15 @@ grade-synchronizers: $(METASTABILITY) $(VIEWS)/$(TOP)_slow.spef
 	    > $(CHECKS_DIR)/sync_slack.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_slack.log; exit 1; }
 	grep -E "^(synchronizers|SYNC)" $(CHECKS_DIR)/sync_slack.rpt
 	python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt --periods $(call rate_periods,$(RATE)) $(METASTABILITY) \
-	    $(MTBF_RECOVERY) --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
+	    --recovery $(MTBF_RECOVERY) --out $(CHECKS_DIR)/mtbf.rpt > $(CHECKS_DIR)/mtbf.log || { tail -3 $(CHECKS_DIR)/mtbf.log; exit 1; }
 	tail -5 $(CHECKS_DIR)/mtbf.rpt
 
-# Three bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left;
-# the MTBF without the falling-edge flops' characterization; and release 1.3's layout at 1.125 GHz, whose
-# RVT synchronizers miss the block's target. Each must fail, for that reason. The last builds release 1.3's
-# layout and views where they are missing, through grade-synchronizers' own prerequisites.
-grade-synchronizers-test: $(METASTABILITY)
+# Four bad inputs: the same layout timed with core_clk at 150 ps, whose synchronizers have no slack left;
+# the MTBF without the falling-edge flops' characterization; the MTBF without the reset release's; and
+# release 1.3's layout at 1.125 GHz, whose RVT synchronizers miss the block's target. Each must fail, for
+# that reason. The last builds release 1.3's layout and views where they are missing, through
+# grade-synchronizers' own prerequisites.
+grade-synchronizers-test: $(METASTABILITY) $(MTBF_RECOVERY)
 	mkdir -p $(CHECKS_DIR)/tests
 	if CORE_CLK_PERIOD=150 $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/sync_slack.tcl RUN_LOG_NAME_STEM=sync_slack_bad \
 	    CHECK_CORNER=slow CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb CHECK_SDC=$(CURDIR)/sdc/$(TOP)_func.sdc \
@@ -157,9 +158,13 @@ grade-synchronizers-test: $(METASTABILITY)
 	grep -E "^synchronizers: [0-9]+, least slack to resolve -[0-9.]+ ps at slow$$" $(CHECKS_DIR)/tests/sync_slack_150.rpt
 	grep -x "SYNC SLACK FAIL" $(CHECKS_DIR)/tests/sync_slack_150.rpt
 	if python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt --periods $(call rate_periods,$(RATE)) \
-	    $(METASTABILITY_DIR)/rising/summary.txt $(MTBF_RECOVERY) > $(CHECKS_DIR)/tests/mtbf_rising_only.log 2>&1; then \
+	    $(METASTABILITY_DIR)/rising/summary.txt --recovery $(MTBF_RECOVERY) > $(CHECKS_DIR)/tests/mtbf_rising_only.log 2>&1; then \
 	    echo "the MTBF passed without the falling-edge flops' tau"; exit 1; fi
 	grep -E "^mtbf: no tau for .*u_sync_toggle.*SDFL" $(CHECKS_DIR)/tests/mtbf_rising_only.log
+	if python3 scripts/mtbf.py $(CHECKS_DIR)/sync_slack.rpt --periods $(call rate_periods,$(RATE)) $(METASTABILITY) \
+	    > $(CHECKS_DIR)/tests/mtbf_no_recovery.log 2>&1; then echo "the MTBF passed without the reset release's tau"; exit 1; fi
+	grep -E "^mtbf: no tau for u_core_rst_sync\.chain\[0\].* \(DFFASRHQNx1_ASAP7_75t_[LR] recovery\)" \
+	    $(CHECKS_DIR)/tests/mtbf_no_recovery.log
 	if $(MAKE) --no-print-directory GRADE=1125 RATE=1125 grade-synchronizers > $(CHECKS_DIR)/tests/mtbf_release_1_3.log 2>&1; then \
 	    echo "the MTBF of release 1.3's RVT synchronizers passed"; exit 1; fi
 	grep -E "^block: [0-9.e+-]+ years against a target of 1000 years$$" build/checks/mtbf.rpt
@@ -178,14 +183,14 @@ $(METASTABILITY_DIR)/falling/summary.txt: scripts/metastability.py
 	python3 scripts/metastability.py --cells SDFLx1_ASAP7_75t_R SDFLx1_ASAP7_75t_L SDFLx3_ASAP7_75t_L --jobs 4 \
 	    --folder $(@D) > $(METASTABILITY_DIR)/falling.log 2>&1 || { tail -5 $(METASTABILITY_DIR)/falling.log; exit 1; }
 
-# The reset synchronizers' first register released near its clock edge, D and SETN high. The run stops on
-# both cells: their output passes half supply while the master is still metastable, so the clock-to-output
-# delay gives no tau, and the releases stay out of the MTBF.
-metastability-recovery:
-	mkdir -p $(METASTABILITY_DIR)
+# The reset synchronizers' first register released near its clock edge, D and SETN high. Its output passes
+# half supply while the master latch is still metastable, so the release is timed where the master node
+# settles, and the window is counted from the clock edge.
+metastability-recovery: $(MTBF_RECOVERY)
+$(MTBF_RECOVERY): scripts/metastability.py
+	mkdir -p $(@D)
 	python3 scripts/metastability.py --recovery --cells DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_R --jobs 4 \
-	    --folder $(METASTABILITY_DIR)/recovery > $(METASTABILITY_DIR)/recovery.log 2>&1 \
-	    || { tail -3 $(METASTABILITY_DIR)/recovery.log; exit 1; }
+	    --folder $(@D) > $(@D)/recovery.log 2>&1 || { tail -3 $(@D)/recovery.log; exit 1; }
 
 # BENCH SLOT SPACING
 # The patched bench places some reads in a given core cycle through ring header slots, which come every two

@@ -27,6 +27,8 @@ BRACKET = (-60e-12, 30e-12)
 # so this bracket reaches further on the late side.
 RECOVERY_BRACKET = (-60e-12, 100e-12)
 LOAD_CAPACITANCE = "1f"
+# A node has settled once it stays within this share of the supply of the rail that it ends at.
+SETTLED = 0.1
 
 # Bisection stops far below the smallest offset of the sweep, so the balance point adds no error to it.
 BISECTION_WIDTH = 1e-20
@@ -105,6 +107,57 @@ def write_cells(pdk, cell, folder):
     return path, pins[cell], inverter
 
 
+# The master node is the net that the clocked input stage drives: the device gated by D, then the
+# clocked device in series with it. Its voltage is probed at the gate of an NMOS device that it drives,
+# because the feedback of the latch acts through those gates. The extracted nets are named after the
+# parasitic subcircuits (PM_cell%NET) that join each device terminal to its net.
+def master_node(cells, cell):
+    nets = {}
+    devices = []
+    inside = False
+    for line in cells.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0].lower() == ".subckt":
+            inside = words[1] == cell
+            if inside:
+                nets.update((pin, pin) for pin in words[2:])
+            continue
+        if not inside:
+            continue
+        if words[0].lower() == ".ends":
+            break
+        if words[0].startswith("x_PM_"):
+            net = words[-1].split("%", 1)[1]
+            for node in words[2:-1]:
+                nets.setdefault(node, net)
+        elif re.match(r"^NM\w*$", words[0]):
+            devices.append((words[0][1:], words[1:4], words[5]))
+
+    net_of = lambda node: nets.get(node, node)
+    rails = {"VDD", "VSS"}
+    inputs = [(name, terminals) for name, terminals, model in devices
+              if model.startswith("nmos") and net_of(terminals[1]) == "D"]
+    candidates = set()
+    for name, terminals in inputs:
+        for inner in {net_of(terminals[0]), net_of(terminals[2])} - rails:
+            for other, other_terminals, _ in devices:
+                channel = {net_of(other_terminals[0]), net_of(other_terminals[2])}
+                if other != name and inner in channel:
+                    candidates |= channel - {inner} - rails
+    if len(candidates) != 1:
+        found = ", ".join(sorted(candidates)) or "none"
+        raise CharacterizationError(f"{cell}: no single master node behind the D input stage in {cells} "
+                                    f"(nets {found})")
+    master = candidates.pop()
+    gates = sorted(terminals[1] for name, terminals, model in devices
+                   if model.startswith("nmos") and net_of(terminals[1]) == master)
+    if not gates:
+        raise CharacterizationError(f"{cell}: master net {master} drives no NMOS gate in {cells}")
+    return master, gates[0]
+
+
 # DECKS
 
 def waveform(points):
@@ -135,9 +188,11 @@ def write_deck(path, setup, data_edge, offset):
     clock = [(0, idle)]
     for center, level in ((FIRST_EDGE, active), (RETURN_EDGE, idle), (CAPTURE_EDGE, active)):
         clock += [(center - RAMP / 2, clock[-1][1]), (center + RAMP / 2, level)]
+    probes = "v(out)"
     if data_edge == "release":
         title = f"recovery of {setup.cell}, RESETN release at {offset:.17g} s from the capturing edge"
         source = f"vresetn resetn 0 pwl({waveform(step(0.0, vdd, CAPTURE_EDGE + offset))})"
+        probes += f" v(xflop.{setup.master_probe})"
     else:
         old, new = (0.0, vdd) if data_edge == "rise" else (vdd, 0.0)
         title = f"metastability of {setup.cell}, D {data_edge} at {offset:.17g} s from the capturing edge"
@@ -165,7 +220,7 @@ cload out 0 {LOAD_CAPACITANCE}
 .tran 0.1p {STOP:.6g} 0 {setup.max_step:.6g}
 .control
 run
-wrdata {path.with_suffix('.wave').name} v(out)
+wrdata {path.with_suffix('.wave').name} {probes}
 .endc
 .end
 """)
@@ -192,6 +247,7 @@ def simulate(setup, name, data_edge, offset):
         raise CharacterizationError(f"{deck}: transient stopped before {STOP:.3g} s")
     if data_edge == "release":
         check_reset(samples, setup, deck)
+        return release_result(wave, samples, setup, deck)
     return clock_to_output(samples, setup, data_edge)
 
 
@@ -231,6 +287,55 @@ def clock_to_output(samples, setup, data_edge):
     return captured, resolved, delay, extreme
 
 
+# A release result adds the master node's trace and the times at which the master node and the output
+# last enter the band around the rail that each ends at, both from the capturing edge.
+def release_result(wave, samples, setup, deck):
+    rows = [line.split() for line in wave.read_text().splitlines() if line.strip()]
+    if any(len(row) < 4 for row in rows):
+        raise CharacterizationError(f"{deck}: no master node column in {wave.name}")
+    master = [(float(row[2]), float(row[3])) for row in rows]
+    captured, resolved, delay, extreme = clock_to_output(samples, setup, "release")
+    master_settle, master_rail = settling(master, setup.vdd)
+    output_settle, _ = settling(samples, setup.vdd)
+    details = SimpleNamespace(master=master, master_settle=master_settle, master_rail=master_rail,
+                              output_settle=output_settle)
+    return captured, resolved and master_settle is not None, delay, extreme, details
+
+
+# A node that stays in its band through the capturing edge settles at 0.
+def settling(samples, vdd):
+    final = samples[-1][1]
+    rail = 0.0 if final < vdd / 2 else vdd
+    if abs(final - rail) > SETTLED * vdd:
+        return None, None
+    settle = CAPTURE_EDGE
+    for (time_before, value_before), (time_after, value_after) in zip(samples, samples[1:]):
+        if time_after > CAPTURE_EDGE and abs(value_before - rail) > SETTLED * vdd >= abs(value_after - rail):
+            edge = rail + (SETTLED * vdd if value_before > rail else -SETTLED * vdd)
+            settle = time_before + (edge - value_before) * (time_after - time_before) / (value_after - value_before)
+    return max(settle, CAPTURE_EDGE) - CAPTURE_EDGE, rail
+
+
+# The balance level is where the master node of the closest captured and missed runs sits when the
+# two traces part by 2% of the supply.
+def balance_level(captured, missed, vdd):
+    times = [time_point for time_point, _ in captured.master if time_point > CAPTURE_EDGE]
+    for time_point in times:
+        low, high = interpolate(captured.master, time_point), interpolate(missed.master, time_point)
+        if abs(high - low) > 0.02 * vdd:
+            return (low + high) / 2, time_point - CAPTURE_EDGE
+    return None, None
+
+
+def interpolate(samples, time_point):
+    for (time_before, value_before), (time_after, value_after) in zip(samples, samples[1:]):
+        if time_before <= time_point <= time_after:
+            if time_after == time_before:
+                return value_after
+            return value_before + (value_after - value_before) * (time_point - time_before) / (time_after - time_before)
+    return samples[-1][1]
+
+
 # CHARACTERIZATION
 
 def describe(setup, data_edge):
@@ -259,17 +364,22 @@ def characterize(setup, data_edge, pool):
     captured_offset, missed_offset = bracket
     iterations = 0
     misses = []
+    closest = {True: early, False: late}
     while missed_offset - captured_offset > BISECTION_WIDTH:
         middle = (captured_offset + missed_offset) / 2
-        captured, _, _, extreme = run(f"bisect_{iterations:02d}", middle).result()
+        result = run(f"bisect_{iterations:02d}", middle).result()
+        captured, extreme = result[0], result[3]
         if captured:
             captured_offset = middle
         else:
             missed_offset = middle
             misses.append((middle, extreme))
+        closest[captured] = result
         iterations += 1
     balance = (captured_offset + missed_offset) / 2
     record.update(balance=balance, iterations=iterations, width=missed_offset - captured_offset)
+    if data_edge == "release":
+        return master_resolution(setup, record, closest, early, run, label)
 
     # The delay follows the resolution of the master only where the output holds its old value while
     # the master is metastable. A miss whose output passed half supply and came back shows that it does not.
@@ -306,6 +416,65 @@ def characterize(setup, data_edge, pool):
     return record
 
 
+# The output of DFFASRHQN passes half supply while its master is still metastable, so a release is timed
+# at the master node instead: the time from the capturing edge at which it settles towards its rail.
+# The output can still move for a while after that, so the window is counted from the nominal delay less
+# the longest lag of the output behind the master node, taken on both sides of the balance point.
+def master_resolution(setup, record, closest, early, run, label):
+    captured, missed = closest[True][4], closest[False][4]
+    level, parting = balance_level(captured, missed, setup.vdd)
+    if level is None:
+        raise CharacterizationError(f"{label}: the master node of the closest captured and missed runs never "
+                                    f"parts, so it has no balance level")
+    rail = early[4].master_rail
+    if rail is None:
+        raise CharacterizationError(f"{label}: the master node of the run at {RECOVERY_BRACKET[0] * 1e12:.0f} ps "
+                                    f"does not settle by {STOP * 1e12:.0f} ps")
+    margin = abs(level - rail) - SETTLED * setup.vdd
+    if margin < SETTLED * setup.vdd:
+        raise CharacterizationError(f"{label}: the master node balances at {level:.3f} V, less than two settling "
+                                    f"bands ({2 * SETTLED * setup.vdd:.3f} V) from its {rail:g} V rail, so a settled "
+                                    f"node is not clearly away from the balance")
+    record.update(master=setup.master_net, probe=setup.master_probe, level=level, parting=parting, rail=rail)
+
+    # sweep on both sides
+    futures = [(distance, run(f"sweep_{index:02d}", record["balance"] - distance),
+                run(f"missed_{index:02d}", record["balance"] + distance))
+               for index, distance in enumerate(SWEEP_OFFSETS)]
+    points = []
+    lags = {True: [], False: []}
+    for distance, capturing, missing in futures:
+        for side, future in ((True, capturing), (False, missing)):
+            is_captured, resolved, _, _, details = future.result()
+            if is_captured != side or not resolved:
+                continue
+            if details.output_settle is None:
+                raise CharacterizationError(f"{label}: the output does not settle at {distance:.1e} s from the "
+                                            f"balance point, though the master node does")
+            lags[side].append(details.output_settle - details.master_settle)
+            if side:
+                points.append((distance, details.master_settle))
+    if len(lags[False]) < MINIMUM_POINTS:
+        raise CharacterizationError(f"{label}: {len(lags[False])} resolved points on the missed side, "
+                                    f"{MINIMUM_POINTS} needed for the output's lag")
+    lag = max(lags[True] + lags[False])
+    record.update(points=points, sweep=len(futures), lag=lag, missed=len(lags[False]))
+    if lag > record["nominal"]:
+        raise CharacterizationError(f"{label}: the output settles up to {lag * 1e12:.1f} ps after the master node, "
+                                    f"more than the nominal delay of {record['nominal'] * 1e12:.1f} ps")
+    reference = record["nominal"] - max(lag, 0.0)
+
+    growing = [point for point in points if point[1] > 1.2 * record["nominal"]]
+    if len(growing) < MINIMUM_POINTS:
+        raise CharacterizationError(f"{label}: no metastable growth, {len(growing)} resolved points above "
+                                    f"1.2 times the nominal delay and {MINIMUM_POINTS} needed")
+    guess = -least_squares(growing)[0]
+    record["fits"] = [fit(points, record["nominal"], FIT_RANGES[0], guess, label, reference)]
+    record["fits"].append(fit(points, record["nominal"], FIT_RANGES[1], record["fits"][0]["tau"], label,
+                              reference))
+    return record
+
+
 def least_squares(points):
     xs = [math.log(distance) for distance, _ in points]
     ys = [delay for _, delay in points]
@@ -323,8 +492,9 @@ def least_squares(points):
 
 # t_cq = A - tau ln(distance). The window is two-sided around the balance point, so
 # T0 = 2 exp((A - t_cq,nominal) / tau) and MTBF = exp(t_r / tau) / (T0 f_clock f_data),
-# with t_r the time allowed beyond the nominal clock-to-output delay.
-def fit(points, nominal, excess_range, tau, label):
+# with t_r the time allowed beyond the nominal clock-to-output delay. A reset release passes its own
+# reference in place of that delay.
+def fit(points, nominal, excess_range, tau, label, reference=None):
     low, high = excess_range
     selected = []
     for _ in range(10):
@@ -347,7 +517,7 @@ def fit(points, nominal, excess_range, tau, label):
                                     f"growth is not exponential")
     return {
         "tau": tau,
-        "window": 2 * math.exp((intercept - nominal) / tau),
+        "window": 2 * math.exp((intercept - (nominal if reference is None else reference)) / tau),
         "fitted": len(selected),
         "r_squared": r_squared,
         "rms": math.sqrt(sum(r * r for r in residuals) / len(residuals)),
@@ -384,6 +554,18 @@ def report(records, path, elapsed, edge_header):
                      f"{record['nominal'] * 1e12:12.1f} "
                      f"{record['balance'] * 1e12:10.4f} {record['iterations']:9d} {record['width']:8.1e} "
                      f"{len(record['points']):>4}/{record['sweep']:<3}")
+    released = [record for record in records if "master" in record]
+    if released:
+        lines += ["",
+                  f"A release is timed where the master node settles within {SETTLED * 100:.0f}% of the supply of "
+                  "its rail. T0 is counted from the nominal delay less the output's lag.",
+                  f"{'cell':<{cell_width}} {'master':>6} {'probe':>8} {'balance':>7} {'parted':>6} {'rail':>4} "
+                  f"{'output lag':>10} {'missed':>6}",
+                  f"{'':<{cell_width}} {'net':>6} {'':>8} {'V':>7} {'ps':>6} {'V':>4} {'ps':>10} {'points':>6}"]
+        for record in released:
+            lines.append(f"{record['cell']:<{cell_width}} {record['master']:>6} {record['probe']:>8} "
+                         f"{record['level']:7.3f} {record['parting'] * 1e12:6.1f} {record['rail']:4.2f} "
+                         f"{record['lag'] * 1e12:10.1f} {record['missed']:>6}")
     lines.append(f"elapsed {elapsed:.0f} s")
     text = "\n".join(lines)
     path.write_text(text + "\n")
@@ -435,10 +617,12 @@ def main():
             flop_connections(pins, arguments.recovery)
         except CharacterizationError as error:
             raise CharacterizationError(f"{cell}: {error}") from None
+        master_net, master_probe = master_node(cells, cell) if arguments.recovery else (None, None)
         setups.append(SimpleNamespace(
             cell=cell, clock_edge=edge, folder=folder, cells=cells, pins=pins, inverter=inverter,
             inverting="QN" in pins, model=model, osdi=osdi, vdd=arguments.vdd,
-            temperature=arguments.temperature, reltol=arguments.reltol, max_step=arguments.max_step))
+            temperature=arguments.temperature, reltol=arguments.reltol, max_step=arguments.max_step,
+            master_net=master_net, master_probe=master_probe))
 
     # A failed run must not leave the figures of an earlier one behind.
     for name in ("summary.txt", "points.csv"):

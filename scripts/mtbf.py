@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""MTBF of every synchronizer and of the block from the layout's slack and the flops' measured tau and T0.
-
-    python3 scripts/mtbf.py SYNC_SLACK.rpt --periods CORE RX RING METASTABILITY_SUMMARY.txt ...
-        [--recovery RECOVERY_SUMMARY.txt] [--target-years 1000] [--out REPORT]
-
-The resolution time is the setup slack of the path from the first stage to the second at SS, which
-already leaves out the uncertainty and the derates. For each first stage the cell's 6 to 10 tau fit is
-taken, with the larger tau and T0 of its edges. A first stage fails at a rate of
-T0 f_clock f_change exp(-t_r / tau), where f_change bounds how often its input changes: the count of a
-stream, or for a level the clock of the register that drives it (see change_rate). The block's rate is the
-sum, and its MTBF must reach the target.
-"""
 import argparse
 import math
 import re
@@ -18,17 +6,21 @@ import sys
 
 SECONDS_A_YEAR = 3.156e7
 
-# Least time between two releases of a reset pin, in ps: one period of the domain clock, and 12 ns for the
-# core reset, which the interface asks to be held for three ring_clk periods.
+# Least time between two releases of a reset pin, in ps. Each release follows an assertion, which must last
+# a period of the domain clock, and 12 ns (three ring_clk periods) for the core reset. One release per
+# period, or per 12 ns, is therefore an upper bound, far above the real rate of power-up and lane restarts.
 CORE_RESET_LEAST_PS = 12000.0
 
 
-def read_tau(paths, label):
+# The 6 to 10 tau fit of each cell, with the larger tau and T0 of its edges
+def read_tau(paths, label, edges):
     cells = {}
     for path in paths:
         for line in open(path):
             fields = line.split()
             if len(fields) >= 5 and fields[2] == "6-10" and re.match(r"\w+_ASAP7_75t_\w+$", fields[0]):
+                if fields[1] not in edges:
+                    sys.exit(f"mtbf: {path} holds a {fields[1]} fit of {fields[0]}, not a {label}")
                 tau, t0 = float(fields[3]), float(fields[4])
                 old = cells.get(fields[0], (0.0, 0.0))
                 cells[fields[0]] = (max(old[0], tau), max(old[1], t0))
@@ -37,8 +29,8 @@ def read_tau(paths, label):
     return cells
 
 
+# Bound on the changes a second at a first stage's input, and its kind: a stream, a level, or a release
 def change_rate(name, periods):
-    """Bound on the changes a second at a first stage's input, and how it is argued."""
     core, rx, ring = (1e12 / periods[key] for key in ("core", "rx", "ring"))
     gray = re.search(r"u_sync_gray\.meta\[([0-3])\]", name)
     if gray:
@@ -78,8 +70,8 @@ def main():
     parser.add_argument("--out")
     arguments = parser.parse_args()
     periods = dict(zip(("core", "rx", "ring"), arguments.periods))
-    cells = read_tau(arguments.summaries, "data characterization")
-    recovery = read_tau(arguments.recovery, "recovery characterization") if arguments.recovery else {}
+    cells = read_tau(arguments.summaries, "data characterization", ("rise", "fall"))
+    recovery = read_tau(arguments.recovery, "recovery characterization", ("release",)) if arguments.recovery else {}
 
     rows = []
     pattern = re.compile(r"^(\S+)\s+(\S+)\s+(rise|fall)\s+([\d.]+)\s+(-?[\d.]+)\s+(\S+)\s+(\S+)$")
@@ -92,13 +84,12 @@ def main():
 
     lines = [f"Clock periods {periods['core']:g}, {periods['rx']:g} and {periods['ring']:g} ps "
              "(core_clk, rx_clk, ring_clk)", "",
-             f"{'first stage':52s} {'cell':24s} {'period':>7s} {'t_r':>7s} {'tau':>6s} {'T0':>5s} "
+             f"{'first stage':52s} {'cell':24s} {'period':>7s} {'t_r':>7s} {'tau':>6s} {'T0':>7s} "
              f"{'changes':>9s} {'bound':>8s} {'MTBF':>10s}",
-             f"{'':52s} {'':24s} {'ps':>7s} {'ps':>7s} {'ps':>6s} {'ps':>5s} {'MHz':>9s} {'':8s} {'years':>10s}"]
+             f"{'':52s} {'':24s} {'ps':>7s} {'ps':>7s} {'ps':>6s} {'ps':>7s} {'MHz':>9s} {'':8s} {'years':>10s}"]
     errors = []
-    unjudged = []
     total_rate = 0.0
-    stream_rate = 0.0
+    rates = {}
     least = {}
     for name, clock, edge, period, slack, first, second in rows:
         period, slack = float(period), float(slack)
@@ -107,36 +98,39 @@ def main():
             errors.append(f"no change rate for {name}")
             lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  no change rate known")
             continue
-        table = recovery if source == "release" else cells
+        kind = source if source in ("stream", "release") else "level"
+        table = recovery if kind == "release" else cells
         if first not in table:
-            if source == "release" and not arguments.recovery:
-                unjudged.append(name)
-                lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  not judged: no recovery tau "
-                             "of the cell")
+            if kind == "release":
+                errors.append(f"no tau for {name} ({first} recovery)")
+                lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  no recovery tau measured for "
+                             "this cell")
             else:
                 errors.append(f"no tau for {name} ({first})")
                 lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f}  no tau measured for this cell")
             continue
+
+        # The slack is t_r, since the timer's setup slack at SS already leaves out the uncertainty and derates.
         tau, t0 = table[first]
         failures = t0 * 1e-12 * (1e12 / period) * rate * math.exp(-slack / tau)
         total_rate += failures
-        if source == "stream":
-            stream_rate += failures
+        rates[kind] = rates.get(kind, 0.0) + failures
         years = math.inf if failures == 0 else 1 / failures / SECONDS_A_YEAR
-        kind = "stream" if source == "stream" else "level"
         least[kind] = min(least.get(kind, math.inf), years)
-        lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f} {tau:6.2f} {t0:5.2f} "
+        lines.append(f"{name:52s} {first:24s} {period:7.1f} {slack:7.1f} {tau:6.2f} {t0:7.2f} "
                      f"{rate / 1e6:9.2f} {source:>8s} {years:10.2e}")
 
     streams = sum(1 for row in rows if change_rate(row[0], periods)[1] == "stream")
+    releases = sum(1 for row in rows if change_rate(row[0], periods)[1] == "release")
     total_years = math.inf if total_rate == 0 else 1 / total_rate / SECONDS_A_YEAR
     lines.append("")
     lines.append(f"synchronizers: {len(rows)}, of a stream {streams}, least MTBF of a stream "
                  f"{least.get('stream', math.inf):.2e} years, of a level {least.get('level', math.inf):.2e} years")
-    if unjudged:
-        lines.append(f"reset releases not judged: {len(unjudged)}")
-    if stream_rate > 0:
-        lines.append(f"stream synchronizers together: {1 / stream_rate / SECONDS_A_YEAR:.2e} years")
+    if rates.get("stream", 0) > 0:
+        lines.append(f"stream synchronizers together: {1 / rates['stream'] / SECONDS_A_YEAR:.2e} years")
+    if rates.get("release", 0) > 0:
+        lines.append(f"reset releases: {releases}, least MTBF {least['release']:.2e} years, together "
+                     f"{1 / rates['release'] / SECONDS_A_YEAR:.2e} years")
     verdict = "PASS" if not errors and total_years >= arguments.target_years else "FAIL"
     lines.append(f"block: {total_years:.2e} years against a target of {arguments.target_years:g} years")
     lines.append(f"MTBF {verdict}")

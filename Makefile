@@ -423,7 +423,9 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # Last, the final DEFs are compared by hash with the recorded ones, whatever the runs gave, and make signoff
 # fails if any part did.
 #
-# Three runs of five cores fit on a machine of 47 GB: in run r54 three fitted and five were killed for memory.
+# The whole process tree of the largest configuration's run (the derivative at 1.25 GHz) peaks at 13.7 GiB,
+# the resident sizes summed from /proc every 2 s (make signoff-memory, run r58). Three runs then take 41 GiB
+# of the machine's 47 GB and four would not fit, so three run side by side (in run r54 five were killed).
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS := build/signoff_logs

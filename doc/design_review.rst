@@ -905,3 +905,99 @@ script holds 1,152. The findings are rows C1 to C4.
        being the spread between layouts of one netlist. The README gives
        the difference from the base.
      - the goals in both of the derivative's sign-offs (runs r52, r53)
+
+Release 2.1: timing views compared like for like
+------------------------------------------------
+
+The plan for release 2.1 (specification, section Release 2.1) was reviewed
+by reading and arithmetic, with the requirements, the whole plan and the
+built design of release 2.0 (constraints, views and trial scripts, run
+records). These held: the reset release characterized from the master node
+with a two-sided window fits the MTBF script, which takes the slack from the
+first stage to the second as the resolution time, and a bound of one release
+a domain period is conservative. The findings are rows D1 to D5. Two of the
+review's premises did not hold when measured, and the fixes of D2 and D3
+differ from the review's for that reason (run r57).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The trial timed the model against flat timing, both moved alike, so
+       a top-level SDC with ``core_clk`` latency 20 ps too high passed it
+       (``frame_strobe`` at SS: both fall by 20 ps). Moving the converter
+       lanes, which count from their pins in functional mode, by
+       ``rx_clk0``'s latency (about 129 ps at SS) gives a top 129 ps of
+       false hold margin, and the trial passed that too.
+     - high
+     - A second check, the SDC check, times the netlist flat under the
+       top-level SDC and under the block SDC and compares every port with
+       its expected gain within 1 ps. Only ports that count from a
+       reference register are moved. ``make acceptance`` fails when the
+       check fails.
+     - The SDC check in ``make acceptance`` on every hand-off folder and
+       rate, and in ``make acceptance-test`` its two bad copies: 20 ps more
+       ``core_clk`` latency fails the 48 ``core_clk`` ports in functional
+       mode at SS alone, and lanes moved by their latency fail the 64 lane
+       ports alone (run r57)
+   * - D2
+     - A per-group check of "the half spread within 1 ps" fails a correct
+       hand-off: the mean latency is not the reference register's, and the
+       scan group mixes six clocks.
+     - high
+     - The latency is taken at the reference register that the block SDC
+       names, midway between early and late arrival at that corner, and the
+       check runs per port. Measured on release 1.3's folder, inputs gain
+       exactly the half spread, but outputs gain the half spread less the
+       clock reconvergence credit of their path: under the block SDC an
+       output is checked against the reference register's clock, and the
+       clock path that its launching register shares with it is credited,
+       which a top's own capture register cannot share (7.90 ps at
+       ``beam_valid`` at SS, 14.17 ps at ``scan_out[0]``). The check reads
+       each path's credit in the block session and expects the difference.
+     - The SDC check's report at SS and FF in both modes, every port within
+       0.02 ps of its expected gain (run r57)
+   * - D3
+     - The review took the models' arcs to hold the block's OCV, so that a
+       top derating the model would count it twice. Measured, this holds
+       for the check arcs only. With the model's cell derate at 1.0 the
+       model reads 21.8 ps more setup and hold slack than flat timing at
+       ``beam_valid`` at SS, and every output fails the model check. With
+       flat timing at derate 1.0 the outputs agree within 1 ps: the timing
+       model writer builds clock-to-output arcs from underated delays. A
+       cell delay derate leaves check arcs alone.
+     - medium
+     - The top-level SDC keeps the block's derates, which apply to the
+       model as written, once, and says that the top must set no other
+       derate on the model. The model check reads the same SDC in both
+       sessions.
+     - The model check on every folder and rate (outputs within 1.6 ps),
+       and the bad copy that sets the model's derate to 1.0, which fails at
+       all 50 outputs and nowhere else (run r57)
+   * - D4
+     - GNU time reports the largest single process of a sign-off, not its
+       tree, so concurrency set from it would repeat the kill of run r54.
+     - high
+     - ``scripts/tree_memory.py`` samples the whole tree from /proc every
+       2 s. The Makefile keeps three runs of five cores and states the
+       measured peak.
+     - ``make signoff-memory`` on the derivative at 1.25 GHz (run r58), and
+       the release run of ``make signoff`` with nothing beside it
+   * - D5
+     - The derivative's final DEF had no recorded hash, the hash step came
+       after the sign-offs in one recipe, and one failing check stopped all
+       six sign-offs.
+     - medium
+     - The derivative's sha256 comes from a build of commit 895812e in a
+       clean clone at ``THREADS=8`` (run r57). Each layout's checks run in
+       turn and leave a mark, each sign-off runs on its own layout's mark,
+       every run is let finish, ``release-defs`` runs whatever they gave,
+       and ``make signoff`` fails at the end if any part did.
+     - ``make release-defs`` with four rows and ``release-defs-test`` in
+       the release run

@@ -1867,8 +1867,8 @@ layout of run r39), and the record of run r39 lists every synchronizer.
 
 The reset synchronizers' first registers (DFFASRHQNx1) release through
 three more stages. Their recovery metastability could not be characterized
-(section Release 1.6: one base for both clock rates), and they are listed
-without a figure. The 1.125 GHz grade of releases 1.3 and 1.4 has
+then (section Release 1.6: one base for both clock rates), and release 2.1
+adds it (section Release 2.1). The 1.125 GHz grade of releases 1.3 and 1.4 has
 RVT synchronizers: its least MTBF is 0.3 years (``u_lane3`` word toggle, 676.5
 ps of slack), and its 20 synchronizers of a stream together have 0.08 years
 at SS. That stays open for those releases, since a threshold voltage is a
@@ -2048,7 +2048,8 @@ exponential. The nominal recovery delay is 72.2 ps (LVT) and 101.6 ps (RVT)
 and the balance points lie 23.6 ps and 32.3 ps after the clock edge, in
 agreement with the kit's Liberty. A look at the node before the output
 inverter gave a slope of about 14 to 15 ps in LVT, which we take as a hint
-and not a figure. The releases stay out of the total, and this is listed.
+and not a figure. The releases stay out of the total here. Release 2.1
+times them at the master node and adds them (section Release 2.1).
 
 **Power and drop at 1.125 GHz.** Sign-off gives 68.06 mW on the workload at 0.889
 ns (run r43), against 66.4 mW for release 1.4 and the goal of 70 mW, which
@@ -2064,7 +2065,8 @@ bumps, 0.24% less than on release 1.4.
 **What was not run.** The comparison at the pins and the pin trace were not
 run on the base, since its function is release 1.4's RTL, which those runs
 cover. The four-state run covers the RTL and the synthesized netlist, not
-the routed one. The reset synchronizers' recovery has no MTBF, as above.
+the routed one. The reset synchronizers' recovery had no MTBF in this
+release (see section Release 2.1).
 
 Release 2.0: a compact derivative
 ---------------------------------
@@ -2241,6 +2243,154 @@ launches into them (the steering tables 10 to 20 ps), which the sign-off's
 hold timing covers, but which leaves the first snapshot RAM with the least
 margin of the clock report.
 
+Release 2.1: timing views compared like for like
+------------------------------------------------
+
+Release 2.1 changes no layout. The final DEF, GDS, LEF, netlist and SPEF of
+releases 1.3, 1.4, 1.6 and 2.0 stay as they were, and so do the Liberty
+models. It adds what the top-level owner needs to read the block's timing in
+the top's own terms, a check of those constraints, the reset synchronizers'
+release in the MTBF, and a release run of ``make signoff`` from start to
+end.
+
+**Reason.** Every acceptance trial since release 1.0 had the models read up
+to 20 ps more slack than flat timing at ``frame_strobe`` and ``scan_in`` at
+SS, and the integration notes asked the top to keep that margin. The trial
+did not time both sides under one constraint. Flat timing took the
+reference register's late arrival to launch a setup path and its early one
+for hold, and the model was given the midpoint, so half the register's
+spread appeared on both sides, and the trial's tolerance absorbed it. A
+model 15 ps optimistic would have passed. Next, the reset synchronizers had
+no recovery MTBF, and release 2.0's release run had been repaired midway.
+
+**Top-level constraints.** Each hand-off folder holds, for each clock rate,
+mode and corner, ``saury_ttd_<mode>_<corner>_top.sdc``, written by
+``scripts/top_sdc.tcl`` from the folder's netlist and SPEF. It is the
+hand-off SDC with every port budget that counts from a reference register
+(``at_mean_arrival``: beam, strobe, ring and scan ports, and the converter
+lanes in shift mode) moved to the clock port by that clock's latency at the
+same register, midway between its early and late arrival at that corner:
+an input's delays are the budget plus the latency, an output's the budget
+less it, one number for ``-max`` and ``-min``. The converter lanes in
+functional mode count from their pins and keep their delays. The reset
+bounds and the crossings are those of the hand-off SDC. The file lists each
+reference register with its latency, early and late arrival.
+
+The plan took the models to hold the block's OCV on every arc and asked the
+top to set the model's derate to 1.0. We measured otherwise on release 1.3's
+folder (run r57). The model's check arcs hold the derates. Its
+clock-to-output arcs are built from underated delays: with flat timing at a
+derate of 1.0 the outputs agree within 1 ps, and with the model's derate at
+1.0 against flat timing with the derates, the model reads 21.8 ps more setup
+and hold slack at ``beam_valid`` at SS. A cell delay derate does not touch
+check arcs, so the top-level SDC keeps the block's derates, which apply to
+the model once as written, and the top must set no other derate on it.
+
+**The two checks.** ``make acceptance`` times every port, not every group,
+at SS and FF in both modes, three ways: flat under the block SDC, flat
+under the top-level SDC, and through the model under the top-level SDC.
+
+- The SDC check compares the two flat sessions. A port timed at its pin
+  must gain nothing. A moved input gains its reference register's half
+  spread in setup and hold alike. A moved output gains that less the clock
+  reconvergence credit of its path under the block SDC: there it is checked
+  against the reference register's clock, and the clock path that its
+  launching register shares with it is credited, which the top's own
+  capture register cannot share. Each difference must be within 1 ps of
+  its expected gain.
+- The model check compares the model with flat timing, both under the
+  top-level SDC. The model may read up to 5 ps more slack (the port wire,
+  which it holds as a lump on the pin) and up to 10 ps less, and the reset
+  ports 5 ps either way. It cannot see an error in the SDC, which moves both
+  sessions alike, which is what the first check is for.
+
+``make acceptance-test`` makes five bad copies of a folder and the trial
+must fail on each for its own fault alone: a pin moved in the LEF, the
+``beam_valid`` clock-to-output tables scaled by 1.2 (the model check fails
+at that port only), 20 ps more ``core_clk`` latency (the SDC check fails at
+the 48 ``core_clk`` ports in functional mode at SS only), the lanes moved by
+their latency in functional mode (the 64 lane ports only), and the model's
+derate set to 1.0 (the model check fails at the 50 outputs only).
+
+**Reset release.** The output of the reset synchronizer's first register
+(DFFASRHQNx1) passes half supply while its master latch is still metastable,
+so a release is timed at the master latch's storage node instead (net 9 of
+the kit's cell netlist, probed at the gate of M8). A release is taken as
+the time at which the node settles within 10% of the supply of its rail
+(``make metastability-recovery``: RESETN released against the capturing
+edge, D and SETN high, at SS, 0.63 V and 100 C). The output can still move
+for up to 31.6 ps (LVT) or 50.8 ps (RVT) after the node has settled, on
+either side of the balance point, so the window is counted from the nominal
+delay less that lag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 10 14 24
+
+   * - Cell, 6 to 10 tau
+     - tau
+     - T0
+     - points
+     - R squared
+     - nominal delay, balance point
+   * - DFFASRHQNx1, LVT
+     - 15.75 ps
+     - 95.8 ps
+     - 9
+     - 0.99999
+     - 72.2 ps, 23.6 ps
+   * - DFFASRHQNx1, RVT
+     - 26.11 ps
+     - 70.0 ps
+     - 9
+     - 0.99999
+     - 101.6 ps, 32.3 ps
+
+Tau moves by under 0.1 ps when the settling band is 5% or 20%, the time step
+halved or the tolerance tightened tenfold. A release always follows an
+assertion of at least one period of its domain clock, and 12 ns for
+``core_rst_n``, which the interface asks to be held for three ring_clk
+periods, so one release a period (one each 12 ns for the core reset) bounds the
+rate. Real releases come at power-up and at lane restarts, far more rarely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Block MTBF at SS, 100 C, with the six releases (``make grade-checks``, ``make compact-checks``)
+     - base
+     - derivative
+     - without the releases (base, derivative)
+   * - 1.25 GHz
+     - 7.0e3 years
+     - 7.9e3 years
+     - 6.0e7, 2.3e7 years
+   * - 1.125 GHz
+     - 2.2e6 years
+     - 2.5e6 years
+     - 1.1e11, 4.5e10 years
+
+The core reset's release sets the block's figure at both rates (665.3 ps of
+slack at 1.25 GHz in the base). The release of every lane and of the ring
+is above 1e24 years. At the 12 ns bound the block passes at 1.25 GHz by a
+factor of seven, and with the window counted from the clock edge, with no
+credit for the output's lag, it would fail at 534 years (base) and 599
+years (derivative). Releases 1.3 and 1.4, whose first registers are RVT,
+fall from 0.028 to 0.0032 years at 1.125 GHz.
+
+**Release run.** ``make signoff`` runs each layout's checks in turn, and a
+sign-off runs only when its own layout's checks passed; every sign-off is
+let finish, the DEF hashes are compared whatever the runs gave, and the
+target fails at the end if any part did. The derivative's final DEF joins
+the hash comparison with the sha256 of a build of release 2.0's last commit
+in a clean clone (run r57). Three sign-offs run side by side: the whole
+process tree of the derivative's run peaks at 13.7 GiB (run r58).
+
+**What was not run.** The check arcs and the output arcs of the model were
+told apart by their response to a derate, not by reading the model writer's
+code. The MTBF's margin at 1.25 GHz rests on the credit for the output lag,
+measured over the sweep's offsets and taken as constant beyond them.
+
 Targets and how they are measured
 ---------------------------------
 
@@ -2333,6 +2483,15 @@ Targets and how they are measured
        (floorplan, placement density, layout reports, scan, equivalence,
        MTBF at both rates, abstract against release 1.6's), ``make
        compact-acceptance``
+   * - release 2.1: for every hand-off folder and rate, constraints in the
+       top's terms whose flat timing differs from the block SDC's by the
+       expected gain within 1 ps at every port, models within 5 ps above
+       and 10 ps below flat timing under them, the reset releases in the
+       block's MTBF, and a release run of ``make signoff`` from start to end
+     - ``make acceptance-all`` (the SDC check, the model check and five bad
+       copies on each folder and rate), ``make grade-checks`` and ``make
+       compact-checks`` (``scripts/mtbf.py`` with the recovery summary),
+       ``make signoff`` and ``make release-defs``
 
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 

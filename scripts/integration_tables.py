@@ -5,17 +5,17 @@ from collections import defaultdict
 
 LATENCY = re.compile(r"#\s+(\S+)\s+([-0-9.]+) ps \(early ([-0-9.]+), late ([-0-9.]+)\)")
 ROW = re.compile(r"^(sdc|model)\s+(func|shift)\s+(slow|fast)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+(pass|FAIL)$")
-CLOCKS = {"u_tracker": "core_clk", "u_ring_node": "ring_clk"}
+REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]*)\}\].*-reference_pin \[get_pins \{([^}]*)\}\]")
 
 
-def clock_of(pin):
-    lane = re.match(r"u_lane([0-3])\.", pin)
-    if lane:
-        return f"rx_clk{lane.group(1)}"
-    for stem, clock in CLOCKS.items():
-        if pin.startswith(stem + "."):
-            return clock
-    sys.exit(f"integration_tables: no clock known for reference register {pin}")
+def reference_clocks(folder):
+    clocks = {}
+    for mode in ("func", "shift"):
+        for line in open(f"{folder}/saury_ttd_{mode}.sdc"):
+            match = REFERENCE.search(line)
+            if match:
+                clocks[match.group(2)] = match.group(1)
+    return clocks
 
 
 def group_of(port):
@@ -46,6 +46,7 @@ def main():
     latency = {}
     for label, folder, _ in trials:
         layout = label.split(",")[0]
+        clocks = reference_clocks(folder)
         for mode in ("func", "shift"):
             for corner in ("slow", "fast"):
                 path = f"{folder}/saury_ttd_{mode}_{corner}_top.sdc"
@@ -54,7 +55,9 @@ def main():
                     match = LATENCY.match(line)
                     if match:
                         pin, mean, early, late = match.group(1), *map(float, match.groups()[1:])
-                        latency.setdefault((layout, clock_of(pin), pin), {})[corner] = (mean, early, late)
+                        if pin not in clocks:
+                            sys.exit(f"integration_tables: no clock for reference register {pin} in {folder}")
+                        latency.setdefault((layout, clocks[pin], pin), {})[corner] = (mean, early, late)
                         found += 1
                 if not found:
                     sys.exit(f"integration_tables: {path} lists no reference register")

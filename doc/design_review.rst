@@ -961,8 +961,9 @@ differ from the review's for that reason (run r57).
        which a top's own capture register cannot share (7.90 ps at
        ``beam_valid`` at SS, 14.17 ps at ``scan_out[0]``). The check reads
        each path's credit in the block session and expects the difference.
-     - The SDC check's report at SS and FF in both modes, every port within
-       0.02 ps of its expected gain (run r57)
+     - The SDC check's report at SS and FF in both modes, every port of
+       every folder and rate within 0.01 ps of its expected gain (runs r57
+       and r59)
    * - D3
      - The review took the models' arcs to hold the block's OCV, so that a
        top derating the model would count it twice. Measured, this holds
@@ -977,9 +978,11 @@ differ from the review's for that reason (run r57).
        model as written, once, and says that the top must set no other
        derate on the model. The model check reads the same SDC in both
        sessions.
-     - The model check on every folder and rate (outputs within 1.6 ps),
-       and the bad copy that sets the model's derate to 1.0, which fails at
-       all 50 outputs and nowhere else (run r57)
+     - The model check on every folder and rate (outputs from -1.9 to
+       +1.1 ps, run r59), and the bad copy that sets the model's derate to
+       1.0, which fails at all 50 outputs and nowhere else (runs r57 and
+       r59). The derivative's folder fails the model check at two inputs for
+       another cause, the port wire, which stays open
    * - D4
      - GNU time reports the largest single process of a sign-off, not its
        tree, so concurrency set from it would repeat the kill of run r54.
@@ -987,8 +990,9 @@ differ from the review's for that reason (run r57).
      - ``scripts/tree_memory.py`` samples the whole tree from /proc every
        2 s. The Makefile keeps three runs of five cores and states the
        measured peak.
-     - ``make signoff-memory`` on the derivative at 1.25 GHz (run r58), and
-       the release run of ``make signoff`` with nothing beside it
+     - ``make signoff-memory`` on the derivative at 1.25 GHz, 13.7 GiB (run
+       r58), and the release run of ``make signoff`` with nothing beside it,
+       three runs at a time (run r59)
    * - D5
      - The derivative's final DEF had no recorded hash, the hash step came
        after the sign-offs in one recipe, and one failing check stopped all
@@ -1000,4 +1004,4 @@ differ from the review's for that reason (run r57).
        every run is let finish, ``release-defs`` runs whatever they gave,
        and ``make signoff`` fails at the end if any part did.
      - ``make release-defs`` with four rows and ``release-defs-test`` in
-       the release run
+       the release run (run r59)

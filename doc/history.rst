@@ -10,6 +10,53 @@ SS is 0.63 V and 100 C, and FF is the fast corner. The core is 224.64 x
 timing of paths through the macros are estimates. The figures of releases
 1.0 to 1.2 are in their run records.
 
+Release 2.1
+-----------
+
+Release 2.1 is a revision of the hand-off, with no change of layout: the
+final DEFs of releases 1.3, 1.4, 1.6 and 2.0 rebuild byte for byte, and the
+scripts that write the timing models did not change. *Saury-TTD specification*, section
+Release 2.1, gives the reason and the figures.
+
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every hand-off folder and rate holds constraints in the top's terms for
+  each mode and corner (``scripts/top_sdc.tcl``): budgets that count from a
+  reference register are moved to the clock port by that register's mean
+  latency, and the block's derates stay, since the models' clock-to-output
+  arcs are written without them.
+- The acceptance trial times every port three ways and makes two checks,
+  the SDC check (flat timing under the top-level SDC against the block SDC,
+  within 1 ps of the expected gain) and the model check (the model against
+  flat timing under the same SDC, 5 ps above to 10 ps below). It runs its
+  sessions four at a time, and ``make acceptance-test`` makes five bad
+  copies. ``make acceptance-all`` covers every folder and rate.
+- The reset synchronizers' first register is characterized at its master
+  node and the six reset releases join the block's MTBF.
+- ``make signoff`` runs each layout's checks in turn and each sign-off on its
+  own layout's checks, lets every run finish, compares four final DEFs by
+  hash whatever the runs gave, and fails at the end if any part did.
+  ``make signoff-memory`` samples the memory of a sign-off's whole process
+  tree.
+- The design review has rows D1 to D5.
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run was made at commit 5c23a00 in a fresh clone with an empty
+home and build folder (run record r57). ``make signoff THREADS=8`` ran from
+start to end with nothing beside it and passed in 7,839 s (r59): every
+layout's checks, SIGNOFF PASS on all six configurations with the figures of
+the runs recorded before, and the final DEFs of releases 1.3, 1.4, 1.6 and
+2.0 equal by sha256 to those of r28, r34, r39 and r57. ``--release`` gave
+SIGNOFF PASS on the base and the derivative at both rates (r60 to r63).
+``make acceptance-all`` passed on releases 1.3, 1.4 and 1.6 at both rates,
+and the trial failed on each of their five bad copies for its own fault. On
+release 2.0 at both rates the model check fails at ``ring_in_data[3]`` and
+``scan_in[14]`` by 0.23 and 0.14 ps over its 5 ps hold allowance, from the
+port wire, which stays open.
+
 Release 2.0
 -----------
 

@@ -10,6 +10,11 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
+Release 2.1 adds to every hand-off folder the constraints in the top's own
+terms, one file for each clock rate, mode and corner, and the trial that
+checks them (section Top-level constraints below). No layout or view
+changes.
+
 Release 2.0 is a compact derivative of release 1.6 in a die 10.80 um
 shallower (section Release 2.0 below). It is placed as a new abstract: its
 south edge is release 1.6's pin for pin, its north pins move with the edge.
@@ -104,30 +109,381 @@ they reach, as their bound in the SDC is. There is no typical-corner model.
 ``make acceptance`` is the trial that we ran as the top-level owner would, from
 the folder and the kit alone. It places the abstract in a top of its own and
 checks the pins against the pin order file, the M7 supply straps, the layers
-and the outline against the GDS, and it times every port group through each
-model and flat with the netlist and SPEF, at SS and FF in both modes. On this
-run all 60 groups agree within their tolerance (see run record a01), and so
-they do on the views of release 1.3 (layout of run r28). The models read up
-to 20 ps more setup and hold slack than flat timing on ``frame_strobe`` and
-``scan_in`` at SS (17 ps in release 1.2, 19 ps in release 1.0), so the top
-should keep that margin at those ports or time the block flat.
+and the outline against the GDS, and it times every port flat with the
+netlist and SPEF and through each model, at SS and FF in both modes (section
+Top-level constraints below). Until release 2.0 the trial gave the models up
+to 20 ps more slack than flat timing at ``frame_strobe`` and ``scan_in`` at
+SS and asked the top to keep that margin. That difference came from the
+trial, which did not time both sides under the same constraint, and not
+from the models. Timed like for like, no margin needs to be kept, except at
+two input ports of release 2.0 (section Top-level constraints).
 
 Port budgets and clock latency
 ------------------------------
 
-The SDC counts the 400 ps budgets of ``beam_data``, ``beam_valid`` and
+The block SDC counts the 400 ps budgets of ``beam_data``, ``beam_valid`` and
 ``frame_strobe``, the 1.8 ns ring budgets and the scan budgets from the clock
-at the port registers (``-reference_pin``), so they hold at the registers
-whatever the tree's insertion. At the top these ports see the block's own
-clock latency on top of the budget. The models contain it. For a top that
-budgets by hand it is 227 ps of ``core_clk`` at SS and 131 ps at FF, and
-110 ps and 65 ps of ``ring_clk``, each taken at the reference register that
-the hand-off SDC names (``u_tracker.u_fit.u_pair.row[0][1][10]`` and
-``u_ring_node.word[12]``); release 1.2's layout, rebuilt from its commit,
-reads 227 ps and 111 ps at SS at the same registers. The tree of
-``core_clk`` has 261 ps of insertion and 49 ps of skew at SS with the SRAM
-clock pins and the spare flops counted, and 250 ps and 39 ps over the
-registers alone.
+at one port register each (``-reference_pin``), the register whose arrival
+lies nearest the mean of its clock's registers, so they hold whatever the
+tree's insertion. In shift mode the converter lanes count from such a
+register too. In functional mode they count from their pins. At the top
+these ports see the block's clock latency on top of the budget. The models
+contain it, and the top-level SDCs give it as a plain port delay (section
+Top-level constraints). The ``core_clk`` tree of release 1.3 has 261 ps of
+insertion and 49 ps of skew at SS with the SRAM clock pins and the spare
+flops counted, and 250 ps and 39 ps over the registers alone.
+
+Top-level constraints
+---------------------
+
+The contract of the port budgets is the block SDC's: a budget counts from
+the mean clock arrival, taken at the reference register that the SDC names.
+Each hand-off folder, and each rate's subfolder where there are two, holds
+``saury_ttd_<mode>_<corner>_top.sdc`` for ``func`` and ``shift`` at
+``slow`` (SS) and ``fast`` (FF), written by ``scripts/top_sdc.tcl`` from the
+folder's netlist and SPEF. They hold the block's clocks on its clock ports
+and every budget as a plain delay against the clock port, with no inner pin
+and nothing sourced:
+
+- A port that counts from a reference register is moved by that clock's
+  latency at the register, midway between its early and late arrival at
+  the corner: an input's delays are the budget plus the latency, an
+  output's the budget less it, for ``-max`` and ``-min`` alike.
+- The converter lanes in functional mode keep their delays of 588.9 ps and
+  300 ps against ``rx_clkN`` at the pins.
+- The reset bounds and the crossings are those of the block SDC.
+- The head of each file lists every reference register with its latency.
+
+The file for a corner goes with that corner's model. The block's derates
+(5% on cells and nets, 10% on the RAMs) are in the file and apply to the
+block's model as they stand. The model's check arcs already hold the OCV,
+and a cell delay derate leaves them alone. Its clock-to-output arcs are
+written from underated delays and take the derate here, once. Set no other
+derate on the model. With its derate at 1.0 the model reads up to 21.8 ps
+too much slack at ``beam_valid`` at SS (release 1.3). The top's own cells
+keep the top's derates.
+
+Latency at each reference register (run r59, release clone of commit
+5c23a00; the tables of this section are written by
+``scripts/integration_tables.py`` from that run's top-level SDCs and trial
+reports). The two clock rates of one layout give the same figures. In the
+derivative the register nearest the mean of ``core_clk`` is a spare flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 18 18
+
+   * - Layout
+     - Clock
+     - Reference register
+     - SS, mean (early, late) ps
+     - FF, mean (early, late) ps
+   * - release 1.3
+     - ``rx_clk0``
+     - ``u_lane0.u_rx_fifo.store[4][24]$_DFFE_PP_``
+     - 125.5 (114.6, 136.5)
+     - 75.1 (69.2, 81.1)
+   * - release 1.3
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][10]$_DFFE_PP_``
+     - 124.3 (113.5, 135.0)
+     - 74.0 (68.2, 79.7)
+   * - release 1.3
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[2][3]$_DFFE_PP_``
+     - 123.6 (112.9, 134.2)
+     - 73.1 (67.4, 78.8)
+   * - release 1.3
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[1][17]$_DFFE_PP_``
+     - 122.7 (112.3, 133.1)
+     - 72.7 (67.1, 78.3)
+   * - release 1.3
+     - ``ring_clk``
+     - ``u_ring_node.word[12]$_DFFE_PP_``
+     - 102.1 (94.0, 110.2)
+     - 60.1 (55.7, 64.5)
+   * - release 1.3
+     - ``core_clk``
+     - ``u_tracker.u_fit.u_pair.row[0][1][10]$_DFF_P_``
+     - 207.7 (188.5, 226.8)
+     - 120.9 (110.6, 131.2)
+   * - release 1.4
+     - ``rx_clk0``
+     - ``u_lane0.u_rx_fifo.store[4][24]$_DFFE_PP_``
+     - 125.5 (114.6, 136.5)
+     - 75.1 (69.2, 81.1)
+   * - release 1.4
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][10]$_DFFE_PP_``
+     - 124.3 (113.5, 135.0)
+     - 74.0 (68.2, 79.7)
+   * - release 1.4
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[2][3]$_DFFE_PP_``
+     - 123.6 (112.9, 134.2)
+     - 73.1 (67.4, 78.8)
+   * - release 1.4
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[1][17]$_DFFE_PP_``
+     - 122.7 (112.3, 133.1)
+     - 72.7 (67.1, 78.3)
+   * - release 1.4
+     - ``ring_clk``
+     - ``u_ring_node.word[12]$_DFFE_PP_``
+     - 102.1 (94.0, 110.2)
+     - 60.1 (55.7, 64.5)
+   * - release 1.4
+     - ``core_clk``
+     - ``u_tracker.u_fit.u_pair.row[0][1][10]$_DFF_P_``
+     - 207.7 (188.5, 226.8)
+     - 120.9 (110.6, 131.2)
+   * - release 1.6
+     - ``rx_clk0``
+     - ``u_lane0.u_rx_fifo.store[0][17]$_DFFE_PP_``
+     - 121.8 (111.4, 132.2)
+     - 72.0 (66.5, 77.6)
+   * - release 1.6
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][11]$_DFFE_PP_``
+     - 123.3 (112.9, 133.7)
+     - 73.0 (67.4, 78.6)
+   * - release 1.6
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[1][16]$_DFFE_PP_``
+     - 125.3 (114.6, 136.0)
+     - 74.7 (68.8, 80.5)
+   * - release 1.6
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[1][19]$_DFFE_PP_``
+     - 125.9 (115.0, 136.8)
+     - 74.8 (68.9, 80.6)
+   * - release 1.6
+     - ``ring_clk``
+     - ``u_ring_node.word[38]$_DFFE_PP_``
+     - 111.9 (104.1, 119.8)
+     - 63.9 (59.6, 68.2)
+   * - release 1.6
+     - ``core_clk``
+     - ``u_tracker.u_channelizer.base_im[0]$_SDFF_PP0_``
+     - 211.9 (192.8, 231.0)
+     - 125.9 (115.3, 136.6)
+   * - release 2.0
+     - ``core_clk``
+     - ``spare_g22_sdfhx1_0``
+     - 218.4 (200.3, 236.6)
+     - 127.2 (117.3, 137.1)
+   * - release 2.0
+     - ``rx_clk0``
+     - ``u_lane0.u_rx_fifo.store[1][19]$_DFFE_PP_``
+     - 126.7 (115.7, 137.6)
+     - 76.8 (70.7, 82.8)
+   * - release 2.0
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][3]$_DFFE_PP_``
+     - 126.9 (115.8, 138.1)
+     - 76.6 (70.5, 82.6)
+   * - release 2.0
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[1][18]$_DFFE_PP_``
+     - 126.6 (115.7, 137.6)
+     - 76.5 (70.5, 82.5)
+   * - release 2.0
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[0][18]$_DFFE_PP_``
+     - 127.6 (116.8, 138.3)
+     - 76.1 (70.3, 82.0)
+   * - release 2.0
+     - ``ring_clk``
+     - ``u_ring_node.word[0]$_DFFE_PP_``
+     - 102.6 (94.2, 111.0)
+     - 64.1 (59.3, 68.9)
+
+Under the block SDC the sign-off launched an input from the reference
+register's late arrival and checked its hold from the early one, so flat
+timing under the top-level SDC gives each moved input its half spread of
+slack back. An output gains that less the clock reconvergence credit of its
+path: the block SDC checks it against the reference register's clock and
+credits the clock path that its launching register shares with it, which a
+top's own capture register does not share. The sign-off's extra pessimism
+at each port group, the flat slack under the top-level SDC less that under
+the block SDC, setup and hold alike, in ps (run r59):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
+
+   * - Port group
+     - release 1.3, SS
+     - release 1.3, FF
+     - release 1.4, SS
+     - release 1.4, FF
+     - release 1.6, SS
+     - release 1.6, FF
+     - release 2.0, SS
+     - release 2.0, FF
+   * - ``beam_data``
+     - 11.2
+     - 6.4
+     - 11.2
+     - 6.4
+     - 11.9
+     - 7.2
+     - 10.7
+     - 6.3
+   * - ``beam_valid``
+     - 11.2
+     - 6.4
+     - 11.2
+     - 6.4
+     - 11.9
+     - 7.2
+     - 10.7
+     - 6.3
+   * - ``core_rst_n``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``frame_strobe``
+     - 19.1
+     - 10.3
+     - 19.1
+     - 10.3
+     - 19.1
+     - 10.6
+     - 18.1
+     - 9.9
+   * - ``ring_in_data``
+     - 8.1
+     - 4.4
+     - 8.1
+     - 4.4
+     - 7.8
+     - 4.3
+     - 8.4
+     - 4.8
+   * - ``ring_in_frame``
+     - 8.1
+     - 4.4
+     - 8.1
+     - 4.4
+     - 7.8
+     - 4.3
+     - 8.4
+     - 4.8
+   * - ``ring_out_data``
+     - 1.3
+     - 1.0
+     - 1.3
+     - 1.0
+     - 0.6
+     - 0.6
+     - -3.0
+     - -1.7
+   * - ``ring_out_frame``
+     - 1.3
+     - 1.0
+     - 1.3
+     - 1.0
+     - 0.6
+     - 0.6
+     - -3.0
+     - -1.6
+   * - ``ring_rst_n``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``rx_data``
+     - 0.0 to 10.9
+     - 0.0 to 6.0
+     - 0.0 to 10.9
+     - 0.0 to 6.0
+     - 0.0 to 10.9
+     - 0.0 to 5.8
+     - 0.0 to 11.1
+     - 0.0 to 6.1
+   * - ``rx_rst_n``
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``scan_in``
+     - 8.1 to 19.1
+     - 4.4 to 10.3
+     - 8.1 to 19.1
+     - 4.4 to 10.3
+     - 7.8 to 19.1
+     - 4.3 to 10.7
+     - 8.4 to 18.1
+     - 4.8 to 9.9
+   * - ``scan_out``
+     - -3.9 to 11.2
+     - -1.7 to 6.4
+     - -3.9 to 11.2
+     - -1.7 to 6.4
+     - -18.6 to 11.9
+     - -10.2 to 7.2
+     - -8.1 to 10.7
+     - -4.5 to 6.3
+
+A negative figure is a port where the sign-off read more slack than the
+top-level SDC gives: ``scan_out`` ports whose launching register shares
+more of its tree with the reference register than half the register's
+spread. The SDC check holds every port to its expected figure within 1 ps.
+The model check times each port through the model and flat, both under the
+top-level SDC. Its largest differences (model less flat, in ps; the
+allowance is 5 ps above and 10 ps below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Folder, rate
+     - most above flat, ps
+     - most below flat, ps
+   * - release 1.3
+     - +4.40 (``scan_in[3]``, shift, slow)
+     - -5.71 (``scan_in[3]``, func, slow)
+   * - release 1.4
+     - +4.40 (``scan_in[3]``, shift, slow)
+     - -5.71 (``scan_in[3]``, func, slow)
+   * - release 1.6, 1.25 GHz
+     - +3.19 (``scan_in[1]``, func, slow)
+     - -5.00 (``scan_in[1]``, func, slow)
+   * - release 1.6, 1.125 GHz
+     - +3.19 (``scan_in[1]``, func, slow)
+     - -5.00 (``scan_in[1]``, func, slow)
+   * - release 2.0, 1.25 GHz
+     - +5.23 (``ring_in_data[3]``, func, slow)
+     - -6.01 (``ring_in_data[3]``, func, slow)
+   * - release 2.0, 1.125 GHz
+     - +5.23 (``ring_in_data[3]``, func, slow)
+     - -6.01 (``ring_in_data[3]``, func, slow)
+
+Releases 1.3, 1.4 and 1.6 pass the model check at every port. Release 2.0
+fails it at two inputs on the north edge, ``ring_in_data[3]`` and
+``scan_in[14]``, at SS in both modes and at both rates: the model reads 5.23
+and 5.14 ps more hold slack than flat timing, over the 5 ps allowance, and
+6.01 and 5.71 ps less setup slack (run r59). The model holds each port's
+wire as one capacitance on its pin, so the top's driver sees all of it, where
+flat timing sees the wire's resistance shield a part, and the driver's delay
+grows: later data, more hold and less setup. The fix belongs in the writing
+of the models and is open. Until then, a top on release 2.0 should keep
+5.3 ps of hold margin at those two ports at SS, or time them flat.
 
 Supplies
 --------
@@ -512,7 +868,8 @@ Our own acceptance trial (``make grade-acceptance``) passes on the grade's
 folder: the abstract against the pin order, the outline against the GDS, and
 all 60 port groups timed through each model and flat at SS and FF in both
 modes. As before, the models read up to 19 ps more slack than flat timing at
-``frame_strobe`` and ``scan_in`` at SS.
+``frame_strobe`` and ``scan_in`` at SS, which release 2.1 traced to the trial
+(section Top-level constraints).
 
 The grade's sign-off (run r39) ends SIGNOFF OPEN. Timing, power, the drop,
 routing, DRC, LVS, equivalence and the frozen pins, pin order and outline

@@ -2246,9 +2246,9 @@ margin of the clock report.
 Release 2.1: timing views compared like for like
 ------------------------------------------------
 
-Release 2.1 changes no layout. The final DEF, GDS, LEF, netlist and SPEF of
-releases 1.3, 1.4, 1.6 and 2.0 stay as they were, and so do the Liberty
-models. It adds what the top-level owner needs to read the block's timing in
+Release 2.1 changes no layout. The final DEFs of releases 1.3, 1.4, 1.6 and
+2.0 rebuild byte for byte, and the scripts that write the GDS, LEF, netlist,
+SPEF and Liberty models did not change. It adds what the top-level owner needs to read the block's timing in
 the top's own terms, a check of those constraints, the reset synchronizers'
 release in the MTBF, and a release run of ``make signoff`` from start to
 end.
@@ -2303,6 +2303,16 @@ under the top-level SDC, and through the model under the top-level SDC.
   which it holds as a lump on the pin) and up to 10 ps less, and the reset
   ports 5 ps either way. It cannot see an error in the SDC, which moves both
   sessions alike, which is what the first check is for.
+
+In the release run (run r59) every port of every folder and rate is within
+0.01 ps of its expected gain. The model check passes on releases 1.3, 1.4
+and 1.6, with outputs within 1.9 ps of flat timing and inputs from -5.7 to
++4.4 ps. It fails on release 2.0 at two north inputs, ``ring_in_data[3]``
+and ``scan_in[14]``, at SS in both modes and at both rates, where the model
+reads 5.23 and 5.14 ps more hold slack than flat timing and 6.01 and 5.71 ps
+less setup slack. That is the port wire: the model holds it as one
+capacitance on the pin, so the driver's delay grows. The fix belongs in the
+writing of the models, and it stays open with these figures.
 
 ``make acceptance-test`` makes five bad copies of a folder and the trial
 must fail on each for its own fault alone: a pin moved in the LEF, the
@@ -2386,7 +2396,9 @@ the hash comparison with the sha256 of a build of release 2.0's last commit
 in a clean clone (run r57). Three sign-offs run side by side: the whole
 process tree of the derivative's run peaks at 13.7 GiB (run r58).
 
-**What was not run.** The check arcs and the output arcs of the model were
+**What was not run.** On release 2.0's folder the bad copies of ``make
+acceptance-test`` did not run to their end, since the first needs the timing
+to pass. The check arcs and the output arcs of the model were
 told apart by their response to a derate, not by reading the model writer's
 code. The MTBF's margin at 1.25 GHz rests on the credit for the output lag,
 measured over the sweep's offsets and taken as constant beyond them.

@@ -69,3 +69,10 @@ r53,2026-12-22,06bc863,signoff,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run sign
 r54,2026-12-22,ca6c4f4,signoff,23.6,0.0,,,8.9,0,0,72558,11218.9,release 2.0 release run in a fresh clone of e0d4cde (.ci/run 788 s) brought to ca6c4f4 and f1a1b87: make signoff layouts and checks passed (compact-checks among them); release 1.3 SIGNOFF PASS 30; final DEFs equal to r28 r34 r39; base and release 1.4 sign-offs see r47_release_2_0.rst
 r55,2026-12-22,ca6c4f4,release,23.6,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact.toml --release on the same clone: SIGNOFF PASS 31 passed; 72.76 mW; IR 0.55%; record within 2% of r52
 r56,2026-12-22,ca6c4f4,release,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; 68.38 mW; IR 0.52%; make compact-acceptance passed at both rates
+r57,2026-12-22,895812e,build,23.6,0.0,,,8.9,0,0,72558,11218.9,release 2.1: release 2.0's last commit built in a clean clone at THREADS=8 (make all passed in 2361 s); final DEFs equal r28 r34 r39 and the derivative's sha256 5920ce7d recorded; trial developed on its hand-off folders; see r57_release_2_1.rst
+r58,2026-12-22,a28d07c,signoff,23.6,0.0,,,8.9,0,0,72558,11218.9,make signoff-memory: signoff run signoff/saury_ttd_compact.toml with the process tree sampled from /proc: SIGNOFF PASS 31 passed in 1589 s; tree peak 13.66 GiB RSS and 13.59 GiB PSS; concurrency stays three
+r59,2026-12-22,5c23a00,signoff,23.6,0.0,,,8.9,0,0,72558,11218.9,release 2.1 release run: make signoff THREADS=8 in a fresh clone with nothing beside it: MAKE SIGNOFF PASS in 7839 s; SIGNOFF PASS on all six configurations; final DEFs equal r28 r34 r39 r57; make acceptance-all fails on release 2.0 at two ports (model check hold +5.23 and +5.14 ps); see r57_release_2_1.rst
+r60,2026-12-22,5c23a00,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250.toml --release on the same clone: SIGNOFF PASS 31 passed
+r61,2026-12-22,5c23a00,release,78.7,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed
+r62,2026-12-22,5c23a00,release,23.6,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact.toml --release on the same clone: SIGNOFF PASS 31 passed
+r63,2026-12-23,5c23a00,release,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; .ci/run passed in 676 s in a second fresh clone of 5c23a00

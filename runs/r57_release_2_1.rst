@@ -155,7 +155,8 @@ The same ports at FF read +3.74 and +3.13 ps of hold. Setup and hold move by nea
 opposite directions, so the data reaches the model later than flat timing has it: the driver's delay into
 the lumped port wire. In release 1.6 the same ports read +0.23 / -0.73 ps (``ring_in_data[3]``) and
 -0.13 / -0.07 ps (``scan_in[14]``), so the derivative's layout gave these two ports wires that the lumped
-model no longer follows; which wire shapes do so was not traced. This stays open: a fix in the writing of
+model no longer follows. The functional SS models give the two pins 13.68 and 14.37 fF, against 2.54 and
+4.94 fF in release 1.6: their wires are long in the derivative. Which route makes them so was not traced. This stays open: a fix in the writing of
 the models changes the models and the hand-off, and needs a release run of its own.
 
 What was not run, or failed:

@@ -11,10 +11,15 @@ what can be seen at the ports and registers.
 Ports
 -----
 
-Budgets are at the pins. Input and output delays are measured against the
-named clock at its pin, and the 400 ps and 1.8 ns figures are the time taken
-outside the block. In shift mode all clock pins run at 10 ns and each data
-port has 2.0 ns of input or output delay on its clock.
+Only the converter lanes in functional mode are timed at their pins. The
+beam, strobe, ring and scan budgets, and the converter budgets in shift mode,
+count from the mean clock arrival at the block's port registers, taken at the
+reference register that the block SDC names. At the pins each of those
+outputs is therefore valid, and each input must be held, later than the
+budget gives by that clock's latency inside the block. *Saury-TTD integration
+notes*, section Top-level constraints, give that latency for each clock. In
+shift mode all clock pins run at 10 ns and each data port has 2.0 ns of input
+or output delay on its clock.
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +189,11 @@ edge.
 ``rx_clkN`` must run while ``core_rst_n`` or ``rx_rst_nN`` is asserted,
 because the FIFO write side of lane N stops only on its own clock edges. A
 lane whose clock is stopped through a whole core reset stays down afterwards
-until ``rx_rst_nN`` is pulsed with the clock running. A lane held in rx reset
-with its clock stopped is not marked down, goes on reading its stored words
-and raises its FIFO flags.
+until ``rx_rst_nN`` is pulsed with the clock running. A lane in rx reset is
+marked down, feeds zeros and raises no further FIFO flag whether or not its
+clock runs, because the read side stops on its own synchronizer of the lane
+reset. A lane whose clock stops outside a reset is not marked down, goes on
+reading its stored words and raises its FIFO flags.
 
 DDR timing at the pins
 ----------------------
@@ -315,7 +322,9 @@ The ring master numbers the nodes by ``hop``. It keeps one request in flight
 on the ring. A frame always takes its header and the six bytes after it, and
 ``ring_in_frame`` is looked at only between frames, so a 1 inside a frame is
 ignored. The node is busy from the last byte of its own request until the
-last byte of its response has been sent.
+last byte of its response has been sent. A header that arrives in the ring
+cycle in which the last byte of the response is on ``ring_out_data`` is
+accepted.
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +369,12 @@ request.
 The response header of a register read or write leaves the node 10 or 11 ring
 cycles after the edge that samples the request header. This covers the
 request bytes, two synchronizer stages each way and three core cycles of
-access. A table read takes three core cycles more and waits while strobes or
-the fit write hold the table RAM. A snapshot read takes about as long and
-waits while the channelizer reads the same RAM, at most 128 core cycles
-(about 29 ring cycles).
+access. An error response leaves in the same way, except that a request
+whose last byte arrives while the node sees the core in reset is answered 7
+ring cycles after the edge that samples its header. A table read takes three
+core cycles more and waits while strobes or the fit write hold the table RAM.
+A snapshot read takes about as long and waits while the channelizer reads the
+same RAM, at most 128 core cycles (about 29 ring cycles).
 
 Registers
 ---------
@@ -393,7 +404,8 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
    * - 0x0002
      - ``STATUS``
      - RO
-     - bits 21:4 are 0
+     - bits 21:17 and 15:4 are 0 after a core reset, bit 16 after a ring
+       reset
      - lane, tracking and ring status
    * - 0x0003
      - ``REF_DELAY``
@@ -602,8 +614,10 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
      - 0
      - ``measured_edge``
      - RO, 1 when both samplers sight a word in the same cycle and 0 when
-       the falling-edge sampler sights it a cycle earlier, measured again on
-       every word while the write side runs
+       the falling-edge sampler sights it a cycle earlier, defined while the
+       lane is released and measured again on every word. Its value is free
+       otherwise (after a core reset until the release, and while the write
+       side is stopped).
    * -
      - 1
      - ``measured_slot``
@@ -790,9 +804,13 @@ Core reset alone
    The ring node answers each request with an error while it sees the core
    in reset. A request in progress when the reset comes gets an error
    response unless the node saw its acknowledge first, and after such an
-   error response the access may or may not have taken effect. Each lane
-   write side sees the reset, stops, clears its count and drops the converter
-   words. The ring node and the rx capture keep running.
+   error response the access may or may not have taken effect. Its error
+   header leaves at the third rising edge of ``ring_clk`` after
+   ``core_rst_n`` falls (the fourth where the fall is in the setup window of
+   the node's synchronizer), or 7 ring cycles after the edge that samples its
+   header if that is later. Each lane write side sees the reset, stops,
+   clears its count and drops the converter words. The ring node and the rx
+   capture keep running.
 
 Core reset, first cycle after
    A strobe sampled at the first edge after the core domain reset ends loads
@@ -800,16 +818,24 @@ Core reset, first cycle after
    the strobe also restarts the schedule without voiding. A ring request whose
    header arrives in the first ring cycle after the core domain reset ends is
    served normally, because the node sees the end of the reset two ring cycles
-   later, before the last byte of the request. Each lane releases again
-   without force, because the core reset has cleared ``RX_PHASE``. Without a
+   later, before the last byte of the request. The first word written is the
+   one whose even sample is captured at the third rising edge of ``rx_clkN``
+   after the core domain reset ends (the fourth within the setup window of
+   the lane's synchronizer). Each lane releases from it by the rules of
+   *Saury-TTD specification*, section Crossing and release, and without
+   force, because the core reset has cleared ``RX_PHASE``. Without a
    strobe the first capture starts 31 cycles after the core domain reset
    ends.
 
 Rx reset of lane N alone
-   The converter words of lane N are dropped. The write side stops, and the
-   read side sees it stop, stops reading, sets ``lane_down`` and feeds zeros
-   into the lane. Its synchronizer of the rx reset sets ``lane_fault``. This
-   needs ``rx_clkN`` running (see Reset pins). The beam goes on from the other
+   The converter words of lane N are dropped. The read side stops reading on
+   its own synchronizer of the rx reset, sets ``lane_down`` and feeds zeros
+   into the lane, whether or not ``rx_clkN`` runs. The last converter sample
+   enters the tap register at the third rising edge of ``core_clk`` after
+   ``rx_rst_nN`` falls (the fourth within the synchronizer's setup window),
+   and zeros follow. The same synchronizer sets ``lane_fault``. The write side
+   stops and clears its count on edges of ``rx_clkN``, so that part needs
+   the clock running (see Reset pins). The beam goes on from the other
    lanes with ``beam_valid`` unchanged, and the fit holds the loop and table
    word of lane N. The ring and the other lanes see nothing else.
 

@@ -124,20 +124,21 @@ what the rest of the block sees. The pin timing that this needs is given in
        requests with an error response.
    * - ``rx_rst_nN``
      - FIFO write side of lane N
-     - The read side sees the writer stop, stops reading and marks the lane
-       down, and its own synchronizer of the lane reset sets the sticky fault
-       bit. Lane N feeds zeros into its steering lane. The fit holds the loop
-       and table word of lane N in every fit that starts while the lane is
-       down and in the next two fits after its release. The beam continues
-       from the other three lanes.
+     - The read side stops reading on the writer's stop or on its own
+       synchronizer of the lane reset, whichever comes first, and marks the
+       lane down. That synchronizer also sets the sticky fault bit. Lane N
+       feeds zeros into its steering lane. The fit holds the loop and table
+       word of lane N in every fit that starts while the lane is down and in
+       the next two fits after its release. The beam continues from the
+       other three lanes.
    * - ``ring_rst_n``
      - ring node
      - Frames in flight are dropped and ``ring_out_frame`` stays low. Core
        registers keep their values. A core access that the core has already
        seen completes, and its response is dropped.
 
-Both resets of a crossing act through the write side, which stops only on
-edges of ``rx_clkN``, so the converter clock must run while they are asserted
+The write side stops only on edges of ``rx_clkN``, under either reset of its
+crossing, so the converter clock must run while they are asserted
 (*Saury-TTD interface*, section Reset pins, gives what happens otherwise).
 
 Each unit clock gate is forced open while the reset of its domain is
@@ -419,6 +420,34 @@ which gives the figures below.
      - 0.017
      - -0.131 to +0.017
 
+The method alone does not fix the rounding of the coefficients, so the
+integers below define the filter. Each cell lists ``h_m[t]`` from t = 0, the
+newest tap, at 1.0 = 1024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - h0[t]
+     - h1[t]
+     - h2[t]
+   * - 3
+     - 0, 1024, 0
+     - -640, -134, 792
+     - 640, -890, 232
+   * - 4
+     - 0, 1024, 0, 0
+     - -378, -673, 1375, -378
+     - 378, -351, -351, 378
+   * - 5
+     - 0, 0, 1024, 0, 0
+     - 163, -708, -278, 1086, -264
+     - -163, 708, -746, -62, 264
+   * - 6
+     - 0, 0, 1024, 0, 0, 0
+     - 95, -505, -611, 1437, -505, 95
+     - -95, 505, -413, -413, 505, -95
+
 ``beam_data`` carries I of the beam in bits 23:12 and Q in bits 11:0.
 
 Crossing and release
@@ -630,6 +659,7 @@ on, but nothing is captured or started.
      - fit start
    * - 3160 + 12B + 96
      - fit done, after the table write and the commit, for a band of B bins
+       where B is 6 or more (see Fit as built for narrower bands)
    * - 4065 to 4095
      - lead-in of the next capture
 
@@ -648,6 +678,8 @@ The tracker sees the registered ``frame_strobe``.
   snapshot between two steerings. That update is void. ``VOID_COUNT`` counts
   it and stops at 65,535, and the schedule restarts. The interrupted update
   starts no channelizer and no fit and commits nothing.
+- A strobe while ``sched`` is 0 to 511 of an update that does not run voids
+  nothing and does not restart the schedule.
 - A strobe in the lead-in (``sched`` 4065 to 4095) also restarts the
   schedule, because its word would reach the beam during the capture. It
   voids nothing, and it restarts the schedule whether or not the coming update
@@ -821,11 +853,10 @@ accumulator port, 4B reads a pass.
    taken the write, ``commit_index``, ``table_valid`` and ``UPDATE_COUNT``
    change at the next edge, and the done pulse follows.
 
-From start to done this takes 12B + 96 cycles for a band of 8 bins or more,
-plus one cycle for each strobe that holds the table port. Narrower bands take
-longer than the formula gives, 149 cycles at 4 bins and 131 at 2. The table
-write is in the cycle before the done pulse. A void update goes from start
-straight to done.
+From start to done this takes 12B + 96 cycles for a band of 6 bins or more,
+and 122, 131, 140, 149 and 158 cycles for 1 to 5 bins, plus one cycle for
+each strobe that holds the table port. The table write is in the cycle before
+the done pulse. A void update goes from start straight to done.
 
 .. list-table::
    :header-rows: 1
@@ -853,15 +884,18 @@ straight to done.
    * - mean products
      - 34 bits (the phase product wraps at 32)
    * - weight start vector x0
-     - 16 bits
+     - 16 bits unsigned (a gain of 1023 gives 39,758, which saturates the
+       weight at 511)
 
 The fit takes its inputs at these times.
 
 - ``PASSBAND``, the hold and the record of lanes that went down are taken at
   the start.
 - ``MAG_THRESHOLD`` is taken when each derotated sum is normalized.
-- ``REF_DELAY`` and the loop shifts are taken in the loop stage, and
-  ``LANE_GAIN`` and the loop states in the word stage.
+- ``REF_DELAY`` and the loop shifts are taken in each lane's update stage,
+  one lane a cycle in lane order, so a write during the loop stage reaches
+  only the later lanes of that commit. ``LANE_GAIN`` and the loop states are
+  taken in the word stage.
 - A lane counts as down in an update if it was down at any time since the
   previous start of a fit that was not void. The fit holds a lane that was
   down in its own update or in the update before, so after a release the

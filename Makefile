@@ -26,7 +26,7 @@ $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
 
 # OUTLINE
-# OUTLINE=compact lays the 1.25 GHz grade's synthesized netlist, release 1.6's, out again in release 2.0's
+# OUTLINE=compact lays the 1.25 GHz grade's synthesized netlist, release 1.7's, out again in release 2.2's
 # smaller outline with the same scripts (flow/config.mk holds its settings), in a build folder and under
 # database names of its own. It reads the grade's netlist and never synthesizes one of its own. With OUTLINE
 # unset, no stage's inputs change.
@@ -60,20 +60,21 @@ endif
 rate_guard = $(if $(filter-out $(GRADE),$(RATE)),$(error RATE=$(RATE) differs from GRADE=$(GRADE): the layout is built at its grade's rate))
 
 .PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff rate-handoff picture signoff early check-floorplan \
-    check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow versions clean-flow
+    check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow model-test versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
 BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
 all: $(BASE_CHECKS) change-checks grade-checks compact-checks
 
 # SOURCES
 # Packages first, then every other RTL file. Simulation models under tb/ never reach synthesis.
-# The grade takes the copy of the RTL with release 1.4's patch, which make change-src writes.
+# The grade takes the copy of the RTL with release 1.4's patch and the zero-vector mend, which make mend-src
+# writes.
 BASE_RTL := rtl/saury_pkg.sv rtl/gen/farrow_coef_pkg.sv rtl/gen/channelizer_coef_pkg.sv \
     $(filter-out rtl/saury_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ifeq ($(GRADE),1125)
 RTL ?= $(BASE_RTL)
 else
-RTL ?= $(addprefix build/eco/src/,$(BASE_RTL))
+RTL ?= $(addprefix build/mend/src/,$(BASE_RTL))
 endif
 FLOW_SDC := sdc/saury_ttd_flow.sdc sdc/saury_ttd_func.sdc
 CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk
@@ -201,15 +202,15 @@ layout-checks: views region-report spare-report
 # for the top-level owner. The GDS goes without the date stamps of its headers, so that a rebuild from one
 # commit gives the same file. Release 1.4's hand-off is the metal-only change's (make handoff, in
 # eco/eco.mk); release 1.3's layout, which the change is made on, gets its own (make handoff-base).
-# Release 1.6's base layers serve both clock rates: their folder holds the views of the layout once, and a
+# Release 1.7's base layers serve both clock rates: their folder holds the views of the layout once, and a
 # subfolder for each rate its timing models and constraints (make base-handoff, in flow/grade.mk).
 HANDOFF ?= build/handoff/$(TOP)
 ifeq ($(GRADE),1125)
 HANDOFF_BASE ?= build/handoff/$(TOP)_base
 else ifeq ($(OUTLINE),compact)
-HANDOFF_BASE ?= build/handoff/$(TOP)_2_0
+HANDOFF_BASE ?= build/handoff/$(TOP)_2_2
 else
-HANDOFF_BASE ?= build/handoff/$(TOP)_1_6
+HANDOFF_BASE ?= build/handoff/$(TOP)_1_7
 endif
 models = $(foreach mode,func shift,$(foreach corner,slow fast,$(1)/$(TOP)_$(mode)_$(corner).lib))
 
@@ -414,7 +415,7 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS and the project's own checks, then six sign-off runs: release 1.3's
-# layout, release 1.4's metal-only change on it, release 1.6's base at both clock rates and release 2.0's
+# layout, release 1.4's metal-only change on it, release 1.7's base at both clock rates and release 2.2's
 # compact derivative at both rates. Every layout stage runs at THREADS=8, the count in the content stamps of
 # the recorded layouts, since another count lays the releases out anew and the record's tolerance would hide
 # it. Each layout's checks run in turn and leave a mark when they pass; a sign-off runs only on its own
@@ -630,6 +631,11 @@ ci-signoff:
 	signoff run signoff/$(TOP)_lane_tracked.toml --only design,bench -j 6 --out build/eco/ci_signoff
 	$(MAKE) --no-print-directory grade-design
 	signoff run signoff/$(TOP)_1250.toml --only design,bench -j 6 --out build/grade1250/ci_signoff
+	$(MAKE) --no-print-directory fit-bench fit-bench-test model-test
+
+# The reference model's own tests.
+model-test:
+	python3 model/test_model.py
 
 ci-flow: versions place equivalence early check-floorplan check-floorplan-test
 
@@ -645,6 +651,7 @@ include tools/metal.mk
 include flow/metal.mk
 include scripts/release_compare.mk
 include eco/eco.mk
+include tb/fit.mk
 include eco/xcheck.mk
 include eco/bench.mk
 include eco/pins.mk

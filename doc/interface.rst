@@ -230,16 +230,22 @@ The 1.25 GHz grade
 Release 1.5 is a speed grade of the block with release 1.4's function,
 registers, pins and outline. Only the clocks and the DDR window at the pins
 differ, as below. Every other figure of this document holds for both grades.
-From release 1.6 on, the base layers of release 1.5 serve both clock rates,
-and a 1.125 GHz chip takes them with views timed at 1.125 GHz.
+One set of base layers serves both clock rates: release 1.5's in release
+1.6, and release 1.7's, laid out again with the fit's zero-correlation rule
+(see Tracked lanes). A 1.125 GHz chip takes them with views timed at
+1.125 GHz.
 
 ``ID`` names the function level and the register map, not the clock plan or
-the mask set. The same function reads the same ``ID`` on either set of base
-layers: 0x5A77_0101 on release 1.4's layers (RVT synchronizers) and on
-release 1.6's (LVT synchronizers). A later metal change that adds function
-raises ``metal_revision`` on both. Test and software tell the mask sets apart
-by the chip's own revision identifier, which the top level raises with
-release 1.6's base layers, and the clock rates by the chip's own clock plan.
+the mask set. It reads 0x5A77_0101 on release 1.4's layers (RVT
+synchronizers), on release 1.6's (LVT synchronizers) and on the layers of
+releases 1.7 and 2.2. Only releases 1.7 and 2.2 count a lane whose
+correlation is zero as weak, so software that sets ``MAG_THRESHOLD`` to 0 or
+a band of one bin tells them from the earlier layers by the chip's own
+revision identifier. A later metal change that adds function raises
+``metal_revision`` on every set of base layers that takes it. Test and
+software tell the mask sets apart by the chip's own revision identifier,
+which the top level raises with each new set of base layers, and the clock
+rates by the chip's own clock plan.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +500,7 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
      - 7:0
      - ``metal_revision``
      - 0x00 on the layers of release 1.3, 0x01 on release 1.4 and on the
-       base layers of releases 1.5 and 1.6. A change of function made in
+       layers of releases 1.5 to 1.7, 2.0 and 2.2. A change of function made in
        metal alone raises it, on every set of base layers that takes the
        change. It does not tell the mask sets apart.
    * - ``CTRL``
@@ -571,7 +577,8 @@ Unlisted bits read 0 and ignore writes. N is the lane, 0 to 3.
    * - ``MAG_THRESHOLD``
      - 23:0
      - ``threshold``
-     - reset 0x100
+     - least derotated correlation of a tracked lane, reset 0x100. A lane
+       whose correlation is zero is weak at every value, 0 included.
    * - ``LOOP_SHIFT``
      - 3:0
      - ``delay_shift``
@@ -668,8 +675,9 @@ Tracked lanes
 
 ``STATUS.lane_tracked`` tells software which lanes the tracking loops follow.
 Bit 18 + N is the fit's ``active`` bit of lane N in the last committed update:
-the lane's derotated correlation was at or over ``MAG_THRESHOLD``, the lane
-was not down since the start of the previous fit, and the loops were not held.
+the lane's derotated correlation was nonzero and at or over ``MAG_THRESHOLD``,
+its adjacent-bin correlation was nonzero, the lane was not down since the
+start of the previous fit, and the loops were not held.
 The field is loaded in the cycle that ``commit_index`` advances, so it always
 belongs to the entry that ``COMMIT_INDEX`` names. The loops of the four lanes
 move only when at least two lanes take part, so a field with one bit set
@@ -686,7 +694,9 @@ still leaves every loop where it was.
        every lane is down during the reset and a lane is held in the next two
        fits after it went down. The third commit is the first that can set a
        bit.
-   * - lane N under ``MAG_THRESHOLD`` at the fit
+   * - lane N under ``MAG_THRESHOLD`` at the fit, or with a zero
+       derotated or adjacent-bin correlation (a silent lane at any
+       threshold, every lane in a band of one bin)
      - bit N is 0 in that commit
    * - lane N down
      - bit N is 0 in every commit whose fit starts while the lane is down

@@ -784,8 +784,12 @@ bins of 32 and above.
 - Threshold. A lane is weak when r * 2\ :sup:`s + sP` is below
   ``MAG_THRESHOLD``. In those units r is K\ :sup:`2` times the magnitude of the
   derotated sum of the raw accumulators. The RTL makes the same test by
-  marking a lane weak when r is at most ``(MAG_THRESHOLD - 1) >>> (s + sP)``,
-  so a threshold of 0 marks no lane weak.
+  marking a lane weak when r is at most ``(MAG_THRESHOLD - 1) >>> (s + sP)``.
+  A lane is also weak, at every threshold and for every band, when its
+  adjacent-bin sum A or its derotated sum P is zero, because the CORDIC
+  gives a zero vector an angle of about 99.9 degrees. The RTL sees this as a
+  CORDIC output x of 0, which the vectoring of any nonzero input never gives.
+  A band of one bin has no adjacent pair, so every lane is weak in it.
 - Active lanes. A lane takes part when it is not weak, it was up during this
   update and the previous one, and the hold is 0. With fewer than two active
   lanes no loop moves, but the words are still computed from the loop states
@@ -935,8 +939,9 @@ drift together and the beam latency stays where the modem calibrated it.
   between 0 and 7 + 511/512.
 - A lane that is inactive holds its loop, and its word is written again
   unchanged. A lane that goes down therefore holds until one full update
-  after its release has passed (see Fit as built). The CORDIC result for a zero vector (about
-  99.9 degrees) never reaches a loop.
+  after its release has passed (see Fit as built). The CORDIC result for a
+  zero vector (about 99.9 degrees) never reaches a loop, because a zero sum
+  makes its lane weak (see Threshold above).
 - Ring writes to ``LANE_DELAY_STATE`` and ``LANE_PHASE_STATE`` load the loop
   state as described under Fit as built, and ``LANE_GAIN`` is used from the
   next word stage on. The ring never writes the table.

@@ -253,11 +253,11 @@
 +    strength = LANES_UNKNOWN;
 +    shadow_range(SHADOW_THRESHOLD, first, last, 32'hff_ffff, low, high);
 +    for (int lane = 0; lane < 4; lane++) begin
-+      if (high == 0 || (model_fit_busy[lane] && high <= 32'(STRONG_THRESHOLD))) begin
++      if (model_fit_quiet[lane]) begin
++        strength.known[lane] = 1'b1;
++      end else if (high == 0 || (model_fit_busy[lane] && high <= 32'(STRONG_THRESHOLD))) begin
 +        strength.known[lane] = 1'b1;
 +        strength.value[lane] = 1'b1;
-+      end else if (low != 0 && model_fit_quiet[lane]) begin
-+        strength.known[lane] = 1'b1;
 +      end
 +    end
 +    return strength;
@@ -745,7 +745,7 @@
 +    expect_tracked(4'b0001, "lanes 1 to 3 under MAG_THRESHOLD");
 +    csr_write(ADDR_MAG_THRESHOLD, 32'h0);
 +    wait_commits(6);
-+    expect_tracked(4'hf, "MAG_THRESHOLD 0 with lanes 1 to 3 quiet");
++    expect_tracked(4'b0001, "MAG_THRESHOLD 0 with lanes 1 to 3 quiet, whose zero correlation is weak at every threshold");
 +    csr_write(ADDR_MAG_THRESHOLD, 32'h100);
 +    set_modes(MODE_SOURCE);
 +
@@ -754,7 +754,7 @@
 +    csr_read(ADDR_UPDATE_COUNT, updates);
 +    wait_sched(100);
 +    wait_sched(3700);
-+    expect_tracked(4'hf, "track_en 0");
++    expect_tracked(4'b0001, "track_en 0");
 +    csr_expect(ADDR_UPDATE_COUNT, 32'hffff, updates, "track_en 0, UPDATE_COUNT");
 +
 +    // hold

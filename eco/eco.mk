@@ -26,6 +26,24 @@ $(CHANGE_DESIGN): $(BASE_RTL) $(wildcard tb/*.sv) eco/rtl.patch eco/bench.patch 
 	python3 scripts/eco_design.py design.json $(CHANGE_SRC) $@
 $(CHANGE_RTL): $(CHANGE_DESIGN)
 
+# THE ZERO-VECTOR MEND
+# eco/zero_vector.patch on release 1.4's RTL is the function of releases 1.7 and 2.2, which the grade and the
+# compact outline build: a zero adjacent-bin or derotated sum makes its lane weak. The bench is release 1.4's
+# patched copy. build/mend/design.json describes it at 1.125 GHz, the grade's design.json at 1.25 GHz.
+.PHONY: mend-src
+MEND_DIR := build/mend
+MEND_SRC := $(MEND_DIR)/src
+MEND_RTL := $(addprefix $(MEND_SRC)/,$(BASE_RTL))
+MEND_DESIGN := $(MEND_DIR)/design.json
+
+mend-src: $(MEND_DESIGN)
+$(MEND_DESIGN): $(CHANGE_DESIGN) eco/zero_vector.patch
+	rm -rf $(MEND_SRC) && mkdir -p $(MEND_SRC)
+	cp -r $(CHANGE_SRC)/rtl $(CHANGE_SRC)/tb $(MEND_SRC)/
+	$(CHANGE_PATCH) $(MEND_SRC) < eco/zero_vector.patch
+	python3 scripts/eco_design.py design.json $(MEND_SRC) $@
+$(MEND_RTL): $(MEND_DESIGN)
+
 # The patched RTL, synthesized as the base is: files.synth of the change's sign-off.
 CHANGE_SYNTH := $(CHANGE_DIR)/synth
 CHANGE_NETLIST := $(CHANGE_SYNTH)/$(TOP).v

@@ -1,5 +1,5 @@
-# RELEASE 2.0: THE COMPACT DERIVATIVE
-# Release 1.6's synthesized netlist laid out again by the same scripts in a core of the same width and
+# RELEASE 2.2: THE COMPACT DERIVATIVE
+# Release 1.7's synthesized netlist laid out again by the same scripts in a core of the same width and
 # 10.80 um less depth (OUTLINE=compact, see the Makefile and flow/config.mk), in build/compact. These targets
 # build, check, hand off and sign it off at both clock rates from a call of the 1.125 GHz grade.
 .PHONY: compact-layout compact-floorplan compact-floorplan-test compact-placement-density compact-checks \
@@ -7,7 +7,7 @@
     compact-rate-signoff compact-picture compact-congestion
 
 COMPACT_DIR := build/compact
-COMPACT_HANDOFF := build/handoff/$(TOP)_2_0
+COMPACT_HANDOFF := build/handoff/$(TOP)_2_2
 COMPACT_MAKE = $(MAKE) --no-print-directory GRADE=1250 OUTLINE=compact THREADS=$(THREADS)
 COMPACT_PNR := $(COMPACT_DIR)/pnr/results/asap7/$(TOP)_compact
 COMPACT_CHECKS := $(COMPACT_DIR)/backend/checks
@@ -60,7 +60,7 @@ compact-density-run:
 # spares, region density, macro channels), scan shift through every chain of its routed netlist, its routed
 # netlist proved equal to the patched RTL, the floorplan and the placement's density, the synchronizers'
 # slack and MTBF; then the models, constraints and synchronizers at 1.125 GHz; then the abstract against
-# release 1.6's and each rate's periods. The four-state run is not repeated: it covers the RTL and the
+# release 1.7's and each rate's periods. The four-state run is not repeated: it covers the RTL and the
 # synthesized netlist, which are the base's.
 compact-checks: grade-design
 	$(COMPACT_MAKE) layout-handoff scan-sim equivalence-routed grade-synchronizers
@@ -68,7 +68,7 @@ compact-checks: grade-design
 	$(COMPACT_MAKE) RATE=1125 rate-checks
 	$(MAKE) --no-print-directory compact-handoff-compare compact-handoff-periods
 
-# The derivative keeps release 1.6's ports, pin order, edges, layers and pin shapes, and its south pins
+# The derivative keeps release 1.7's ports, pin order, edges, layers and pin shapes, and its south pins
 # stand where they stand; the outline, the obstructions, the supply straps and the north pins' places are
 # listed. A copy with one south pin moved must fail.
 compact-handoff-compare:
@@ -82,7 +82,7 @@ compact-handoff-compare:
 	grep -x "FAIL: pin beam_data\[5\] differs" $(COMPACT_TESTS)/south_pin_moved.log
 	test "$$(grep -c '^FAIL' $(COMPACT_TESTS)/south_pin_moved.log)" = 1
 	cmp $(GRADE_HANDOFF)/$(TOP)_pin_order.txt $(COMPACT_HANDOFF)/$(TOP)_pin_order.txt
-	echo "$(TOP)_pin_order.txt: the same as release 1.6's"
+	echo "$(TOP)_pin_order.txt: the same as release 1.7's"
 	test -s $(COMPACT_HANDOFF)/rate_1250/$(TOP)_func_slow.lib && test -s $(COMPACT_HANDOFF)/rate_1125/$(TOP)_func_slow.lib
 
 compact-handoff-periods:

@@ -1,14 +1,15 @@
-# THE 1.25 GHZ GRADE: RELEASE 1.5
+# THE 1.25 GHZ GRADE: RELEASE 1.7
 # The grade is the same flow with GRADE=1250 (see the Makefile) in build/grade1250: release 1.4's function
-# from the patched RTL, the grade's periods in the constraints, and SLVT on failing paths alone. These targets
-# build, check and sign it off from a call of the 1.125 GHz grade, so make signoff covers both grades.
+# with the zero-vector mend from the patched RTL, the grade's periods in the constraints, and SLVT on failing
+# paths alone. These targets build, check and sign it off from a call of the 1.125 GHz grade, so make signoff
+# covers both grades.
 .PHONY: grade-design grade-layout grade-measure grade-classes grade-class-run grade-checks grade-handoff-compare \
     grade-synchronizers grade-synchronizers-test bench-slots grade-acceptance grade-signoff grade-picture \
     metastability metastability-recovery handoff-periods handoff-periods-test rate-checks rate-signoff
 
 GRADE_DIR := build/grade1250
 GRADE_DESIGN := $(GRADE_DIR)/design.json
-GRADE_HANDOFF := build/handoff/$(TOP)_1_6
+GRADE_HANDOFF := build/handoff/$(TOP)_1_7
 GRADE_RESULTS := $(GRADE_DIR)/pnr/results/asap7/$(TOP)_1250/eco
 GRADE_VIEWS := $(GRADE_DIR)/backend/views
 GRADE_CHECKS := $(GRADE_DIR)/backend/checks
@@ -23,12 +24,12 @@ GRADE_ENV := CORE_CLK_PERIOD=$(call grade_period,core_clk,1250) RX_CLK_PERIOD=$(
 rate_periods = $(foreach clock,core_clk rx_clk ring_clk,$(call grade_period,$(clock),$(1)))
 
 # DESIGN DESCRIPTION
-# The patched RTL and bench of release 1.4 with the grade's clocks, so that the bench runs at 0.8 ns and the
-# power workload at the constraints' period.
+# The mended RTL and release 1.4's patched bench with the grade's clocks, so that the bench runs at 0.8 ns and
+# the power workload at the constraints' period.
 grade-design: $(GRADE_DESIGN)
-$(GRADE_DESIGN): $(CHANGE_DESIGN) scripts/eco_design.py design.json Makefile
+$(GRADE_DESIGN): $(MEND_DESIGN) scripts/eco_design.py design.json Makefile
 	mkdir -p $(@D)
-	python3 scripts/eco_design.py design.json $(CHANGE_SRC) $@ core_clk=$(call grade_period,core_clk,1250) \
+	python3 scripts/eco_design.py design.json $(MEND_SRC) $@ core_clk=$(call grade_period,core_clk,1250) \
 	    $(foreach lane,0 1 2 3,rx_clk$(lane)=$(call grade_period,rx_clk,1250)) \
 	    ring_clk=$(call grade_period,ring_clk,1250)
 

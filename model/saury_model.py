@@ -362,7 +362,9 @@ def fit(acc_i, acc_q, state, settings, lane_down=(False,) * LANES, void=False):
         measured_phase[lane] = phase
         magnitude[lane] = length
         strength[lane] = int(length) << (shift + norm)
-        strong[lane] = strength[lane] >= settings.mag_threshold
+        # a zero sum of either kind vectors to a meaningless angle, so its lane is weak at every threshold
+        strong[lane] = (length > 0 and (pair_i[lane] != 0 or pair_q[lane] != 0)
+                        and strength[lane] >= settings.mag_threshold)
 
     lane_down = [bool(v) for v in lane_down]
     active = [strong[lane] and not lane_down[lane] and not state.down_before[lane] for lane in range(LANES)]

@@ -302,6 +302,32 @@ def silent_lane_held_by_threshold():
 
 
 @test
+def silent_lane_weak_at_zero_threshold():
+    settings = model.Settings(mag_threshold=0)
+    lanes = scene(8, seed=11)
+    lanes[1] = (np.zeros_like(lanes[1][0]), np.zeros_like(lanes[1][1]))
+    start = model.LoopState()
+    state, history = model.run_tracking(lanes, start, settings, 8)
+    assert all(not report["active"][1] for _, _, report in history)
+    assert all(report["active"][lane] for _, _, report in history for lane in (0, 2, 3))
+    assert state.delay[1] == start.delay[1] and state.phase[1] == start.phase[1]
+
+
+@test
+def one_bin_band_holds_every_loop():
+    settings = model.Settings()
+    lanes = scene(9, seed=14)
+    state, _ = model.run_tracking(lanes, model.LoopState(), settings, 6)
+    narrow = model.Settings(band_lo=20, band_hi=20)
+    settled = (list(state.delay), list(state.phase))
+    for update in range(6, 9):
+        lanes_now = [(i[4096 * update:], q[4096 * update:]) for i, q in lanes]
+        state, history = model.run_tracking(lanes_now, state, narrow, 1)
+        assert not any(history[0][2]["active"]), f"a lane active with one bin in update {update}"
+        assert (list(state.delay), list(state.phase)) == settled, f"a loop moved with one bin in update {update}"
+
+
+@test
 def delay_saturates_at_range_ends():
     settings = model.Settings()
     state, history = model.run_tracking(scene(12, seed=12, delays=[4.5, 0.0, 0.0, 0.0]),

@@ -1,12 +1,12 @@
-# Release 1.6: the base layers of the 1.25 GHz layout, signed off again at 1.125 GHz. The design is release
-# 1.4's patched RTL and bench with the 1.125 GHz clocks (build/eco/design.json, written by make change-src),
-# and files.synth, DEF and GDS are those of saury_ttd-1250. The base's build exports the 1.25 GHz periods,
+# Release 1.7: the base layers of the 1.25 GHz layout, signed off again at 1.125 GHz. The design is the mended
+# RTL and release 1.4's patched bench with the 1.125 GHz clocks (build/mend/design.json, written by make
+# mend-src), and files.synth, DEF and GDS are those of saury_ttd-1250. The base's build exports the 1.25 GHz periods,
 # so both modes set the 1.125 GHz ones.
 #   make grade-checks, then
 #   signoff run signoff/saury_ttd_1250_at_1125.toml --out build/grade1250/rate1125/signoff
 include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml"]
 name = "saury_ttd-1250_at_1125"
-design = "build/eco/design.json"
+design = "build/mend/design.json"
 
 [vars]
 results = "build/grade1250/pnr/results/asap7/saury_ttd_1250"

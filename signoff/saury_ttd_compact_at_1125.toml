@@ -1,6 +1,6 @@
-# Release 2.0 at 1.125 GHz: the compact derivative's layout signed off again at release 1.4's clocks. The design
-# is release 1.4's patched RTL and bench with the 1.125 GHz clocks (build/eco/design.json); files.synth, DEF
-# and GDS are saury_ttd-compact's.
+# Release 2.2 at 1.125 GHz: the compact derivative's layout signed off again at release 1.4's clocks. The design
+# is the mended RTL and release 1.4's patched bench with the 1.125 GHz clocks (build/mend/design.json);
+# files.synth, DEF and GDS are saury_ttd-compact's.
 # Release 2.0: a compact derivative. Release 1.6's synthesized netlist (release 1.4's function at the 1.25 GHz
 # clocks, every synchronizer register LVT) laid out again by the same scripts in a core of the same width and
 # 10.80 um less depth (make GRADE=1250 OUTLINE=compact, in build/compact). The design and files.synth are
@@ -10,7 +10,7 @@
 #   signoff run signoff/saury_ttd_compact_at_1125.toml --out build/compact/rate1125/signoff
 include = ["signoff/saury_ttd.limits.toml", "signoff/saury_ttd_common.toml"]
 name = "saury_ttd-compact_at_1125"
-design = "build/eco/design.json"
+design = "build/mend/design.json"
 
 [vars]
 results = "build/compact/pnr/results/asap7/saury_ttd_compact"

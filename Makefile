@@ -60,7 +60,7 @@ endif
 rate_guard = $(if $(filter-out $(GRADE),$(RATE)),$(error RATE=$(RATE) differs from GRADE=$(GRADE): the layout is built at its grade's rate))
 
 .PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff rate-handoff picture signoff early check-floorplan \
-    check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow model-test versions clean-flow
+    check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow ci-delivered model-test versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
 BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
 all: $(BASE_CHECKS) change-checks grade-checks compact-checks
@@ -551,9 +551,18 @@ release-defs-test:
 	echo "release-defs-test: the comparison failed on the changed copy of release 1.3's DEF alone"
 
 # CHECKS
-# Sign-off's early run holds the placed design's constraints and taps to the limits in every mode.
-early: $(RESULTS)/3_place.def
-	signoff run signoff/$(TOP).toml --early $<
+# Sign-off's early run holds the placed design's constraints and taps to the limits in every mode, under the
+# configuration of the layout that GRADE and OUTLINE select, at its own rate.
+ifeq ($(OUTLINE),compact)
+LAYOUT_SIGNOFF := signoff/$(TOP)_compact.toml
+else ifeq ($(GRADE),1250)
+LAYOUT_SIGNOFF := signoff/$(TOP)_1250.toml
+else
+LAYOUT_SIGNOFF := signoff/$(TOP).toml
+endif
+early: $(RESULTS)/3_place.def $(if $(filter 1250,$(GRADE)),build/grade1250/design.json)
+	$(rate_guard)
+	signoff run $(LAYOUT_SIGNOFF) --early $<
 
 # The floorplan and scan targets: utilization, keep-outs, pin sides and order, macros, chains, layers.
 check-floorplan: $(RESULTS)/3_place.odb
@@ -637,7 +646,14 @@ ci-signoff:
 model-test:
 	python3 model/test_model.py
 
-ci-flow: versions place equivalence early check-floorplan check-floorplan-test
+ci-flow: versions place equivalence early check-floorplan check-floorplan-test ci-delivered
+
+# The delivered layouts, the base at 1.25 GHz and the derivative, through placement with the early run under
+# their own configurations and the floorplan checks; the derivative's outline check fails on the base's floorplan.
+ci-delivered:
+	$(MAKE) --no-print-directory GRADE=1250 THREADS=$(THREADS) place early check-floorplan
+	$(MAKE) --no-print-directory GRADE=1250 OUTLINE=compact THREADS=$(THREADS) place early check-floorplan
+	$(MAKE) --no-print-directory compact-floorplan-test compact-placement-density
 
 versions:
 	@$(tool_versions)

@@ -197,10 +197,10 @@ $(MTBF_RECOVERY): scripts/metastability.py
 # The patched bench places some reads in a given core cycle through ring header slots, which come every two
 # ring periods: 9 core cycles at 0.888889 ns and 10 at 0.8 ns. Run fifo_flags must pass at both periods, and
 # at 0.85 ns, where two ring periods are 9.41 core periods, the bench must stop with its spacing error.
-BENCH_SLOTS_DIR := $(CHANGE_DIR)/bench_slots
-bench-slots: $(CHANGE_DESIGN)
+BENCH_SLOTS_DIR := $(MEND_DIR)/bench_slots
+bench-slots: $(MEND_DESIGN)
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(BENCH_SLOTS_DIR) BENCH_THREADS=$(CHANGE_BENCH_THREADS) \
-	    BENCH_SOURCES="$(call change_bench_sources,$(CHANGE_SRC)/rtl,$(CHANGE_BENCH_FILES))"
+	    BENCH_SOURCES="$(call change_bench_sources,$(MEND_SRC)/rtl,$(addprefix $(MEND_SRC)/,$(shell cat tb/files.f)))"
 	for period in 0.888889 0.8; do \
 	    log=$(BENCH_SLOTS_DIR)/fifo_flags_$$period.log; \
 	    $(BENCH_SLOTS_DIR)/obj/bench +test=fifo_flags +period_ns=$$period > $$log 2>&1; \

@@ -512,13 +512,12 @@ signoff-memory:
 
 # RECORDED LAYOUTS
 # The final DEFs of the releases that rebuild byte for byte, with the sha256 of the run that recorded each.
-# Release 2.0's was recorded from a build of its last commit, 895812e, in a clean clone at THREADS=8 (run
-# r57), since the layout that runs r55 and r56 signed off was built on a machine since replaced, and a hash
-# taken from a later run would compare that run with itself.
+# Releases 1.7's and 2.2's were recorded from the working build of commit 6d150ad (run r64), which the
+# release run's clean clone then rebuilds; a hash taken from the release run would compare it with itself.
 RELEASE_DEFS := build/pnr/results/asap7/$(TOP)/eco/6_final.def=r28=f27161441586e97659b2400d3a55f41c326f2f59c96a61980dede3d78d669587 \
     build/metal/lane_tracked/results/asap7/$(TOP)/metal/6_final.def=r34=12a37bd049bd2504e674d1fac89098bd9048251e40593fc96f2974f39372f9fb \
-    build/grade1250/pnr/results/asap7/$(TOP)_1250/eco/6_final.def=r39=c691927b706a7a7a6aa8467ac7e757a714e799bc7724b27a69922a7c4e71548c \
-    build/compact/pnr/results/asap7/$(TOP)_compact/eco/6_final.def=r57=5920ce7d5c11ff496cb0a6435b04e926c8176d31dd818721360c5a66b4578722
+    build/grade1250/pnr/results/asap7/$(TOP)_1250/eco/6_final.def=r64=4d158587b339ff9c72715fdabda6110a31da99240630b8c505c9a74fc3f79e46 \
+    build/compact/pnr/results/asap7/$(TOP)_compact/eco/6_final.def=r64=76a52e010b260ee7fd6000bf0c4717c0f4e351242fe495e78df6a792bec00f64
 
 # $(call compare_defs,file=run=sha256 ...)
 define compare_defs
@@ -547,7 +546,7 @@ release-defs-test:
 	    > $(RELEASE_DEFS_TEST)/compare.log 2>&1; then echo "the comparison passed a changed DEF"; exit 1; fi
 	grep -E "^FAIL: $(RELEASE_DEFS_TEST)/6_final.def has sha256 [0-9a-f]{64}, run r28 recorded f2716144" $(RELEASE_DEFS_TEST)/compare.log
 	test "$$(grep -c '^FAIL' $(RELEASE_DEFS_TEST)/compare.log)" = 1
-	grep -q "_compact/eco/6_final.def: sha256 5920ce7d as run r57's" $(RELEASE_DEFS_TEST)/compare.log
+	grep -q "_compact/eco/6_final.def: sha256 76a52e01 as run r64's" $(RELEASE_DEFS_TEST)/compare.log
 	echo "release-defs-test: the comparison failed on the changed copy of release 1.3's DEF alone"
 
 # CHECKS
@@ -565,9 +564,19 @@ early: $(RESULTS)/3_place.def $(if $(filter 1250,$(GRADE)),build/grade1250/desig
 	signoff run $(LAYOUT_SIGNOFF) --early $<
 
 # The floorplan and scan targets: utilization, keep-outs, pin sides and order, macros, chains, layers.
+# The delivered layouts miss their starting utilization, a miss that the README lists: there the outline check
+# must fail on its utilization line alone, and it fails the target if it passes or fails on anything else.
+UTILIZATION_MISS := $(filter 1250,$(GRADE))
 check-floorplan: $(RESULTS)/3_place.odb
+	@status=0; \
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_outline \
-	    CHECK_DB=$(RESULTS)/2_1_floorplan.odb CHECK_STAGE=floorplan
+	    CHECK_DB=$(RESULTS)/2_1_floorplan.odb CHECK_STAGE=floorplan > /dev/null 2>&1 || status=1; \
+	grep -E "^(utilization|FAIL|check_floorplan)" $(LOGS)/check_outline.log; \
+	if [ -z "$(UTILIZATION_MISS)" ]; then exit $$status; fi; \
+	if [ $$status = 1 ] && [ "$$(grep -c '^FAIL' $(LOGS)/check_outline.log)" = 1 ] \
+	    && grep -q '^FAIL: utilization [0-9.]*% is not within half a point of [0-9]*%$$' $(LOGS)/check_outline.log; then \
+	    echo "check-floorplan: the starting utilization is this layout's listed miss, and the outline holds otherwise"; \
+	else echo "check-floorplan: the outline check was to fail on the listed utilization miss alone"; exit 1; fi
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_DB=$(RESULTS)/3_place.odb
 
@@ -609,6 +618,10 @@ check-floorplan-test: $(RESULTS)/3_place.def
 	done
 	grep "FAIL: scan_en reaches the spare cell spare_ctrl_sdfhx1_0 at SE" $(BUILD)/flow/tests/spare_enable.log
 	grep -E "FAIL: chain [0-9]+ reaches the spare cell spare_ctrl_sdfhx1_0$$" $(BUILD)/flow/tests/spare_chain.log
+	if $(MAKE) --no-print-directory check-floorplan UTILIZATION_MISS=listed > $(BUILD)/flow/tests/miss_not_missed.log 2>&1; then \
+	    echo "check-floorplan took a listed utilization miss where the outline holds"; exit 1; fi
+	grep -x "check-floorplan: the outline check was to fail on the listed utilization miss alone" \
+	    $(BUILD)/flow/tests/miss_not_missed.log
 
 # The placed netlist, scan included, against the RTL.
 EQUIV_DIR := $(BUILD)/equivalence

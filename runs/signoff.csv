@@ -25,19 +25,19 @@ saury_ttd-1250,bench_latency_cycles,19
 saury_ttd-1250,bench_traffic_end_ns,32572
 saury_ttd-1250,bench_traffic_start_ns,1141
 saury_ttd-1250,bench_update_interval_cycles,4096
-saury_ttd-1250,cell_area_um2,11170.8
+saury_ttd-1250,cell_area_um2,11210.3
 saury_ttd-1250,core_area_um2,25716.8
 saury_ttd-1250,die_area_um2,27200.4
 saury_ttd-1250,excepted_endpoints,1062
 saury_ttd-1250,exceptions,18
-saury_ttd-1250,hold_slack_ns,0.009818
+saury_ttd-1250,hold_slack_ns,0.009992
 saury_ttd-1250,max_delays_ns,16.4
 saury_ttd-1250,period_ns,0.8
-saury_ttd-1250,power_mw,72.4005
-saury_ttd-1250,setup_slack_ns,0.007455
-saury_ttd-1250,synth_cells,65799
-saury_ttd-1250,timed_endpoints,54843
-saury_ttd-1250,wire_length_um,432093
+saury_ttd-1250,power_mw,72.6204
+saury_ttd-1250,setup_slack_ns,0.020893
+saury_ttd-1250,synth_cells,66009
+saury_ttd-1250,timed_endpoints,54859
+saury_ttd-1250,wire_length_um,421043
 saury_ttd-1250_at_1125,bench_beam_rate_pct,100
 saury_ttd-1250_at_1125,bench_cycles,61619
 saury_ttd-1250_at_1125,bench_lane_tracked_checks,12
@@ -45,19 +45,19 @@ saury_ttd-1250_at_1125,bench_latency_cycles,19
 saury_ttd-1250_at_1125,bench_traffic_end_ns,36194
 saury_ttd-1250_at_1125,bench_traffic_start_ns,1241
 saury_ttd-1250_at_1125,bench_update_interval_cycles,4096
-saury_ttd-1250_at_1125,cell_area_um2,11170.8
+saury_ttd-1250_at_1125,cell_area_um2,11210.3
 saury_ttd-1250_at_1125,core_area_um2,25716.8
 saury_ttd-1250_at_1125,die_area_um2,27200.4
 saury_ttd-1250_at_1125,excepted_endpoints,1062
 saury_ttd-1250_at_1125,exceptions,18
-saury_ttd-1250_at_1125,hold_slack_ns,0.009818
+saury_ttd-1250_at_1125,hold_slack_ns,0.009992
 saury_ttd-1250_at_1125,max_delays_ns,16.6667
 saury_ttd-1250_at_1125,period_ns,0.888889
-saury_ttd-1250_at_1125,power_mw,68.0582
-saury_ttd-1250_at_1125,setup_slack_ns,0.078705
-saury_ttd-1250_at_1125,synth_cells,65799
-saury_ttd-1250_at_1125,timed_endpoints,54843
-saury_ttd-1250_at_1125,wire_length_um,432093
+saury_ttd-1250_at_1125,power_mw,68.2531
+saury_ttd-1250_at_1125,setup_slack_ns,0.087873
+saury_ttd-1250_at_1125,synth_cells,66009
+saury_ttd-1250_at_1125,timed_endpoints,54859
+saury_ttd-1250_at_1125,wire_length_um,421043
 saury_ttd-compact,bench_beam_rate_pct,100
 saury_ttd-compact,bench_cycles,61694
 saury_ttd-compact,bench_lane_tracked_checks,12

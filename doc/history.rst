@@ -6,9 +6,52 @@ first: what changed in it, and how it was built and signed off. The current
 release is described in the README and in *Saury-TTD specification*.
 
 SS is 0.63 V and 100 C, and FF is the fast corner. The core is 224.64 x
-114.48 um (103.68 um deep in release 2.0). The macros' views are typical-only, so power, static drop and the
+114.48 um (103.68 um deep in releases 2.0 and 2.2). The macros' views are typical-only, so power, static drop and the
 timing of paths through the macros are estimates. The figures of releases
 1.0 to 1.2 are in their run records.
+
+Release 2.2 (base 1.7)
+----------------------
+
+Release 2.2 mends the fit: a lane whose adjacent-bin sum or derotated sum is
+zero is weak at every ``MAG_THRESHOLD`` and for every band, so the zero
+vector's angle never reaches a loop. The base (release 1.7) and the compact
+derivative (release 2.2) are laid out again from the mended RTL by the same
+scripts, settings, pins and outlines, and signed off at both clock rates.
+They replace releases 1.6 and 2.0, whose layouts keep the fault. Releases
+1.3 and 1.4 stay buildable as they were, with the fault. *Saury-TTD
+specification*, section Releases 1.7 and 2.2, gives the reason and the
+design.
+
+The fault in the earlier releases: with ``MAG_THRESHOLD`` at 0, a lane that
+is released but silent takes part in the fit, measures the zero vector's
+angle as its delay (about -17.8 samples) and moves the delay targets of the
+live lanes by about 1.2 samples at every update. With a band of one bin every
+lane measures that angle and every delay state runs to ``REF_DELAY``.
+Software on releases 1.3, 1.4, 1.6 and 2.0 must keep ``MAG_THRESHOLD`` above
+0 and the band at two bins or more. Then only a lane whose every second bin
+in the band is zero, and whose correlation is still over the threshold, can
+reach a loop with a zero adjacent-bin sum.
+
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco/zero_vector.patch`` on release 1.4's RTL, written by ``make
+  mend-src``, is the function of the base and the derivative. ``ID`` stays
+  0x5A77_0101.
+- The locked patched bench's run ``fifo_flags`` checks ``lane_tracked``
+  0001 at a threshold of 0 with three quiet lanes. Release 1.4's sign-off
+  lists it and the checks that need it in ``tb/pending``, which is the one
+  list of open items.
+- The fit's unit testbench (``make fit-bench``, ``fit-bench-test``) and the
+  model's tests (``make model-test``) run in CI.
+- The hand-off folders are build/handoff/saury_ttd_1_7 and saury_ttd_2_2.
+- ``make early`` takes the configuration of the layout it checks, and CI
+  places the base at 1.25 GHz and the derivative with their early and
+  floorplan checks.
+- The floorplan check of the delivered layouts requires their listed
+  starting-utilization miss: 54.87% for the base against 54%, 60.59% for the
+  derivative against its own 60% and the requirement's 54%.
 
 Release 2.1
 -----------

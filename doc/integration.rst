@@ -10,6 +10,12 @@ figure below comes from sign-off run r28 on the layout of release 1.3
 (commit a26a4b9) and the project's own checks on the same layout, unless
 another run is named.
 
+Releases 1.7 (the base) and 2.2 (the compact derivative) replace releases
+1.6 and 2.0. Their fit makes a lane with a zero correlation weak at every
+``MAG_THRESHOLD``, and each is laid out again from that RTL with the pins,
+pin order and outline of the release it replaces, so every view is new and
+the folders must be taken whole (section Releases 1.7 and 2.2 below).
+
 Release 2.1 adds to every hand-off folder the constraints in the top's own
 terms, one file for each clock rate, mode and corner, and the trial that
 checks them (section Top-level constraints below). No layout or view
@@ -684,6 +690,28 @@ and drop are estimates. The release runs r30 and r31 rebuilt this layout
 from a clean clone of commit 482ed69 (tag v1.3) and gave SIGNOFF PASS with
 the same figures, the second with the release bars. The top-level owner has
 not yet accepted the views.
+
+Releases 1.7 and 2.2
+--------------------
+
+``make grade-checks`` writes ``build/handoff/saury_ttd_1_7/`` and ``make
+compact-checks`` ``build/handoff/saury_ttd_2_2/``, laid out as the folders of
+releases 1.6 and 2.0 below, with ``rate_1250/`` and ``rate_1125/`` and the
+top-level SDCs. Release 1.7 is a drop-in for releases 1.3 to 1.6 and release
+2.2 for release 2.0: the LEF pins, shapes, pin order and outline compare
+equal (``make grade-handoff-compare``, ``make compact-handoff-compare``).
+The GDS, netlist, parasitics, models and SDCs are new and go together.
+
+- The function is release 1.4's with one rule more: a lane whose adjacent-bin
+  or derotated correlation is zero is weak, whatever ``MAG_THRESHOLD``
+  (*Saury-TTD interface*, section Tracked lanes). ``ID`` still reads
+  0x5A77_0101.
+- Releases 1.3, 1.4, 1.6 and 2.0 keep the fault, so software that drives
+  them must keep ``MAG_THRESHOLD`` above 0 and the band at two bins or more.
+  We ask the top-level owner to raise the chip's own revision identifier with
+  the new base layers, since software tells the parts apart by it.
+- Neither layout holds an SLVT cell, so the LEF of release 1.7 has no SLVT
+  implant obstruction.
 
 Release 1.6
 -----------

@@ -2442,6 +2442,61 @@ told apart by their response to a derate, not by reading the model writer's
 code. The MTBF's margin at 1.25 GHz rests on the credit for the output lag,
 measured over the sweep's offsets and taken as constant beyond them.
 
+Releases 1.7 and 2.2: zero sums never reach a loop
+--------------------------------------------------
+
+Releases 1.7 and 2.2 add one rule to release 1.4's function: a lane whose
+adjacent-bin sum or derotated sum is zero is weak in that update, at every
+``MAG_THRESHOLD`` and for every band (Tracking arithmetic, Threshold).
+Release 1.7 is the base at both clock rates and release 2.2 the compact
+derivative, each laid out again from the mended RTL by the same scripts,
+settings, pins and outline as releases 1.6 and 2.0.
+
+**Reason.** The weak-lane limit is ``MAG_THRESHOLD - 1``, so at a threshold
+of 0 a zero derotated sum passed it, and the adjacent-bin sum that gives the
+delay was never tested. A lane that is up but silent then measured the zero
+vector's angle, d = -18183 (about -17.8 samples), which entered ``mean_d``
+and moved the targets of the live lanes by about 1.2 samples at every
+update. A band of one bin has no adjacent pair, so every lane measured that
+angle, and every delay state ran to ``REF_DELAY << 8``.
+
+**RTL.** ``eco/zero_vector.patch`` applies to release 1.4's patched RTL
+(``make mend-src`` writes the copy in ``build/mend/src``). The fit flags a
+CORDIC output x of 0. For a derotated sum the flag clears the lane's
+over-threshold bit, and for an adjacent-bin sum it loads a new register a
+lane, ``delay_zero``, which clears ``active``. Vectoring gives x = 0 only
+for a zero input. The quarter turn leaves x >= 0, and x > 0 or y /= 0 for a
+nonzero input. Each step then adds ``y >>> i`` to x when y >= 0 and
+subtracts it when y < 0, which never lowers x, and step 0 makes x positive
+when y is nonzero. Normalized inputs stay under 2\ :sup:`19`, so x stays
+under 1.65 * 1.42 * 2\ :sup:`19`, inside its 22 bits.
+
+**Layouts.** The mend needs four registers and a zero test on the CORDIC
+output. A metal-only change on the spares of releases 1.6 and 2.0 was the
+alternative, and we did not take it. Both layouts would need an edit list
+mapped by hand onto their own spares, and the top level has not yet taken
+either set of base layers. A new run from the committed scripts keeps every
+result buildable by ``make``, and both layouts met timing at both rates with
+no SLVT cell. ``ID`` stays 0x5A77_0101, because it names the function level
+and the register map and not the mask set (*Saury-TTD interface*, section
+The 1.25 GHz grade).
+
+**Releases 1.3 and 1.4** stay as they were and keep the fault. Release
+1.3's testbench has no test of it. Release 1.4's patched bench does (run
+``fifo_flags`` expects ``lane_tracked`` 0001 with lanes 1 to 3 quiet at a
+threshold of 0), so its sign-off lists that run and the checks that need it
+in ``tb/pending``.
+
+**Tests.** The patched bench's run ``fifo_flags`` passes on the mended RTL
+and fails on release 1.4's. The fit's unit testbench (``tb/fit_tb.sv``,
+``make fit-bench``) runs normal tracking, a one-bin band, a silent lane at a
+threshold of 0 against a reference run with that lane down, a zero
+adjacent-bin sum alone and a zero derotated sum alone. On release 1.4's RTL
+(``make fit-bench-test``) it must fail on exactly the checks of the four
+zero cases. The reference model counts both zero sums as weak, and two model
+tests (a silent lane at a threshold of 0, a one-bin band) fail on the model
+without the rule.
+
 Targets and how they are measured
 ---------------------------------
 
@@ -2544,7 +2599,7 @@ Targets and how they are measured
        compact-checks`` (``scripts/mtbf.py`` with the recovery summary),
        ``make signoff`` and ``make release-defs``
 
-A target that is not met yet stands in ``signoff/pending`` with its figure.
+A target that is not met yet stands in ``tb/pending`` with its figure.
 
 Verification
 ------------

@@ -113,10 +113,17 @@ tracking schedule and the IR drop.
      - medium
      - The fit holds the loop and table word of a lane that is down, and for
        one full update after it is up again, and ignores a correlation below
-       ``MAG_THRESHOLD``.
+       ``MAG_THRESHOLD``. From releases 1.7 and 2.2 a zero adjacent-bin or
+       derotated sum makes its lane weak at every threshold, which covers a
+       lane that is up but silent at a threshold of 0 and every lane in a
+       band of one bin. Releases 1.3 to 1.6 and 2.0 lack this.
      - ``reset_rx`` (the lane's table word unchanged for two commits and
        moving again at the third, two lanes down together, lanes reset at the
-       table write, in a capture and again in their release)
+       table write, in a capture and again in their release); from releases
+       1.7 and 2.2 the patched bench's ``fifo_flags`` (``lane_tracked`` 0001
+       at a threshold of 0 with three quiet lanes) and ``make fit-bench``
+       (a one-bin band, a silent lane, a zero adjacent-bin sum alone and a
+       zero derotated sum alone), which fail on release 1.4's RTL
    * - R9
      - About 300 ps of ``core_clk`` insertion is expected at this size with an
        LVT tree. RVT buffers are about 1.26 times slower at SS and the clock

@@ -122,7 +122,7 @@ to 20 ps more slack than flat timing at ``frame_strobe`` and ``scan_in`` at
 SS and asked the top to keep that margin. That difference came from the
 trial, which did not time both sides under the same constraint, and not
 from the models. Timed like for like, no margin needs to be kept, except at
-two input ports of release 2.0 (section Top-level constraints).
+one input port of release 1.7 (section Top-level constraints).
 
 Port budgets and clock latency
 ------------------------------
@@ -169,11 +169,12 @@ derate on the model. With its derate at 1.0 the model reads up to 21.8 ps
 too much slack at ``beam_valid`` at SS (release 1.3). The top's own cells
 keep the top's derates.
 
-Latency at each reference register (run r59, release clone of commit
-5c23a00; the tables of this section are written by
-``scripts/integration_tables.py`` from that run's top-level SDCs and trial
-reports). The two clock rates of one layout give the same figures. In the
-derivative the register nearest the mean of ``core_clk`` is a spare flop:
+Latency at each reference register (run r72, the trial on the working build
+of commit 6d150ad, whose final DEFs the release run rebuilt; the tables of
+this section are written by ``scripts/integration_tables.py`` from that
+run's top-level SDCs and trial reports). The two clock rates of one layout
+give the same figures. In release 1.7 the register nearest the mean of
+``core_clk`` is a spare flop:
 
 .. list-table::
    :header-rows: 1
@@ -244,66 +245,66 @@ derivative the register nearest the mean of ``core_clk`` is a spare flop:
      - ``u_tracker.u_fit.u_pair.row[0][1][10]$_DFF_P_``
      - 207.7 (188.5, 226.8)
      - 120.9 (110.6, 131.2)
-   * - release 1.6
-     - ``rx_clk0``
-     - ``u_lane0.u_rx_fifo.store[0][17]$_DFFE_PP_``
-     - 121.8 (111.4, 132.2)
-     - 72.0 (66.5, 77.6)
-   * - release 1.6
-     - ``rx_clk1``
-     - ``u_lane1.u_rx_fifo.store[0][11]$_DFFE_PP_``
-     - 123.3 (112.9, 133.7)
-     - 73.0 (67.4, 78.6)
-   * - release 1.6
-     - ``rx_clk2``
-     - ``u_lane2.u_rx_fifo.store[1][16]$_DFFE_PP_``
-     - 125.3 (114.6, 136.0)
-     - 74.7 (68.8, 80.5)
-   * - release 1.6
-     - ``rx_clk3``
-     - ``u_lane3.u_rx_fifo.store[1][19]$_DFFE_PP_``
-     - 125.9 (115.0, 136.8)
-     - 74.8 (68.9, 80.6)
-   * - release 1.6
-     - ``ring_clk``
-     - ``u_ring_node.word[38]$_DFFE_PP_``
-     - 111.9 (104.1, 119.8)
-     - 63.9 (59.6, 68.2)
-   * - release 1.6
+   * - release 1.7
      - ``core_clk``
-     - ``u_tracker.u_channelizer.base_im[0]$_SDFF_PP0_``
-     - 211.9 (192.8, 231.0)
-     - 125.9 (115.3, 136.6)
-   * - release 2.0
-     - ``core_clk``
-     - ``spare_g22_sdfhx1_0``
-     - 218.4 (200.3, 236.6)
-     - 127.2 (117.3, 137.1)
-   * - release 2.0
+     - ``spare_ch3_sdfhx1_0``
+     - 217.9 (199.0, 236.8)
+     - 134.1 (123.0, 145.2)
+   * - release 1.7
      - ``rx_clk0``
-     - ``u_lane0.u_rx_fifo.store[1][19]$_DFFE_PP_``
-     - 126.7 (115.7, 137.6)
-     - 76.8 (70.7, 82.8)
-   * - release 2.0
-     - ``rx_clk1``
-     - ``u_lane1.u_rx_fifo.store[0][3]$_DFFE_PP_``
-     - 126.9 (115.8, 138.1)
-     - 76.6 (70.5, 82.6)
-   * - release 2.0
-     - ``rx_clk2``
-     - ``u_lane2.u_rx_fifo.store[1][18]$_DFFE_PP_``
-     - 126.6 (115.7, 137.6)
-     - 76.5 (70.5, 82.5)
-   * - release 2.0
-     - ``rx_clk3``
-     - ``u_lane3.u_rx_fifo.store[0][18]$_DFFE_PP_``
-     - 127.6 (116.8, 138.3)
-     - 76.1 (70.3, 82.0)
-   * - release 2.0
+     - ``spare_lane0_sdfhx1_0``
+     - 126.5 (115.4, 137.6)
+     - 76.5 (70.4, 82.6)
+   * - release 1.7
      - ``ring_clk``
-     - ``u_ring_node.word[0]$_DFFE_PP_``
-     - 102.6 (94.2, 111.0)
-     - 64.1 (59.3, 68.9)
+     - ``spare_ring_sdfhx1_0``
+     - 102.6 (95.0, 110.2)
+     - 57.7 (53.5, 61.8)
+   * - release 1.7
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][22]$_DFFE_PP_``
+     - 125.7 (114.6, 136.7)
+     - 76.3 (70.2, 82.4)
+   * - release 1.7
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[2][21]$_DFFE_PP_``
+     - 125.0 (114.0, 135.9)
+     - 75.6 (69.6, 81.6)
+   * - release 1.7
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[2][18]$_DFFE_PP_``
+     - 125.8 (114.9, 136.7)
+     - 75.6 (69.7, 81.5)
+   * - release 2.2
+     - ``rx_clk0``
+     - ``spare_lane0_sdfhx1_0``
+     - 124.5 (113.7, 135.2)
+     - 75.0 (69.1, 80.9)
+   * - release 2.2
+     - ``core_clk``
+     - ``u_lane0.u_farrow.g_part[0].v0_delay[0][1]$_DFF_P_``
+     - 223.0 (205.2, 240.7)
+     - 128.8 (119.1, 138.4)
+   * - release 2.2
+     - ``rx_clk1``
+     - ``u_lane1.u_rx_fifo.store[0][9]$_DFFE_PP_``
+     - 126.6 (115.5, 137.7)
+     - 76.6 (70.5, 82.7)
+   * - release 2.2
+     - ``rx_clk2``
+     - ``u_lane2.u_rx_fifo.store[1][22]$_DFFE_PP_``
+     - 125.4 (114.5, 136.2)
+     - 75.5 (69.5, 81.4)
+   * - release 2.2
+     - ``rx_clk3``
+     - ``u_lane3.u_rx_fifo.store[1][21]$_DFFE_PP_``
+     - 127.1 (116.3, 138.0)
+     - 76.3 (70.4, 82.3)
+   * - release 2.2
+     - ``ring_clk``
+     - ``u_ring_node.absorb$_SDFF_PP0_``
+     - 103.3 (94.9, 111.7)
+     - 64.7 (59.9, 69.6)
 
 Under the block SDC the sign-off launched an input from the reference
 register's late arrival and checked its hold from the early one, so flat
@@ -313,7 +314,7 @@ path: the block SDC checks it against the reference register's clock and
 credits the clock path that its launching register shares with it, which a
 top's own capture register does not share. The sign-off's extra pessimism
 at each port group, the flat slack under the top-level SDC less that under
-the block SDC, setup and hold alike, in ps (run r59):
+the block SDC, setup and hold alike, in ps (run r72):
 
 .. list-table::
    :header-rows: 1
@@ -324,28 +325,28 @@ the block SDC, setup and hold alike, in ps (run r59):
      - release 1.3, FF
      - release 1.4, SS
      - release 1.4, FF
-     - release 1.6, SS
-     - release 1.6, FF
-     - release 2.0, SS
-     - release 2.0, FF
+     - release 1.7, SS
+     - release 1.7, FF
+     - release 2.2, SS
+     - release 2.2, FF
    * - ``beam_data``
      - 11.2
      - 6.4
      - 11.2
      - 6.4
-     - 11.9
-     - 7.2
-     - 10.7
-     - 6.3
+     - 11.7
+     - 7.5
+     - 10.2
+     - 5.9
    * - ``beam_valid``
      - 11.2
      - 6.4
      - 11.2
      - 6.4
-     - 11.9
-     - 7.2
-     - 10.7
-     - 6.3
+     - 11.7
+     - 7.5
+     - 10.2
+     - 5.9
    * - ``core_rst_n``
      - 0.0
      - 0.0
@@ -360,17 +361,17 @@ the block SDC, setup and hold alike, in ps (run r59):
      - 10.3
      - 19.1
      - 10.3
-     - 19.1
-     - 10.6
-     - 18.1
-     - 9.9
+     - 18.9
+     - 11.1
+     - 17.7
+     - 9.6
    * - ``ring_in_data``
      - 8.1
      - 4.4
      - 8.1
      - 4.4
-     - 7.8
-     - 4.3
+     - 7.6
+     - 4.2
      - 8.4
      - 4.8
    * - ``ring_in_frame``
@@ -378,8 +379,8 @@ the block SDC, setup and hold alike, in ps (run r59):
      - 4.4
      - 8.1
      - 4.4
-     - 7.8
-     - 4.3
+     - 7.6
+     - 4.2
      - 8.4
      - 4.8
    * - ``ring_out_data``
@@ -387,19 +388,19 @@ the block SDC, setup and hold alike, in ps (run r59):
      - 1.0
      - 1.3
      - 1.0
-     - 0.6
-     - 0.6
-     - -3.0
-     - -1.7
+     - -0.9
+     - 0.0
+     - -8.1 to -2.8
+     - -4.5 to -1.5
    * - ``ring_out_frame``
      - 1.3
      - 1.0
      - 1.3
      - 1.0
-     - 0.6
-     - 0.6
-     - -3.0
-     - -1.6
+     - -0.9
+     - 0.0
+     - -8.1
+     - -4.5
    * - ``ring_rst_n``
      - 0.0
      - 0.0
@@ -414,8 +415,8 @@ the block SDC, setup and hold alike, in ps (run r59):
      - 0.0 to 6.0
      - 0.0 to 10.9
      - 0.0 to 6.0
-     - 0.0 to 10.9
-     - 0.0 to 5.8
+     - 0.0 to 11.1
+     - 0.0 to 6.1
      - 0.0 to 11.1
      - 0.0 to 6.1
    * - ``rx_rst_n``
@@ -432,19 +433,19 @@ the block SDC, setup and hold alike, in ps (run r59):
      - 4.4 to 10.3
      - 8.1 to 19.1
      - 4.4 to 10.3
-     - 7.8 to 19.1
-     - 4.3 to 10.7
-     - 8.4 to 18.1
-     - 4.8 to 9.9
+     - 7.6 to 18.9
+     - 4.2 to 11.1
+     - 8.4 to 17.7
+     - 4.8 to 9.6
    * - ``scan_out``
      - -3.9 to 11.2
      - -1.7 to 6.4
      - -3.9 to 11.2
      - -1.7 to 6.4
-     - -18.6 to 11.9
-     - -10.2 to 7.2
-     - -8.1 to 10.7
-     - -4.5 to 6.3
+     - -18.1 to 11.7
+     - -10.3 to 7.5
+     - -8.4 to 10.2
+     - -4.4 to 5.9
 
 A negative figure is a port where the sign-off read more slack than the
 top-level SDC gives: ``scan_out`` ports whose launching register shares
@@ -467,29 +468,30 @@ allowance is 5 ps above and 10 ps below):
    * - release 1.4
      - +4.40 (``scan_in[3]``, shift, slow)
      - -5.71 (``scan_in[3]``, func, slow)
-   * - release 1.6, 1.25 GHz
-     - +3.19 (``scan_in[1]``, func, slow)
-     - -5.00 (``scan_in[1]``, func, slow)
-   * - release 1.6, 1.125 GHz
-     - +3.19 (``scan_in[1]``, func, slow)
-     - -5.00 (``scan_in[1]``, func, slow)
-   * - release 2.0, 1.25 GHz
-     - +5.23 (``ring_in_data[3]``, func, slow)
-     - -6.01 (``ring_in_data[3]``, func, slow)
-   * - release 2.0, 1.125 GHz
-     - +5.23 (``ring_in_data[3]``, func, slow)
-     - -6.01 (``ring_in_data[3]``, func, slow)
+   * - release 1.7, 1.25 GHz
+     - +5.48 (``scan_in[14]``, func, slow)
+     - -6.32 (``scan_in[14]``, func, slow)
+   * - release 1.7, 1.125 GHz
+     - +5.48 (``scan_in[14]``, func, slow)
+     - -6.32 (``scan_in[14]``, func, slow)
+   * - release 2.2, 1.25 GHz
+     - +4.14 (``scan_in[3]``, func, slow)
+     - -5.47 (``scan_in[3]``, func, slow)
+   * - release 2.2, 1.125 GHz
+     - +4.14 (``scan_in[3]``, func, slow)
+     - -5.48 (``scan_in[3]``, func, slow)
 
-Releases 1.3, 1.4 and 1.6 pass the model check at every port. Release 2.0
-fails it at two inputs on the north edge, ``ring_in_data[3]`` and
-``scan_in[14]``, at SS in both modes and at both rates: the model reads 5.23
-and 5.14 ps more hold slack than flat timing, over the 5 ps allowance, and
-6.01 and 5.71 ps less setup slack (run r59). The model holds each port's
-wire as one capacitance on its pin, so the top's driver sees all of it, where
-flat timing sees the wire's resistance shield a part, and the driver's delay
-grows: later data, more hold and less setup. The fix belongs in the writing
-of the models and is open. Until then, a top on release 2.0 should keep
-5.3 ps of hold margin at those two ports at SS, or time them flat.
+Releases 1.3, 1.4 and 2.2 pass the model check at every port. Release 1.7
+fails it at one input on the north edge, ``scan_in[14]``, at SS in both modes
+and at both rates: the model reads 5.48 ps more hold slack than flat timing,
+over the 5 ps allowance, and 6.32 ps less setup slack (run r72). The model
+holds each port's wire as one capacitance on its pin, so the top's driver
+sees all of it, where flat timing sees the wire's resistance shield a part,
+and the driver's delay grows: later data, more hold and less setup. The fix
+belongs in the writing of the models and is open. Until then, a top on
+release 1.7 should keep 5.5 ps of hold margin at ``scan_in[14]`` at SS, or
+time it flat. Release 2.0 had the same miss at ``ring_in_data[3]`` and
+``scan_in[14]``.
 
 Supplies
 --------

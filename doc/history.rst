@@ -53,6 +53,19 @@ Changes in release 2.2
   starting-utilization miss: 54.87% for the base against 54%, 60.59% for the
   derivative against its own 60% and the requirement's 54%.
 
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run was made at commit 4a6ec3b in a fresh clone with an empty
+home and build folder (run record r64). ``make signoff THREADS=8`` passed in
+6,049 s (r71): SIGNOFF PASS on release 1.3 and on the base and the
+derivative at both rates, SIGNOFF OPEN on release 1.4 on its five listed
+rows, and the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of
+runs r28, r34 and r64. ``.ci/run`` passed in 915 s. ``make acceptance-all``
+passed on releases 1.3, 1.4 and 2.2 at both rates, with every bad copy
+failing for its own fault, and failed on release 1.7 at ``scan_in[14]`` by
+0.48 ps over the model check's 5 ps hold allowance, which stays open (r72).
+
 Release 2.1
 -----------
 

@@ -76,3 +76,12 @@ r60,2026-12-22,5c23a00,release,7.5,0.0,,,9.8,0,0,72376,11170.8,signoff run signo
 r61,2026-12-22,5c23a00,release,78.7,0.0,,,9.8,0,0,72376,11170.8,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed
 r62,2026-12-22,5c23a00,release,23.6,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact.toml --release on the same clone: SIGNOFF PASS 31 passed
 r63,2026-12-23,5c23a00,release,74.5,0.0,,,8.9,0,0,72558,11218.9,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the same clone: SIGNOFF PASS 31 passed; .ci/run passed in 676 s in a second fresh clone of 5c23a00
+r64,2026-12-23,6d150ad,build,16.4,0.0,,,10.1,2,0,72581,11210.3,releases 1.7 and 2.2: the base and the derivative laid out again from the mended RTL (66024 synthesized cells) in the working build; derivative setup +10.8 ps and hold +10.2 ps in the flow's report; no SLVT cell; final DEFs 4d158587 and 76a52e01 recorded; releases 1.3 and 1.4 equal r28 and r34; see r64_release_2_2.rst
+r65,2026-12-23,6d150ad,signoff,20.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250.toml in the working build: 30 passed; record failed on wire length 421043 um against 432093 (2.6%); 72.62 mW
+r66,2026-12-23,6d150ad,signoff,87.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250_at_1125.toml in the working build: 30 passed; record failed as r65; 68.25 mW
+r67,2026-12-23,6d150ad,signoff,16.9,0.0,,,9.8,0,0,72565,11195.2,signoff run signoff/saury_ttd_compact.toml in the working build: SIGNOFF PASS 31 passed against release 2.0's record; 72.18 mW; IR 0.55%
+r68,2026-12-23,6d150ad,signoff,20.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250.toml --record --only bench placement exceptions slack power size constrained routing: the base's 20 recorded figures renewed
+r69,2026-12-23,6d150ad,signoff,87.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250_at_1125.toml --record --only as r68
+r70,2026-12-23,6d150ad,signoff,,,,,,,,,,signoff run signoff/saury_ttd_lane_tracked.toml --only bench coverage mutants gatesim: fifo_flags fails on release 1.4's RTL (lane_tracked 1111 against 0001) and the checks that need it stop under their tb/pending rows
+r71,2026-12-23,4a6ec3b,signoff,16.9,0.0,,,9.8,0,0,72565,11195.2,release run: make signoff THREADS=8 in a fresh clone: MAKE SIGNOFF PASS in 6049 s; SIGNOFF PASS on releases 1.3 1.7 at both rates and 2.2 at both rates; SIGNOFF OPEN on release 1.4 on its five rows; final DEFs equal r28 r34 r64; .ci/run passed in 915 s in a second fresh clone
+r72,2026-12-23,6d150ad,acceptance,,,,,,,,,,make acceptance-all in the working build: releases 1.3 1.4 and 2.2 at both rates pass with all five bad copies failing; release 1.7 fails the model check at scan_in[14] at SS (hold +5.48 ps against +5)

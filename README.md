@@ -8,95 +8,107 @@ the beam, channelizes them into 64 bins, correlates every lane against the beam 
 phase for each lane every 4,096 cycles. It is built flat in ASAP7 with 15 SRAM macros and signed off at SS,
 0.63 V, 100 C.
 
-Release 2.1 is a revision of the hand-off, with no layout changed: every hand-off folder gains constraints in
-the top-level owner's terms for each rate, mode and corner, the owner's trial checks them and the timing
-models port by port, and the reset synchronizers' release joins the block's MTBF.
-
-Release 2.0 is a compact derivative: release 1.6's synthesized netlist (release 1.4's function, ID
-0x5A77_0101, every synchronizer register LVT) laid out again by the same scripts in a die of 228.96 x
-108.00 um, 10.80 um shallower and 9.1% smaller, signed off at 1.25 GHz and at 1.125 GHz. It is placed as a new
-abstract: the south edge is release 1.6's pin for pin, and the north pins move 10.80 um south with the edge.
-Release 1.6 stays the drop-in product: one set of base layers for both clock rates, the layout of release
-1.5, signed off at 1.25 GHz and at 1.125 GHz. Releases 1.3 and 1.4 stay buildable and signed off as they
-were; their RVT synchronizers give the block an MTBF of 0.03 years at 1.125 GHz.
+Release 2.2 mends the fit: a lane whose adjacent-bin or derotated correlation sum is zero is weak at every
+MAG_THRESHOLD and for every band, so the angle of a zero vector never reaches a tracking loop. The base
+(release 1.7) and the compact derivative (release 2.2) are laid out again from the mended RTL by the same
+scripts, settings, pins and outlines as releases 1.6 and 2.0, which they replace, and each is signed off at
+1.25 GHz and at 1.125 GHz. The base is the drop-in product, on release 1.3's die, pins and pin order; the
+derivative is 228.96 x 108.00 um, 10.80 um shallower, with the base's south edge pin for pin. ID stays
+0x5A77_0101. Releases 1.3 and 1.4 stay buildable as they were, with the fault: release 1.3 is signed off,
+and release 1.4's sign-off is open on the locked testbench's test of the fault. Their RVT synchronizers give
+them an MTBF of 0.0032 years at 1.125 GHz. Releases 1.6 and 2.0 keep the fault too, and rebuild from commit
+74a3c32 alone.
 
 ![Placement of the derivative: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, and the spare cells in black](doc/layout_compact.png)
 
 ## Targets and results
 
-Every figure of the table comes from release 2.1's release run at commit 5c23a00 (run record
-r57_release_2_1.rst): `make signoff THREADS=8` in a fresh clone with an empty home (r59), which signed off
+Every figure of the table for releases 1.7 and 2.2 comes from the release run at commit 4a6ec3b (run record
+r64_release_2_2.rst): `make signoff THREADS=8` in a fresh clone with an empty home (r71), which signed off
 release 1.3 (`signoff/saury_ttd.toml`), release 1.4 (`signoff/saury_ttd_lane_tracked.toml`), the base at
 1.25 and 1.125 GHz (`signoff/saury_ttd_1250.toml`, `saury_ttd_1250_at_1125.toml`) and the derivative at both
-rates (`signoff/saury_ttd_compact.toml`, `saury_ttd_compact_at_1125.toml`), with the checks of each layout,
-then `--release` of the base and the derivative at both rates (r60 to r63). Every sign-off figure equals that
-of the run recorded before (r28, r34, r42, r43, r52, r53). SS is 0.63 V and 100 C, FF the fast corner.
+rates (`signoff/saury_ttd_compact.toml`, `saury_ttd_compact_at_1125.toml`), with the checks of each layout.
+Each equals the working build's run of the same layout (r65 to r67). The column of releases 1.3 and 1.4 is
+run r59's. SS is 0.63 V and 100 C, FF the fast corner.
 
-| target | limit | base, 1.25 GHz | base, 1.125 GHz | release 2.0, 1.25 / 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz) | measured by |
+| target | limit | base (1.7), 1.25 GHz | base, 1.125 GHz | release 2.2, 1.25 / 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz) | measured by |
 |---|---|---|---|---|---|---|
-| core_clk period | 0.889 ns; the rates' own | 0.800 ns (r59) | 0.8889 ns (r59) | 0.800 / 0.8889 ns (r59) | 0.8889 ns | sign-off goals |
-| setup at SS, hold at FF, both modes, 5% OCV | 0 ps | +7.5 ps, +9.8 ps (r59) | +78.7 ps, +9.8 ps (r59) | +23.6 / +74.5 ps, +8.9 ps (r59) | +25.3 ps, +8.0 ps (r59) | sign-off slack |
-| power on the workload, typical corner | 70 mW; 74.8 mW at 1.25 GHz | 72.40 mW (r59) | 68.06 mW (r59) | 72.76 / 68.38 mW, goals 73.1 / 68.7 (r59) | 66.4 mW (r59) | sign-off power |
-| static IR drop, worse rail | 2% | 0.87% (r59) | 0.79% (r59) | 0.55% / 0.52% (r59) | 0.55% (r59) | sign-off ir |
-| core_clk insertion and skew, SRAM pins and spares counted | 350 ps, 80 ps at SS | 260.9 ps, 56.7 ps | the same report | 272.4 ps, 64.3 ps (r59) | 261 ps, 49 ps | scripts/clock_report.tcl |
-| clock slew at a register | 60 ps | 34.5 ps (r59) | 34.5 ps (r59) | 33.2 ps (r59) | 33.6 ps (r59) | sign-off clocks |
-| lane capture skew, every lane | 60 ps at SS and FF | 2.9 ps (SS), 2.5 ps (FF) | the same report | 2.7 ps (SS), 1.9 ps (FF) (r59) | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
-| latency, rx edge to beam pin | 21 cycles | 19 cycles (r59) | 19 cycles (r59) | 19 cycles (r59) | 19 cycles (r59) | bench figure |
-| beam throughput, steering update | one sample a cycle, 4,096 cycles | 100%, 4,096 (r59) | 100%, 4,096 (r59) | 100%, 4,096 (r59) | 100%, 4,096 (r59) | bench figures |
-| synchronizer MTBF at SS, the block's together, reset releases counted | 1,000 years | 7.0e3 years (r59) | 2.2e6 years (r59) | 7.9e3 / 2.5e6 years (r59) | 0.0032 years (fails) | scripts/mtbf.py |
-| SLVT share | 25% of cells | 0.01% (10 of 72,376), LVT 25.8% | the same cells | 0% (0 of 72,558), LVT 26.7% | 0% | scripts/slvt_share.tcl |
-| die, pins, pin order, outline | 27,300 um2, release 1.3's | 27,200 um2, frozen against release 1.3 (r59) | the same | 24,727.7 um2 (goal 24,800), release 1.6's south pins and pin order (r59) | 27,200 um2 | sign-off frozen, goals |
-| size | about 50,000 cells | 65,799 synthesized, 72,376 placed | the same | 65,799 synthesized, 72,558 placed | 65,537, 69,855 | sign-off size, placement |
-| DRC, LVS, routing | clean | clean, 0 router markers (r59) | clean (r59) | clean, 0 DRC (r59) | clean (r59) | sign-off |
-| coverage, lines and branches | 90% | 100%, 99.8% (r59) | 100%, 99.8% (r59) | 100%, 99.8% (r59) | 100%, 99.8% (r59) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (r59) | 28 of 30, 17 of 20 (r59) | 28 of 30, 17 of 20 (r59) | 28 of 30, 17 of 20 (r59) | sign-off mutants |
-| equivalence, routed netlist to RTL | proved | patched RTL, sign-off and our own check | the same netlist | patched RTL, sign-off and our own check (r59) | proved (r59) | sign-off equiv, rtl |
-| scan shift | the 16 chains | all 16 | all 16 | all 16 (r59) | all 16 | make scan-sim |
-| spares | every logic cell within 20 um of a cluster | 1,152 free, 16.70 um | the same | 992 free in 66 clusters, 16.96 um (r59) | 1,110 free after 1.4's change, 32.27 um | make spare-report |
+| zero correlation never moves a loop | any MAG_THRESHOLD and band | met | met | met | fault kept (release 1.4: open row) | fifo_flags, make fit-bench |
+| core_clk period | 0.889 ns; the rates' own | 0.800 ns | 0.8889 ns | 0.800 / 0.8889 ns | 0.8889 ns | sign-off goals |
+| setup at SS, hold at FF, both modes, 5% OCV | 0 ps | +20.9 ps, +10.0 ps | +87.9 ps, +10.0 ps | +16.9 / +78.1 ps, +9.8 ps | +25.3 ps, +8.0 ps | sign-off slack |
+| power on the workload, typical corner | 70 mW; 74.8 mW at 1.25 GHz | 72.62 mW | 68.25 mW | 72.18 / 67.86 mW, goals 73.1 / 68.7 | 66.4 mW | sign-off power |
+| static IR drop, worse rail | 2% | 0.96% | 0.87% | 0.55% / 0.52% | 0.55% | sign-off ir |
+| core_clk insertion and skew, SRAM pins and spares counted | 350 ps, 80 ps at SS | 252.7 ps, 52.8 ps | the same report | 265.7 ps, 63.7 ps | 261 ps, 49 ps | scripts/clock_report.tcl |
+| clock slew at a register | 60 ps | 28.0 ps | 28.0 ps | 38.4 ps | 33.6 ps | sign-off clocks |
+| lane capture skew, every lane | 60 ps at SS and FF | 3.3 ps (SS), 2.9 ps (FF) | the same report | 3.0 ps (SS), 2.5 ps (FF) | 2.1 ps, 1.6 ps | scripts/lane_skew.tcl |
+| latency, rx edge to beam pin | 21 cycles | 19 cycles | 19 cycles | 19 cycles | 19 cycles | bench figure |
+| beam throughput, steering update | one sample a cycle, 4,096 cycles | 100%, 4,096 | 100%, 4,096 | 100%, 4,096 | 100%, 4,096 | bench figures |
+| synchronizer MTBF at SS, the block's together, reset releases counted | 1,000 years | 8.8e3 years | 2.8e6 years | 8.4e3 / 2.6e6 years | 0.0032 years (fails) | scripts/mtbf.py |
+| SLVT share | 25% of cells | 0% (0 of 72,581), LVT 25.6% | the same cells | 0% (0 of 72,565), LVT 26.8% | 0% | scripts/slvt_share.tcl |
+| starting utilization, synthesized cells and macros over the core | 54% (the check allows half a point) | 54.87%, a listed miss | the same | 60.59%, a listed miss (its own plan: 60%) | 53.87% (release 1.3) | the floorplan check |
+| die, pins, pin order, outline | 27,300 um2, release 1.3's | 27,200 um2, frozen against release 1.3 | the same | 24,727.7 um2 (goal 24,800), release 1.7's south pins and pin order | 27,200 um2 | sign-off frozen, goals |
+| size | about 50,000 cells | 66,009 synthesized, 72,581 placed | the same | 66,009 synthesized, 72,565 placed | 65,537, 69,855 | sign-off size, placement |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | clean, 0 DRC | clean | sign-off |
+| coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (release 1.3) | sign-off mutants |
+| equivalence, routed netlist to RTL | proved | mended RTL, sign-off and our own check | the same netlist | mended RTL, sign-off and our own check | proved | sign-off equiv, rtl |
+| scan shift | the 16 chains | all 16 | all 16 | all 16 | all 16 | make scan-sim |
+| spares | every logic cell within 20 um of a cluster | 1,168 free, 16.57 um | the same | 1,072 free in 71 clusters, 17.00 um | 1,110 free after 1.4's change, 32.27 um | make spare-report |
 
 ## What is closed and what is open
 
-Closed: release 2.1's release run at commit 5c23a00 (r59 to r63). `make signoff THREADS=8` ran from start to
-end in a fresh clone with nothing beside it and passed in 7,839 s: every layout's checks, SIGNOFF PASS on
-all six configurations (release 1.3 with 30 checks, the others with 31), and the final DEFs of releases 1.3,
-1.4, 1.6 and 2.0 equal by sha256 to those of r28, r34, r39 and r57 (r57 built release 2.0's last commit,
-895812e, in a clean clone). `--release` gave SIGNOFF PASS on the base and the derivative at both rates (r60
-to r63). Every hand-off folder and rate holds the top-level SDCs, and the SDC check puts every port of every
-folder within 0.01 ps of its expected figure. The reset releases are in the MTBF, which passes for the base
-and the derivative at both rates. A sign-off's whole process tree peaks at 13.7 GiB (r58), so three run side
-by side. signoff/pending is empty.
+Closed: the fault of the fit that let a zero correlation's angle reach the loops, in releases 1.7 and 2.2.
+The locked patched testbench's run fifo_flags and the fit's unit testbench pass on the mended RTL and fail
+on release 1.4's; both layouts were made again from that RTL and pass every check of their own. `make
+signoff THREADS=8` ran from start to end in a fresh clone of commit 4a6ec3b with nothing beside it but CI's
+first part, and passed in 6,049 s (r71): SIGNOFF PASS on release 1.3 (30 checks) and on the base and the
+derivative at both rates (31 checks each), SIGNOFF OPEN on release 1.4 on its five listed rows, and the
+final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. `--release` on the
+base and the derivative: see the run record (r73 to r76). `.ci/run` passed in 915 s in a second fresh
+clone of 4a6ec3b. CI places the delivered layouts and runs their early and floorplan checks, and `make
+early` takes the configuration of the layout it checks. No item is pending but release 1.4's five rows.
 
 Open, and written down in the documents:
 
-- Release 2.0's models fail the model check at `ring_in_data[3]` and `scan_in[14]` at SS, in both modes
-  and at both rates: they read 5.23 and 5.14 ps more hold slack than flat timing against the 5 ps
-  allowance (r59). The cause is the port wire, which a model holds as one capacitance on its pin; the fix
-  belongs in the writing of the models and needs a release run of its own. Until then the integration
-  notes ask a top on release 2.0 to keep 5.3 ps of hold margin there. On that folder `make
-  acceptance-test` stops at its first bad copy, which needs the timing to pass.
-- The plan asked the top to set the model's derate to 1.0. Measured, the models' clock-to-output arcs are
-  written from underated delays, so the top-level SDCs keep the block's derates on the model (design
-  review D3).
-- The block's MTBF at 1.25 GHz, 7.0e3 years (base) and 7.9e3 years (derivative), is set by the core
-  reset's release at one release per 12 ns, a hard but far from real bound, and it takes credit for the
-  output's lag behind the master node; without that credit it would be 534 and 599 years.
-- Releases 1.3 and 1.4 keep their RVT synchronizers: 0.0032 years for the block at 1.125 GHz with the
-  reset releases counted (0.028 without). A threshold voltage is a base layer.
-- The base's abstract adds whole-die obstructions on the SLVT implant layers (SLVTN, SLVTP); pins, shapes,
-  routing obstructions and pin order are release 1.3's.
-- The comparison at the pins and the pin trace were not run on the base or the derivative (their function
-  is release 1.4's RTL, which they cover), and the four-state run covers the RTL and the synthesized
-  netlist only.
-- Release 2.0's snapshot RAMs are clocked 31 to 51 ps after the earliest register that launches into
-  them, the least margin of its clock report; the congestion map counts raw tracks, without the routing
-  reserve or blockages.
-- The top-level owner has not yet accepted the views; our own run of the owner's trial passes on releases
-  1.3, 1.4 and 1.6 at both rates.
-- From earlier releases: the size is above the planned 50,000 cells; the macros' views are typical-only,
-  so power, drop and macro paths are estimates; five mutants survive that change no output; the locked
+- Starting utilization. The requirements ask for 54%. The base fills 54.87% of release 1.3's frozen core
+  at the floorplan, outside the half point that the floorplan check allows: its die and pins are the
+  drop-in's, and the mended netlist is 0.3% larger than release 1.6's (whose 54.75% was outside it too).
+  The derivative fills 60.59% of its 48-step core, a miss against 54% by design (its outline was planned at
+  60% to save 9.1% of the die) and 0.09 points outside its own plan's half point; 49 steps would give about
+  59.4% and break its die goal. The floorplan check of each delivered layout must fail on this line alone.
+- Release 1.4 keeps the fault, and its sign-off is SIGNOFF OPEN on five rows in tb/pending: the locked
+  patched testbench's run fifo_flags expects lane_tracked 0001 at MAG_THRESHOLD 0 with three quiet lanes
+  and reads 1111, and the checks that need every run to pass (coverage, mutants, the two gate-level runs of
+  fifo_flags) stop on it. Release 1.3's testbench has no test of the fault, and its sign-off passes.
+  Releases 1.3, 1.4, 1.6 and 2.0 need MAG_THRESHOLD above 0 and a band of two bins or more.
+- ID stays 0x5A77_0101 on the new layouts, so software tells them from releases 1.6 and 2.0 by the chip's
+  own revision identifier, which the integration notes ask the top level to raise.
+- The sign-off record (runs/signoff.csv) of the base is renewed from runs r68 and r69 (--record with
+  --only on the recorded checks); the derivative's stays release 2.0's, which its runs meet within 2%.
+- Release 1.7's models fail the owner's trial's model check at `scan_in[14]` at SS, in both modes and at
+  both rates: they read 5.48 ps more hold slack than flat timing against the 5 ps allowance (r72). The
+  cause is the port wire, which a model holds as one capacitance on its pin; the fix belongs in the writing
+  of the models. Until then the integration notes ask a top on release 1.7 to keep 5.5 ps of hold margin
+  there. On that folder `make acceptance-test` stops at its first bad copy, which needs the timing to pass.
+  Releases 1.3, 1.4 and 2.2 pass at every port. The plan asked the top to set the model's derate to 1.0;
+  the models' clock-to-output arcs are written from underated delays, so the top-level SDCs keep the
+  block's derates on the model (design review D3).
+- The block's MTBF at 1.25 GHz, 8.8e3 years (base) and 8.4e3 years (derivative), is set by the core reset's
+  release at one release per 12 ns, a hard but far from real bound, and it takes credit for the output's
+  lag behind the master node.
+- Releases 1.3 and 1.4 keep their RVT synchronizers: 0.0032 years for the block at 1.125 GHz with the reset
+  releases counted. A threshold voltage is a base layer.
+- The comparison at the pins and the pin trace were not run on the base or the derivative, and the
+  four-state run covers the RTL and the synthesized netlist only.
+- Release 2.2's correlator RAMs are clocked up to 45.5 ps after the earliest register that launches into
+  them (the base's up to 34.0 ps), the least margin of its clock report; hold at those pins passes in
+  sign-off. The congestion map counts raw tracks, without the routing reserve or blockages.
+- The top-level owner has not yet accepted the views.
+- From earlier releases: the size is above the planned 50,000 cells; the macros' views are typical-only, so
+  power, drop and macro paths are estimates; five mutants survive that change no output; the locked
   testbench's known weaknesses stand; a forced crossing phase at the word toggle can still move by one
   cycle; no check holds the tracking units in their places. *Saury-TTD release history* (doc/history.rst)
-  lists each, with the history of releases 1.0 to 2.1.
+  lists each, with the history of releases 1.0 to 2.2.
 
 ## Building, testing and signing off
 
@@ -105,26 +117,33 @@ The test command, which CI runs, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants on release 1.3's RTL, the design and bench of
-release 1.4's change and of the base at 1.25 GHz, then the flow through placement with the equivalence
-check of the placed netlist, `signoff run --early` and the floorplan and scan checks with their bad inputs.
+release 1.4's change and of the base at 1.25 GHz, the fit's unit testbench on the mended RTL and on release
+1.4's (which must fail on its zero cases alone) and the reference model's tests. Its flow step places three
+layouts. Release 1.3's gets the equivalence check of the placed netlist, `signoff run --early` and the
+floorplan and scan checks with their bad inputs. The base at 1.25 GHz and the derivative each get `signoff
+run --early` under their own configuration and the floorplan check, and the derivative its outline check on
+the base's floorplan and its placement density check, with their bad inputs. The settings that act after
+placement (the base's GRT_LOWER_RESERVE at global route, the derivative's RAM_GATES_AT_TAP after the clock
+tree, and the SLVT margins of the clock tree and the ECO) are first run by `make` and `make signoff`.
 
 `make` builds every result from the committed files into `build/`: release 1.3's layout with its checks,
-release 1.4's metal-only change on it, the base (`GRADE=1250`) with its checks at both rates, and release
-2.0's derivative (`OUTLINE=compact`, build/compact) with its checks. `make signoff THREADS=8` runs each
-layout's checks in turn, then six sign-offs three at a time (release 1.3, release 1.4, the base and the
-derivative at each rate), each only if its own layout's checks passed and every one to its end, then
-compares the final DEFs of releases 1.3, 1.4, 1.6 and 2.0 by hash with runs r28, r34, r39 and r57, and fails
-at the end if any part did. To run one sign-off by itself, name its layout's checks first, for example `make
+release 1.4's metal-only change on it, the base (`GRADE=1250`, release 1.7) with its checks at both rates,
+and the derivative (`OUTLINE=compact`, build/compact, release 2.2) with its checks. `make signoff THREADS=8`
+runs each layout's checks in turn, then six sign-offs three at a time (release 1.3, release 1.4, the base
+and the derivative at each rate), each only if its own layout's checks passed and every one to its end,
+then compares the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 by hash with runs r28, r34 and r64, and
+fails at the end if any part did. Release 1.4's sign-off ends SIGNOFF OPEN on its listed rows, which
+counts as a pass here. To run one sign-off by itself, name its layout's checks first, for example `make
 signoff-checks-compact signoff-compact-1250`.
 
 | target | what it does |
 |---|---|
 | `make GRADE=1250 OUTLINE=compact final` | the derivative's layout in build/compact |
-| `make compact-checks` | the derivative's checks at both rates: floorplan and its bad input, density at global placement, views, clock and lane skew, scan, equivalence, MTBF, abstract against release 1.6's; its hand-off build/handoff/saury_ttd_2_0 |
+| `make compact-checks` | the derivative's checks at both rates: floorplan and its bad input, density at global placement, views, clock and lane skew, scan, equivalence, MTBF, abstract against release 1.7's; its hand-off build/handoff/saury_ttd_2_2 |
 | `make compact-signoff`, `compact-rate-signoff`, `compact-acceptance` | sign-off of the derivative at 1.25 and at 1.125 GHz; the owner's trial at each rate |
 | `make compact-picture`, `compact-congestion` | doc/layout_compact.png; the congestion map after global route, doc/congestion_compact.png |
 | `make GRADE=1250 final` | the base's layout in build/grade1250 |
-| `make grade-checks` | the base's checks at 1.25 GHz, then at 1.125 GHz (`GRADE=1250 RATE=1125`): views, clock and lane skew, scan shift, synchronizer MTBF, SDC periods, abstract against release 1.3's, bench slot spacing; its hand-off build/handoff/saury_ttd_1_6 |
+| `make grade-checks` | the base's checks at 1.25 GHz, then at 1.125 GHz (`GRADE=1250 RATE=1125`): views, clock and lane skew, scan shift, synchronizer MTBF, SDC periods, abstract against release 1.3's, bench slot spacing; its hand-off build/handoff/saury_ttd_1_7 |
 | `make grade-signoff`, `rate-signoff` | sign-off of the base at 1.25 GHz, and at 1.125 GHz |
 | `make grade-acceptance` | the top-level owner's trial of the base's hand-off at each rate |
 | `make handoff`, `handoff-base` | the hand-off folders of release 1.4 (build/handoff/saury_ttd) and 1.3 (build/handoff/saury_ttd_base) |
@@ -135,6 +154,7 @@ signoff-checks-compact signoff-compact-1250`.
 | `make signoff-memory` | the derivative's sign-off with the memory of its whole process tree sampled |
 | `make checks-test` | each project check fed a bad input that must fail |
 | `make bench`, `bench-slots` | the testbench in Verilator as sign-off runs it; the patched bench's slot spacing at three periods |
+| `make mend-src`, `fit-bench`, `fit-bench-test`, `model-test` | the mended RTL; the fit's unit testbench on it and on release 1.4's RTL; the reference model's tests |
 
 The base's hand-off folder holds the GDS without date stamps, the LEF, the netlist, SPEF at SS and FF, the
 pin order and the lane capture skew report, and `rate_1250/` and `rate_1125/` each hold a Liberty model for
@@ -150,10 +170,10 @@ simulation and equivalence tools and their settings are described in [tools/READ
 | folder | content |
 |---|---|
 | rtl/, tb/ | SystemVerilog RTL (release 1.3's) and the locked self-checking testbench with its models |
-| eco/ | release 1.4's function as patches to the RTL and bench, its edit list and make files |
+| eco/ | release 1.4's function and the zero-vector mend as patches to the RTL and bench, release 1.4's edit list and make files |
 | sdc/, flow/ | constraints, and the floorplan, grid, scan, clock tree, routing, ECO and view scripts |
 | scripts/, tests/ | the project's own checks, the acceptance trial and the pictures; their bad inputs |
-| signoff/ | sign-off configurations, the locked limits and the list of open items |
+| signoff/ | sign-off configurations and the locked limits; tb/pending lists the open items |
 | doc/ | specification, interface, integration notes, design review and release history |
 | runs/ | table of runs and records of the runs that decided something |
 | model/, tools/ | the reference model of the sample and tracking paths; tool commands and settings |

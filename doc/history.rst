@@ -61,7 +61,8 @@ home and build folder (run record r64). ``make signoff THREADS=8`` passed in
 6,049 s (r71): SIGNOFF PASS on release 1.3 and on the base and the
 derivative at both rates, SIGNOFF OPEN on release 1.4 on its five listed
 rows, and the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of
-runs r28, r34 and r64. ``.ci/run`` passed in 915 s. ``make acceptance-all``
+runs r28, r34 and r64. ``--release`` gave SIGNOFF PASS on the base and the
+derivative at both rates (r73 to r76). ``.ci/run`` passed in 915 s. ``make acceptance-all``
 passed on releases 1.3, 1.4 and 2.2 at both rates, with every bad copy
 failing for its own fault, and failed on release 1.7 at ``scan_in[14]`` by
 0.48 ps over the model check's 5 ps hold allowance, which stays open (r72).

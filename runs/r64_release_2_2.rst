@@ -134,6 +134,17 @@ as a lumped pin capacitance), so its bad copies did not run. Release 2.2's ports
 r73 to r76: the release bars
 ----------------------------
 
+``signoff run --release`` on the release clone, three side by side and then the fourth:
+
+======  ===========================  ====================================
+run     configuration                result
+======  ===========================  ====================================
+r73     saury_ttd-1250               SIGNOFF PASS, 31 passed
+r74     saury_ttd-1250_at_1125       SIGNOFF PASS, 31 passed
+r75     saury_ttd-compact            SIGNOFF PASS, 31 passed
+r76     saury_ttd-compact_at_1125    SIGNOFF PASS, 31 passed
+======  ===========================  ====================================
+
 What was not run
 ----------------
 

@@ -85,3 +85,7 @@ r69,2026-12-23,6d150ad,signoff,87.9,0.0,,,10.0,0,0,72581,11210.3,signoff run sig
 r70,2026-12-23,6d150ad,signoff,,,,,,,,,,signoff run signoff/saury_ttd_lane_tracked.toml --only bench coverage mutants gatesim: fifo_flags fails on release 1.4's RTL (lane_tracked 1111 against 0001) and the checks that need it stop under their tb/pending rows
 r71,2026-12-23,4a6ec3b,signoff,16.9,0.0,,,9.8,0,0,72565,11195.2,release run: make signoff THREADS=8 in a fresh clone: MAKE SIGNOFF PASS in 6049 s; SIGNOFF PASS on releases 1.3 1.7 at both rates and 2.2 at both rates; SIGNOFF OPEN on release 1.4 on its five rows; final DEFs equal r28 r34 r64; .ci/run passed in 915 s in a second fresh clone
 r72,2026-12-23,6d150ad,acceptance,,,,,,,,,,make acceptance-all in the working build: releases 1.3 1.4 and 2.2 at both rates pass with all five bad copies failing; release 1.7 fails the model check at scan_in[14] at SS (hold +5.48 ps against +5)
+r73,2026-12-23,4a6ec3b,release,20.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250.toml --release on the release clone: SIGNOFF PASS 31 passed
+r74,2026-12-23,4a6ec3b,release,87.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the release clone: SIGNOFF PASS 31 passed
+r75,2026-12-23,4a6ec3b,release,16.9,0.0,,,9.8,0,0,72565,11195.2,signoff run signoff/saury_ttd_compact.toml --release on the release clone: SIGNOFF PASS 31 passed
+r76,2026-12-23,4a6ec3b,release,78.1,0.0,,,9.8,0,0,72565,11195.2,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the release clone: SIGNOFF PASS 31 passed; 67.86 mW; IR 0.52%

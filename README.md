@@ -63,8 +63,8 @@ on release 1.4's; both layouts were made again from that RTL and pass every chec
 signoff THREADS=8` ran from start to end in a fresh clone of commit 4a6ec3b with nothing beside it but CI's
 first part, and passed in 6,049 s (r71): SIGNOFF PASS on release 1.3 (30 checks) and on the base and the
 derivative at both rates (31 checks each), SIGNOFF OPEN on release 1.4 on its five listed rows, and the
-final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. `--release` on the
-base and the derivative: see the run record (r73 to r76). `.ci/run` passed in 915 s in a second fresh
+final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. `--release` gave
+SIGNOFF PASS on the base and the derivative at both rates (r73 to r76). `.ci/run` passed in 915 s in a second fresh
 clone of 4a6ec3b. CI places the delivered layouts and runs their early and floorplan checks, and `make
 early` takes the configuration of the layout it checks. No item is pending but release 1.4's five rows.
 

@@ -59,10 +59,10 @@ RATE_BUILD := $(BUILD)/rate$(RATE)
 endif
 rate_guard = $(if $(filter-out $(GRADE),$(RATE)),$(error RATE=$(RATE) differs from GRADE=$(GRADE): the layout is built at its grade's rate))
 
-.PHONY: all synth floorplan place route final views layout-checks handoff handoff-base layout-handoff rate-handoff picture signoff early check-floorplan \
+.PHONY: all synth floorplan place route final views layout-checks frozen-folder layout-handoff rate-handoff picture signoff early check-floorplan \
     check-floorplan-test region-report equivalence equivalence-routed ci ci-signoff ci-flow ci-delivered model-test versions clean-flow
 # Release 1.3's layout with its checks, then the metal-only change of release 1.4 on it with its own.
-BASE_CHECKS := handoff-base scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
+BASE_CHECKS := frozen-folder scan-sim xcheck check-release-outline pin-trace ram-access equivalence-routed
 all: $(BASE_CHECKS) change-checks grade-checks compact-checks
 
 # SOURCES
@@ -200,13 +200,16 @@ layout-checks: views region-report spare-report
 # GDS, abstract, netlist, parasitics for each corner, a timing model for each mode and corner, the
 # constraints of both modes written flat, the pin order and the lane capture skew report, in one folder
 # for the top-level owner. The GDS goes without the date stamps of its headers, so that a rebuild from one
-# commit gives the same file. Release 1.4's hand-off is the metal-only change's (make handoff, in
-# eco/eco.mk); release 1.3's layout, which the change is made on, gets its own (make handoff-base).
-# Release 1.7's base layers serve both clock rates: their folder holds the views of the layout once, and a
-# subfolder for each rate its timing models and constraints (make base-handoff, in flow/grade.mk).
-HANDOFF ?= build/handoff/$(TOP)
+# commit gives the same file. Releases 1.7 (the base) and 2.2 (the derivative) are handed off: their base
+# layers serve both clock rates, so a folder holds the views of the layout once, and a subfolder for each
+# rate its timing models and constraints (make grade-checks, compact-checks).
+# Releases 1.3 and 1.4 are not offered for integration: 1.7 and 2.2 replace them. Their layouts stay as the
+# frozen design and its metal-only change, which make rebuilds and signs off, and the same views of them are
+# written to build/frozen, where the checks of the later releases compare against them and no top reads
+# them: release 1.3's by make frozen-folder, release 1.4's by make change-folder (eco/eco.mk).
+HANDOFF ?=
 ifeq ($(GRADE),1125)
-HANDOFF_BASE ?= build/handoff/$(TOP)_base
+HANDOFF_BASE ?= build/frozen/$(TOP)_1_3
 else ifeq ($(OUTLINE),compact)
 HANDOFF_BASE ?= build/handoff/$(TOP)_2_2
 else
@@ -255,7 +258,7 @@ $(call handoff_timing,$(1),$(2),$(4),$(4))
 ls $(4)
 endef
 
-handoff-base: layout-handoff
+frozen-folder: layout-handoff
 ifeq ($(GRADE),1125)
 layout-handoff: layout-checks
 	$(call handoff_folder,$(VIEWS),$(ECO_RESULTS)/6_final.odb,$(LAYOUT_CHECKS)/lane_skew.rpt,$(HANDOFF_BASE))
@@ -298,6 +301,7 @@ PYTHON_EXE ?= python3
 # $(call acceptance,hand-off folder,work folder,models folder): every part runs, and the trial fails if one of
 # them does. The models and constraints of a clock rate may stand in a subfolder of their own.
 define acceptance
+test -n "$(1)" || { echo "no hand-off folder: give HANDOFF"; exit 1; }
 test -d $(1) || { echo "no hand-off folder $(1)"; exit 1; }
 rm -rf $(2) && mkdir -p $(2)/timing
 @status=0; \
@@ -345,6 +349,7 @@ BAD_CASES := pin_moved arc_scaled core_latency lanes_moved model_underated
 bad_trial = $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/$(1) HANDOFF_TIMING=$(BAD_DIR)/$(1)/timing \
     ACCEPT_DIR=$(BAD_DIR)/$(1)_trial > $(BAD_DIR)/$(1).log 2>&1
 acceptance-test:
+	test -n "$(HANDOFF)" || { echo "no hand-off folder: give HANDOFF"; exit 1; }
 	test -d $(HANDOFF) || { echo "no hand-off folder $(HANDOFF)"; exit 1; }
 	test -s $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc || { echo "no top-level SDC in $(HANDOFF_TIMING)"; exit 1; }
 	rm -rf $(BAD_DIR)
@@ -392,8 +397,7 @@ acceptance-test:
 	echo "acceptance-test: the trial failed on all five bad copies, each for its own fault"
 
 # Every hand-off folder at every clock rate: the trial and its bad copies, each in a folder of its own.
-ACCEPT_ALL = release_1_3=build/handoff/$(TOP)_base=build/handoff/$(TOP)_base release_1_4=$(HANDOFF)=$(HANDOFF) \
-    $(foreach rate,1250 1125,base_$(rate)=$(GRADE_HANDOFF)=$(GRADE_HANDOFF)/rate_$(rate) \
+ACCEPT_ALL = $(foreach rate,1250 1125,base_$(rate)=$(GRADE_HANDOFF)=$(GRADE_HANDOFF)/rate_$(rate) \
     compact_$(rate)=$(COMPACT_HANDOFF)=$(COMPACT_HANDOFF)/rate_$(rate))
 acceptance-all:
 	@status=0; \

@@ -97,7 +97,7 @@ change-edit-equivalence: $(CHANGE_NETLIST)
 
 # VIEWS AND REPORTS OF THE CHANGE
 # The metal-only stage starts its work folder afresh, so views and reports that are missing are made again.
-.PHONY: change-views change-timing change-spare-report change-reports handoff change-outline change-scan-sim \
+.PHONY: change-views change-timing change-spare-report change-reports change-folder change-outline change-scan-sim \
     change-handoff-compare picture \
     change-checks change-signoff
 CHANGE_VIEWS := $(CHANGE_WORK)/views
@@ -141,12 +141,15 @@ change-reports: change-views
 	    if grep -w FAIL $(CHANGE_CHECKS)/$$report; then echo "$$report fails on the change"; exit 1; fi; \
 	done
 
-handoff: change-views change-spare-report
-	$(call handoff_folder,$(CHANGE_VIEWS),$(CHANGE_RESULTS)/6_final.odb,$(CHANGE_CHECKS)/lane_skew.rpt,$(HANDOFF))
+# Release 1.4's views, which no top reads (release 1.7 replaces it), in a folder like a hand-off's, for the
+# checks that compare them with release 1.3's.
+CHANGE_FOLDER := build/frozen/$(TOP)_1_4
+change-folder: change-views change-spare-report
+	$(call handoff_folder,$(CHANGE_VIEWS),$(CHANGE_RESULTS)/6_final.odb,$(CHANGE_CHECKS)/lane_skew.rpt,$(CHANGE_FOLDER))
 
 # Die, pins, macros and grid of the change against release 1.0's record, as for every release.
-change-outline: handoff
-	$(MAKE) --no-print-directory check-release-outline RELEASE_LEF=$(HANDOFF)/$(TOP).lef \
+change-outline: change-folder
+	$(MAKE) --no-print-directory check-release-outline RELEASE_LEF=$(CHANGE_FOLDER)/$(TOP).lef \
 	    RELEASE_DEF=$(CHANGE_RESULTS)/6_final.def
 
 # Scan shift through every chain of the change's routed netlist, which must trace the chains of 1.3.
@@ -161,7 +164,7 @@ change-scan-sim: $(CHANGE_RESULTS)/6_final.def
 # variant's layout, and [frozen] holds the variant to release 1.3's base layers. Its run has a folder of
 # its own, since both configurations carry the design's name.
 CHANGE_SIGNOFF := $(CHANGE_DIR)/signoff
-change-checks: handoff change-timing change-scan-sim change-outline change-reports \
+change-checks: change-folder change-timing change-scan-sim change-outline change-reports \
     change-handoff-compare change-locked-bench change-bench-test change-xcheck change-xcheck-test \
     change-pin-compare change-pin-compare-test
 
@@ -175,19 +178,19 @@ picture: $(CHANGE_RESULTS)/6_final.def
 	    $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
 
-# The hand-off of the change against release 1.3's, which make handoff-base writes (make signoff makes it
+# The views of the change against release 1.3's, which make frozen-folder writes (make signoff makes them
 # first): the pin order and constraints must be the same files
 # and the abstract the same pins, shapes and obstructions (the writer lists the supply pins in another
 # order once the design has been read from DEF); the views that carry the new wiring are named.
-change-handoff-compare: handoff
-	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make handoff-base writes release 1.3's hand-off"; exit 1; }
-	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(HANDOFF)/$(TOP).lef
+change-handoff-compare: change-folder
+	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make frozen-folder writes release 1.3's views"; exit 1; }
+	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(CHANGE_FOLDER)/$(TOP).lef
 	for file in $(TOP)_pin_order.txt $(TOP)_func.sdc $(TOP)_shift.sdc; do \
-	    cmp $(HANDOFF_BASE)/$$file $(HANDOFF)/$$file || { echo "$$file differs from release 1.3's"; exit 1; }; \
+	    cmp $(HANDOFF_BASE)/$$file $(CHANGE_FOLDER)/$$file || { echo "$$file differs from release 1.3's"; exit 1; }; \
 	    echo "$$file: the same as release 1.3's"; \
 	done
-	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(HANDOFF))) \
+	for file in $(TOP).gds $(TOP).v $(TOP)_slow.spef $(TOP)_fast.spef $(notdir $(call models,$(CHANGE_FOLDER))) \
 	    $(TOP)_lane_capture_skew.rpt; do \
-	    if cmp -s $(HANDOFF_BASE)/$$file $(HANDOFF)/$$file; then echo "$$file: the same as release 1.3's"; \
+	    if cmp -s $(HANDOFF_BASE)/$$file $(CHANGE_FOLDER)/$$file; then echo "$$file: the same as release 1.3's"; \
 	    else echo "$$file: rebuilt, differs from release 1.3's"; fi; \
 	done

@@ -93,7 +93,7 @@ rate-checks:
 # obstructions, but for the SLVT implant layers that its SLVT cells bring, which are listed; every other view
 # is new. A copy with one pin moved must fail the comparison.
 grade-handoff-compare:
-	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make handoff-base writes release 1.3's hand-off"; exit 1; }
+	test -d $(HANDOFF_BASE) || { echo "no $(HANDOFF_BASE): make frozen-folder writes release 1.3's views"; exit 1; }
 	test -d $(GRADE_HANDOFF) || { echo "no $(GRADE_HANDOFF)"; exit 1; }
 	python3 scripts/lef_compare.py $(HANDOFF_BASE)/$(TOP).lef $(GRADE_HANDOFF)/$(TOP).lef --listed SLVTN,SLVTP
 	mkdir -p $(GRADE_DIR)/tests

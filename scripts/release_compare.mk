@@ -2,8 +2,9 @@
 
 # RELEASE OUTLINE
 # A new release keeps the die, pins, macro places and power grid of release 1.0. The check reads the
-# hand-off LEF and the routed DEF as they stand and builds nothing, so it runs after make handoff-base, and
-# for the metal-only change of release 1.4 after make handoff (make change-outline).
+# abstract LEF and the routed DEF as they stand and builds nothing, so it runs after make frozen-folder (or the
+# layout-handoff of a later release), and for the metal-only change of release 1.4 after make change-folder
+# (make change-outline).
 RELEASE_REFERENCE ?= flow/release_1_0_outline.txt
 RELEASE_LEF ?= $(HANDOFF_BASE)/$(TOP).lef
 RELEASE_DEF ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))/6_final.def

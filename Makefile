@@ -337,15 +337,16 @@ acceptance: SHELL := /bin/bash
 acceptance:
 	$(call acceptance,$(HANDOFF),$(ACCEPT_DIR)/trial,$(HANDOFF_TIMING))
 
-# Five bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
+# Six bad copies of the folder, each with one file changed and links to the rest: a LEF with beam_data[5]
 # moved 3 um east past its neighbours, a functional SS model with the clock-to-output tables of beam_valid
-# scaled by 1.2, and three functional SS top-level SDCs, one with 20 ps more core_clk latency, one with the
+# scaled by 1.2, one with 4 fF more on scan_in[14] (about twice the port wire's share that the model's
+# driver must not see), and three functional SS top-level SDCs, one with 20 ps more core_clk latency, one with the
 # converter lanes moved by their clock's latency, and one that sets the model's cell derate to 1.0. The
 # trial must fail on each, and for that reason alone: the model check cannot see the two latency faults,
 # which move flat timing and the model alike, and the model's clock-to-output arcs, written from underated
 # delays, read too much slack at every output without the derate.
 BAD_DIR = $(ACCEPT_DIR)/bad
-BAD_CASES := pin_moved arc_scaled core_latency lanes_moved model_underated
+BAD_CASES := pin_moved arc_scaled pin_loaded core_latency lanes_moved model_underated
 bad_trial = $(MAKE) --no-print-directory acceptance HANDOFF=$(BAD_DIR)/$(1) HANDOFF_TIMING=$(BAD_DIR)/$(1)/timing \
     ACCEPT_DIR=$(BAD_DIR)/$(1)_trial > $(BAD_DIR)/$(1).log 2>&1
 acceptance-test:
@@ -358,12 +359,14 @@ acceptance-test:
 	    for file in $(abspath $(HANDOFF))/*; do test -f $$file && ln -s $$file $(BAD_DIR)/$$case/; done; \
 	    ln -s $(abspath $(HANDOFF_TIMING))/$(TOP)_* $(BAD_DIR)/$$case/timing/; \
 	done
-	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
+	rm $(BAD_DIR)/pin_moved/$(TOP).lef $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib $(BAD_DIR)/pin_loaded/timing/$(TOP)_func_slow.lib \
 	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc $(BAD_DIR)/lanes_moved/timing/$(TOP)_func_slow_top.sdc \
 	    $(BAD_DIR)/model_underated/timing/$(TOP)_func_slow_top.sdc
 	tclsh tests/cases/lef_pin_moved.tcl $(HANDOFF)/$(TOP).lef $(BAD_DIR)/pin_moved/$(TOP).lef "beam_data[5]" 3.0
 	tclsh tests/cases/model_arc_scaled.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow.lib $(BAD_DIR)/arc_scaled/timing/$(TOP)_func_slow.lib \
 	    beam_valid 1.2
+	tclsh tests/cases/model_pin_load.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow.lib $(BAD_DIR)/pin_loaded/timing/$(TOP)_func_slow.lib \
+	    "scan_in[14]" 4.0
 	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
 	    $(BAD_DIR)/core_latency/timing/$(TOP)_func_slow_top.sdc latency core_clk 20
 	tclsh tests/cases/top_sdc_moved.tcl $(HANDOFF_TIMING)/$(TOP)_func_slow_top.sdc \
@@ -378,6 +381,10 @@ acceptance-test:
 	test "$$(grep -cE '^(sdc|model) .* FAIL$$' $(BAD_DIR)/arc_scaled.log)" = 1
 	grep -q "ACCEPTANCE LEF PASS" $(BAD_DIR)/arc_scaled.log
 	grep -q "SDC CHECK PASS" $(BAD_DIR)/arc_scaled.log
+	if $(call bad_trial,pin_loaded); then echo "the trial passed a model with 4 fF more on an input"; exit 1; fi
+	grep -E "^model +func +slow +scan_in\[14\] .* FAIL$$" $(BAD_DIR)/pin_loaded.log
+	test "$$(grep -cE '^(sdc|model) .* FAIL$$' $(BAD_DIR)/pin_loaded.log)" = 1
+	grep -q "SDC CHECK PASS" $(BAD_DIR)/pin_loaded.log
 	if $(call bad_trial,core_latency); then echo "the trial passed core_clk latency 20 ps off"; exit 1; fi
 	grep -E "^sdc +func +slow +frame_strobe .* FAIL$$" $(BAD_DIR)/core_latency.log
 	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/core_latency.log | grep -vE \
@@ -394,7 +401,7 @@ acceptance-test:
 	if grep -E "^(sdc|model) .* FAIL$$" $(BAD_DIR)/model_underated.log | grep -vE "^model +func +slow +(beam_data\[[0-9]+\]|beam_valid|ring_out_\w+(\[[0-9]+\])?|scan_out\[[0-9]+\]) "; then \
 	    echo "the trial failed the model at a derate of 1.0 at a port that is no output"; exit 1; fi
 	grep -q "SDC CHECK PASS" $(BAD_DIR)/model_underated.log
-	echo "acceptance-test: the trial failed on all five bad copies, each for its own fault"
+	echo "acceptance-test: the trial failed on all six bad copies, each for its own fault"
 
 # Every hand-off folder at every clock rate: the trial and its bad copies, each in a folder of its own.
 ACCEPT_ALL = $(foreach rate,1250 1125,base_$(rate)=$(GRADE_HANDOFF)=$(GRADE_HANDOFF)/rate_$(rate) \

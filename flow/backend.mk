@@ -51,10 +51,11 @@ VIEWS_DIR ?= $(GRADE_BUILD)/backend/views
 VIEWS_SOURCE ?= $(eco_results)
 
 # One session for each corner and mode. The functional session of a corner goes first, since the shift
-# session reads its parasitics.
+# session reads its parasitics. The folder starts empty, so that no view of an earlier run stands in for
+# one that a session failed to write.
 .PHONY: views
 views:
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
 	    for mode in func shift; do \
 	        VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DESIGN=$(VIEWS_SOURCE)/6_final.odb \

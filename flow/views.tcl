@@ -251,20 +251,20 @@ foreach group $groups {
     }
     set_driving_cell -lib_cell $drive_cell -pin $drive_pin $group
     foreach port $group {
-        set name [get_full_name $port]
+        set port_name [get_full_name $port]
         set driven [load_arrivals $port]
         foreach edge {r f} {
-            if {![dict exists $driven $edge] || ![dict exists $ideal $name $edge]} {
+            if {![dict exists $driven $edge] || ![dict exists $ideal $port_name $edge]} {
                 continue
             }
-            lassign [dict get $ideal $name $edge] early_ideal late_ideal
+            lassign [dict get $ideal $port_name $edge] early_ideal late_ideal
             lassign [dict get $driven $edge] early late
             set delay [expr {(($late - $late_ideal) + ($early - $early_ideal)) / 2.0}]
             set load [lumped_load [dict get $drive_tables [expr {$edge eq "r" ? "rise" : "fall"}]] $delay]
             if {$load < 0} {
-                utl::error FLW 986 "views: $drive_cell adds $delay ps at the loads of $name, which no lumped load gives"
+                utl::error FLW 986 "views: $drive_cell adds $delay ps at the loads of $port_name, which no lumped load gives"
             }
-            dict set lumped $name $edge $load
+            dict set lumped $port_name $edge $load
         }
     }
 }
@@ -273,18 +273,18 @@ set channel [open $out/$model.lib]
 set text [read $channel]
 close $channel
 set changed 0
-dict for {name edges} $lumped {
-    set start "\n    pin(\"$name\") \{\n"
+dict for {port_name edges} $lumped {
+    set start "\n    pin(\"$port_name\") \{\n"
     set first [string first $start $text]
     set last [string first "\n    \}\n" $text $first]
     if {$first < 0 || $last < 0} {
-        utl::error FLW 987 "views: no pin group of $name in $model"
+        utl::error FLW 987 "views: no pin group of $port_name in $model"
     }
     set group [string range $text $first $last]
     set total {}
     foreach edge {rise fall} {
         if {![regexp "\n\\s*${edge}_capacitance : (\[0-9.eE+-\]+);" $group -> value]} {
-            utl::error FLW 988 "views: no ${edge}_capacitance on $name in $model"
+            utl::error FLW 988 "views: no ${edge}_capacitance on $port_name in $model"
         }
         dict set total $edge $value
     }
@@ -303,7 +303,7 @@ dict for {name edges} $lumped {
     regsub "(\n\\s*capacitance : )\[^;\]*;" $group [format {\1%.4f;} [tcl::mathfunc::max {*}$written]] group
     set text [string replace $text $first $last $group]
     incr changed
-    puts [format "port wire %-20s total %8.4f %8.4f lumped %8.4f %8.4f fF" $name \
+    puts [format "port wire %-20s total %8.4f %8.4f lumped %8.4f %8.4f fF" $port_name \
         [dict get $total rise] [dict get $total fall] {*}$written]
 }
 set channel [open $out/$model.lib w]

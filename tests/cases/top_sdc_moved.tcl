@@ -6,10 +6,11 @@ set lines [split [read $channel] \n]
 close $channel
 
 # LANE LATENCIES
+# A lane's reference register may be one of its spare flops (spare_laneN_...).
 set latency {}
 foreach line $lines {
-    if {[regexp {^#\s+u_lane([0-3])\.\S+\s+([-0-9.]+) ps} $line -> lane mean]} {
-        dict set latency $lane $mean
+    if {[regexp {^#\s+(?:u_lane([0-3])\.|spare_lane([0-3])_)\S+\s+([-0-9.]+) ps} $line -> lane spare_lane mean]} {
+        dict set latency [expr {$lane ne "" ? $lane : $spare_lane}] $mean
     }
 }
 

@@ -18,20 +18,26 @@ zero is weak at every ``MAG_THRESHOLD`` and for every band, so the zero
 vector's angle never reaches a loop. The base (release 1.7) and the compact
 derivative (release 2.2) are laid out again from the mended RTL by the same
 scripts, settings, pins and outlines, and signed off at both clock rates.
-They replace releases 1.6 and 2.0, whose layouts keep the fault. Releases
-1.3 and 1.4 stay buildable as they were, with the fault. *Saury-TTD
-specification*, section Releases 1.7 and 2.2, gives the reason and the
-design.
+They replace releases 1.6 and 2.0, whose layouts keep the fault, and they
+replace releases 1.3 and 1.4 for integration as well. No view of release 1.3
+or 1.4 goes to a top. The layouts of releases 1.3 and 1.4 stay only as the
+frozen design and its metal-only change, which ``make`` rebuilds and ``make
+signoff`` signs off. They are kept because release 1.7's sign-off holds its
+die, pins, pin order and outline against release 1.3's routed layout, and
+the abstract, pin order and outline checks of the later releases compare
+against release 1.3's views. *Saury-TTD specification*, section Releases
+1.7 and 2.2, gives the reason and the design.
 
 The fault in the earlier releases: with ``MAG_THRESHOLD`` at 0, a lane that
 is released but silent takes part in the fit, measures the zero vector's
 angle as its delay (about -17.8 samples) and moves the delay targets of the
 live lanes by about 1.2 samples at every update. With a band of one bin every
-lane measures that angle and every delay state runs to ``REF_DELAY``.
-Software on releases 1.3, 1.4, 1.6 and 2.0 must keep ``MAG_THRESHOLD`` above
-0 and the band at two bins or more. Then only a lane whose every second bin
-in the band is zero, and whose correlation is still over the threshold, can
-reach a loop with a zero adjacent-bin sum.
+lane measures that angle and every delay state runs to ``REF_DELAY``. A
+``MAG_THRESHOLD`` above 0 and a band of two bins or more avoid these two
+cases, but a lane whose every second bin in the band is zero, and whose
+correlation is still over the threshold, reaches a loop with a zero
+adjacent-bin sum at any threshold. That setting is therefore not offered as
+a way to keep using the earlier releases.
 
 Changes in release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -45,7 +51,19 @@ Changes in release 2.2
   list of open items.
 - The fit's unit testbench (``make fit-bench``, ``fit-bench-test``) and the
   model's tests (``make model-test``) run in CI.
-- The hand-off folders are build/handoff/saury_ttd_1_7 and saury_ttd_2_2.
+- The hand-off folders are build/handoff/saury_ttd_1_7 and saury_ttd_2_2,
+  and there are no others. ``make handoff`` and ``make handoff-base`` are
+  removed. ``make frozen-folder`` writes release 1.3's views to
+  build/frozen/saury_ttd_1_3 and ``make change-folder`` release 1.4's to
+  build/frozen/saury_ttd_1_4, for the checks that compare later releases
+  with them. No top reads them.
+- ``make acceptance-all`` runs the owner's trial on releases 1.7 and 2.2 at
+  both rates only.
+- The timing models write each input pin's capacitance as the load that the
+  SDC's driving cell, lumped, needs to add the delay it adds through the
+  port wire in flat timing. The trial's model check passes at every port of
+  both releases at both rates, and a sixth bad copy of the trial, with 4 fF
+  more on ``scan_in[14]``, must fail there. The views folder starts empty.
 - ``make early`` takes the configuration of the layout it checks, and CI
   places the base at 1.25 GHz and the derivative with their early and
   floorplan checks.
@@ -62,10 +80,14 @@ home and build folder (run record r64). ``make signoff THREADS=8`` passed in
 derivative at both rates, SIGNOFF OPEN on release 1.4 on its five listed
 rows, and the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of
 runs r28, r34 and r64. ``--release`` gave SIGNOFF PASS on the base and the
-derivative at both rates (r73 to r76). ``.ci/run`` passed in 915 s. ``make acceptance-all``
-passed on releases 1.3, 1.4 and 2.2 at both rates, with every bad copy
-failing for its own fault, and failed on release 1.7 at ``scan_in[14]`` by
-0.48 ps over the model check's 5 ps hold allowance, which stays open (r72).
+derivative at both rates (r73 to r76). ``.ci/run`` passed in 915 s.
+
+The models and the withdrawal of releases 1.3 and 1.4 came after it, with
+no change of layout (run record r77). ``make
+signoff THREADS=8`` in a fresh clone of commit d9c630b passed in 7,102 s
+(r79) with the same results and the same four final DEFs, and ``make
+acceptance-all`` passed on both releases at both rates, with all six bad
+copies failing for their own faults (r78).
 
 Release 2.1
 -----------
@@ -590,7 +612,7 @@ that of the working build are the same file (sha256 e0c71158...), while the
 flow's own GDS differs between them in its date stamps. Later commits change
 only documents.
 
-``make handoff`` writes the hand-off folder of release 1.4
+At release 1.4, ``make handoff`` wrote the hand-off folder of release 1.4
 (build/handoff/saury_ttd, with the files listed in section Release 1.0)
 from the variant. The GDS, netlist, parasitics and timing models are
 rebuilt. The LEF, pin order, SDC and lane capture skew report are those of
@@ -598,8 +620,10 @@ release 1.3, which ``make change-handoff-compare`` checks (the LEF by
 content, since its writer lists the supply pins in another order). The GDS
 is written without the date stamps of its headers. doc/layout.png shows
 release 1.4's layout with the spares that the change took. Release 1.3 stays
-buildable from commit 482ed69, and from any later commit ``make
-handoff-base`` writes its folder.
+buildable from commit 482ed69, and later commits wrote its folder with
+``make handoff-base``. From release 2.2, ``make frozen-folder`` and ``make
+change-folder`` write the views of releases 1.3 and 1.4 to build/frozen
+instead, where no top reads them.
 
 Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1164,8 +1188,8 @@ fresh clone with an empty home folder (run record r18):
 - ``make acceptance`` passed on the clone's hand-off folder (run record
   a01).
 
-``make handoff`` writes the hand-off folder, build/handoff/saury_ttd. It
-contains these files:
+``make handoff`` wrote the hand-off folder, build/handoff/saury_ttd. It
+contained these files:
 
 .. list-table::
    :header-rows: 1

@@ -5,67 +5,51 @@ Saury-TTD is one quadrant slice of the receive ASIC, built flat as the block
 ``saury_ttd`` in ASAP7. It sits between the four converter lanes of its
 quadrant and the modem, and joins the register ring of the chip. These notes
 are for the owner of the chip top level. The ports are specified in
-*Saury-TTD interface* and the design in *Saury-TTD specification*. Every
-figure below comes from sign-off run r28 on the layout of release 1.3
-(commit a26a4b9) and the project's own checks on the same layout, unless
-another run is named.
+*Saury-TTD interface* and the design in *Saury-TTD specification*.
 
-Releases 1.7 (the base) and 2.2 (the compact derivative) replace releases
-1.6 and 2.0. Their fit makes a lane with a zero correlation weak at every
-``MAG_THRESHOLD``, and each is laid out again from that RTL with the pins,
-pin order and outline of the release it replaces, so every view is new and
-the folders must be taken whole (section Releases 1.7 and 2.2 below).
+A top takes one of two releases. Both are signed off at 1.25 GHz and at
+1.125 GHz, and the same layout serves both rates with the timing views of
+each:
 
-Release 2.1 adds to every hand-off folder the constraints in the top's own
-terms, one file for each clock rate, mode and corner, and the trial that
-checks them (section Top-level constraints below). No layout or view
-changes.
+- Release 1.7, the base, is the drop-in product. It has release 1.3's die,
+  pins, pin order, macro places and supply straps, so it goes into the same
+  place of the top at either rate.
+- Release 2.2, the compact derivative, is 10.80 um shallower and is placed
+  as an abstract of its own. Its south edge is release 1.7's pin for pin
+  (section Pins).
 
-Release 2.0 is a compact derivative of release 1.6 in a die 10.80 um
-shallower (section Release 2.0 below). It is placed as a new abstract: its
-south edge is release 1.6's pin for pin, its north pins move with the edge.
-Release 1.6 stays the drop-in product.
+The two hold the same synthesized netlist, laid out by the same scripts.
+Their function is release 1.4's with one rule more: a lane whose
+adjacent-bin or derotated correlation sum is zero is weak at every
+``MAG_THRESHOLD`` and for every band, so the angle of a zero vector never
+reaches a tracking loop (*Saury-TTD interface*, section Tracked lanes).
+Releases 1.3 and 1.4 do not have this rule. They are not offered for
+integration, and no view of theirs goes to a top (section Releases 1.3 and
+1.4). *Saury-TTD release history* gives the earlier releases.
 
-Release 1.6 makes the base layers of release 1.5 the one base of the block
-at both clock rates, and new designs at either rate take them (section
-Release 1.6 below). The views of each rate come from the same layout.
-
-Release 1.5 is a second speed grade of the block at 1.25 GHz (section The
-1.25 GHz grade below). It has release 1.4's function and registers, and
-release 1.3's die, pins, pin order, macro places and supply straps, so it
-drops into the same place of the top. Its layout is its own, and so are all
-of its views but the pin order.
-
-Release 1.4 is a change of function made in metal and vias alone on release
-1.3's layout (section Release 1.4 below). ``STATUS`` gains bits 21:18
-(``lane_tracked``) and ``ID`` reads 0x5A77_0101, its bits 7:0 being the
-metal revision. Every cell, its place, the die, the pins, their order, the
-supply straps and the macros are those of release 1.3, and so are the LEF,
-the pin order and the SDC. The GDS, the netlist, the parasitics and the
-timing models are rebuilt and must be taken together.
-
-Release 1.3 added spare cells to the base layers and a stage that makes a
-change in metal and vias alone (section Spare cells and metal-only changes
-below). Views of releases 1.0 to 1.2 must not be mixed with those of 1.3 or
-1.4. Neither release changes the die, the pins, their order, the supply
-straps or the places of the macros, which ``make check-release-outline``
-compares with release 1.0. Release 1.2 had gated the clock of every RAM
-inside the block, which took its power on the workload from 99.5 mW to
-66.2 mW.
+The sign-off figures of releases 1.7 and 2.2 come from the release runs
+(r71 at commit 4a6ec3b, r79 at commit d9c630b, with the same final DEFs)
+and the working build's sign-off runs that they matched (r65 to r67), and
+the owner's trial figures from run r78. A figure measured on release 1.3's
+layout is marked as such.
 
 Hand-off folder
 ---------------
 
-``make handoff`` writes the folder ``build/handoff/saury_ttd/`` from the
-routed database of release 1.4's metal-only change, the database that is
-signed off and released, and ``make handoff-base`` writes release 1.3's
-folder (``build/handoff/saury_ttd_base/``) from the routed database of the
-ECO stage, on which the change is made. The GDS goes without the date stamps
-of its library and structure headers, so that two builds of one commit give
-the same file. Nothing in
-it is committed. The SDC files are written flat by the router from the
-block's constraints, so they source nothing and name only ports, clocks and
-leaf pins.
+``make grade-checks`` writes release 1.7's folder,
+``build/handoff/saury_ttd_1_7/``, and ``make compact-checks`` writes release
+2.2's, ``build/handoff/saury_ttd_2_2/``. These are the only hand-off
+folders. Each holds the views of its layout once, and a subfolder for each
+clock rate, ``rate_1250/`` and ``rate_1125/``, with the views that depend on
+the periods. A top takes the files of one folder with one of its
+subfolders. It never mixes the models of one rate with the SDC of the
+other, or the views of the two releases. Nothing in the folders is
+committed.
+
+The GDS goes without the date stamps of its library and structure headers,
+so that two builds of one commit give the same file. The SDC files are
+written flat by the router from the block's constraints, so they source
+nothing and name only ports, clocks and leaf pins.
 
 .. list-table::
    :header-rows: 1
@@ -81,48 +65,70 @@ leaf pins.
        top must fill or keep as black boxes.
    * - ``saury_ttd.lef``
      - abstract
-     - 228.96 x 118.80 um, signal pins on M5, ``VDD`` and ``VSS`` as M7 straps,
-       obstructions on M1 to M7
-   * - ``saury_ttd_func_slow.lib``, ``saury_ttd_func_fast.lib``
-     - timing model, functional mode
-     - ``scan_en`` and ``test_mode`` held at 0
-   * - ``saury_ttd_shift_slow.lib``, ``saury_ttd_shift_fast.lib``
-     - timing model, scan shift mode
-     - ``scan_en`` and ``test_mode`` held at 1, every clock at 10 ns
+     - 228.96 x 118.80 um (release 1.7) or 228.96 x 108.00 um (release 2.2),
+       signal pins on M5, ``VDD`` and ``VSS`` as M7 straps, obstructions on
+       M1 to M7
    * - ``saury_ttd.v``
      - netlist
      - with the scan chains stitched, without fill and tap cells
    * - ``saury_ttd_slow.spef``, ``saury_ttd_fast.spef``
      - parasitics
      - extracted from the final layout, for flat timing
-   * - ``saury_ttd_func.sdc``, ``saury_ttd_shift.sdc``
-     - constraints
-     - functional and scan shift modes
    * - ``saury_ttd_pin_order.txt``
      - pin order
-     - side, group and order of each pin
+     - side, group and order of each pin, the same file in both releases
    * - ``saury_ttd_lane_capture_skew.rpt``
      - lane capture skew
-     - each lane at SS and FF against 60 ps
+     - each lane at SS and FF against 60 ps, the same report at both rates
+   * - ``saury_ttd_func_slow.lib``, ``saury_ttd_func_fast.lib``
+     - timing model, functional mode
+     - in each rate's subfolder, ``scan_en`` and ``test_mode`` held at 0
+   * - ``saury_ttd_shift_slow.lib``, ``saury_ttd_shift_fast.lib``
+     - timing model, scan shift mode
+     - in each rate's subfolder, ``scan_en`` and ``test_mode`` held at 1,
+       every clock at 10 ns
+   * - ``saury_ttd_func.sdc``, ``saury_ttd_shift.sdc``
+     - constraints
+     - in each rate's subfolder, functional and scan shift modes with that
+       rate's periods
+   * - ``saury_ttd_<mode>_<corner>_top.sdc``
+     - top-level constraints
+     - in each rate's subfolder, for each mode and corner (section Top-level
+       constraints)
 
-Each timing model is written in a session of its own, with one corner and one
+Release 1.7's LEF has release 1.3's pins, shapes and routing obstructions,
+and its pin order is the same file (``make grade-handoff-compare``). Release
+2.2's LEF differs from release 1.7's only in the outline, the obstructions,
+the supply straps and the places of the north pins, and its pin order is
+release 1.7's file (``make compact-handoff-compare``). Neither layout holds
+an SLVT cell, so the LEF of release 1.7 has no SLVT implant obstruction.
+``make handoff-periods`` and ``make compact-handoff-periods`` check that the
+SDC of each rate carries its own periods.
+
+Each timing model is written by a run of its own, with one corner and one
 mode loaded, from the mode's constraints less the driving cell on the ports.
 With several corners loaded the fast model would take the slow clock-to-output
 and hide hold at the top, and a driving cell would be counted into each arc.
 The reset pins are modelled without the clock latency of the synchronizers
-they reach, as their bound in the SDC is. There is no typical-corner model.
+they reach, as their bound in the SDC is. Each input pin's capacitance is
+the load that the SDC's driving cell (``BUFx4_ASAP7_75t_R``), lumped, would
+need to add the same delay at the pin's loads as it adds through the port
+wire in flat timing, rise and fall apart. The wire's resistance shields part
+of its capacitance from the driver, so this is up to 2.5 fF below the wire's
+total on the long ``scan_in`` wires. A top that drives a pin much harder or
+much more weakly than that cell should time it flat. There is no
+typical-corner model.
 
 ``make acceptance`` is the trial that we ran as the top-level owner would, from
 the folder and the kit alone. It places the abstract in a top of its own and
 checks the pins against the pin order file, the M7 supply straps, the layers
 and the outline against the GDS, and it times every port flat with the
 netlist and SPEF and through each model, at SS and FF in both modes (section
-Top-level constraints below). Until release 2.0 the trial gave the models up
-to 20 ps more slack than flat timing at ``frame_strobe`` and ``scan_in`` at
-SS and asked the top to keep that margin. That difference came from the
-trial, which did not time both sides under the same constraint, and not
-from the models. Timed like for like, no margin needs to be kept, except at
-one input port of release 1.7 (section Top-level constraints).
+Top-level constraints below). ``make grade-acceptance`` and ``make
+compact-acceptance`` run it on both rates of one release, and ``make
+acceptance-all`` runs it with its bad copies on both releases at both rates.
+Every port passes at both rates of both releases, so no margin needs to be
+kept for the models (section Top-level constraints).
 
 Port budgets and clock latency
 ------------------------------
@@ -135,16 +141,16 @@ tree's insertion. In shift mode the converter lanes count from such a
 register too. In functional mode they count from their pins. At the top
 these ports see the block's clock latency on top of the budget. The models
 contain it, and the top-level SDCs give it as a plain port delay (section
-Top-level constraints). The ``core_clk`` tree of release 1.3 has 261 ps of
-insertion and 49 ps of skew at SS with the SRAM clock pins and the spare
-flops counted, and 250 ps and 39 ps over the registers alone.
+Top-level constraints). With the SRAM clock pins and the spare flops
+counted, the ``core_clk`` tree has 252.7 ps of insertion and 52.8 ps of skew
+at SS in release 1.7, and 265.7 ps and 63.7 ps in release 2.2.
 
 Top-level constraints
 ---------------------
 
 The contract of the port budgets is the block SDC's: a budget counts from
 the mean clock arrival, taken at the reference register that the SDC names.
-Each hand-off folder, and each rate's subfolder where there are two, holds
+Each rate's subfolder of a hand-off folder holds
 ``saury_ttd_<mode>_<corner>_top.sdc`` for ``func`` and ``shift`` at
 ``slow`` (SS) and ``fast`` (FF), written by ``scripts/top_sdc.tcl`` from the
 folder's netlist and SPEF. They hold the block's clocks on its clock ports
@@ -169,12 +175,12 @@ derate on the model. With its derate at 1.0 the model reads up to 21.8 ps
 too much slack at ``beam_valid`` at SS (release 1.3). The top's own cells
 keep the top's derates.
 
-Latency at each reference register (run r72, the trial on the working build
-of commit 6d150ad, whose final DEFs the release run rebuilt; the tables of
-this section are written by ``scripts/integration_tables.py`` from that
+Latency at each reference register (run r78, the trial on the working build
+of commit 9ae1d4b, whose final DEFs are those of the release run; the tables
+of this section are written by ``scripts/integration_tables.py`` from that
 run's top-level SDCs and trial reports). The two clock rates of one layout
-give the same figures. In release 1.7 the register nearest the mean of
-``core_clk`` is a spare flop:
+give the same figures. In release 1.7 the registers nearest the mean of
+``core_clk``, ``rx_clk0`` and ``ring_clk`` are spare flops:
 
 .. list-table::
    :header-rows: 1
@@ -185,66 +191,6 @@ give the same figures. In release 1.7 the register nearest the mean of
      - Reference register
      - SS, mean (early, late) ps
      - FF, mean (early, late) ps
-   * - release 1.3
-     - ``rx_clk0``
-     - ``u_lane0.u_rx_fifo.store[4][24]$_DFFE_PP_``
-     - 125.5 (114.6, 136.5)
-     - 75.1 (69.2, 81.1)
-   * - release 1.3
-     - ``rx_clk1``
-     - ``u_lane1.u_rx_fifo.store[0][10]$_DFFE_PP_``
-     - 124.3 (113.5, 135.0)
-     - 74.0 (68.2, 79.7)
-   * - release 1.3
-     - ``rx_clk2``
-     - ``u_lane2.u_rx_fifo.store[2][3]$_DFFE_PP_``
-     - 123.6 (112.9, 134.2)
-     - 73.1 (67.4, 78.8)
-   * - release 1.3
-     - ``rx_clk3``
-     - ``u_lane3.u_rx_fifo.store[1][17]$_DFFE_PP_``
-     - 122.7 (112.3, 133.1)
-     - 72.7 (67.1, 78.3)
-   * - release 1.3
-     - ``ring_clk``
-     - ``u_ring_node.word[12]$_DFFE_PP_``
-     - 102.1 (94.0, 110.2)
-     - 60.1 (55.7, 64.5)
-   * - release 1.3
-     - ``core_clk``
-     - ``u_tracker.u_fit.u_pair.row[0][1][10]$_DFF_P_``
-     - 207.7 (188.5, 226.8)
-     - 120.9 (110.6, 131.2)
-   * - release 1.4
-     - ``rx_clk0``
-     - ``u_lane0.u_rx_fifo.store[4][24]$_DFFE_PP_``
-     - 125.5 (114.6, 136.5)
-     - 75.1 (69.2, 81.1)
-   * - release 1.4
-     - ``rx_clk1``
-     - ``u_lane1.u_rx_fifo.store[0][10]$_DFFE_PP_``
-     - 124.3 (113.5, 135.0)
-     - 74.0 (68.2, 79.7)
-   * - release 1.4
-     - ``rx_clk2``
-     - ``u_lane2.u_rx_fifo.store[2][3]$_DFFE_PP_``
-     - 123.6 (112.9, 134.2)
-     - 73.1 (67.4, 78.8)
-   * - release 1.4
-     - ``rx_clk3``
-     - ``u_lane3.u_rx_fifo.store[1][17]$_DFFE_PP_``
-     - 122.7 (112.3, 133.1)
-     - 72.7 (67.1, 78.3)
-   * - release 1.4
-     - ``ring_clk``
-     - ``u_ring_node.word[12]$_DFFE_PP_``
-     - 102.1 (94.0, 110.2)
-     - 60.1 (55.7, 64.5)
-   * - release 1.4
-     - ``core_clk``
-     - ``u_tracker.u_fit.u_pair.row[0][1][10]$_DFF_P_``
-     - 207.7 (188.5, 226.8)
-     - 120.9 (110.6, 131.2)
    * - release 1.7
      - ``core_clk``
      - ``spare_ch3_sdfhx1_0``
@@ -314,35 +260,23 @@ path: the block SDC checks it against the reference register's clock and
 credits the clock path that its launching register shares with it, which a
 top's own capture register does not share. The sign-off's extra pessimism
 at each port group, the flat slack under the top-level SDC less that under
-the block SDC, setup and hold alike, in ps (run r72):
+the block SDC, setup and hold alike, in ps (run r78):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 10 10 10 10 10 10
+   :widths: 16 21 21 21 21
 
    * - Port group
-     - release 1.3, SS
-     - release 1.3, FF
-     - release 1.4, SS
-     - release 1.4, FF
      - release 1.7, SS
      - release 1.7, FF
      - release 2.2, SS
      - release 2.2, FF
    * - ``beam_data``
-     - 11.2
-     - 6.4
-     - 11.2
-     - 6.4
      - 11.7
      - 7.5
      - 10.2
      - 5.9
    * - ``beam_valid``
-     - 11.2
-     - 6.4
-     - 11.2
-     - 6.4
      - 11.7
      - 7.5
      - 10.2
@@ -352,51 +286,27 @@ the block SDC, setup and hold alike, in ps (run r72):
      - 0.0
      - 0.0
      - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
    * - ``frame_strobe``
-     - 19.1
-     - 10.3
-     - 19.1
-     - 10.3
      - 18.9
      - 11.1
      - 17.7
      - 9.6
    * - ``ring_in_data``
-     - 8.1
-     - 4.4
-     - 8.1
-     - 4.4
      - 7.6
      - 4.2
      - 8.4
      - 4.8
    * - ``ring_in_frame``
-     - 8.1
-     - 4.4
-     - 8.1
-     - 4.4
      - 7.6
      - 4.2
      - 8.4
      - 4.8
    * - ``ring_out_data``
-     - 1.3
-     - 1.0
-     - 1.3
-     - 1.0
      - -0.9
      - 0.0
      - -8.1 to -2.8
      - -4.5 to -1.5
    * - ``ring_out_frame``
-     - 1.3
-     - 1.0
-     - 1.3
-     - 1.0
      - -0.9
      - 0.0
      - -8.1
@@ -406,15 +316,7 @@ the block SDC, setup and hold alike, in ps (run r72):
      - 0.0
      - 0.0
      - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
    * - ``rx_data``
-     - 0.0 to 10.9
-     - 0.0 to 6.0
-     - 0.0 to 10.9
-     - 0.0 to 6.0
      - 0.0 to 11.1
      - 0.0 to 6.1
      - 0.0 to 11.1
@@ -424,24 +326,12 @@ the block SDC, setup and hold alike, in ps (run r72):
      - 0.0
      - 0.0
      - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
-     - 0.0
    * - ``scan_in``
-     - 8.1 to 19.1
-     - 4.4 to 10.3
-     - 8.1 to 19.1
-     - 4.4 to 10.3
      - 7.6 to 18.9
      - 4.2 to 11.1
      - 8.4 to 17.7
      - 4.8 to 9.6
    * - ``scan_out``
-     - -3.9 to 11.2
-     - -1.7 to 6.4
-     - -3.9 to 11.2
-     - -1.7 to 6.4
      - -18.1 to 11.7
      - -10.3 to 7.5
      - -8.4 to 10.2
@@ -462,36 +352,23 @@ allowance is 5 ps above and 10 ps below):
    * - Folder, rate
      - most above flat, ps
      - most below flat, ps
-   * - release 1.3
-     - +4.40 (``scan_in[3]``, shift, slow)
-     - -5.71 (``scan_in[3]``, func, slow)
-   * - release 1.4
-     - +4.40 (``scan_in[3]``, shift, slow)
-     - -5.71 (``scan_in[3]``, func, slow)
    * - release 1.7, 1.25 GHz
-     - +5.48 (``scan_in[14]``, func, slow)
-     - -6.32 (``scan_in[14]``, func, slow)
+     - +2.14 (``scan_in[4]``, func, slow)
+     - -2.36 (``scan_in[14]``, func, slow)
    * - release 1.7, 1.125 GHz
-     - +5.48 (``scan_in[14]``, func, slow)
-     - -6.32 (``scan_in[14]``, func, slow)
+     - +2.14 (``scan_in[4]``, func, slow)
+     - -2.36 (``scan_in[14]``, func, slow)
    * - release 2.2, 1.25 GHz
-     - +4.14 (``scan_in[3]``, func, slow)
-     - -5.47 (``scan_in[3]``, func, slow)
+     - +2.61 (``ring_in_data[0]``, func, slow)
+     - -2.80 (``ring_in_data[0]``, func, slow)
    * - release 2.2, 1.125 GHz
-     - +4.14 (``scan_in[3]``, func, slow)
-     - -5.48 (``scan_in[3]``, func, slow)
+     - +2.61 (``ring_in_data[0]``, func, slow)
+     - -2.80 (``ring_in_data[0]``, func, slow)
 
-Releases 1.3, 1.4 and 2.2 pass the model check at every port. Release 1.7
-fails it at one input on the north edge, ``scan_in[14]``, at SS in both modes
-and at both rates: the model reads 5.48 ps more hold slack than flat timing,
-over the 5 ps allowance, and 6.32 ps less setup slack (run r72). The model
-holds each port's wire as one capacitance on its pin, so the top's driver
-sees all of it, where flat timing sees the wire's resistance shield a part,
-and the driver's delay grows: later data, more hold and less setup. The fix
-belongs in the writing of the models and is open. Until then, a top on
-release 1.7 should keep 5.5 ps of hold margin at ``scan_in[14]`` at SS, or
-time it flat. Release 2.0 had the same miss at ``ring_in_data[3]`` and
-``scan_in[14]``.
+Both releases pass the model check at every port, at both rates (run
+r78), with each input's capacitance written as the driving cell sees it
+through the port wire (section Hand-off folder). A bad copy of the trial
+with 4 fF more on ``scan_in[14]`` must fail there.
 
 Supplies
 --------
@@ -516,15 +393,26 @@ edge: the ring group in the west, ``core_clk`` at the centre, and the resets,
 0.96 um pitch within each group. The pin order file gives each position, and
 the LEF matches it.
 
+Release 2.2 has the same ports, pin order, layer and pin shapes as release
+1.7, and its core is 224.64 x 103.68 um at an offset of 2.16 um. Its 94
+south pins stand where release 1.7's stand, so the
+converter and modem routes of the top stay where they are. Its 60 north pins
+keep their order and their places along the edge and move 10.80 um south
+with it.
+
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 1.125 GHz from the terminal PLL.
-- ``rx_clk0`` to ``rx_clk3`` are 562.5 MHz, forwarded by each converter lane
-  with its data and locked to ``core_clk`` at an unknown phase. The block
-  treats them as asynchronous to ``core_clk`` and to each other.
+- ``core_clk`` is 1.125 GHz or 1.25 GHz from the terminal PLL.
+- ``rx_clk0`` to ``rx_clk3`` are 562.5 MHz (625 MHz with ``core_clk`` at
+  1.25 GHz), forwarded by each converter lane with its data and locked to
+  ``core_clk`` at an unknown phase. The block treats them as asynchronous to
+  ``core_clk`` and to each other.
 - ``ring_clk`` is 250 MHz and asynchronous.
 - In shift mode all clock pins run at 100 MHz.
+
+*Saury-TTD interface*, section The 1.25 GHz grade, gives the periods of both
+rates. The beam, strobe and ring budgets are the same at both.
 
 Each crossing inside the block is bounded with a maximum delay and has no
 hold check, so the top needs no clock groups for the block.
@@ -540,24 +428,57 @@ interface*, section Reset pins, gives the full rules.
 Converter lanes
 ---------------
 
-Each bit of a lane must reach its pin valid 300 ps before and after every
-``rx_clkN`` edge. Inside the block the spread of data pin to D less clock pin
-to CK over a lane's 32 capture flops is at most 2.1 ps at SS and 1.6 ps at FF
-against the budget of 60 ps, so nearly all of the window is left to the
-top. Matching each lane's 16 data bits and its clock from the converter to
-the block pins is a top-level task, and so is the lane's share of the window
-for the converter's own skew.
+At 1.125 GHz each bit of a lane must reach its pin valid 300 ps before and
+after every ``rx_clkN`` edge. At 1.25 GHz the block keeps the same input
+delays against each edge, 588.9 ps maximum and 300 ps minimum, so each bit
+must be valid 211.1 ps before every edge and 300 ps after it. The converter
+gives 300 ps either side at 625 MHz, which leaves 88.9 ps of its window
+before each edge to the top's routing and the converter's own skew.
 
-IR drop
--------
+Inside the block the spread of data pin to D less clock pin to CK over a
+lane's 32 capture flops is at most 3.3 ps at SS and 2.9 ps at FF in release
+1.7, and 3.0 ps and 2.5 ps in release 2.2, against the budget of 60 ps, so
+nearly all of the window is left to the top. Matching each lane's 16 data
+bits and its clock from the converter to the block pins is a top-level
+task, and so is the lane's share of the window for the converter's own skew.
+
+IR drop and power
+-----------------
 
 The limit is 2% of the supply on each rail, and in the chip it is divided
 between the levels, because the drop in the block adds to the drop in the
 grid and bumps above it. The block is signed off fed at its M7 pins, taking
 2.0 mW for each of its nine 256x32 macros and 1.5 mW for each of its six
-64x64 macros. Its static drop is 0.55% on ``VDD`` and 0.51% on ``VSS``, which leaves the
-top at least 1.45% of the 2%. The macros' power is an estimate, because their views are typical
-only.
+64x64 macros. Power is taken on the testbench's workload at the typical
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Release, rate
+     - Power on the workload
+     - Static drop, worse rail
+     - Left to the top
+   * - 1.7, 1.25 GHz
+     - 72.62 mW
+     - 0.96%
+     - 1.04%
+   * - 1.7, 1.125 GHz
+     - 68.25 mW
+     - 0.87%
+     - 1.13%
+   * - 2.2, 1.25 GHz
+     - 72.18 mW
+     - 0.55%
+     - 1.45%
+   * - 2.2, 1.125 GHz
+     - 67.86 mW
+     - 0.52%
+     - 1.48%
+
+The macros' power is an estimate, because their views are
+typical only.
 
 Latency calibration and RX_PHASE
 --------------------------------
@@ -603,309 +524,134 @@ passes on the routed netlist.
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 75 spare clusters, 1,278 cells in all (specification,
-section Spare cells and metal-only changes). Their names start with
-``spare_``. In the netlist they are cells whose inputs are tied low through
-their own tie cells and whose outputs are open, so they read nothing and
-drive nothing; the routed netlist is proved equal to the RTL with them in.
-The 142 spare flops are clocked (132 on ``core_clk``, 2 on ``ring_clk`` and 2
-on each ``rx_clkN``), are on no scan chain, and count in the block's clock
-latency, which the timing models carry. The top needs to do nothing for
-them.
+Both layouts carry spare clusters (*Saury-TTD specification*, section Spare
+cells and metal-only changes), with 1,168 free spare cells in release 1.7
+and 1,072 in 71 clusters in release 2.2. Their names start with ``spare_``.
+In the netlist they are cells whose inputs are tied low through their own
+tie cells and whose outputs are open, so they read nothing and drive
+nothing. The routed netlist is proved equal to the RTL with them in. The
+spare flops are clocked on ``core_clk``, ``ring_clk`` and each ``rx_clkN``,
+are on no scan chain, and count in the block's clock latency, which the
+timing models carry. The top needs to do nothing for them.
 
 A late change of function or a timing fix inside the block can then be made
 in metal and vias alone, by the block's metal-only change stage on the
 released database. Such a change reaches the top as a new GDS, netlist,
 parasitics and timing models, with the LEF, the pins, the outline, the
 supply straps and the base layers (every cell and its place, fill included)
-unchanged: the stage's sign-off configuration fails any variant in which
+unchanged. The stage's sign-off configuration fails any variant in which
 one of them differs from the release, and the variant is signed off in full
 with the clock and lane skew reports run on it. The top then needs no new
-placement; it takes the new views, times the block again with them, and
-streams the new GDS, whose layers below V1 equal the release's. The stage
-was rehearsed once on the full design and its variant was not released.
+placement. It takes the new views, times the block again with them, and
+streams the new GDS, whose layers below V1 equal the release's. Release 1.4
+was made this way on release 1.3's layout.
 
-Release 1.4
------------
+Registers for software
+----------------------
 
-For software, ``STATUS`` bits 21:18 say which lanes took part in the last
-committed update, and ``ID`` bits 7:0 (0x01) tell the changed design from
-release 1.3 (0x00). The field is 0 after core reset and in the first two
-commits after it, and keeps its value through updates that commit nothing;
-*Saury-TTD interface*, section Tracked lanes, gives every case. Nothing
-else that the ring or the pins show has changed: the project's comparison at
-the pins finds every output of release 1.3 in all twelve runs of the bench
-but ring answers to ``STATUS`` bits 21:18 and ``ID`` bit 0.
+Releases 1.7 and 2.2 have release 1.4's registers. ``STATUS`` bits 21:18
+(``lane_tracked``) say which lanes took part in the last committed update.
+The field is 0 after core reset and in the first two commits after it, and
+keeps its value through updates that commit nothing. *Saury-TTD interface*,
+section Tracked lanes, gives every case, and the rule that makes a lane
+with a zero correlation sum weak.
 
-For the top level, the change took 26 of release 1.3's spares (4 flops on
-the fit's gated clock and 22 gates) and rewired them in metal and vias. No
-cell was added, removed, resized or moved, and sign-off's frozen check holds
-the base layers, pins, pin order and outline to release 1.3's routed
-design. The clock nets were held during the route, so the clock latency,
-skew and lane capture skew move only by the coupling of the new wires (at
-most 0.4 ps in the clock report). The views changed as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - View
-     - Against release 1.3
-   * - LEF, pin order, functional and shift SDC
-     - the same (the LEF lists the supply pins in another order, with the
-       same pins, shapes and obstructions)
-   * - lane capture skew report
-     - the same
-   * - GDS, netlist, SPEF of both corners, the four timing models
-     - rebuilt from the changed wiring
-
-The four new flops are not on a scan chain, so the chains, ``scan_en`` and
-the test patterns of release 1.3 stand; 4 of 13,264 flops are outside scan
-test.
+``ID`` reads 0x5A77_0101 on both releases, as it did on releases 1.4, 1.6
+and 2.0, because it names the function level and the register map
+(*Saury-TTD interface*, section The 1.25 GHz grade). It does not tell the
+parts apart. We ask the top-level owner to raise the chip's own revision
+identifier with each new set of base layers, since test and software tell
+the parts apart by it.
 
 Sign-off status
 ---------------
 
-Sign-off run r34 gave SIGNOFF PASS on release 1.4's variant with its own
-configuration, the frozen base layers, pins, pin order and outline against
-release 1.3 among its checks: setup +25.3 ps at SS and hold +8.0 ps at FF
-in both modes, 66.4 mW on the workload, a static drop of 0.55%, clock slew
-33.6 ps, clean routing, DRC and LVS, and the routed netlist equal to the
-patched RTL and its synthesis. The paths through the change have +41.2 ps
-of setup at SS and +32.1 ps of hold at FF. The release runs r35 and r36
-rebuilt both layouts from a clean clone of commit eec2de2 and gave SIGNOFF
-PASS on each, the change's with the release bars, and the hand-off GDS of
-the clone is the same file as the working build's. Release 1.3's own figures
-follow.
+The release run (``make signoff THREADS=8`` in a fresh clone of commit
+d9c630b, run r79, and before it of commit 4a6ec3b, run r71, on the same
+final DEFs) gave SIGNOFF PASS with 31 checks on release 1.7 and on release
+2.2 at both rates, and ``signoff run --release`` gave SIGNOFF PASS on all
+four (runs r73 to r76). The checks cover timing in both modes at SS and
+FF with 5% OCV, power, the static drop, routing, DRC, LVS, equivalence and,
+for release 1.7, the die, pins, pin order and outline frozen against release
+1.3's routed layout.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
 
-Sign-off run r28 gave SIGNOFF PASS on the routed ECO variant of release 1.3
-at three Farrow taps, with the new figures recorded: setup +25.3 ps at SS and
-hold +8.1 ps at FF in both modes, 66.4 mW on the workload, the static drop
-above, clean routing, DRC and LVS. The project's own checks passed on the
-same layout: ``core_clk`` insertion 261 ps and skew 49 ps at SS with the SRAM
-clock pins and spare flops counted, the lane capture skew above, no SLVT
-cells, the spare report, a scan shift through all 16 chains, the routed
-netlist equal to the RTL, the pins, macros and grid of release 1.0, and the
-acceptance trial. The macros' views are typical only, so their paths, power
-and drop are estimates. The release runs r30 and r31 rebuilt this layout
-from a clean clone of commit 482ed69 (tag v1.3) and gave SIGNOFF PASS with
-the same figures, the second with the release bars. The top-level owner has
-not yet accepted the views.
+   * - Figure
+     - 1.7, 1.25 GHz
+     - 1.7, 1.125 GHz
+     - 2.2, 1.25 GHz
+     - 2.2, 1.125 GHz
+   * - setup slack at SS
+     - +20.9 ps
+     - +87.9 ps
+     - +16.9 ps
+     - +78.1 ps
+   * - hold slack at FF
+     - +10.0 ps
+     - +10.0 ps
+     - +9.8 ps
+     - +9.8 ps
+   * - clock slew at a register
+     - 28.0 ps
+     - 28.0 ps
+     - 38.4 ps
+     - 38.4 ps
+   * - synchronizer MTBF of the block at SS, reset releases counted
+     - 8.8e3 years
+     - 2.8e6 years
+     - 8.4e3 years
+     - 2.6e6 years
 
-Releases 1.7 and 2.2
+These items stay open for a top:
+
+- The MTBF at 1.25 GHz is set by the core reset's release at one release per
+  12 ns, a hard but far from real bound, and it takes credit for the
+  output's lag behind the master node.
+- The macros' views are typical only, so their paths, power and drop are
+  estimates.
+- The comparison at the pins and the pin trace were not run on either
+  layout, and the four-state run covers the RTL and the synthesized netlist
+  only.
+- The top-level owner has not yet accepted the views.
+
+Releases 1.3 and 1.4
 --------------------
 
-``make grade-checks`` writes ``build/handoff/saury_ttd_1_7/`` and ``make
-compact-checks`` ``build/handoff/saury_ttd_2_2/``, laid out as the folders of
-releases 1.6 and 2.0 below, with ``rate_1250/`` and ``rate_1125/`` and the
-top-level SDCs. Release 1.7 is a drop-in for releases 1.3 to 1.6 and release
-2.2 for release 2.0: the LEF pins, shapes, pin order and outline compare
-equal (``make grade-handoff-compare``, ``make compact-handoff-compare``).
-The GDS, netlist, parasitics, models and SDCs are new and go together.
+Releases 1.3 and 1.4 are withdrawn from integration. Releases 1.7 and 2.2
+replace them, as they replaced releases 1.6 and 2.0, and no view of release
+1.3 or 1.4 goes to a top.
 
-- The function is release 1.4's with one rule more: a lane whose adjacent-bin
-  or derotated correlation is zero is weak, whatever ``MAG_THRESHOLD``
-  (*Saury-TTD interface*, section Tracked lanes). ``ID`` still reads
-  0x5A77_0101.
-- Releases 1.3, 1.4, 1.6 and 2.0 keep the fault, so software that drives
-  them must keep ``MAG_THRESHOLD`` above 0 and the band at two bins or more.
-  We ask the top-level owner to raise the chip's own revision identifier with
-  the new base layers, since software tells the parts apart by it.
-- Neither layout holds an SLVT cell, so the LEF of release 1.7 has no SLVT
-  implant obstruction.
+Their fit lets the CORDIC result of a zero vector (about 99.9 degrees) reach
+the tracking loops, which *Saury-TTD specification*, section Steering
+updates and the frame strobe, rules out. This happens in three cases:
 
-Release 1.6
------------
+- a lane that is released but silent, with ``MAG_THRESHOLD`` at 0
+- a band of one bin, where every lane measures the angle
+- a lane whose every second bin in the band is zero, which gives a zero
+  adjacent-bin sum at any threshold
 
-New designs at either clock rate take release 1.6's base layers, the layout
-of release 1.5. The synchronizers of releases 1.3 and 1.4 are RVT, and at
-1.125 GHz and SS they give the block's synchronizers together an MTBF of
-0.03 years (0.08 years for the 20 stream synchronizers, 0.3 years for the
-worst). The base's are LVT: about 1e11 years for the block at 1.125 GHz and
-6e7 years at 1.25 GHz (*Saury-TTD specification*, section Release 1.6). A
-threshold voltage is a base layer, so releases 1.3 and 1.4 keep theirs and
-stay buildable for the chips that already use them.
+Keeping ``MAG_THRESHOLD`` above 0 and the band at two bins or more avoids
+the first two cases but not the third. That setting is therefore not
+offered as a way to integrate these releases. Their RVT synchronizers also
+give the block an MTBF of 0.0032 years at 1.125 GHz with the reset releases
+counted.
 
-``make grade-checks`` writes the base's folder
-``build/handoff/saury_ttd_1_6/``. It holds the views of the layout once and a
-subfolder for each clock rate with the views that depend on the periods:
+The two layouts are kept as the frozen design (release 1.3) and its
+metal-only change (release 1.4), because release 1.7's sign-off holds its
+die, pins, pin order and outline against release 1.3's routed layout, and
+the abstract, pin order and outline checks of the later releases compare
+against release 1.3's views. ``make`` rebuilds both and ``make signoff``
+signs them off. Release 1.3 gives SIGNOFF PASS, since its testbench has no
+test of the fault. Release 1.4 gives SIGNOFF OPEN on its five rows in
+``tb/pending``. The locked patched testbench's run ``fifo_flags`` fails on
+the fault there, and coverage, mutants and the two gate-level runs of
+``fifo_flags`` need that run to pass.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - Notes
-   * - ``saury_ttd.gds``, ``saury_ttd.lef``, ``saury_ttd.v``
-     - the layout without date stamps, the abstract and the netlist, for both
-       rates
-   * - ``saury_ttd_slow.spef``, ``saury_ttd_fast.spef``
-     - parasitics at SS and FF, for both rates
-   * - ``saury_ttd_pin_order.txt``, ``saury_ttd_lane_capture_skew.rpt``
-     - release 1.3's pin order; the lane capture skew, which is the same
-       report at both rates
-   * - ``rate_1250/``, ``rate_1125/``
-     - ``saury_ttd_func_slow.lib``, ``saury_ttd_func_fast.lib``,
-       ``saury_ttd_shift_slow.lib``, ``saury_ttd_shift_fast.lib`` and
-       ``saury_ttd_func.sdc``, ``saury_ttd_shift.sdc`` of that rate, each
-       model written in a session of its own corner and mode
-
-A top takes the shared files and one subfolder, never models of one rate
-with the SDC of the other. ``make handoff-periods`` checks that each rate's
-SDC carries its own periods, and ``make grade-acceptance`` runs our trial of
-the owner's flow on each rate (``make acceptance HANDOFF=... HANDOFF_TIMING=...``).
-The shift views are the same at both rates, since shift runs at 10 ns.
-
-Against release 1.4, a 1.125 GHz top sees these differences:
-
-- The LEF has release 1.3's pins, shapes, routing obstructions and pin order,
-  and adds whole-die obstructions on the SLVT implant layers SLVTN and
-  SLVTP, since the base holds SLVT cells and fill (``make
-  grade-handoff-compare``).
-- The GDS, netlist, parasitics and timing models are the base's own. The
-  setup slack at SS is +78.7 ps (release 1.4: +25.3 ps) and the hold slack
-  at FF +9.8 ps (+8.0 ps). The ``core_clk`` insertion is 260.9 ps at SS as
-  in release 1.4, the skew 56.7 ps (49 ps), and the lane capture skew at most
-  2.9 ps at SS and 2.5 ps at FF (2.1 and 1.6 ps).
-- Power on the workload is 68.06 mW at the typical corner (66.4 mW), and the
-  static drop at the M7 pins 0.79% on the worse rail (0.55%). The top's own
-  share of the 2% drop shrinks from 1.45% to 1.21%.
-- The SDC of the 1.125 GHz rate has release 1.4's clocks, bounds and port
-  delays line for line. Only the reference pins of the port delays (the
-  registers at the mean clock arrival of each port group) and the list of
-  libraries in its header differ, since they follow the layout.
-
-``ID`` reads 0x5A77_0101 on both sets of base layers, because it names the
-function level and the register map (*Saury-TTD interface*, section The 1.25
-GHz grade), and a later metal change that adds function raises
-``metal_revision`` on both. It does not tell release 1.4's parts from release
-1.6's. We ask the top-level owner to raise the chip's own revision identifier
-with release 1.6's base layers, since that is how test and software tell the
-parts with RVT synchronizers from those with LVT ones.
-
-The base is SIGNOFF PASS at both rates (runs r42 and r43), also with the
-release bars (runs r45 and r46). The top-level owner has not yet accepted its
-views.
-
-Release 2.0
------------
-
-Release 2.0 is a compact derivative of release 1.6: the same synthesized
-netlist, function and LVT synchronizers, laid out again in a die of
-228.96 x 108.00 um (24,727.7 um2, 9.1% less than 228.96 x 118.80 um). It is
-placed as a new abstract, not as a drop-in for releases 1.3 to 1.6, which
-keep their outline and stay the drop-in product.
-
-- **Outline.** The width is release 1.6's, and the die is 10.80 um
-  shallower. The core is 224.64 x 103.68 um at an offset of 2.16 um.
-- **South edge.** The 94 south pins (the four converter lanes and the modem
-  group) are release 1.6's pin for pin: the same names, places, layer and
-  shapes, so the converters and the modem route stay where they are.
-- **North edge.** The 60 north pins (the ring group, ``core_clk`` and the
-  control group with the resets and scan)
-  keep their order, layer, shapes and their places along the edge, and move
-  10.80 um south with it.
-- **Pin order and ports.** ``saury_ttd_pin_order.txt`` is release 1.6's. The
-  ports and the interface are unchanged (*Saury-TTD interface*); ``ID``
-  reads 0x5A77_0101, the function level.
-
-``make compact-checks`` writes ``build/handoff/saury_ttd_2_0/``, laid out as
-release 1.6's folder: the GDS without date stamps, the LEF, the netlist, the
-SPEF at SS and FF, the pin order and the lane capture skew report once, and
-``rate_1250/`` and ``rate_1125/`` with the models of each mode and corner and
-both SDCs. ``make compact-handoff-compare`` compares the LEF and the pin order
-with release 1.6's, listing the outline, the obstructions, the supply straps
-and the north pins' places as the differences, and ``make compact-acceptance``
-runs our trial of the owner's flow on each rate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - At the typical corner (sign-off)
-     - 1.25 GHz
-     - 1.125 GHz
-   * - power on the workload
-     - 72.76 mW (release 1.6: 72.40 mW)
-     - 68.38 mW (release 1.6: 68.06 mW)
-   * - static IR drop at the M7 pins, worse rail
-     - 0.55% (3.9 mV)
-     - 0.52% (3.6 mV)
-   * - share of the 2% drop left to the top
-     - 1.45%
-     - 1.48%
-
-The power figures are from runs r52 and r53 and were repeated within the
-record's 2% by the release runs; the drop is from the release runs r55 and
-r56.
-
-As for release 1.6, ``ID`` does not tell the derivative's parts from release
-1.6's, since both hold the same function. We ask the top-level owner to raise
-the chip's own revision identifier with the derivative, so that test and
-software can tell the compact parts apart.
-
-The 1.25 GHz grade
-------------------
-
-The grade runs ``core_clk`` at 0.800 ns and ``rx_clkN`` at 1.600 ns, with
-``ring_clk`` and scan shift as before (*Saury-TTD interface*, section The
-1.25 GHz grade). ``make GRADE=1250 final`` builds it and ``make
-grade-checks`` writes its hand-off folder, which release 1.6 splits by
-clock rate (section Release 1.6 below).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - View
-     - Against release 1.3's and 1.4's
-   * - ``saury_ttd.lef``
-     - the same pins, shapes and routing obstructions, checked by ``make
-       grade-handoff-compare``; it adds whole-die obstructions on the SLVT
-       implant layers SLVTN and SLVTP, since the grade holds SLVT cells and
-       fill, which the top's implant rules must allow at the block
-   * - ``saury_ttd_pin_order.txt``
-     - the same file
-   * - ``saury_ttd_func.sdc``
-     - the grade's periods, crossing and reset bounds of one period, and the
-       scan ports' 20% of their chain's period; the converter, beam, strobe
-       and ring budgets are the same
-   * - ``saury_ttd_shift.sdc``
-     - the same constraints, written from the grade's layout
-   * - GDS, netlist, SPEF at SS and FF, the four timing models, the lane
-       capture skew report
-     - the grade's own, from its layout, each model written in a session of
-       its own corner and mode
-
-The converter window is tighter than the converter needs. The grade keeps
-the absolute input delay of 588.9 ps maximum and 300 ps minimum against each
-``rx_clkN`` edge, so each bit must be valid 211.1 ps before every edge and
-300 ps after it at the pins. At 625 MHz the converter gives 300 ps either
-side, so 88.9 ps of its window before each edge is left to the top's routing
-and the converter's own skew. Inside the block the lane capture skew is at
-most 2.9 ps at SS and 2.5 ps at FF.
-
-Power on the workload is 72.40 mW at 0.8 ns (typical corner), against 66.4
-mW for release 1.4 at 0.889 ns, and the static drop at the M7 pins is 0.87%
-with the locked macro figures, so at least 1.13% of the 2% is left to the
-top. The grade's 96 synchronizer registers are LVT, which gives its
-synchronizers an MTBF of about 1e8 years together at SS, where the RVT
-synchronizers of releases 1.3 and 1.4 have 0.08 years at 1.125 GHz (*Saury-TTD
-specification*, section The 1.25 GHz grade).
-
-Our own acceptance trial (``make grade-acceptance``) passes on the grade's
-folder: the abstract against the pin order, the outline against the GDS, and
-all 60 port groups timed through each model and flat at SS and FF in both
-modes. As before, the models read up to 19 ps more slack than flat timing at
-``frame_strobe`` and ``scan_in`` at SS, which release 2.1 traced to the trial
-(section Top-level constraints).
-
-The grade's sign-off (run r39) ends SIGNOFF OPEN. Timing, power, the drop,
-routing, DRC, LVS, equivalence and the frozen pins, pin order and outline
-pass. The locked bench copy's run ``fifo_flags`` assumes ring header slots 9
-core cycles apart, as at 0.889 ns, and fails at 0.8 ns, so sign-off's bench,
-coverage, mutants and two gate-level runs are open items; with the spacing
-of the grade's periods the run passes. The top-level owner has not yet
-accepted the grade's views.
-
+``make frozen-folder`` writes release 1.3's views to
+``build/frozen/saury_ttd_1_3/`` and ``make change-folder`` writes release
+1.4's to ``build/frozen/saury_ttd_1_4/``, with the files of a hand-off
+folder. They serve only the checks that compare later releases with them,
+and no top reads them.

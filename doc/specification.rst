@@ -2338,8 +2338,9 @@ under the top-level SDC, and through the model under the top-level SDC.
   capture register cannot share. Each difference must be within 1 ps of
   its expected gain.
 - The model check compares the model with flat timing, both under the
-  top-level SDC. The model may read up to 5 ps more slack (the port wire,
-  which it holds as a lump on the pin) and up to 10 ps less, and the reset
+  top-level SDC. The model may read up to 5 ps more slack (what is left of
+  the port wire's shielding, which a pin capacitance cannot hold exactly)
+  and up to 10 ps less, and the reset
   ports 5 ps either way. It cannot see an error in the SDC, which moves both
   sessions alike, which is what the first check is for.
 
@@ -2349,14 +2350,17 @@ and 1.6, with outputs within 1.9 ps of flat timing and inputs from -5.7 to
 +4.4 ps. It fails on release 2.0 at two north inputs, ``ring_in_data[3]``
 and ``scan_in[14]``, at SS in both modes and at both rates, where the model
 reads 5.23 and 5.14 ps more hold slack than flat timing and 6.01 and 5.71 ps
-less setup slack. That is the port wire: the model holds it as one
-capacitance on the pin, so the driver's delay grows. The fix belongs in the
-writing of the models, and it stays open with these figures.
+less setup slack. That is the port wire, which those models held as one
+capacitance on the pin, so the driver's delay grew. The models of releases
+1.7 and 2.2 write each input pin's capacitance as the SDC's driving cell
+sees it through the wire, and pass at every port within 2.61 ps above and
+2.80 ps below flat timing (run r78).
 
-``make acceptance-test`` makes five bad copies of a folder and the trial
+``make acceptance-test`` makes six bad copies of a folder and the trial
 must fail on each for its own fault alone: a pin moved in the LEF, the
 ``beam_valid`` clock-to-output tables scaled by 1.2 (the model check fails
-at that port only), 20 ps more ``core_clk`` latency (the SDC check fails at
+at that port only), 4 fF more on ``scan_in[14]`` in the functional SS model
+(the model check fails at that port only), 20 ps more ``core_clk`` latency (the SDC check fails at
 the 48 ``core_clk`` ports in functional mode at SS only), the lanes moved by
 their latency in functional mode (the 64 lane ports only), and the model's
 derate set to 1.0 (the model check fails at the 50 outputs only).
@@ -2481,11 +2485,19 @@ no SLVT cell. ``ID`` stays 0x5A77_0101, because it names the function level
 and the register map and not the mask set (*Saury-TTD interface*, section
 The 1.25 GHz grade).
 
-**Releases 1.3 and 1.4** stay as they were and keep the fault. Release
-1.3's testbench has no test of it. Release 1.4's patched bench does (run
+**Releases 1.3 and 1.4** keep the fault and are withdrawn from
+integration. Releases 1.7 and 2.2 replace them, and no view of release 1.3
+or 1.4 goes to a top. A ``MAG_THRESHOLD`` above 0 and a band of two bins or more do not
+make them safe, since a lane whose every second bin in the band is zero
+still gives a zero adjacent-bin sum at any threshold. Their layouts stay
+only as the frozen design (release 1.3) and its metal-only change (release
+1.4), which ``make`` rebuilds and ``make signoff`` signs off, because
+release 1.7's sign-off holds its die, pins, pin order and outline against
+release 1.3's routed layout. Release 1.3's testbench has no test of the
+fault, and its sign-off passes. Release 1.4's patched bench does (run
 ``fifo_flags`` expects ``lane_tracked`` 0001 with lanes 1 to 3 quiet at a
 threshold of 0), so its sign-off lists that run and the checks that need it
-in ``tb/pending``.
+in ``tb/pending`` and stays open.
 
 **Tests.** The patched bench's run ``fifo_flags`` passes on the mended RTL
 and fails on release 1.4's. The fit's unit testbench (``tb/fit_tb.sv``,

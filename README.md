@@ -14,10 +14,13 @@ MAG_THRESHOLD and for every band, so the angle of a zero vector never reaches a 
 scripts, settings, pins and outlines as releases 1.6 and 2.0, which they replace, and each is signed off at
 1.25 GHz and at 1.125 GHz. The base is the drop-in product, on release 1.3's die, pins and pin order; the
 derivative is 228.96 x 108.00 um, 10.80 um shallower, with the base's south edge pin for pin. ID stays
-0x5A77_0101. Releases 1.3 and 1.4 stay buildable as they were, with the fault: release 1.3 is signed off,
-and release 1.4's sign-off is open on the locked testbench's test of the fault. Their RVT synchronizers give
-them an MTBF of 0.0032 years at 1.125 GHz. Releases 1.6 and 2.0 keep the fault too, and rebuild from commit
-74a3c32 alone.
+0x5A77_0101. These two are the only releases offered for integration, and only their hand-off folders are
+written.
+
+Releases 1.3 and 1.4 keep the fault and are withdrawn: no view of theirs goes to a top. Their layouts stay
+as the frozen design (release 1.3) and its metal-only change (release 1.4), which `make` rebuilds and `make
+signoff` signs off, since the base is held to release 1.3's die, pins and outline and the later releases'
+checks compare against them. Releases 1.6 and 2.0 keep the fault too, and rebuild from commit 74a3c32 alone.
 
 ![Placement of the derivative: lanes 0 to 3 in red, orange, green and blue, the fit in brown, the channelizer in cyan, the correlator in pink, the beam adder in purple, the macros in grey, and the spare cells in black](doc/layout_compact.png)
 
@@ -28,12 +31,15 @@ r64_release_2_2.rst): `make signoff THREADS=8` in a fresh clone with an empty ho
 release 1.3 (`signoff/saury_ttd.toml`), release 1.4 (`signoff/saury_ttd_lane_tracked.toml`), the base at
 1.25 and 1.125 GHz (`signoff/saury_ttd_1250.toml`, `saury_ttd_1250_at_1125.toml`) and the derivative at both
 rates (`signoff/saury_ttd_compact.toml`, `saury_ttd_compact_at_1125.toml`), with the checks of each layout.
-Each equals the working build's run of the same layout (r65 to r67). The column of releases 1.3 and 1.4 is
-run r59's. SS is 0.63 V and 100 C, FF the fast corner.
+Each equals the working build's run of the same layout (r65 to r67). The release run was repeated at commit
+d9c630b (r79, run record r77_port_wire_and_withdrawal.rst) on the same final DEFs, after the models and the
+hand-off changed; the trial's row is run r78's. The column of releases 1.3 and 1.4 is run r59's. SS is
+0.63 V and 100 C, FF the fast corner.
 
-| target | limit | base (1.7), 1.25 GHz | base, 1.125 GHz | release 2.2, 1.25 / 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz) | measured by |
+| target | limit | base (1.7), 1.25 GHz | base, 1.125 GHz | release 2.2, 1.25 / 1.125 GHz | releases 1.3 and 1.4 (1.125 GHz, withdrawn) | measured by |
 |---|---|---|---|---|---|---|
 | zero correlation never moves a loop | any MAG_THRESHOLD and band | met | met | met | fault kept (release 1.4: open row) | fifo_flags, make fit-bench |
+| timing models against flat timing, owner's trial (r78) | 5 ps more and 10 ps less slack | +2.14 / -2.36 ps | +2.14 / -2.36 ps | +2.61 / -2.80 ps | not handed off | make acceptance-all |
 | core_clk period | 0.889 ns; the rates' own | 0.800 ns | 0.8889 ns | 0.800 / 0.8889 ns | 0.8889 ns | sign-off goals |
 | setup at SS, hold at FF, both modes, 5% OCV | 0 ps | +20.9 ps, +10.0 ps | +87.9 ps, +10.0 ps | +16.9 / +78.1 ps, +9.8 ps | +25.3 ps, +8.0 ps | sign-off slack |
 | power on the workload, typical corner | 70 mW; 74.8 mW at 1.25 GHz | 72.62 mW | 68.25 mW | 72.18 / 67.86 mW, goals 73.1 / 68.7 | 66.4 mW | sign-off power |
@@ -57,16 +63,22 @@ run r59's. SS is 0.63 V and 100 C, FF the fast corner.
 
 ## What is closed and what is open
 
-Closed: the fault of the fit that let a zero correlation's angle reach the loops, in releases 1.7 and 2.2.
+Closed: the fault of the fit that let a zero correlation's angle reach the loops, in releases 1.7 and 2.2,
+which replace releases 1.3 and 1.4 for integration too; no view of those goes to a top. The timing models
+of both releases write each input's capacitance as the driving cell sees it through the port wire, and
+`make acceptance-all` passes on both releases at both rates, with all six bad copies failing for their own
+faults (r78); the largest model-to-flat difference is +2.61 ps against the 5 ps allowance.
 The locked patched testbench's run fifo_flags and the fit's unit testbench pass on the mended RTL and fail
-on release 1.4's; both layouts were made again from that RTL and pass every check of their own. `make
-signoff THREADS=8` ran from start to end in a fresh clone of commit 4a6ec3b with nothing beside it but CI's
-first part, and passed in 6,049 s (r71): SIGNOFF PASS on release 1.3 (30 checks) and on the base and the
-derivative at both rates (31 checks each), SIGNOFF OPEN on release 1.4 on its five listed rows, and the
-final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. `--release` gave
-SIGNOFF PASS on the base and the derivative at both rates (r73 to r76). `.ci/run` passed in 915 s in a second fresh
-clone of 4a6ec3b. CI places the delivered layouts and runs their early and floorplan checks, and `make
-early` takes the configuration of the layout it checks. No item is pending but release 1.4's five rows.
+on release 1.4's; both layouts were made again from that RTL and pass every check of their own.
+
+`make signoff THREADS=8` ran from start to end in a fresh clone of commit d9c630b with nothing beside it,
+and passed in 7,102 s (r79): SIGNOFF PASS on release 1.3 (30 checks) and on the base and the derivative at
+both rates (31 checks each, with the figures of the table), SIGNOFF OPEN on release 1.4 on its five listed
+rows, and the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. The run
+at commit 4a6ec3b (r71) had given the same, and `--release` gave SIGNOFF PASS on the base and the
+derivative at both rates on those DEFs (r73 to r76). In the same clone, brought to commit 9ae1d4b (a fix of
+one bad copy of the trial), `make acceptance-all` passed with reports equal to r78's (r80). CI places the delivered layouts and runs
+their early and floorplan checks, and `make early` takes the configuration of the layout it checks. No item is pending but release 1.4's five rows.
 
 Open, and written down in the documents:
 
@@ -79,25 +91,19 @@ Open, and written down in the documents:
 - Release 1.4 keeps the fault, and its sign-off is SIGNOFF OPEN on five rows in tb/pending: the locked
   patched testbench's run fifo_flags expects lane_tracked 0001 at MAG_THRESHOLD 0 with three quiet lanes
   and reads 1111, and the checks that need every run to pass (coverage, mutants, the two gate-level runs of
-  fifo_flags) stop on it. Release 1.3's testbench has no test of the fault, and its sign-off passes.
-  Releases 1.3, 1.4, 1.6 and 2.0 need MAG_THRESHOLD above 0 and a band of two bins or more.
+  fifo_flags) stop on it. Release 1.3's testbench has no test of the fault, and its sign-off passes. Both
+  are withdrawn from integration rather than changed in metal.
 - ID stays 0x5A77_0101 on the new layouts, so software tells them from releases 1.6 and 2.0 by the chip's
   own revision identifier, which the integration notes ask the top level to raise.
 - The sign-off record (runs/signoff.csv) of the base is renewed from runs r68 and r69 (--record with
   --only on the recorded checks); the derivative's stays release 2.0's, which its runs meet within 2%.
-- Release 1.7's models fail the owner's trial's model check at `scan_in[14]` at SS, in both modes and at
-  both rates: they read 5.48 ps more hold slack than flat timing against the 5 ps allowance (r72). The
-  cause is the port wire, which a model holds as one capacitance on its pin; the fix belongs in the writing
-  of the models. Until then the integration notes ask a top on release 1.7 to keep 5.5 ps of hold margin
-  there. On that folder `make acceptance-test` stops at its first bad copy, which needs the timing to pass.
-  Releases 1.3, 1.4 and 2.2 pass at every port. The plan asked the top to set the model's derate to 1.0;
-  the models' clock-to-output arcs are written from underated delays, so the top-level SDCs keep the
-  block's derates on the model (design review D3).
+- The plan asked the top to set the model's derate to 1.0; the models' clock-to-output arcs are written
+  from underated delays, so the top-level SDCs keep the block's derates on the model (design review D3).
 - The block's MTBF at 1.25 GHz, 8.8e3 years (base) and 8.4e3 years (derivative), is set by the core reset's
   release at one release per 12 ns, a hard but far from real bound, and it takes credit for the output's
   lag behind the master node.
 - Releases 1.3 and 1.4 keep their RVT synchronizers: 0.0032 years for the block at 1.125 GHz with the reset
-  releases counted. A threshold voltage is a base layer.
+  releases counted.
 - The comparison at the pins and the pin trace were not run on the base or the derivative, and the
   four-state run covers the RTL and the synthesized netlist only.
 - Release 2.2's correlator RAMs are clocked up to 45.5 ps after the earliest register that launches into
@@ -146,11 +152,11 @@ signoff-checks-compact signoff-compact-1250`.
 | `make grade-checks` | the base's checks at 1.25 GHz, then at 1.125 GHz (`GRADE=1250 RATE=1125`): views, clock and lane skew, scan shift, synchronizer MTBF, SDC periods, abstract against release 1.3's, bench slot spacing; its hand-off build/handoff/saury_ttd_1_7 |
 | `make grade-signoff`, `rate-signoff` | sign-off of the base at 1.25 GHz, and at 1.125 GHz |
 | `make grade-acceptance` | the top-level owner's trial of the base's hand-off at each rate |
-| `make handoff`, `handoff-base` | the hand-off folders of release 1.4 (build/handoff/saury_ttd) and 1.3 (build/handoff/saury_ttd_base) |
+| `make frozen-folder`, `change-folder` | the views of releases 1.3 and 1.4 in build/frozen/saury_ttd_1_3 and saury_ttd_1_4, which later releases' checks compare against and no top reads |
 | `make change-layout`, `change-checks`, `change-signoff` | release 1.4's metal-only change, its checks and sign-off |
 | `make metastability`, `metastability-recovery` | tau and T0 of the synchronizer flops in SPICE; the reset register's release, timed at its master node |
-| `make acceptance`, `acceptance-test` | the owner's trial of one folder (`HANDOFF`, `HANDOFF_TIMING` for a rate's models): LEF, GDS, the SDC check and the model check on every port; and its five bad copies |
-| `make acceptance-all` | the trial and its bad copies on every hand-off folder and rate |
+| `make acceptance`, `acceptance-test` | the owner's trial of one folder (`HANDOFF`, `HANDOFF_TIMING` for a rate's models): LEF, GDS, the SDC check and the model check on every port; and its six bad copies |
+| `make acceptance-all` | the trial and its bad copies on both hand-off folders at both rates |
 | `make signoff-memory` | the derivative's sign-off with the memory of its whole process tree sampled |
 | `make checks-test` | each project check fed a bad input that must fail |
 | `make bench`, `bench-slots` | the testbench in Verilator as sign-off runs it; the patched bench's slot spacing at three periods |

@@ -89,3 +89,7 @@ r73,2026-12-23,4a6ec3b,release,20.9,0.0,,,10.0,0,0,72581,11210.3,signoff run sig
 r74,2026-12-23,4a6ec3b,release,87.9,0.0,,,10.0,0,0,72581,11210.3,signoff run signoff/saury_ttd_1250_at_1125.toml --release on the release clone: SIGNOFF PASS 31 passed
 r75,2026-12-23,4a6ec3b,release,16.9,0.0,,,9.8,0,0,72565,11195.2,signoff run signoff/saury_ttd_compact.toml --release on the release clone: SIGNOFF PASS 31 passed
 r76,2026-12-23,4a6ec3b,release,78.1,0.0,,,9.8,0,0,72565,11195.2,signoff run signoff/saury_ttd_compact_at_1125.toml --release on the release clone: SIGNOFF PASS 31 passed; 67.86 mW; IR 0.52%
+r77,2026-12-23,d9c630b,build,20.9,0.0,,,10.0,0,0,72581,11210.3,working build on a new machine: the views write each input's capacitance as the driving cell sees it through the port wire; releases 1.3 and 1.4 write their views to build/frozen; the first pass wrote the abstract under a port's name (fixed in d9c630b); final DEFs equal r28 r34 r64; see r77_port_wire_and_withdrawal.rst
+r78,2026-12-23,9ae1d4b,acceptance,,,,,,,,,,make acceptance-all in the working build: releases 1.7 and 2.2 at both rates pass with all six bad copies failing; model less flat +2.14/-2.36 ps (1.7) and +2.61/-2.80 ps (2.2) against +5/-10
+r79,2026-12-23,d9c630b,signoff,16.9,0.0,,,9.8,0,0,72565,11195.2,release run: make signoff THREADS=8 in a fresh clone: MAKE SIGNOFF PASS in 7102 s; SIGNOFF PASS on releases 1.3 1.7 at both rates and 2.2 at both rates; SIGNOFF OPEN on release 1.4 on its five rows; final DEFs equal r28 r34 r64
+r80,2026-12-23,9ae1d4b,acceptance,,,,,,,,,,make acceptance-all in the release clone of r79 brought to 9ae1d4b: ACCEPTANCE ALL PASS in 302 s; reports equal r78's

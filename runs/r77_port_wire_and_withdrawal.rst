@@ -1,4 +1,4 @@
-r77 to r80: models through the port wire, releases 1.3 and 1.4 withdrawn
+r77 to r81: models through the port wire, releases 1.3 and 1.4 withdrawn
 ========================================================================
 
 Two changes, neither of which touches a layout: the timing models of releases 1.7 and 2.2 now meet the
@@ -98,6 +98,12 @@ The clone brought to commit 9ae1d4b (the lanes-moved copy's fix, no other change
 acceptance-all`` run on its folders: ACCEPTANCE ALL PASS in 302 s, all six bad copies failing on each
 folder and rate. Its reports equal r78's.
 
+
+r81: CI
+-------
+
+``.ci/run`` with an empty home in a second fresh clone of commit 4e2e3a4, after the release run had
+ended: passed in 1,152 s.
 
 What was not run
 ----------------

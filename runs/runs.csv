@@ -93,3 +93,4 @@ r77,2026-12-23,d9c630b,build,20.9,0.0,,,10.0,0,0,72581,11210.3,working build on 
 r78,2026-12-23,9ae1d4b,acceptance,,,,,,,,,,make acceptance-all in the working build: releases 1.7 and 2.2 at both rates pass with all six bad copies failing; model less flat +2.14/-2.36 ps (1.7) and +2.61/-2.80 ps (2.2) against +5/-10
 r79,2026-12-23,d9c630b,signoff,16.9,0.0,,,9.8,0,0,72565,11195.2,release run: make signoff THREADS=8 in a fresh clone: MAKE SIGNOFF PASS in 7102 s; SIGNOFF PASS on releases 1.3 1.7 at both rates and 2.2 at both rates; SIGNOFF OPEN on release 1.4 on its five rows; final DEFs equal r28 r34 r64
 r80,2026-12-23,9ae1d4b,acceptance,,,,,,,,,,make acceptance-all in the release clone of r79 brought to 9ae1d4b: ACCEPTANCE ALL PASS in 302 s; reports equal r78's
+r81,2026-12-23,4e2e3a4,ci,,,,,,,,,,.ci/run with an empty home in a fresh clone: passed in 1152 s

@@ -77,7 +77,7 @@ both rates (31 checks each, with the figures of the table), SIGNOFF OPEN on rele
 rows, and the final DEFs of releases 1.3, 1.4, 1.7 and 2.2 equal to those of runs r28, r34 and r64. The run
 at commit 4a6ec3b (r71) had given the same, and `--release` gave SIGNOFF PASS on the base and the
 derivative at both rates on those DEFs (r73 to r76). In the same clone, brought to commit 9ae1d4b (a fix of
-one bad copy of the trial), `make acceptance-all` passed with reports equal to r78's (r80). CI places the delivered layouts and runs
+one bad copy of the trial), `make acceptance-all` passed with reports equal to r78's (r80). `.ci/run` passed in 1,152 s in a second fresh clone of commit 4e2e3a4 (r81). CI places the delivered layouts and runs
 their early and floorplan checks, and `make early` takes the configuration of the layout it checks. No item is pending but release 1.4's five rows.
 
 Open, and written down in the documents:
